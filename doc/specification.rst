@@ -1,0 +1,481 @@
+==========================================
+Chirchiq-LTL recurling long-track linker
+==========================================
+
+1 Design
+========
+
+Chirchiq-LTL pairs the track segments of one detector quadrant with the
+segments of their returning half-turn. It is a flat ASAP7 hard macro with one
+core clock at 1.06 GHz, about 55,000 standard cells and ten SRAM macros. The
+filter ASIC holds four of them, one per quadrant.
+
+A frame is handled in two phases. While frame N is loaded into one half of the
+bin store, frame N-1 is linked from the other half, and the halves swap when
+both are done. Every segment of the linked frame is a seed. For each seed the
+partner bin and one neighbor bin are read whole, so eight candidates per cycle
+reach eight match lanes. Each lane computes a chained scattering chi-square, a
+compare tree keeps the best candidate, and the claim table accepts the link
+only if it beats the partner's current claim. Every seed leaves one 48-bit
+record on the link stream, exactly 17 cycles after its partner row was read.
+
+The level and top module are named ``chirchiq_ltl``. The lane count is the
+parameter ``LANES``, built at 8.
+
+2 Ports
+=======
+
+The ports are listed below by interface. Every input is sampled and every
+output is driven by a register on the rising edge of the clock shown.
+
+=================  =====  =====  ========  ===============================================
+Port               Dir    Width  Clock     Function
+=================  =====  =====  ========  ===============================================
+``seg_valid``      in     1      clk       segment beat offered
+``seg_ready``      out    1      clk       segment beat accepted
+``seg_data``       in     64     clk       segment word (section 4)
+``seg_eof``        in     1      clk       end of frame marker, carries no segment
+``link_valid``     out    1      clk       link record offered
+``link_ready``     in     1      clk       link record accepted
+``link_data``      out    48     clk       link record (section 8)
+``cfg_req``        in     1      cfg_clk   control request, four-phase
+``cfg_we``         in     1      cfg_clk   write when 1, read when 0
+``cfg_addr``       in     12     cfg_clk   register word address
+``cfg_wdata``      in     32     cfg_clk   write data
+``cfg_ack``        out    1      cfg_clk   control acknowledge, four-phase
+``cfg_rdata``      out    32     cfg_clk   read data, valid while ``cfg_ack`` is 1
+``scan_en``        in     1      both      scan shift enable
+``scan_in``        in     16     both      scan chain inputs
+``scan_out``       out    16     both      scan chain outputs
+``clk``            in     1                core clock, 943 ps
+``rst_n``          in     1                core reset, active low
+``cfg_clk``        in     1                control clock, 10 ns
+``cfg_rst_n``      in     1                control reset, active low
+=================  =====  =====  ========  ===============================================
+
+The segment ports are on the west edge, the link ports on the east edge, and
+the control, scan, clock and reset ports on the north edge. The exact
+transfer rules are given in the interface description.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. The block has a functional
+mode ``func`` and a scan shift mode ``shift``.
+
+=============  ======================  ======================
+Clock          ``func``                ``shift``
+=============  ======================  ======================
+``clk``        943 ps (1.06 GHz)       10 ns
+``cfg_clk``    10 ns (100 MHz)         10 ns
+=============  ======================  ======================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks in both
+modes. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
+on-chip variation and a further 10% on the SRAMs, whose timing views are
+typical only.
+
+3.2 Resets
+----------
+
+Each domain has its own reset. The reset input is synchronized by a reset
+synchronizer (two flip-flops with asynchronous reset) and then passes through
+two plain flip-flops, so the reset that the logic sees is synchronous at both
+edges and timed like any other path. Both clocks must run while a reset is
+asserted. The core reset is also synchronized into ``cfg_clk`` in the same
+way, so that the control side of the handshake can see it.
+
+The effects of each reset are listed below.
+
+===================  ==========================================================
+Reset                Clears
+===================  ==========================================================
+``rst_n`` (core)     binner, bin counts, frame control and frame number, seed
+                     reader, lanes, compare tree, claim valid flops, output
+                     queue, configuration registers (to their reset values),
+                     counters, the core side of the control handshake, and the
+                     control-side state machine through its synchronized copy
+``cfg_rst_n``        the control-side state machine and ``cfg_ack`` only
+===================  ==========================================================
+
+The minimum reset lengths cover the synchronizer, the two plain stages, the
+clock-gate enable registers, one edge at every gated register, and, for the
+core reset, its synchronized copy in the control domain.
+
+=============  ===========================================================
+Reset          Minimum asserted length
+=============  ===========================================================
+``rst_n``      16 ``clk`` periods and 4 ``cfg_clk`` periods (40 ns at the
+               nominal clocks)
+``cfg_rst_n``  4 ``cfg_clk`` periods
+=============  ===========================================================
+
+Every clock-gate enable is forced on while the synchronized core reset is
+asserted, so the synchronous reset reaches gated registers. The claim words in
+SRAM are not cleared, because the valid flops mark them as free.
+
+``seg_ready`` and ``link_valid`` are 0 from the fourth ``clk`` edge after
+``rst_n`` falls until the logic leaves reset, which is the fifth ``clk`` edge
+after ``rst_n`` rises. ``cfg_ack`` is 0 while either reset is seen in the
+control domain. A control reset alone leaves the core state, the registers
+and the links unchanged.
+
+3.3 Scan
+--------
+
+Every register except the reset synchronizers' own flip-flops is on one of 16
+chains whose lengths differ by at most one. The chains are stitched by
+placement. A lockup latch is placed wherever a chain passes from one clock to
+the other. ``scan_en`` drives the test enable of every clock gate, and forces
+every SRAM chip enable low. No chain ends on the first stage of a
+synchronizer. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1.
+In the RTL the ``scan_out`` ports are driven low, and the chains are inserted
+after the first placement.
+
+4 Segments and bins
+===================
+
+4.1 Segment word
+----------------
+
+All fields are two's complement fixed point, apart from the phase.
+
+==========  ========  ======  ==============================================
+Bits        Field     Type    Meaning
+==========  ========  ======  ==============================================
+63:52       kappa     s12     curvature
+51:40       rho       s12     reciprocal of the curvature
+39:26       phi       u14     phase, one turn is 2^14
+25:14       tanl      s12     dip tangent
+13:0        z         s14     longitudinal position
+==========  ========  ======  ==============================================
+
+4.2 Bin index
+-------------
+
+The bin index is 8 bits, ``{cbin, pbin}``. The curvature bin ``cbin`` is the
+top four bits of ``kappa`` with the sign bit inverted, ``{~kappa[11],
+kappa[10:8]}``, so ``kappa`` = -2048 falls into bin 0 and +2047 into bin 15.
+The phase bin ``pbin`` is ``phi[13:10]``.
+
+A bin has eight slots. The binner gives each segment the next free slot of its
+bin in the loading half, in arrival order. A segment that arrives at a full
+bin is dropped and counted in ``OVERFLOWS``, and is neither stored nor a seed.
+
+4.3 Partner and neighbor bins
+-----------------------------
+
+For a seed in bin ``{c, p}``:
+
+- the partner bin is ``{15 - c, (p + 8) mod 16}``;
+- the neighbor bin is ``{15 - c, (p + 9) mod 16}`` when ``phi[9]`` of the
+  seed is 1, else ``{15 - c, (p + 7) mod 16}``.
+
+``15 - c`` mirrors the sign of the curvature without overflow. The partner
+bin and the neighbor bin always differ in the phase-bin LSB. The partner's
+curvature bin never equals the seed's, so a seed is never its own candidate.
+
+5 Bin store and claim table
+===========================
+
+5.1 Bin store
+-------------
+
+The bin store has two halves, A and B, each of four ``fakeram_256x128``
+single-port SRAMs. The address is the bin index. SRAM k of a half holds slot k
+in bits 63:0 and slot k+4 in bits 127:64, so one read of a half returns the
+whole bin. Slots 0 to 3 are written as plain writes with bits 127:64 zero.
+Slots 4 to 7 are read-modify-write (read in one cycle, write in the next), so
+loading takes one or two cycles a segment. The SRAMs have no write mask.
+
+One half is loading and the other is linked. The binner writes only the
+loading half and the seed reader reads only the linked half, so the two never
+meet on an SRAM.
+
+5.2 Bin counts
+--------------
+
+Each half has 256 counts of 4 bits (0 to 8) in flip-flops and an occupancy
+vector (count not 0). The counts of a half are cleared when it becomes the
+loading half. A candidate in slot ``s`` of a bin is valid when ``s`` is below
+that bin's count in the linked half.
+
+5.3 Claim table
+---------------
+
+The claim table has two ``fakeregfile_128x64`` SRAMs (one read port, one write
+port). SRAM ``j`` holds the bins whose ``pbin`` LSB is ``j``, at address
+``{cbin, pbin[3:1]}``. A word holds the eight 8-bit claims of one bin, slot s
+in bits ``8s+7:8s``. A claim is the chi-square of the link that holds the
+slot, and 8'hFF is free.
+
+There is a valid flip-flop for each bin and each frame parity (2 x 256). A
+word whose valid flop for the seed's frame parity is clear reads as all free.
+A parity's valid flops are cleared when a frame of that parity swaps into the
+linked half, and only once no seed of that parity is in flight (section 9).
+
+6 Lane arithmetic
+=================
+
+6.1 Notation
+------------
+
+``s`` is the seed and ``c`` the candidate. All operations are on
+two's-complement integers of unbounded width unless stated. ``x >>> n`` is an
+arithmetic right shift, which truncates toward minus infinity. ``sat10(x)`` is
+``x`` limited to -512 and +511. ``wrap14(x)`` is ``x mod 2^14`` read as a
+signed 14-bit number (-8192 to +8191).
+
+The prediction constants ``cz`` (u10) and ``cphi`` (s10) and the cut (u8) are
+global. The weights ``w_phi``, ``w_z``, ``w_k``, ``w_t`` (u8) and coefficients
+``a1``, ``a2``, ``a3`` (s8) are taken from the table entry of the seed's
+curvature bin. Each row carries its own copy of these values down the lane.
+
+6.2 Prediction and residuals
+----------------------------
+
+The prediction and residuals are computed as follows.
+
+::
+
+    drho    = rho_s - rho_c
+    ksum    = kappa_s + kappa_c
+    tsum    = tanl_s + tanl_c
+    dz1     = (tanl_s * drho) >>> 11
+    dz      = (dz1 * cz) >>> 8
+    dphi    = (ksum * cphi) >>> 6
+    z_pred  = z_s + dz
+    phi_prd = (phi_s + 8192 + dphi) mod 2^14
+    r_k     = sat10(ksum)
+    r_t     = sat10(tsum)
+    r_phi   = sat10(wrap14(phi_c - phi_prd))
+    r_z     = sat10(z_c - z_pred)
+
+6.3 Scattering chain and chi-square
+-----------------------------------
+
+Each corrected residual removes the correlated part of the previous one.
+
+::
+
+    e1   = r_k
+    e2   = sat10(r_phi - ((a1 * e1) >>> 6))
+    e3   = sat10(r_t   - ((a2 * e2) >>> 6))
+    e4   = sat10(r_z   - ((a3 * e3) >>> 6))
+    q_i  = (e_i * e_i) >> 4                      i = 1 to 4
+    chi2 = min(255, ((q_1 * w_k)   >> 8) + ((q_2 * w_phi) >> 8)
+                  + ((q_3 * w_t)   >> 8) + ((q_4 * w_z)   >> 8))
+
+Every product is truncated as written, and the sum saturates at 255. The lane
+holds 14 multipliers of 8 to 15 bits. Each of the four chained products, the
+square of ``e4`` and its weighting gets a pipeline stage of its own, because
+one multiply with its truncation and saturation takes about 700 ps at SS.
+
+7 Compare and claim
+===================
+
+7.1 Compare tree
+----------------
+
+A seed has sixteen candidates: eight in the partner row and eight in the
+neighbor row. Invalid candidates never win. The winner is the valid candidate
+with the lowest chi-square. Ties go to the lower slot number, and then to the
+partner row ahead of the neighbor row. A seed with no valid candidate has no
+winner.
+
+7.2 Claim
+---------
+
+The winner's current claim is read from the claim table (as 8'hFF where the
+valid flop of the seed's frame parity is clear). The link is accepted when the
+winner's chi-square is below the cut and below that claim. On acceptance the
+winner's claim becomes its chi-square, the bin's valid flop for the parity is
+set, and the record's ``replaces`` bit is set if the old claim was not 8'hFF.
+The record then withdraws the link that last claimed the partner.
+
+Seeds reach the claim stage in issue order, at most one every two cycles. The
+read, compare and write of one seed take two cycles, so only the previous
+seed's write can still be in flight when the next seed reads. That write is
+forwarded when it is to the same word and of the same frame parity.
+
+8 Link record
+=============
+
+Every seed gives exactly one record, in seed order.
+
+=========  ===========  ======================================================
+Bits       Field        Meaning
+=========  ===========  ======================================================
+47:37      seed         seed identifier, ``{bin, slot}``
+36:26      partner      winner's identifier ``{bin, slot}``, 0 without winner
+25:18      chi2         winner's chi-square, 255 without winner
+17         linked       the link was accepted
+16         replaces     the partner had a claim, whose link this one withdraws
+15:0       frame        frame number
+=========  ===========  ======================================================
+
+Frame numbers count the frames closed since the core reset, starting at 0,
+and wrap at 2^16. An empty frame takes a number and gives no records.
+
+9 Frame control and seed order
+==============================
+
+9.1 Loading
+-----------
+
+After reset half A is loading frame 0 and nothing is linked. A beat with
+``seg_eof`` set closes the loading frame. The marker travels down the binner
+pipeline as a token, and the frame is closed only when the token has passed
+the bank-write and count-update stages. While a closed frame waits for the
+swap, ``seg_ready`` is 0.
+
+9.2 Swap
+--------
+
+The halves swap when the loading frame is closed and the linked frame is
+done. The linked frame is done when its last seed's neighbor row and counts
+have been captured, or at once when it has no seeds. At the swap the closed
+frame becomes the linked frame and the other half starts loading, with its
+counts cleared. The half select travels with each read.
+
+``frame_ctrl`` counts the seeds of each frame parity from their partner-row
+read to their claim write. The valid flops of a parity are cleared only when
+that count is zero, and the first seed of the new linked frame is not issued
+before.
+
+9.3 Seed order
+--------------
+
+The seed reader walks the occupied bins of the linked half in ascending order,
+and the slots of each bin in ascending order. It reads the next occupied bin
+one bin ahead into a double-buffered seed buffer, so the read port is never
+idle: ``S1 S2 P1 N1 S3 P2 N2 ...``, where ``S`` is a seed-bin read, ``P`` the
+partner row and ``N`` the neighbor row. A frame of ``n`` seeds in ``b``
+occupied bins is linked in ``2n + b`` cycles, which is eight candidate pairs
+per cycle.
+
+The sustained rate is measured over back-to-back frames with ``link_ready``
+held at 1. It is ``16 S / (T + 3 - B)``, where ``S`` is the number of seeds
+and ``B`` the number of occupied bins over all frames of the run, and ``T`` is
+the number of cycles from the first record of the first frame to the last
+record of the last frame. Every gap between frames, whether from loading, the
+swap or the walk, is counted in ``T``. The goal is at least 7.9.
+
+A seed is issued only when the output queue has room for every seed in flight,
+so backpressure on the link stream delays issue and never drops or reorders
+records.
+
+9.4 Latency
+-----------
+
+The latency is counted from the ``clk`` edge at which the bin-store SRAMs
+capture the partner-row address to the edge at which the record enters the
+output register. It is 17 cycles for every seed while the output queue is
+empty and ``link_ready`` is 1. The stages are shown below.
+
+========================================================  ======
+Stage                                                     Cycles
+========================================================  ======
+SRAM read to candidate register, half mux                 1
+prediction and residuals                                  3
+scattering chain and chi-square                           6
+compare tree over two rows                                3
+claim read, compare and write, with forwarding            2
+record into the link stage register                       1
+output register, with the queue empty                     1
+total                                                     17
+========================================================  ======
+
+The latency to the link stage register (16 cycles) does not depend on data or
+backpressure. While ``link_ready`` is 0 records wait in the 16-entry output
+queue and leave in order. ``link_data`` is 0 while ``link_valid`` is 0, and
+``cfg_rdata`` is 0 while ``cfg_ack`` is 0 and after a write.
+
+10 Control port and registers
+=============================
+
+10.1 Handshake
+--------------
+
+The control port is a four-phase handshake on ``cfg_clk``. The host raises
+``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, waits for
+``cfg_ack`` to be 1, takes ``cfg_rdata`` on a read, drops ``cfg_req`` and waits
+for ``cfg_ack`` to be 0. The control side captures the address and data,
+passes an internal request into ``clk`` through a two-flop synchronizer, and
+the core performs the access and returns an internal acknowledge through a
+synchronizer. The captured address and data have no reset and stay stable
+until the internal acknowledge is seen.
+
+A core reset seen in the control domain holds the internal request and
+``cfg_ack`` at 0. A request that has not been acknowledged is issued again
+after the core reset ends, so the host never sees ``cfg_ack`` rise twice for
+one request. A control reset alone clears the control-side state; the core
+completes an access already in progress with the captured data and drops its
+acknowledge once the internal request is 0.
+
+10.2 Shadow and commit
+----------------------
+
+The cut, the prediction constants, the weights and the coefficients are
+written into a shadow table, and writes are acknowledged at once. Writing 1 to
+``COMMIT`` marks the shadow as committed. A committed shadow is copied into the
+active table at the next swap, or at once if no seed is pending or in flight.
+Every frame is therefore linked with one complete set of values, the set that
+was active when it swapped into the linked half.
+
+10.3 Register map
+-----------------
+
+The register map is given below. Unmapped addresses read as 0 and ignore
+writes. Counters are 32 bits and wrap.
+
+=============  ==============  ======  ============  ==============================================
+Address        Name            Access  Reset         Contents
+=============  ==============  ======  ============  ==============================================
+0x000          ``ID``          RO      0x4C544C08    block identifier and lane count
+0x001          ``STATUS``      RO      0             bit 0 commit pending, bit 1 linking,
+                                                     bit 2 loading half (0 A, 1 B)
+0x002          ``COMMIT``      RW      0             write bit 0 = 1 to commit; reads bit 0 pending
+0x004          ``CUT``         RW      0x000000FF    bits 7:0 cut (shadow)
+0x005          ``PREDICT``     RW      0x00400100    bits 9:0 ``cz``, bits 25:16 ``cphi`` (shadow)
+0x010+b        ``WEIGHT[b]``   RW      0x40404040    bits 7:0 ``w_phi``, 15:8 ``w_z``, 23:16 ``w_k``,
+                                                     31:24 ``w_t`` of curvature bin b (shadow)
+0x020+b        ``COEF[b]``     RW      0             bits 7:0 ``a1``, 15:8 ``a2``, 23:16 ``a3``
+                                                     of curvature bin b (shadow)
+0x030          ``FRAMES``      RO      0             frames closed
+0x031          ``SEGMENTS``    RO      0             segments stored
+0x032          ``OVERFLOWS``   RO      0             segments dropped at a full bin
+0x033          ``LINKS``       RO      0             records with ``linked`` set
+0x034          ``REPLACED``    RO      0             records with ``replaces`` set
+=============  ==============  ======  ============  ==============================================
+
+Reads of the shadow registers return the shadow. The reset values are loaded
+into both the shadow and the active table.
+
+11 Power
+========
+
+The clock is gated at two levels. Root gates near the clock root stop the
+lanes and compare tree, the seed reader, the bin counts and the claim table
+when they have nothing to do. Each root gate's enable comes from a register
+beside the gate, computed one cycle ahead, because the gate's clock arrives
+far earlier than its leaves'. Stage gates inside each lane follow the valid
+bit of each pipeline stage. SRAM chip enables are 0 whenever no access is
+made. Standard-cell power with no frames, the clock running and the control
+port live must be at most 15% of that in the sustained workload.
+
+12 Floorplan
+============
+
+The outline is a rectangle of 1.4:1 sized for 54% utilization of cells and
+macros over the core. The eight bin-store SRAMs stand flush with the south
+core edge as four facing pairs. In pair k, SRAM k of half A is mirrored so
+that its pins face SRAM k of half B across a channel of about 10 um. Lanes k
+and k+4 are placed above pair k. The binner and bin counts are at the west
+end beside the segment pins, the claim SRAMs, claim logic and output queue at
+the east end beside the link pins, and the control port, register bank, scan
+ports and clock and reset pins on the north edge. Signals use M2 to M7, and
+the power mesh M8 and M9.
