@@ -270,9 +270,11 @@ Each corrected residual removes the correlated part of the previous one.
                   + ((q_3 * w_t)   >> 8) + ((q_4 * w_z)   >> 8))
 
 Every product is truncated as written, and the sum saturates at 255. The lane
-holds 14 multipliers of 8 to 15 bits. Each of the four chained products, the
-square of ``e4`` and its weighting gets a pipeline stage of its own, because
-one multiply with its truncation and saturation takes about 700 ps at SS.
+holds 14 multipliers of 8 to 15 bits. The serial products (``dz1 * cz`` in the
+prediction, ``a1 * e1``, ``a2 * e2`` and ``a3 * e3`` in the chain, then the
+square of ``e4`` and its weighting) each get a pipeline stage of their own,
+because one multiply with its truncation and saturation takes about 700 ps at
+SS.
 
 7 Compare and claim
 ===================
@@ -391,7 +393,10 @@ total                                                     17
 
 The latency to the link stage register (16 cycles) does not depend on data or
 backpressure. While ``link_ready`` is 0 records wait in the 16-entry output
-queue and leave in order. ``link_data`` is 0 while ``link_valid`` is 0, and
+queue, whose head is the output register, and leave in order, one per cycle
+once ``link_ready`` is 1. A record offered on the link stream stays unchanged
+until it is taken, and the upstream sorter likewise holds ``seg_valid`` and
+``seg_data`` until its beat is taken. ``link_data`` is 0 while ``link_valid`` is 0, and
 ``cfg_rdata`` is 0 while ``cfg_ack`` is 0 and after a write.
 
 10 Control port and registers
@@ -421,10 +426,16 @@ acknowledge once the internal request is 0.
 
 The cut, the prediction constants, the weights and the coefficients are
 written into a shadow table, and writes are acknowledged at once. Writing 1 to
-``COMMIT`` marks the shadow as committed. A committed shadow is copied into the
-active table at the next swap, or at once if no seed is pending or in flight.
+``COMMIT`` marks the shadow as committed, and writing 0 has no effect. A
+committed shadow is copied into the active table in the first cycle in which
+it is pending and either a swap takes place or no seed is pending or in
+flight. A frame that swaps in during the cycle of the copy gets the new set.
 Every frame is therefore linked with one complete set of values, the set that
-was active when it swapped into the linked half.
+was active when it swapped into the linked half. The seed register captures
+the cut, ``cz``, ``cphi`` and the seed's weights and coefficients when the seed
+is issued, and they travel with the seed, so a copy never changes a seed in
+flight. A shadow write while a commit is pending joins that commit, so
+software waits for ``COMMIT`` bit 0 to read 0 before it writes the next set.
 
 10.3 Register map
 -----------------
@@ -453,7 +464,12 @@ Address        Name            Access  Reset         Contents
 =============  ==============  ======  ============  ==============================================
 
 Reads of the shadow registers return the shadow. The reset values are loaded
-into both the shadow and the active table.
+into both the shadow and the active table. Unused bits read as 0, fields read
+back as written without sign extension, and writes to read-only registers are
+ignored. ``STATUS`` bit 1 is 1 while a seed of the linked frame is pending or
+in flight. ``FRAMES`` counts when a frame closes, ``SEGMENTS`` and
+``OVERFLOWS`` when the binner files or drops a segment, and ``LINKS`` and
+``REPLACED`` when the claim stage forms the record.
 
 11 Power
 ========
