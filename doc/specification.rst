@@ -331,8 +331,9 @@ and wrap at 2^16. An empty frame takes a number and gives no records.
 After reset half A is loading frame 0 and nothing is linked. A beat with
 ``seg_eof`` set closes the loading frame. The marker travels down the binner
 pipeline as a token, and the frame is closed only when the token has passed
-the bank-write and count-update stages. While a closed frame waits for the
-swap, ``seg_ready`` is 0.
+the bank-write and count-update stages. ``seg_ready`` is 0 from the cycle
+after the marker is accepted until the swap, because a segment of the next
+frame must not be written into the half that still holds the closed one.
 
 9.2 Swap
 --------
@@ -344,9 +345,12 @@ frame becomes the linked frame and the other half starts loading, with its
 counts cleared. The half select travels with each read.
 
 ``frame_ctrl`` counts the seeds of each frame parity from their partner-row
-read to their claim write. The valid flops of a parity are cleared only when
-that count is zero, and the first seed of the new linked frame is not issued
-before.
+read to their claim stage. Every seed leaves the count in its claim-stage
+cycle, whether it writes a claim or not, since a rejected seed never writes
+and would otherwise hold the count forever. The valid flops of a parity are
+cleared only when that count is zero, and the first seed of the new linked
+frame is not issued before. An empty frame is done at once and clears
+nothing.
 
 9.3 Seed order
 --------------
@@ -495,3 +499,5 @@ end beside the segment pins, the claim SRAMs, claim logic and output queue at
 the east end beside the link pins, and the control port, register bank, scan
 ports and clock and reset pins on the north edge. Signals use M2 to M7, and
 the power mesh M8 and M9.
+
+.. include:: protocol_models.rst

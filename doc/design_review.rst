@@ -1,0 +1,111 @@
+=============================
+Chirchiq-LTL design review
+=============================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+and who worked concrete cases through it to show its faults. Rows R1 to R11
+come from that review and rows S1 to S5 from a second one.
+
+1 Findings
+==========
+
+Each finding is listed below with its severity, the section of the
+specification that now holds the fix, and the run that covers it. The runs are
+planned, and none of them has been made yet.
+
+====  ==============================================  ======  ====================================  ==========================
+ID    Failing case                                    Sev.    Fix in the specification              Covered by
+====  ==============================================  ======  ====================================  ==========================
+R1    A seed of frame N is between its partner read   high    Seeds in flight counted per parity,   claim pipeline model,
+      and its claim read when frame N + 2 swaps in            and clearing waits for zero (9.2      ``frames``
+      and clears the flags of its parity, so two              Swap, 5.3 Claim table)
+      live links hold one partner (note 1).
+R2    A weight write waits for a swap that does not   high    Shadow table, acknowledged at once    ``control``
+      come at the end of a spill or with                      (10.2 Shadow and commit)
+      ``link_ready`` low, and the port hangs.
+R3    Closed clock gates keep the synchronous reset   high    Gate enables forced on in reset, and  reset four-state
+      from the bin counts, so stale counts make               the minimum length covers them (3.2   simulation, ``resets``
+      empty slots valid candidates.                           Resets)
+R4    The swap follows the last seed's partner read,  medium  Swap after the last neighbor row and  ``frames``, half ownership
+      so its neighbor read goes to the half that the          counts are captured (9.2 Swap)        model
+      binner now owns.
+R5    At ``kappa`` = -2048 the negated curvature bin  medium  Partner curvature bin is 15 - c (4.3  ``edges``
+      is the seed's own, so the partner is never              Partner and neighbor bins)
+      searched.
+R6    The marker overtakes the read-modify-write of   high    Marker travels as a token and closes  ``frames``, half ownership
+      the frame's last segment, whose write then              the frame after the last write (9.1   model
+      lands after the swap.                                   Loading)
+R7    Every bin's first partner read waits a cycle    medium  Double-buffered seed buffer, read     ``workload``, ``edges``
+      for its address (note 2).                               one bin ahead (9.3 Seed order)
+R8    Records queued behind a low ``link_ready``      low     Fixed latency ends at the link stage  latency check, ``random``
+      reach the port at different latencies.                  register (9.4 Latency)
+R9    The scattering chain does not fit four stages   high    Six stages, one multiply each (6.3    placed timing, latency
+      at 943 ps (note 3).                                     Scattering chain and chi-square, 9.4  check
+                                                              Latency)
+R10   The cells outside the lanes were                medium  ``LANES`` built at 8, about 55,000    cell count
+      under-counted, and the lane rule picks a lane           cells (1 Design)                      (runs/cellcount.rst)
+      count that buys nothing (note 4).
+R11   Rows of two curvature bins share the lanes,     medium  Each row carries its weights and      ``random``, ``control``
+      and one weight register per slice serves only           coefficients (6.1 Notation)
+      one of them.
+S1    A frame is linked with a weight table that is   high    Every value in the shadow, copied at  ``control``, ``frames``
+      half updated, and the cut and prediction                a swap (10.2 Shadow and commit)
+      constants take effect mid-frame (note 5).
+S2    A core reset of minimum length is missed on     high    Length includes 4 ``cfg_clk``         ``resets``, reset
+      ``cfg_clk`` and the core repeats the access,            periods, and only an unacknowledged   four-state simulation
+      so ``cfg_ack`` shows 1, 0, 1 (note 6).                  request is reissued (3.2 Resets,
+                                                              10.1 Handshake)
+S3    An asynchronously asserted reset reaches the    high    Reset synchronous at both edges (3.2  ``resets``, reset
+      synchronous logic mid-cycle and splits a                Resets, 10.1 Handshake)               four-state simulation
+      control write that the core is applying (note
+      7).
+S4    The throughput figure leaves out the cycles     medium  Rate over back-to-back frames with    ``workload``, ``frames``
+      lost between frames (note 8).                           every gap counted (9.3 Seed order)
+S5    Candidates of the partner and neighbor rows     medium  Lower slot, then partner row first    ``edges``, ``random``
+      with equal slot and chi-square have no order,           (7.1 Compare tree)
+      so the RTL and the model can differ.
+====  ==============================================  ======  ====================================  ==========================
+
+2 Notes
+=======
+
+1. Frame N + 1 is empty and frame N + 2 is short and has the parity of frame
+   N. Both swap in while seeds of frame N are still in the pipeline. One of
+   them finds its partner free and links a slot that an earlier seed of frame
+   N already holds. The fix counts the seeds of each parity from partner-row
+   read to claim write, and clears a parity's flags and issues the first seed
+   of the new frame only when that count is zero.
+2. The partner address came from the seed buffer in the cycle in which the
+   buffer was loaded. At 300 seeds in 200 bins a frame took 1,000 cycles
+   instead of 800, and the rate fell from 8.0 to 6.0 candidate pairs per cycle.
+3. The deepest corrected residual passes through five serial multiplies, each
+   with its truncation and saturation. One takes about 700 ps at SS with OCV,
+   so two never share a 943 ps stage. The latency becomes 17 cycles at the
+   output register, within the limit of 18.
+4. The bin counts, claim flags, weight tables, seed buffers, queue and muxes
+   need about 14,600 cells, and about 19,000 with the control port, which puts
+   eight lanes at about 55,000 cells. A rule that chose the lane count nearest
+   to 50,000 cells would take seven lanes, which present a bin over two cycles
+   and give the throughput of four.
+5. Software writes the sixteen curvature-bin entries one at a time while a
+   frame is linked, so seeds issued between two writes see a mix of old and
+   new values. The cut and the prediction constants were written straight into
+   the values in use. All of them now go to the shadow, and a frame uses the
+   set that was active when it swapped into the linked half.
+6. Sixteen ``clk`` periods are about 15 ns, less than two ``cfg_clk``
+   periods, so the control domain could miss the reset. The core side drops
+   its acknowledge, the control side drops ``cfg_ack`` while ``cfg_req`` is
+   still 1, and the core, out of reset, sees the request again and acknowledges
+   it a second time. The core reset now holds the internal request and
+   ``cfg_ack`` at 0 in the control domain, and only an unacknowledged request
+   is issued again.
+7. The reset reached flip-flops at no defined point in the cycle, so in one
+   register some bits could take a control write and others their reset value.
+   Two plain flip-flops after each reset synchronizer now make the reset seen
+   by the logic synchronous and timed. The captured address and data have no
+   reset, so a control reset cannot change them under an access.
+8. The earlier figure counted each frame from its first record to its last,
+   so the loading, the swap and the start of the walk were never charged, and
+   short frames back to back could show 8.0 while delivering less. The rate is
+   now measured over the whole run with every gap in the cycle count, against
+   a goal of 7.9.

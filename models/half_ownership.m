@@ -1,0 +1,613 @@
+-- ============================================================================
+-- half_ownership.m    Bin store half ownership messages
+-- ============================================================================
+
+const
+  SEGMENTS     : 2;
+  FRAME_COUNT  : 4;
+  LANE_DEPTH   : 2 * SEGMENTS;
+
+type
+  half_t      : 0..1;
+  parity_t    : 0..1;
+  frame_t     : 0..FRAME_COUNT-1;
+  segment_t   : 0..SEGMENTS;
+  depth_t     : 0..LANE_DEPTH;
+  lane_t      : 0..LANE_DEPTH-1;
+
+  owner_t     : enum { NOBODY, BINNER, READER };
+
+-- ----------------------------------------------------------------------------
+-- Messages
+-- ----------------------------------------------------------------------------
+
+  kind_t      : enum { CLOSE, LOAD, LINK, DONE, CLEAR_VALID, VALID_CLEARED };
+
+  channel_t   : record
+    full      : boolean;
+    kind      : kind_t;
+    half      : half_t;
+    frame     : frame_t;
+  end;
+
+-- ----------------------------------------------------------------------------
+-- Units
+-- ----------------------------------------------------------------------------
+
+  item_kind_t : enum { PLAIN, RMW, TOKEN };
+
+  item_t      : record
+    full      : boolean;
+    kind      : item_kind_t;
+    read_done : boolean;
+    frame     : frame_t;
+  end;
+
+  binner_state_t : enum { LOADING, ENDING, CLOSED };
+
+  binner_t    : record
+    state     : binner_state_t;
+    half      : half_t;
+    accepted  : segment_t;
+    skid      : item_t;
+    bank      : item_t;
+    count     : item_t;
+  end;
+
+  link_state_t : enum { IDLE, WAIT_COUNT, CLEARING, LINKING };
+
+  ctrl_t      : record
+    load_half    : half_t;
+    closed       : boolean;
+    closed_frame : frame_t;
+    next_frame   : frame_t;
+    link_state   : link_state_t;
+    linked_frame : frame_t;
+    in_flight    : array [parity_t] of depth_t;
+  end;
+
+  reader_state_t : enum { WAITING, PARTNER, NEIGHBOR };
+
+  reader_t    : record
+    state     : reader_state_t;
+    half      : half_t;
+    frame     : frame_t;
+    seeds     : segment_t;
+    next      : segment_t;
+  end;
+
+  seed_t      : record
+    frame     : frame_t;
+    parity    : parity_t;
+  end;
+
+  claim_t     : record
+    epoch     : array [parity_t] of frame_t;
+    lane      : array [lane_t] of seed_t;
+    used      : depth_t;
+  end;
+
+-- ----------------------------------------------------------------------------
+-- State
+-- ----------------------------------------------------------------------------
+
+var
+  binner_to_ctrl : channel_t;
+  ctrl_to_binner : channel_t;
+  ctrl_to_reader : channel_t;
+  reader_to_ctrl : channel_t;
+  ctrl_to_claim  : channel_t;
+  claim_to_ctrl  : channel_t;
+
+  binner      : binner_t;
+  ctrl        : ctrl_t;
+  reader      : reader_t;
+  claim       : claim_t;
+
+  -- bin store halves, as the checks see them
+  counts      : array [half_t] of segment_t;
+  owner       : array [half_t] of owner_t;
+  half_frame  : array [half_t] of frame_t;
+  written     : array [half_t] of segment_t;
+
+  -- stimulus and checks
+  input_frame : frame_t;
+  last_linked : frame_t;
+  resets_left : 0..1;
+
+-- ----------------------------------------------------------------------------
+-- Helpers
+-- ----------------------------------------------------------------------------
+
+procedure send(var channel: channel_t; kind: kind_t; half: half_t; frame: frame_t);
+begin
+  if channel.full then
+    error "message sent into a full channel";
+  endif;
+  channel.full  := true;
+  channel.kind  := kind;
+  channel.half  := half;
+  channel.frame := frame;
+end;
+
+procedure take(var channel: channel_t);
+begin
+  channel.full := false;
+  undefine channel.kind;
+  undefine channel.half;
+  undefine channel.frame;
+end;
+
+procedure empty_item(var item: item_t);
+begin
+  item.full := false;
+  undefine item.kind;
+  undefine item.read_done;
+  undefine item.frame;
+end;
+
+function holds_frame(item: item_t; frame: frame_t): boolean;
+begin
+  return item.full & item.frame = frame;
+end;
+
+function parity(frame: frame_t): parity_t;
+begin
+  return frame % 2;
+end;
+
+function next_of(frame: frame_t): frame_t;
+begin
+  return (frame + 1) % FRAME_COUNT;
+end;
+
+procedure core_reset();
+begin
+  take(binner_to_ctrl);
+  take(ctrl_to_binner);
+  take(ctrl_to_reader);
+  take(reader_to_ctrl);
+  take(ctrl_to_claim);
+  take(claim_to_ctrl);
+
+  -- half A loads frame 0, nothing linked
+  binner.state    := LOADING;
+  binner.half     := 0;
+  binner.accepted := 0;
+  empty_item(binner.skid);
+  empty_item(binner.bank);
+  empty_item(binner.count);
+
+  ctrl.load_half  := 0;
+  ctrl.closed     := false;
+  undefine ctrl.closed_frame;
+  ctrl.next_frame := 0;
+  ctrl.link_state := IDLE;
+  undefine ctrl.linked_frame;
+  for p: parity_t do
+    ctrl.in_flight[p] := 0;
+  endfor;
+
+  reader.state := WAITING;
+  undefine reader.half;
+  undefine reader.frame;
+  undefine reader.seeds;
+  undefine reader.next;
+
+  -- the reset clears the valid flops, so no parity belongs to a frame yet
+  for p: parity_t do
+    undefine claim.epoch[p];
+  endfor;
+  for i: lane_t do
+    undefine claim.lane[i];
+  endfor;
+  claim.used := 0;
+
+  -- the bin store itself is not reset, only its counts
+  for h: half_t do
+    counts[h] := 0;
+    undefine half_frame[h];
+    undefine written[h];
+  endfor;
+  owner[0]      := BINNER;
+  owner[1]      := NOBODY;
+  half_frame[0] := 0;
+  written[0]    := 0;
+
+  input_frame := 0;
+  undefine last_linked;
+end;
+
+startstate "core reset released"
+begin
+  core_reset();
+  resets_left := 1;
+end;
+
+-- ============================================================================
+-- Segment input
+-- ============================================================================
+
+ruleset kind: item_kind_t do
+  rule "segment beat"
+    binner.state = LOADING & !binner.skid.full &
+    (kind = TOKEN | binner.accepted < SEGMENTS)
+  ==>
+  begin
+    binner.skid.full      := true;
+    binner.skid.kind      := kind;
+    binner.skid.read_done := false;
+    binner.skid.frame     := input_frame;
+    -- seg_ready falls with the marker beat, not at the close, so that no
+    -- beat of the next frame enters the pipeline behind the token
+    if kind = TOKEN then
+      binner.state := ENDING;
+      input_frame  := next_of(input_frame);
+    else
+      binner.accepted := binner.accepted + 1;
+    endif;
+  end;
+endruleset;
+
+-- ============================================================================
+-- Binner pipeline
+-- ============================================================================
+
+rule "binner skid to bank stage"
+  binner.skid.full & !binner.bank.full
+==>
+begin
+  binner.bank := binner.skid;
+  empty_item(binner.skid);
+end;
+
+rule "binner bank read"
+  binner.bank.full & binner.bank.kind = RMW & !binner.bank.read_done
+==>
+begin
+  if owner[binner.half] != BINNER then
+    error "binner read a half it does not own";
+  endif;
+  binner.bank.read_done := true;
+end;
+
+rule "binner bank write"
+  binner.bank.full & !binner.count.full &
+  (binner.bank.kind = PLAIN | (binner.bank.kind = RMW & binner.bank.read_done))
+==>
+begin
+  if owner[binner.half] != BINNER then
+    error "binner wrote a half it does not own";
+  endif;
+  if half_frame[binner.half] != binner.bank.frame then
+    error "segment written into the half of another frame";
+  endif;
+  written[binner.half] := written[binner.half] + 1;
+  binner.count := binner.bank;
+  empty_item(binner.bank);
+end;
+
+rule "binner token past bank stage"
+  binner.bank.full & binner.bank.kind = TOKEN & !binner.count.full
+==>
+begin
+  binner.count := binner.bank;
+  empty_item(binner.bank);
+end;
+
+rule "binner count update"
+  binner.count.full & binner.count.kind != TOKEN
+==>
+begin
+  if owner[binner.half] != BINNER then
+    error "binner counted into a half it does not own";
+  endif;
+  counts[binner.half] := counts[binner.half] + 1;
+  empty_item(binner.count);
+end;
+
+rule "binner token past count stage"
+  binner.count.full & binner.count.kind = TOKEN
+==>
+begin
+  send(binner_to_ctrl, CLOSE, binner.half, binner.count.frame);
+  binner.state := CLOSED;
+  empty_item(binner.count);
+end;
+
+rule "binner receive"
+  ctrl_to_binner.full
+==>
+begin
+  switch ctrl_to_binner.kind
+  case LOAD:
+    if binner.state != CLOSED then
+      error "LOAD while the binner is not closed";
+    endif;
+    binner.state    := LOADING;
+    binner.half     := ctrl_to_binner.half;
+    binner.accepted := 0;
+    counts[binner.half]     := 0;
+    written[binner.half]    := 0;
+    half_frame[binner.half] := ctrl_to_binner.frame;
+  else
+    error "binner received an unexpected message";
+  endswitch;
+  take(ctrl_to_binner);
+end;
+
+-- ============================================================================
+-- Frame control
+-- ============================================================================
+
+rule "swap"
+  ctrl.closed & ctrl.link_state = IDLE
+==>
+var
+  loaded : half_t;
+begin
+  loaded := ctrl.load_half;
+  owner[loaded]     := READER;
+  owner[1 - loaded] := BINNER;
+  ctrl.load_half    := 1 - loaded;
+  ctrl.linked_frame := ctrl.closed_frame;
+  ctrl.closed       := false;
+  undefine ctrl.closed_frame;
+  send(ctrl_to_binner, LOAD, 1 - loaded, ctrl.next_frame);
+
+  -- an empty frame is linked at once and leaves the valid flops alone
+  if counts[loaded] = 0 then
+    ctrl.link_state := LINKING;
+    send(ctrl_to_reader, LINK, loaded, ctrl.linked_frame);
+  else
+    ctrl.link_state := WAIT_COUNT;
+  endif;
+end;
+
+rule "clear valid flops"
+  ctrl.link_state = WAIT_COUNT & ctrl.in_flight[parity(ctrl.linked_frame)] = 0
+==>
+begin
+  send(ctrl_to_claim, CLEAR_VALID, 1 - ctrl.load_half, ctrl.linked_frame);
+  ctrl.link_state := CLEARING;
+end;
+
+rule "frame_ctrl receive from binner"
+  binner_to_ctrl.full
+==>
+begin
+  switch binner_to_ctrl.kind
+  case CLOSE:
+    if ctrl.closed then
+      error "CLOSE while a closed frame waits";
+    endif;
+    if binner_to_ctrl.half != ctrl.load_half then
+      error "CLOSE for a half that is not loading";
+    endif;
+    if binner_to_ctrl.frame != ctrl.next_frame then
+      error "frames closed out of order";
+    endif;
+    ctrl.closed       := true;
+    ctrl.closed_frame := ctrl.next_frame;
+    ctrl.next_frame   := next_of(ctrl.next_frame);
+  else
+    error "frame_ctrl received an unexpected message from the binner";
+  endswitch;
+  take(binner_to_ctrl);
+end;
+
+rule "frame_ctrl receive from claim table"
+  claim_to_ctrl.full
+==>
+begin
+  switch claim_to_ctrl.kind
+  case VALID_CLEARED:
+    if ctrl.link_state != CLEARING then
+      error "VALID_CLEARED while no clear is pending";
+    endif;
+    ctrl.link_state := LINKING;
+    send(ctrl_to_reader, LINK, 1 - ctrl.load_half, ctrl.linked_frame);
+  else
+    error "frame_ctrl received an unexpected message from the claim table";
+  endswitch;
+  take(claim_to_ctrl);
+end;
+
+rule "frame_ctrl receive from seed reader"
+  reader_to_ctrl.full
+==>
+begin
+  switch reader_to_ctrl.kind
+  case DONE:
+    if ctrl.link_state != LINKING then
+      error "DONE while no frame is linked";
+    endif;
+    ctrl.link_state := IDLE;
+    undefine ctrl.linked_frame;
+  else
+    error "frame_ctrl received an unexpected message from the seed reader";
+  endswitch;
+  take(reader_to_ctrl);
+end;
+
+-- ============================================================================
+-- Seed reader
+-- ============================================================================
+
+rule "seed reader receive"
+  ctrl_to_reader.full
+==>
+begin
+  switch ctrl_to_reader.kind
+  case LINK:
+    if reader.state != WAITING then
+      error "LINK while a frame is being linked";
+    endif;
+    if owner[ctrl_to_reader.half] != READER then
+      error "seed reader read the counts of a half it does not own";
+    endif;
+
+    -- frames in order, complete
+    if isundefined(last_linked) then
+      if ctrl_to_reader.frame != 0 then
+        error "first frame after reset is not frame 0";
+      endif;
+    elsif ctrl_to_reader.frame != next_of(last_linked) then
+      error "frames linked out of order";
+    endif;
+    if half_frame[ctrl_to_reader.half] != ctrl_to_reader.frame then
+      error "linked half holds another frame";
+    endif;
+    if written[ctrl_to_reader.half] != counts[ctrl_to_reader.half] then
+      error "frame linked before its last bank write";
+    endif;
+    last_linked := ctrl_to_reader.frame;
+
+    if counts[ctrl_to_reader.half] = 0 then
+      send(reader_to_ctrl, DONE, ctrl_to_reader.half, ctrl_to_reader.frame);
+    else
+      reader.state := PARTNER;
+      reader.half  := ctrl_to_reader.half;
+      reader.frame := ctrl_to_reader.frame;
+      reader.seeds := counts[ctrl_to_reader.half];
+      reader.next  := 0;
+    endif;
+  else
+    error "seed reader received an unexpected message";
+  endswitch;
+  take(ctrl_to_reader);
+end;
+
+rule "partner row read"
+  reader.state = PARTNER
+==>
+begin
+  if owner[reader.half] != READER then
+    error "partner row read from a half the seed reader does not own";
+  endif;
+  if claim.used = LANE_DEPTH then
+    error "more seeds in flight than the lanes hold";
+  endif;
+  claim.lane[claim.used].frame  := reader.frame;
+  claim.lane[claim.used].parity := parity(reader.frame);
+  claim.used := claim.used + 1;
+  ctrl.in_flight[parity(reader.frame)] := ctrl.in_flight[parity(reader.frame)] + 1;
+  reader.state := NEIGHBOR;
+end;
+
+rule "neighbor row and counts read"
+  reader.state = NEIGHBOR
+==>
+begin
+  if owner[reader.half] != READER then
+    error "neighbor row read from a half the seed reader does not own";
+  endif;
+  reader.next := reader.next + 1;
+  if reader.next = reader.seeds then
+    send(reader_to_ctrl, DONE, reader.half, reader.frame);
+    reader.state := WAITING;
+    undefine reader.half;
+    undefine reader.frame;
+    undefine reader.seeds;
+    undefine reader.next;
+  else
+    reader.state := PARTNER;
+  endif;
+end;
+
+-- ============================================================================
+-- Claim table
+-- ============================================================================
+
+rule "claim write"
+  claim.used > 0
+==>
+var
+  seed : seed_t;
+begin
+  seed := claim.lane[0];
+  if isundefined(claim.epoch[seed.parity]) then
+    error "claim of a frame whose valid flops were never cleared";
+  elsif claim.epoch[seed.parity] != seed.frame then
+    error "claim read valid flops that belong to another frame";
+  endif;
+  for i: lane_t do
+    if i < LANE_DEPTH - 1 then
+      claim.lane[i] := claim.lane[i + 1];
+    endif;
+  endfor;
+  undefine claim.lane[LANE_DEPTH - 1];
+  claim.used := claim.used - 1;
+  ctrl.in_flight[seed.parity] := ctrl.in_flight[seed.parity] - 1;
+end;
+
+rule "claim table receive"
+  ctrl_to_claim.full
+==>
+begin
+  switch ctrl_to_claim.kind
+  case CLEAR_VALID:
+    for i: lane_t do
+      if i < claim.used then
+        if claim.lane[i].parity = parity(ctrl_to_claim.frame) then
+          error "valid flops cleared under a seed in flight";
+        endif;
+      endif;
+    endfor;
+    claim.epoch[parity(ctrl_to_claim.frame)] := ctrl_to_claim.frame;
+    send(claim_to_ctrl, VALID_CLEARED, ctrl_to_claim.half, ctrl_to_claim.frame);
+  else
+    error "claim table received an unexpected message";
+  endswitch;
+  take(ctrl_to_claim);
+end;
+
+-- ============================================================================
+-- Core reset
+-- ============================================================================
+
+rule "core reset"
+  resets_left > 0
+==>
+begin
+  core_reset();
+  resets_left := 0;
+end;
+
+-- ============================================================================
+-- Invariants
+-- ============================================================================
+
+invariant "one owner a half"
+  owner[0] = NOBODY | owner[0] != owner[1];
+
+invariant "binner owns its half until the close"
+  binner.state != CLOSED -> owner[binner.half] = BINNER;
+
+invariant "seed reader owns its half while walking"
+  reader.state != WAITING -> owner[reader.half] = READER;
+
+invariant "no frame closed before its last bank write"
+  ctrl.closed ->
+    !(holds_frame(binner.skid, ctrl.closed_frame) |
+      holds_frame(binner.bank, ctrl.closed_frame) |
+      holds_frame(binner.count, ctrl.closed_frame));
+
+-- ============================================================================
+-- Coverage
+-- ============================================================================
+
+cover "swap waits for seeds of its parity"
+  ctrl.link_state = WAIT_COUNT & ctrl.in_flight[parity(ctrl.linked_frame)] > 0;
+
+cover "marker right behind a read-modify-write"
+  binner.bank.full & binner.bank.kind = RMW & binner.skid.full & binner.skid.kind = TOKEN;
+
+cover "close while the last seed is in flight"
+  ctrl.closed & reader.state = NEIGHBOR & reader.next + 1 = reader.seeds;
+
+cover "seeds of both parities in flight"
+  ctrl.in_flight[0] > 0 & ctrl.in_flight[1] > 0;
+
+cover "seeds in flight after a core reset"
+  resets_left = 0 & claim.used > 0;
