@@ -1,0 +1,335 @@
+// ============================================================================
+// claim_table.sv    Claim words, frame-parity flags and link decision
+// ============================================================================
+
+module claim_table (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  // Seed tags, one cycle after the partner row reaches the lanes
+  input  logic        tag_push,
+  input  logic [7:0]  tag_seed_bin,
+  input  logic [2:0]  tag_seed_slot,
+  input  logic        tag_side,
+  input  logic [15:0] tag_frame,
+  input  logic [7:0]  tag_cut,
+
+  // Compare tree
+  output logic        tree_first,
+  output logic        tree_second,
+  input  logic        tree_strobe,
+  input  logic        tree_found,
+  input  logic [7:0]  tree_chi2,
+  input  logic [2:0]  tree_slot,
+  input  logic        tree_row,
+
+  // Frame control
+  input  logic        clear_strobe,
+  input  logic        clear_parity,
+  output logic        retire,
+  output logic        retire_parity,
+  output logic        busy,
+
+  // Record
+  output logic        record_valid,
+  output logic [47:0] record_data
+);
+
+  // ==========================================================================
+  // Seed timing
+  // ==========================================================================
+
+  // Bit k is set k+2 cycles after the partner row was read. Bits 8 and 9
+  // mark the two rows at the compare tree, bit 10 the claim read, bit 11 the
+  // tree result, bit 12 the claim write and bit 13 the record.
+  logic [13:0] marker;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      marker <= 14'd0;
+    else
+      marker <= {marker[12:0], tag_push};
+  end
+
+  assign tree_first  = marker[8];
+  assign tree_second = marker[9];
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (tree_strobe == marker[11]);
+  end
+
+  // ==========================================================================
+  // Tag queue
+  // ==========================================================================
+
+  logic [35:0] tag_entry [8];
+  logic [2:0]  tag_write_pointer;
+  logic [2:0]  tag_read_pointer;
+  logic [35:0] tag_head;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_write_pointer <= 3'd0;
+      tag_read_pointer  <= 3'd0;
+    end else begin
+      if (tag_push)
+        tag_write_pointer <= tag_write_pointer + 3'd1;
+      if (marker[9])
+        tag_read_pointer <= tag_read_pointer + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_push)
+      tag_entry[tag_write_pointer] <= {tag_seed_bin, tag_seed_slot, tag_side, tag_frame, tag_cut};
+  end
+
+  assign tag_head = tag_entry[tag_read_pointer];
+
+  // ==========================================================================
+  // Claim read
+  // ==========================================================================
+
+  // The partner and neighbor bins differ in the phase-bin LSB, so they sit
+  // in different claim SRAMs and are read together.
+  logic [7:0]  read_seed_bin;
+  logic [2:0]  read_seed_slot;
+  logic [15:0] read_frame;
+  logic [7:0]  read_cut;
+  logic [7:0]  read_partner_bin;
+  logic [7:0]  read_neighbor_bin;
+  logic [6:0]  read_address [2];
+
+  logic [7:0]  head_bin;
+  logic        head_side;
+  logic [7:0]  head_partner;
+  logic [7:0]  head_neighbor;
+
+  assign head_bin      = tag_head[35:28];
+  assign head_side     = tag_head[24];
+  assign head_partner  = {~head_bin[7:4], head_bin[3:0] + 4'd8};
+  assign head_neighbor = {~head_bin[7:4], head_bin[3:0] + (head_side ? 4'd9 : 4'd7)};
+
+  always_ff @(posedge clk) begin
+    if (marker[9]) begin
+      read_seed_bin     <= head_bin;
+      read_seed_slot    <= tag_head[27:25];
+      read_frame        <= tag_head[23:8];
+      read_cut          <= tag_head[7:0];
+      read_partner_bin  <= head_partner;
+      read_neighbor_bin <= head_neighbor;
+      if (head_partner[0]) begin
+        read_address[1] <= {head_partner[7:4], head_partner[3:1]};
+        read_address[0] <= {head_neighbor[7:4], head_neighbor[3:1]};
+      end else begin
+        read_address[0] <= {head_partner[7:4], head_partner[3:1]};
+        read_address[1] <= {head_neighbor[7:4], head_neighbor[3:1]};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Frame-parity flags
+  // ==========================================================================
+
+  logic [255:0] flag_even;
+  logic [255:0] flag_odd;
+  logic         flag_partner;
+  logic         flag_neighbor;
+  logic         read_parity;
+
+  assign read_parity = read_frame[0];
+
+  always_ff @(posedge clk) begin
+    flag_partner  <= read_parity ? flag_odd[read_partner_bin]  : flag_even[read_partner_bin];
+    flag_neighbor <= read_parity ? flag_odd[read_neighbor_bin] : flag_even[read_neighbor_bin];
+  end
+
+  // ==========================================================================
+  // Claim SRAMs
+  // ==========================================================================
+
+  logic [63:0] claim_read_data [2];
+  logic        write_valid;
+  logic [7:0]  write_bin;
+  logic [63:0] write_word;
+  logic        write_parity;
+
+  for (genvar sram = 0; sram < 2; sram++) begin : g_claim
+    logic read_enable;
+    logic write_enable;
+
+    assign read_enable  = marker[10] && !scan_en;
+    assign write_enable = write_valid && (write_bin[0] == 1'(sram)) && !scan_en;
+
+    claim_ram u_claim (
+      .clk           (clk),
+      .read_enable   (read_enable),
+      .read_address  (read_address[sram]),
+      .read_data     (claim_read_data[sram]),
+      .write_enable  (write_enable),
+      .write_address ({write_bin[7:4], write_bin[3:1]}),
+      .write_data    (write_word)
+    );
+  end
+
+  // ==========================================================================
+  // Compare
+  // ==========================================================================
+
+  logic [7:0]  compare_seed_bin;
+  logic [2:0]  compare_seed_slot;
+  logic [15:0] compare_frame;
+  logic [7:0]  compare_cut;
+  logic [7:0]  compare_partner_bin;
+  logic [7:0]  compare_neighbor_bin;
+  logic        compare_parity;
+
+  always_ff @(posedge clk) begin
+    if (marker[10]) begin
+      compare_seed_bin     <= read_seed_bin;
+      compare_seed_slot    <= read_seed_slot;
+      compare_frame        <= read_frame;
+      compare_cut          <= read_cut;
+      compare_partner_bin  <= read_partner_bin;
+      compare_neighbor_bin <= read_neighbor_bin;
+    end
+  end
+
+  assign compare_parity = compare_frame[0];
+
+  // The previous seed's write lands at the edge that read this seed's words,
+  // so that word is taken from the write register instead. The match is
+  // found in the read cycle, while that write is presented.
+  logic [63:0] partner_stored;
+  logic [63:0] neighbor_stored;
+  logic [63:0] partner_word;
+  logic [63:0] neighbor_word;
+  logic        forward_partner;
+  logic        forward_neighbor;
+
+  always_ff @(posedge clk) begin
+    forward_partner  <= write_valid && (write_parity == read_parity) && (write_bin == read_partner_bin);
+    forward_neighbor <= write_valid && (write_parity == read_parity) && (write_bin == read_neighbor_bin);
+  end
+
+  assign partner_stored  = compare_partner_bin[0]  ? claim_read_data[1] : claim_read_data[0];
+  assign neighbor_stored = compare_neighbor_bin[0] ? claim_read_data[1] : claim_read_data[0];
+
+  always_comb begin
+    if (forward_partner)
+      partner_word = write_word;
+    else if (flag_partner)
+      partner_word = partner_stored;
+    else
+      partner_word = {64{1'b1}};
+
+    if (forward_neighbor)
+      neighbor_word = write_word;
+    else if (flag_neighbor)
+      neighbor_word = neighbor_stored;
+    else
+      neighbor_word = {64{1'b1}};
+  end
+
+  logic [63:0] winner_word;
+  logic [7:0]  winner_bin;
+  logic [7:0]  old_claim;
+  logic        accept;
+  logic [63:0] updated_word;
+
+  assign winner_word = tree_row ? neighbor_word : partner_word;
+  assign winner_bin  = tree_row ? compare_neighbor_bin : compare_partner_bin;
+  assign old_claim   = winner_word[8*tree_slot +: 8];
+  assign accept      = tree_found && (tree_chi2 < compare_cut) && (tree_chi2 < old_claim);
+
+  always_comb begin
+    updated_word = winner_word;
+    updated_word[8*tree_slot +: 8] = tree_chi2;
+  end
+
+  // ==========================================================================
+  // Claim write
+  // ==========================================================================
+
+  logic        claim_found;
+  logic        claim_replaces;
+  logic [7:0]  claim_chi2;
+  logic [2:0]  claim_slot;
+  logic [7:0]  claim_seed_bin;
+  logic [2:0]  claim_seed_slot;
+  logic [15:0] claim_frame;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      write_valid <= 1'b0;
+    else
+      write_valid <= marker[11] && accept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (marker[11]) begin
+      write_bin       <= winner_bin;
+      write_word      <= updated_word;
+      write_parity    <= compare_parity;
+      claim_found     <= tree_found;
+      claim_replaces  <= accept && (old_claim != 8'hFF);
+      claim_chi2      <= tree_found ? tree_chi2 : 8'd255;
+      claim_slot      <= tree_slot;
+      claim_seed_bin  <= compare_seed_bin;
+      claim_seed_slot <= compare_seed_slot;
+      claim_frame     <= compare_frame;
+    end
+  end
+
+  assign retire        = marker[12];
+  assign retire_parity = claim_frame[0];
+
+  // Flags
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flag_even <= '0;
+      flag_odd  <= '0;
+    end else begin
+      if (clear_strobe && !clear_parity)
+        flag_even <= '0;
+      if (clear_strobe && clear_parity)
+        flag_odd <= '0;
+      if (write_valid && !write_parity)
+        flag_even[write_bin] <= 1'b1;
+      if (write_valid && write_parity)
+        flag_odd[write_bin] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(clear_strobe && write_valid && (clear_parity == write_parity)));
+  end
+
+  // ==========================================================================
+  // Record
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid <= 1'b0;
+      record_data  <= 48'd0;
+    end else begin
+      record_valid <= marker[12];
+      if (marker[12]) begin
+        record_data[47:37] <= {claim_seed_bin, claim_seed_slot};
+        record_data[36:26] <= claim_found ? {write_bin, claim_slot} : 11'd0;
+        record_data[25:18] <= claim_chi2;
+        record_data[17]    <= write_valid;
+        record_data[16]    <= claim_replaces;
+        record_data[15:0]  <= claim_frame;
+      end
+    end
+  end
+
+  assign busy = (marker != 14'd0);
+
+endmodule

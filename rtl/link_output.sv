@@ -1,0 +1,205 @@
+// ============================================================================
+// link_output.sv    Link stage, output queue and issue credits
+// ============================================================================
+
+module link_output (
+  input  logic        clk,
+  input  logic        rst,
+
+  // Records from the claim table
+  input  logic        record_valid,
+  input  logic [47:0] record_data,
+
+  // Link port
+  output logic        link_valid,
+  input  logic        link_ready,
+  output logic [47:0] link_data,
+
+  // Issue credits
+  input  logic        issue,
+  output logic        issue_credit,
+
+  // Counter events
+  output logic        count_link,
+  output logic        count_replace
+);
+
+  localparam int DEPTH = 16;
+
+  // ==========================================================================
+  // Link stage
+  // ==========================================================================
+
+  logic        stage_valid;
+  logic [47:0] stage_data;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= record_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid)
+      stage_data <= record_data;
+  end
+
+  assign count_link    = stage_valid && stage_data[17];
+  assign count_replace = stage_valid && stage_data[16];
+
+  // ==========================================================================
+  // Output queue
+  // ==========================================================================
+
+  // The queue is the output register, a spare register behind it and a
+  // FIFO. A record goes straight into the output register when nothing waits
+  // ahead of it. link_ready arrives late in the cycle, so both registers
+  // choose between values prepared from registers alone.
+  localparam int WAIT_DEPTH = DEPTH - 2;
+
+  logic        spare_valid;
+  logic [47:0] spare_data;
+  logic [47:0] wait_data [WAIT_DEPTH];
+  logic [3:0]  wait_read;
+  logic [3:0]  wait_write;
+  logic [3:0]  wait_count;
+  logic [47:0] wait_head;
+  logic        wait_any;
+  logic        pop;
+  logic        head_hold;
+
+  always_comb begin
+    wait_head = 48'd0;
+    for (int entry = 0; entry < WAIT_DEPTH; entry++) begin
+      if (wait_read == 4'(entry))
+        wait_head = wait_data[entry];
+    end
+  end
+
+  assign wait_any  = (wait_count != 4'd0);
+  assign pop       = link_valid && link_ready;
+  assign head_hold = link_valid && !link_ready;
+
+  // Next contents when the output register moves on
+  logic        move_head_valid;
+  logic [47:0] move_head_data;
+  logic        move_spare_valid;
+  logic [47:0] move_spare_data;
+  logic        move_wait_take;
+  logic        move_wait_push;
+
+  always_comb begin
+    move_head_valid  = spare_valid || stage_valid;
+    move_head_data   = spare_valid ? spare_data : stage_data;
+    move_spare_valid = spare_valid && (wait_any || stage_valid);
+    move_spare_data  = wait_any ? wait_head : stage_data;
+    move_wait_take   = spare_valid && wait_any;
+    move_wait_push   = stage_valid && spare_valid && wait_any;
+  end
+
+  // Next contents when it holds
+  logic        hold_spare_valid;
+  logic [47:0] hold_spare_data;
+  logic        hold_wait_push;
+
+  always_comb begin
+    hold_spare_valid = spare_valid || stage_valid;
+    hold_spare_data  = spare_valid ? spare_data : stage_data;
+    hold_wait_push   = stage_valid && spare_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_valid  <= 1'b0;
+      link_data   <= 48'd0;
+      spare_valid <= 1'b0;
+    end else if (head_hold) begin
+      spare_valid <= hold_spare_valid;
+    end else begin
+      link_valid  <= move_head_valid;
+      link_data   <= move_head_valid ? move_head_data : 48'd0;
+      spare_valid <= move_spare_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_hold)
+      spare_data <= hold_spare_data;
+    else
+      spare_data <= move_spare_data;
+  end
+
+  // Pointers for both outcomes
+  logic [3:0] read_step;
+  logic [3:0] write_step;
+  logic [3:0] move_read;
+  logic [3:0] move_write;
+  logic [3:0] move_count;
+  logic [3:0] hold_write;
+  logic [3:0] hold_count;
+
+  assign read_step  = (wait_read == 4'(WAIT_DEPTH - 1)) ? 4'd0 : wait_read + 4'd1;
+  assign write_step = (wait_write == 4'(WAIT_DEPTH - 1)) ? 4'd0 : wait_write + 4'd1;
+  assign move_read  = move_wait_take ? read_step : wait_read;
+  assign move_write = move_wait_push ? write_step : wait_write;
+  assign move_count = wait_count + {3'd0, move_wait_push} - {3'd0, move_wait_take};
+  assign hold_write = hold_wait_push ? write_step : wait_write;
+  assign hold_count = wait_count + {3'd0, hold_wait_push};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_read  <= 4'd0;
+      wait_write <= 4'd0;
+      wait_count <= 4'd0;
+    end else if (head_hold) begin
+      wait_write <= hold_write;
+      wait_count <= hold_count;
+    end else begin
+      wait_read  <= move_read;
+      wait_write <= move_write;
+      wait_count <= move_count;
+    end
+  end
+
+  // The credits keep the entry at the write pointer free whenever a record
+  // is in the link stage, so it is written whether or not it is kept.
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      for (int entry = 0; entry < WAIT_DEPTH; entry++) begin
+        if (wait_write == 4'(entry))
+          wait_data[entry] <= stage_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (wait_count <= 4'(WAIT_DEPTH));
+  end
+
+  // ==========================================================================
+  // Issue credits
+  // ==========================================================================
+
+  // Every issued seed holds a place from its partner read until its record
+  // leaves the port, so the queue can never overflow.
+  logic [4:0] occupancy;
+  logic [4:0] occupancy_kept;
+  logic [4:0] occupancy_popped;
+
+  assign occupancy_kept   = occupancy + {4'd0, issue};
+  assign occupancy_popped = occupancy_kept - 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      occupancy <= 5'd0;
+    else if (pop)
+      occupancy <= occupancy_popped;
+    else
+      occupancy <= occupancy_kept;
+  end
+
+  assign issue_credit = (occupancy < 5'(DEPTH));
+
+endmodule
