@@ -204,12 +204,12 @@ missing from the stream.
 
 The latency is counted from the ``clk`` edge at which the bin-store SRAMs
 capture the seed's partner-row address to the edge at which the record enters
-the output register, where ``link_valid`` becomes 1. It is 17 cycles for every
+the output register, where ``link_valid`` becomes 1. It is 18 cycles for every
 seed while the output queue is empty and ``link_ready`` is 1. The partner-row
 read is internal, so the latency is checked at that point inside the block.
 
 With ``link_ready`` held at 1, records follow the seed reader's schedule (the
-specification, section 9.3). Records of one bin are two cycles apart, and a
+specification, section 9.3). Records of one bin are four cycles apart, and a
 seed-bin read between two bins adds one cycle.
 
 4.4 Backpressure
@@ -220,9 +220,9 @@ in order when it returns to 1. A seed is issued only when the queue has room
 for every seed in flight, so issue stops once the queue and the pipeline
 together hold 16 records. No record is dropped or reordered.
 
-The pipeline takes 16 cycles to the link stage register whatever the
-backpressure. A record that waits in the queue reaches the port later than 17
-cycles after its partner-row read, so the 17-cycle figure holds only with the
+The pipeline takes 17 cycles to the link stage register whatever the
+backpressure. A record that waits in the queue reaches the port later than 18
+cycles after its partner-row read, so the 18-cycle figure holds only with the
 queue empty and ``link_ready`` at 1.
 
 While issue is stopped the linked frame cannot finish and the swap waits. Once
@@ -327,7 +327,7 @@ addresses read as 0 and ignore writes. Counters are 32 bits and wrap.
 =============  ==============  ======  ============  ==============================================
 Address        Name            Access  Reset         Contents
 =============  ==============  ======  ============  ==============================================
-0x000          ``ID``          RO      0x4C544C08    block identifier and lane count
+0x000          ``ID``          RO      0x4C544C04    block identifier and lane count
 0x001          ``STATUS``      RO      0             bit 0 commit pending, bit 1 linking,
                                                      bit 2 loading half (0 A, 1 B)
 0x002          ``COMMIT``      RW      0             write bit 0 = 1 to commit; reads bit 0 pending
@@ -542,9 +542,8 @@ winner is refused does not fall back to another candidate.
 ---------------------------------------
 
 A claim word holds the eight claims of one bin. Seeds reach the claim stage at
-most one every two cycles, and a claim's read, compare and write take two
-cycles, so only the previous seed's write can still be in flight. It is
-forwarded when it is to the same word and of the same frame parity. The
+most one every four cycles, and a claim's read, compare and write take two
+cycles, so every write reaches the SRAM before the next seed reads. The
 outcome is as if every claim were complete before the next seed reads, and
 two links to different slots of one bin both keep their claims.
 
@@ -557,7 +556,6 @@ the linked half, the flops of its parity are cleared only once no seed of that
 parity (frame N - 2) is in flight, and the first seed of frame N is not issued
 before. Seeds of frame N - 1 that are still in flight use the other parity and
 are unaffected, and all of them are judged before the first seed of frame N.
-Forwarding never crosses parities.
 
 The outcome is that every frame starts with all partners free, and a link
 never replaces a link of another frame.

@@ -7,20 +7,25 @@ Chirchiq-LTL recurling long-track linker
 
 Chirchiq-LTL pairs the track segments of one detector quadrant with the
 segments of their returning half-turn. It is a flat ASAP7 hard macro with one
-core clock at 1.06 GHz, about 55,000 standard cells and ten SRAM macros. The
+core clock at 1.06 GHz, about 58,000 standard cells and ten SRAM macros. The
 filter ASIC holds four of them, one per quadrant.
 
 A frame is handled in two phases. While frame N is loaded into one half of the
 bin store, frame N-1 is linked from the other half, and the halves swap when
 both are done. Every segment of the linked frame is a seed. For each seed the
-partner bin and one neighbor bin are read whole, so eight candidates per cycle
-reach eight match lanes. Each lane computes a chained scattering chi-square, a
-compare tree keeps the best candidate, and the claim table accepts the link
-only if it beats the partner's current claim. Every seed leaves one 48-bit
-record on the link stream, exactly 17 cycles after its partner row was read.
+partner bin and one neighbor bin are read whole, and each row of eight
+candidates is passed to four match lanes over two cycles. Each lane computes a
+chained scattering chi-square, a compare tree keeps the best candidate, and
+the claim table accepts the link only if it beats the partner's current
+claim. Every seed leaves one 48-bit record on the link stream, exactly 18
+cycles after its partner row was read.
 
 The level and top module are named ``chirchiq_ltl``. The lane count is the
-parameter ``LANES``, built at 8.
+parameter ``LANES``, built at 4. The first synthesis at eight lanes gave
+76,238 cells, of which 36,944 were in the lanes. Four lanes give about 57,800
+cells, which is nearer the planned 50,000, so the block is built with four
+lanes and links four candidate pairs per cycle. The count and the decision
+are recorded in the run records (cell count of the first synthesis).
 
 2 Ports
 =======
@@ -283,7 +288,9 @@ SS.
 ----------------
 
 A seed has sixteen candidates: eight in the partner row and eight in the
-neighbor row. Invalid candidates never win. The winner is the valid candidate
+neighbor row. They reach the compare tree in four groups of four, slots 0 to
+3 and then 4 to 7 of the partner row, then the same of the neighbor row, and
+the tree keeps a running best. Invalid candidates never win. The winner is the valid candidate
 with the lowest chi-square. Ties go to the lower slot number, and then to the
 partner row ahead of the neighbor row. A seed with no valid candidate has no
 winner.
@@ -298,10 +305,11 @@ winner's claim becomes its chi-square, the bin's valid flop for the parity is
 set, and the record's ``replaces`` bit is set if the old claim was not 8'hFF.
 The record then withdraws the link that last claimed the partner.
 
-Seeds reach the claim stage in issue order, at most one every two cycles. The
-read, compare and write of one seed take two cycles, so only the previous
-seed's write can still be in flight when the next seed reads. That write is
-forwarded when it is to the same word and of the same frame parity.
+Seeds reach the claim stage in issue order, at most one every four cycles.
+The read, compare and write of one seed take two cycles, so the previous
+seed's write reaches the SRAM two edges before the next seed's read, and no
+forwarding is needed. A read and a write of one word at the same edge never
+occur.
 
 8 Link record
 =============
@@ -357,18 +365,22 @@ nothing.
 
 The seed reader walks the occupied bins of the linked half in ascending order,
 and the slots of each bin in ascending order. It reads the next occupied bin
-one bin ahead into a double-buffered seed buffer, so the read port is never
-idle: ``S1 S2 P1 N1 S3 P2 N2 ...``, where ``S`` is a seed-bin read, ``P`` the
-partner row and ``N`` the neighbor row. A frame of ``n`` seeds in ``b``
-occupied bins is linked in ``2n + b`` cycles, which is eight candidate pairs
-per cycle.
+one bin ahead into a double-buffered seed buffer, so every row address comes
+from a register. The candidate register holds each row for two cycles, and
+lane k takes slot k in the first and slot k+4 in the second, so no row is read
+in the second cycle (marked ``'``): ``S1 S2 P1 P1' N1 N1' S3 P2 P2' N2 N2'
+...``, where ``S`` is a seed-bin read, ``P`` the partner row and ``N`` the
+neighbor row. A frame of ``n`` seeds in ``b`` occupied bins is linked in ``4n
++ b`` cycles, which is four candidate pairs per cycle.
 
 The sustained rate is measured over back-to-back frames with ``link_ready``
 held at 1. It is ``16 S / (T + 3 - B)``, where ``S`` is the number of seeds
 and ``B`` the number of occupied bins over all frames of the run, and ``T`` is
 the number of cycles from the first record of the first frame to the last
 record of the last frame. Every gap between frames, whether from loading, the
-swap or the walk, is counted in ``T``. The goal is at least 7.9.
+swap or the walk, is counted in ``T``. The designed rate at four lanes is
+4.0, and the testbench requires at least 3.95. The limit of 7.9 in the
+sign-off limits assumes eight lanes and stays listed as not met.
 
 A seed is issued only when the output queue has room for every seed in flight,
 so backpressure on the link stream delays issue and never drops or reorders
@@ -379,23 +391,26 @@ records.
 
 The latency is counted from the ``clk`` edge at which the bin-store SRAMs
 capture the partner-row address to the edge at which the record enters the
-output register. It is 17 cycles for every seed while the output queue is
-empty and ``link_ready`` is 1. The stages are shown below.
+output register. It is 18 cycles for every seed while the output queue is
+empty and ``link_ready`` is 1, the limit. The stages are shown below. The
+two extra cycles of the four-lane schedule are paid for by a compare tree that
+takes only one cycle after the last group of candidates.
 
 ========================================================  ======
 Stage                                                     Cycles
 ========================================================  ======
 SRAM read to candidate register, half mux                 1
+later groups of the partner and neighbor rows             3
 prediction and residuals                                  3
 scattering chain and chi-square                           6
-compare tree over two rows                                3
-claim read, compare and write, with forwarding            2
+compare tree, after the last group                        1
+claim read, compare and write                             2
 record into the link stage register                       1
 output register, with the queue empty                     1
-total                                                     17
+total                                                     18
 ========================================================  ======
 
-The latency to the link stage register (16 cycles) does not depend on data or
+The latency to the link stage register (17 cycles) does not depend on data or
 backpressure. While ``link_ready`` is 0 records wait in the 16-entry output
 queue, whose head is the output register, and leave in order, one per cycle
 once ``link_ready`` is 1. A record offered on the link stream stays unchanged
@@ -450,7 +465,7 @@ writes. Counters are 32 bits and wrap.
 =============  ==============  ======  ============  ==============================================
 Address        Name            Access  Reset         Contents
 =============  ==============  ======  ============  ==============================================
-0x000          ``ID``          RO      0x4C544C08    block identifier and lane count
+0x000          ``ID``          RO      0x4C544C04    block identifier and lane count
 0x001          ``STATUS``      RO      0             bit 0 commit pending, bit 1 linking,
                                                      bit 2 loading half (0 A, 1 B)
 0x002          ``COMMIT``      RW      0             write bit 0 = 1 to commit; reads bit 0 pending
@@ -493,8 +508,8 @@ port live must be at most 15% of that in the sustained workload.
 The outline is a rectangle of 1.4:1 sized for 54% utilization of cells and
 macros over the core. The eight bin-store SRAMs stand flush with the south
 core edge as four facing pairs. In pair k, SRAM k of half A is mirrored so
-that its pins face SRAM k of half B across a channel of about 10 um. Lanes k
-and k+4 are placed above pair k. The binner and bin counts are at the west
+that its pins face SRAM k of half B across a channel of about 10 um. Lane k,
+which takes slots k and k+4, is placed above pair k. The binner and bin counts are at the west
 end beside the segment pins, the claim SRAMs, claim logic and output queue at
 the east end beside the link pins, and the control port, register bank, scan
 ports and clock and reset pins on the north edge. Signals use M2 to M7, and

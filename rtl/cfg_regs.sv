@@ -37,7 +37,7 @@ module cfg_regs (
   output logic [383:0] active_coef
 );
 
-  localparam logic [31:0] IDENTIFIER     = 32'h4C544C08;
+  localparam logic [31:0] IDENTIFIER     = 32'h4C544C04;
   localparam logic [7:0]  RESET_CUT      = 8'hFF;
   localparam logic [9:0]  RESET_CZ       = 10'h100;
   localparam logic [9:0]  RESET_CPHI     = 10'h040;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module chirchiq_ltl #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   // Segments
   input  logic        seg_valid,
@@ -36,9 +36,9 @@ module chirchiq_ltl #(
   input  logic        cfg_rst_n
 );
 
-  // The bin is read whole, so only eight lanes are built
+  // A row of eight slots is taken over two cycles, so only four lanes are built
   always_comb
-    assert (LANES == 8);
+    assert (LANES == 4);
 
   // ==========================================================================
   // Resets
@@ -127,8 +127,8 @@ module chirchiq_ltl #(
   logic [511:0] read_data;
   logic         row_next;
   logic         row_valid;
-  logic [7:0]   cand_valid;
-  logic [511:0] cand_data;
+  logic [3:0]   cand_valid;
+  logic [255:0] cand_data;
   logic [255:0] seed_word;
   logic [39:0]  seed_cz;
   logic [39:0]  seed_cphi;
@@ -146,7 +146,8 @@ module chirchiq_ltl #(
   logic [LANES-1:0]   lane_valid;
   logic [8*LANES-1:0] lane_chi2;
   logic               tree_first;
-  logic               tree_second;
+  logic               tree_last;
+  logic [1:0]         tree_group;
   logic               tree_strobe;
   logic               tree_found;
   logic [7:0]         tree_chi2;
@@ -381,22 +382,20 @@ module chirchiq_ltl #(
     .tag_cut        (tag_cut)
   );
 
-  // Lanes k and k+4 share the seed clone of slice k
+  // Lane k takes slot k in the first cycle of a row and slot k+4 in the second
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    localparam int SLICE = lane % 4;
-
     match_lane u_lane (
       .clk       (lane_clk),
       .rst       (rst),
       .scan_en   (scan_en),
       .in_valid  (cand_valid[lane]),
       .in_row    (row_valid),
-      .in_seed   (seed_word[64*SLICE +: 64]),
+      .in_seed   (seed_word[64*lane +: 64]),
       .in_cand   (cand_data[64*lane +: 64]),
-      .in_cz     (seed_cz[10*SLICE +: 10]),
-      .in_cphi   (seed_cphi[10*SLICE +: 10]),
-      .in_weight (seed_weight[32*SLICE +: 32]),
-      .in_coef   (seed_coef[24*SLICE +: 24]),
+      .in_cz     (seed_cz[10*lane +: 10]),
+      .in_cphi   (seed_cphi[10*lane +: 10]),
+      .in_weight (seed_weight[32*lane +: 32]),
+      .in_coef   (seed_coef[24*lane +: 24]),
       .out_valid (lane_valid[lane]),
       .out_chi2  (lane_chi2[8*lane +: 8])
     );
@@ -409,7 +408,8 @@ module chirchiq_ltl #(
     .rst        (rst),
     .scan_en    (scan_en),
     .in_first   (tree_first),
-    .in_second  (tree_second),
+    .in_last    (tree_last),
+    .in_group   (tree_group),
     .in_valid   (lane_valid),
     .in_chi2    (lane_chi2),
     .out_strobe (tree_strobe),
@@ -430,7 +430,8 @@ module chirchiq_ltl #(
     .tag_frame     (tag_frame),
     .tag_cut       (tag_cut),
     .tree_first    (tree_first),
-    .tree_second   (tree_second),
+    .tree_last     (tree_last),
+    .tree_group    (tree_group),
     .tree_strobe   (tree_strobe),
     .tree_found    (tree_found),
     .tree_chi2     (tree_chi2),

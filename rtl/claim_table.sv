@@ -17,7 +17,8 @@ module claim_table (
 
   // Compare tree
   output logic        tree_first,
-  output logic        tree_second,
+  output logic        tree_last,
+  output logic [1:0]  tree_group,
   input  logic        tree_strobe,
   input  logic        tree_found,
   input  logic [7:0]  tree_chi2,
@@ -40,9 +41,12 @@ module claim_table (
   // Seed timing
   // ==========================================================================
 
-  // Bit k is set k+2 cycles after the partner row was read. Bits 8 and 9
-  // mark the two rows at the compare tree, bit 10 the claim read, bit 11 the
-  // tree result, bit 12 the claim write and bit 13 the record.
+  // Bit k is set k+2 cycles after the partner row was read. Bits 8 to 11
+  // mark the four candidate groups at the compare tree (partner row lower
+  // and upper half, then the neighbor row's), bit 9 also the tag read, bit
+  // 11 the claim read, bit 12 the tree result, bit 13 the claim write and
+  // the record. Seeds are issued at least four cycles apart, so one group is
+  // at the tree at a time.
   logic [13:0] marker;
 
   always_ff @(posedge clk) begin
@@ -52,32 +56,34 @@ module claim_table (
       marker <= {marker[12:0], tag_push};
   end
 
-  assign tree_first  = marker[8];
-  assign tree_second = marker[9];
+  assign tree_first = marker[8];
+  assign tree_last  = marker[11];
+  assign tree_group = {marker[10] | marker[11], marker[9] | marker[11]};
 
   always_ff @(posedge clk) begin
     if (!rst)
-      assert (tree_strobe == marker[11]);
+      assert (tree_strobe == marker[12]);
   end
 
   // ==========================================================================
   // Tag queue
   // ==========================================================================
 
-  logic [35:0] tag_entry [8];
-  logic [2:0]  tag_write_pointer;
-  logic [2:0]  tag_read_pointer;
+  // A tag waits until the read registers take it, so three are held at most
+  logic [35:0] tag_entry [4];
+  logic [1:0]  tag_write_pointer;
+  logic [1:0]  tag_read_pointer;
   logic [35:0] tag_head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_write_pointer <= 3'd0;
-      tag_read_pointer  <= 3'd0;
+      tag_write_pointer <= 2'd0;
+      tag_read_pointer  <= 2'd0;
     end else begin
       if (tag_push)
-        tag_write_pointer <= tag_write_pointer + 3'd1;
+        tag_write_pointer <= tag_write_pointer + 2'd1;
       if (marker[9])
-        tag_read_pointer <= tag_read_pointer + 3'd1;
+        tag_read_pointer <= tag_read_pointer + 2'd1;
     end
   end
 
@@ -134,8 +140,14 @@ module claim_table (
   // Frame-parity flags
   // ==========================================================================
 
+  // The lookup takes two edges, first the row of the partner's curvature
+  // bin, which the neighbor shares, then the two phase bins. The previous
+  // seed sets its flag no later than the edge that loads the read
+  // registers, and no flag of the seed's parity is cleared while the seed is
+  // in flight, so the row cannot change between the two edges.
   logic [255:0] flag_even;
   logic [255:0] flag_odd;
+  logic [15:0]  flag_row;
   logic         flag_partner;
   logic         flag_neighbor;
   logic         read_parity;
@@ -143,8 +155,9 @@ module claim_table (
   assign read_parity = read_frame[0];
 
   always_ff @(posedge clk) begin
-    flag_partner  <= read_parity ? flag_odd[read_partner_bin]  : flag_even[read_partner_bin];
-    flag_neighbor <= read_parity ? flag_odd[read_neighbor_bin] : flag_even[read_neighbor_bin];
+    flag_row      <= read_parity ? flag_odd[16*read_partner_bin[7:4] +: 16] : flag_even[16*read_partner_bin[7:4] +: 16];
+    flag_partner  <= flag_row[read_partner_bin[3:0]];
+    flag_neighbor <= flag_row[read_neighbor_bin[3:0]];
   end
 
   // ==========================================================================
@@ -161,7 +174,7 @@ module claim_table (
     logic read_enable;
     logic write_enable;
 
-    assign read_enable  = marker[10] && !scan_en;
+    assign read_enable  = marker[11] && !scan_en;
     assign write_enable = write_valid && (write_bin[0] == 1'(sram)) && !scan_en;
 
     claim_ram u_claim (
@@ -188,7 +201,7 @@ module claim_table (
   logic        compare_parity;
 
   always_ff @(posedge clk) begin
-    if (marker[10]) begin
+    if (marker[11]) begin
       compare_seed_bin     <= read_seed_bin;
       compare_seed_slot    <= read_seed_slot;
       compare_frame        <= read_frame;
@@ -200,36 +213,19 @@ module claim_table (
 
   assign compare_parity = compare_frame[0];
 
-  // The previous seed's write lands at the edge that read this seed's words,
-  // so that word is taken from the write register instead. The match is
-  // found in the read cycle, while that write is presented.
-  logic [63:0] partner_stored;
-  logic [63:0] neighbor_stored;
+  // The previous seed's claim write lands at least two edges ahead of this
+  // read, so the words come from the SRAMs without forwarding.
   logic [63:0] partner_word;
   logic [63:0] neighbor_word;
-  logic        forward_partner;
-  logic        forward_neighbor;
-
-  always_ff @(posedge clk) begin
-    forward_partner  <= write_valid && (write_parity == read_parity) && (write_bin == read_partner_bin);
-    forward_neighbor <= write_valid && (write_parity == read_parity) && (write_bin == read_neighbor_bin);
-  end
-
-  assign partner_stored  = compare_partner_bin[0]  ? claim_read_data[1] : claim_read_data[0];
-  assign neighbor_stored = compare_neighbor_bin[0] ? claim_read_data[1] : claim_read_data[0];
 
   always_comb begin
-    if (forward_partner)
-      partner_word = write_word;
-    else if (flag_partner)
-      partner_word = partner_stored;
+    if (flag_partner)
+      partner_word = compare_partner_bin[0] ? claim_read_data[1] : claim_read_data[0];
     else
       partner_word = {64{1'b1}};
 
-    if (forward_neighbor)
-      neighbor_word = write_word;
-    else if (flag_neighbor)
-      neighbor_word = neighbor_stored;
+    if (flag_neighbor)
+      neighbor_word = compare_neighbor_bin[0] ? claim_read_data[1] : claim_read_data[0];
     else
       neighbor_word = {64{1'b1}};
   end
@@ -266,11 +262,11 @@ module claim_table (
     if (rst)
       write_valid <= 1'b0;
     else
-      write_valid <= marker[11] && accept;
+      write_valid <= marker[12] && accept;
   end
 
   always_ff @(posedge clk) begin
-    if (marker[11]) begin
+    if (marker[12]) begin
       write_bin       <= winner_bin;
       write_word      <= updated_word;
       write_parity    <= compare_parity;
@@ -284,7 +280,7 @@ module claim_table (
     end
   end
 
-  assign retire        = marker[12];
+  assign retire        = marker[13];
   assign retire_parity = claim_frame[0];
 
   // Flags
@@ -318,8 +314,8 @@ module claim_table (
       record_valid <= 1'b0;
       record_data  <= 48'd0;
     end else begin
-      record_valid <= marker[12];
-      if (marker[12]) begin
+      record_valid <= marker[13];
+      if (marker[13]) begin
         record_data[47:37] <= {claim_seed_bin, claim_seed_slot};
         record_data[36:26] <= claim_found ? {write_bin, claim_slot} : 11'd0;
         record_data[25:18] <= claim_chi2;

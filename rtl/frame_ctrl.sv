@@ -69,23 +69,25 @@ module frame_ctrl (
   // Seeds in flight per parity
   // ==========================================================================
 
-  logic [3:0] inflight_even;
-  logic [3:0] inflight_odd;
+  // A seed counts for 16 cycles and seeds issue at least four cycles
+  // apart, so no more than four are in flight.
+  logic [2:0] inflight_even;
+  logic [2:0] inflight_odd;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      inflight_even <= 4'd0;
-      inflight_odd  <= 4'd0;
+      inflight_even <= 3'd0;
+      inflight_odd  <= 3'd0;
     end else begin
       if ((issue && !issue_parity) && !(retire && !retire_parity))
-        inflight_even <= inflight_even + 4'd1;
+        inflight_even <= inflight_even + 3'd1;
       else if (!(issue && !issue_parity) && (retire && !retire_parity))
-        inflight_even <= inflight_even - 4'd1;
+        inflight_even <= inflight_even - 3'd1;
 
       if ((issue && issue_parity) && !(retire && retire_parity))
-        inflight_odd <= inflight_odd + 4'd1;
+        inflight_odd <= inflight_odd + 3'd1;
       else if (!(issue && issue_parity) && (retire && retire_parity))
-        inflight_odd <= inflight_odd - 4'd1;
+        inflight_odd <= inflight_odd - 3'd1;
     end
   end
 
@@ -98,7 +100,7 @@ module frame_ctrl (
   logic clear_pending;
   logic clear_count_zero;
 
-  assign clear_count_zero = clear_parity ? (inflight_odd == 4'd0) : (inflight_even == 4'd0);
+  assign clear_count_zero = clear_parity ? (inflight_odd == 3'd0) : (inflight_even == 3'd0);
   assign clear_next       = clear_pending && clear_count_zero;
   assign issue_enable     = !clear_pending;
 
@@ -127,7 +129,7 @@ module frame_ctrl (
   // and the first seed of the new frame loads four edges later.
   logic quiet;
 
-  assign quiet = !linked_active && (inflight_even == 4'd0) && (inflight_odd == 4'd0);
+  assign quiet = !linked_active && (inflight_even == 3'd0) && (inflight_odd == 3'd0);
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -85,7 +85,6 @@ module link_output (
   logic        move_head_valid;
   logic [47:0] move_head_data;
   logic        move_spare_valid;
-  logic [47:0] move_spare_data;
   logic        move_wait_take;
   logic        move_wait_push;
 
@@ -93,19 +92,16 @@ module link_output (
     move_head_valid  = spare_valid || stage_valid;
     move_head_data   = spare_valid ? spare_data : stage_data;
     move_spare_valid = spare_valid && (wait_any || stage_valid);
-    move_spare_data  = wait_any ? wait_head : stage_data;
     move_wait_take   = spare_valid && wait_any;
     move_wait_push   = stage_valid && spare_valid && wait_any;
   end
 
   // Next contents when it holds
   logic        hold_spare_valid;
-  logic [47:0] hold_spare_data;
   logic        hold_wait_push;
 
   always_comb begin
     hold_spare_valid = spare_valid || stage_valid;
-    hold_spare_data  = spare_valid ? spare_data : stage_data;
     hold_wait_push   = stage_valid && spare_valid;
   end
 
@@ -123,11 +119,18 @@ module link_output (
     end
   end
 
+  // A full spare register keeps its record while the output register holds.
+  // Otherwise it loads the FIFO head or the link stage, which depend on
+  // registers alone, so link_ready reaches its data only as a load enable.
+  logic        spare_load;
+  logic [47:0] spare_next;
+
+  assign spare_load = !(spare_valid && head_hold);
+  assign spare_next = (spare_valid && wait_any) ? wait_head : stage_data;
+
   always_ff @(posedge clk) begin
-    if (head_hold)
-      spare_data <= hold_spare_data;
-    else
-      spare_data <= move_spare_data;
+    if (spare_load)
+      spare_data <= spare_next;
   end
 
   // Pointers for both outcomes

@@ -42,8 +42,8 @@ module seed_reader (
   // Lanes
   output logic         row_next,
   output logic         row_valid,
-  output logic [7:0]   cand_valid,
-  output logic [511:0] cand_data,
+  output logic [3:0]   cand_valid,
+  output logic [255:0] cand_data,
   output logic [255:0] seed_word,
   output logic [39:0]  seed_cz,
   output logic [39:0]  seed_cphi,
@@ -60,10 +60,14 @@ module seed_reader (
   output logic [7:0]   tag_cut
 );
 
-  localparam logic [1:0] OP_IDLE     = 2'd0;
-  localparam logic [1:0] OP_SEED     = 2'd1;
-  localparam logic [1:0] OP_PARTNER  = 2'd2;
-  localparam logic [1:0] OP_NEIGHBOR = 2'd3;
+  // Each row read is followed by a hold cycle without a read, because the
+  // lanes take a row over two cycles
+  localparam logic [2:0] OP_IDLE          = 3'd0;
+  localparam logic [2:0] OP_SEED          = 3'd1;
+  localparam logic [2:0] OP_PARTNER       = 3'd2;
+  localparam logic [2:0] OP_NEIGHBOR      = 3'd3;
+  localparam logic [2:0] OP_PARTNER_HOLD  = 3'd6;
+  localparam logic [2:0] OP_NEIGHBOR_HOLD = 3'd7;
 
   function automatic logic [3:0] first_set(input logic [15:0] bits);
     logic [3:0] index;
@@ -208,17 +212,20 @@ module seed_reader (
   // Read scheduling
   // ==========================================================================
 
-  // Every cycle issues one read of the linked half: the neighbor row right
-  // after a partner row, else a seed-bin read into a free buffer entry, else
-  // the next seed's partner row.
-  logic [1:0]  op_kind;
+  // A seed takes four cycles: partner row, hold, neighbor row, hold. Any
+  // other cycle reads a seed bin into a free buffer entry, else the next
+  // seed's partner row.
+  logic [2:0]  op_kind;
   logic [7:0]  op_address;
   logic        op_half;
   logic        op_entry;
   logic [2:0]  op_slot;
   logic [7:0]  op_seed_bin;
 
+  logic        partner_hold_due;
   logic        neighbor_due;
+  logic        neighbor_hold_due;
+  logic        row_busy;
   logic        item_allowed;
   logic        pull;
   logic        issue_ready;
@@ -232,18 +239,21 @@ module seed_reader (
   logic        linked_parity;
 
   assign linked_parity = linked_frame[0];
-  assign neighbor_due  = (op_kind == OP_PARTNER);
+  assign partner_hold_due  = (op_kind == OP_PARTNER);
+  assign neighbor_due      = (op_kind == OP_PARTNER_HOLD);
+  assign neighbor_hold_due = (op_kind == OP_NEIGHBOR);
+  assign row_busy          = partner_hold_due || neighbor_due || neighbor_hold_due;
 
   // Bins of the next frame may be read from the swap edge on
   assign item_allowed = (item_count != 2'd0)
                      && ((linked_active && (item_parity[0] == linked_parity))
                       || (swap && (item_parity[0] == loading_parity)));
 
-  assign pull        = !neighbor_due && item_allowed && !entry_valid[tail];
+  assign pull        = !row_busy && item_allowed && !entry_valid[tail];
   assign issue_ready = entry_valid[head] && entry_counted[head]
                     && (entry_next[head] < entry_count[head])
                     && issue_enable && issue_credit;
-  assign take_seed   = !neighbor_due && !pull && issue_ready;
+  assign take_seed   = !row_busy && !pull && issue_ready;
   assign item_pop    = pull;
 
   // Partner and neighbor rows
@@ -257,8 +267,12 @@ module seed_reader (
   always_ff @(posedge clk) begin
     if (rst) begin
       op_kind <= OP_IDLE;
+    end else if (partner_hold_due) begin
+      op_kind <= OP_PARTNER_HOLD;
     end else if (neighbor_due) begin
       op_kind <= OP_NEIGHBOR;
+    end else if (neighbor_hold_due) begin
+      op_kind <= OP_NEIGHBOR_HOLD;
     end else if (pull) begin
       op_kind <= OP_SEED;
     end else if (take_seed) begin
@@ -328,7 +342,7 @@ module seed_reader (
   end
 
   // Outputs to the bin store and counts
-  assign read_valid   = (op_kind != OP_IDLE);
+  assign read_valid   = (op_kind == OP_SEED) || (op_kind == OP_PARTNER) || (op_kind == OP_NEIGHBOR);
   assign read_half    = op_half;
   assign read_address = op_address;
   assign count_half   = op_half;
@@ -343,6 +357,7 @@ module seed_reader (
   logic       load_valid;
   logic       load_entry;
   logic       row_pending;
+  logic       row_shift;
   logic       row_first;
   logic [3:0] row_count;
   logic       row_entry;
@@ -353,10 +368,12 @@ module seed_reader (
     if (rst) begin
       load_valid  <= 1'b0;
       row_pending <= 1'b0;
+      row_shift   <= 1'b0;
       row_first   <= 1'b0;
     end else begin
       load_valid  <= (op_kind == OP_SEED);
       row_pending <= (op_kind == OP_PARTNER) || (op_kind == OP_NEIGHBOR);
+      row_shift   <= row_pending;
       row_first   <= (op_kind == OP_PARTNER);
     end
   end
@@ -381,38 +398,62 @@ module seed_reader (
   // Candidate register
   // ==========================================================================
 
-  // Slots at or above the row count are zeroed, so unwritten words never
-  // reach the lanes.
+  // The lanes take the lower half of a row in its first cycle and the upper
+  // half in the second, when the upper register moves down. Every lane input
+  // thus comes straight from a register. Slots at or above the row count are
+  // zeroed, so unwritten words never reach the lanes.
+  logic [3:0]   upper_valid;
+  logic [255:0] upper_data;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       row_valid  <= 1'b0;
-      cand_valid <= 8'd0;
+      cand_valid <= 4'd0;
       cand_data  <= '0;
     end else if (row_pending) begin
       row_valid <= 1'b1;
-      for (int slot = 0; slot < 8; slot++) begin
-        if (4'(slot) < row_count) begin
-          cand_valid[slot]          <= 1'b1;
-          cand_data[64*slot +: 64]  <= read_data[64*slot +: 64];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (4'(lane) < row_count) begin
+          cand_valid[lane]         <= 1'b1;
+          cand_data[64*lane +: 64] <= read_data[64*lane +: 64];
         end else begin
-          cand_valid[slot]          <= 1'b0;
-          cand_data[64*slot +: 64]  <= 64'd0;
+          cand_valid[lane]         <= 1'b0;
+          cand_data[64*lane +: 64] <= 64'd0;
         end
       end
+    end else if (row_shift) begin
+      row_valid  <= 1'b1;
+      cand_valid <= upper_valid;
+      cand_data  <= upper_data;
     end else begin
       row_valid  <= 1'b0;
-      cand_valid <= 8'd0;
+      cand_valid <= 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_pending) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (4'(lane + 4) < row_count) begin
+          upper_valid[lane]         <= 1'b1;
+          upper_data[64*lane +: 64] <= read_data[64*(lane + 4) +: 64];
+        end else begin
+          upper_valid[lane]         <= 1'b0;
+          upper_data[64*lane +: 64] <= 64'd0;
+        end
+      end
     end
   end
 
   assign row_next = row_pending;
 
   // ==========================================================================
-  // Seed register and slice clones
+  // Seed register and lane clones
   // ==========================================================================
 
-  // One copy per slice, each with the active values of the seed's
-  // curvature bin, so a commit or a swap never reaches a seed in flight.
+  // One copy per lane, each with the active values of the seed's curvature
+  // bin, so a commit or a swap never reaches a seed in flight. The copies
+  // hold for the four cycles in which the lanes take the seed's rows.
   logic [63:0] selected_seed;
   logic [3:0]  seed_curvature;
 
@@ -449,8 +490,9 @@ module seed_reader (
   // Frame end and activity
   // ==========================================================================
 
-  // The linked frame is done when its scan is complete, no bin of it is
-  // queued or buffered, and its last neighbor row is being read.
+  // The linked frame is done when its scan is complete and no bin of it is
+  // queued or buffered. The last entry is freed as its last neighbor row is
+  // read, so the swap edge captures that row and its count.
   logic linked_scanned;
   logic linked_queued;
 
@@ -458,7 +500,7 @@ module seed_reader (
   assign linked_queued  = (item_count != 2'd0) && (item_parity[0] == linked_parity);
 
   assign frame_done = linked_active && linked_scanned && !linked_queued
-                   && !entry_valid[0] && !entry_valid[1] && (op_kind != OP_PARTNER);
+                   && !entry_valid[0] && !entry_valid[1];
 
   assign busy = scanning || scan_start || (item_count != 2'd0)
              || entry_valid[0] || entry_valid[1] || (op_kind != OP_IDLE)

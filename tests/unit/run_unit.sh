@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_unit.sh    Lane and compare tree unit tests
+# run_unit.sh    Unit tests and the top-level smoke test
 # ============================================================================
 
 set -euo pipefail
@@ -8,7 +8,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${UNIT_WORK:-$root/build/rtl_lane/unit}
 seed=${UNIT_SEED:-1}
-benches=${*:-match_lane compare_tree}
+benches=${*:-match_lane compare_tree chirchiq_ltl_smoke}
 
 # Clock gate: the wrapper once a model of its kit cell is in models/,
 # a behavioural model until then
@@ -33,16 +33,33 @@ for file in $clock_gate; do
 done
 echo "clock gate: $clock_gate"
 
+# The smoke test takes the whole design with its SRAM models, less the
+# clock gate files named above
+design_files() {
+  for file in $(cd "$root" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"); do
+    case " $clock_gate " in
+      *" $root/$file "*) ;;
+      *) echo "$root/$file" ;;
+    esac
+  done
+}
+macro_models="$root/models/fakeram_256x128.sv $root/models/fakeregfile_128x64.sv"
+
 status=0
 for unit in $benches; do
   folder=$work/$unit
   rm -rf "$folder"
   mkdir -p "$folder"
 
-  if ! verilator --binary --timing -j 4 -Wno-fatal \
+  case $unit in
+    chirchiq_ltl_smoke) sources="$macro_models $(design_files)" ;;
+    *)                  sources=$root/rtl/$unit.sv ;;
+  esac
+
+  if ! verilator --binary --timing --assert -j 4 -Wno-fatal \
       --x-assign unique --x-initial unique \
       --timescale 1ns/1ps --top-module "tb_$unit" --Mdir "$folder" -o "tb_$unit" \
-      $clock_gate "$root/rtl/$unit.sv" "$root/tests/unit/tb_$unit.sv" \
+      $clock_gate $sources "$root/tests/unit/tb_$unit.sv" \
       > "$folder/build.log" 2>&1; then
     tail -20 "$folder/build.log"
     echo "FAIL $unit: build"
@@ -57,7 +74,7 @@ for unit in $benches; do
     status=1
     continue
   fi
-  grep -E "^(PASS|corner|seeds)" "$folder/run.log"
+  grep -E "^(PASS|SMOKE PASS|FIGURE|records|corner|seeds)" "$folder/run.log"
 done
 
 exit $status

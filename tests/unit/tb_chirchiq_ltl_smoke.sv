@@ -55,7 +55,8 @@ module tb_chirchiq_ltl_smoke;
     .cfg_rst_n  (cfg_rst_n)
   );
 
-  int expect_latency = 17;
+  int  expect_latency = 18;
+  real minimum_rate   = 3.95;
   int errors = 0;
 
   task automatic fail(input string message);
@@ -211,6 +212,9 @@ module tb_chirchiq_ltl_smoke;
   // a record seen in cycle n entered the output register at edge n.
   int          cycle = 0;
   int          partner_edge [$];
+  int          partner_last = 0;
+  int          stage_edge [$];
+  int          stage_checked = 0;
   int          issued = 0;
   int          received = 0;
   int          first_record_edge = -1;
@@ -228,7 +232,7 @@ module tb_chirchiq_ltl_smoke;
 
   // Partner-row reads at the bank SRAM pins
   always @(negedge clk) begin
-    if (rst_n && (dut.u_seed_reader.op_kind == 2'd2)) begin
+    if (rst_n && dut.u_seed_reader.issue) begin
       logic [7:0] address;
       logic       enable;
       logic       write;
@@ -246,8 +250,30 @@ module tb_chirchiq_ltl_smoke;
       else if (!enable || write || (address != partner_of(expected_seed[issued][10:3])))
         fail($sformatf("partner read %0d: address %02x enable %0b write %0b, expected %02x",
                        issued, address, enable, write, partner_of(expected_seed[issued][10:3])));
+      // The claim table has no forwarding, which needs seeds four cycles apart
+      if ((issued > 0) && (cycle + 1 - partner_last < 4))
+        fail($sformatf("partner read %0d only %0d cycles after the last", issued, cycle + 1 - partner_last));
+      partner_last = cycle + 1;
       partner_edge.push_back(cycle + 1);
+      stage_edge.push_back(cycle + 1);
       issued++;
+    end
+  end
+
+  // Records at the link stage register, one edge ahead of the output
+  // register whatever the backpressure
+  always @(negedge clk) begin
+    if (rst_n && dut.u_link_output.stage_valid) begin
+      int capture;
+      if (stage_edge.size() == 0) begin
+        fail("link stage record without a partner read");
+      end else begin
+        capture = stage_edge.pop_front();
+        stage_checked++;
+        if (cycle - capture != expect_latency - 1)
+          fail($sformatf("link stage record %0d: latency %0d, expected %0d", stage_checked - 1,
+                         cycle - capture, expect_latency - 1));
+      end
     end
   end
 
@@ -328,6 +354,14 @@ module tb_chirchiq_ltl_smoke;
   always @(posedge clk)
     reset_edges = rst_n ? 0 : reset_edges + 1;
 
+  // The design's own assertions hold from the first core reset on, since
+  // registers start at random values
+  initial begin
+    $assertoff(0, dut);
+    wait (reset_edges >= 4);
+    $asserton(0, dut);
+  end
+
   always @(posedge cfg_clk)
     cfg_edges++;
 
@@ -365,6 +399,7 @@ module tb_chirchiq_ltl_smoke;
     real         rate;
 
     void'($value$plusargs("expect_latency=%d", expect_latency));
+    void'($value$plusargs("minimum_rate=%f", minimum_rate));
 
     // Phase one: link_ready high, three frames back to back
     frames.push_back(build_frame(60, 40, 0));
@@ -401,6 +436,8 @@ module tb_chirchiq_ltl_smoke;
     phase_one_records = received;
     rate = 16.0 * seeds_phase_one / real'(last_record_edge - first_record_edge + 3 - bins_phase_one);
     $display("FIGURE pairs_per_cycle %0.3f", rate);
+    if (rate < minimum_rate)
+      fail($sformatf("pairs per cycle %0.3f below %0.2f", rate, minimum_rate));
 
     check_latency = 1'b0;
     fork
@@ -468,11 +505,13 @@ module tb_chirchiq_ltl_smoke;
       fail($sformatf("%0d records, expected %0d", received, expected_seed.size()));
     if (latency_checked != phase_one_records)
       fail("latency was not checked on every phase-one record");
+    if (stage_checked != received)
+      fail($sformatf("link stage latency checked on %0d of %0d records", stage_checked, received));
     if (linked_total == 0)
       fail("no record was linked");
 
-    $display("records %0d, linked %0d, replaced %0d, dropped %0d, latency checked %0d",
-             received, linked_total, replaced_total, dropped_total, latency_checked);
+    $display("records %0d, linked %0d, replaced %0d, dropped %0d, latency checked %0d, at the link stage %0d",
+             received, linked_total, replaced_total, dropped_total, latency_checked, stage_checked);
     if (errors != 0)
       $fatal(1, "SMOKE FAIL (%0d errors)", errors);
     $display("SMOKE PASS");
