@@ -613,51 +613,21 @@ link streams follow the core reset alone. Whether a request that is
 unacknowledged when both resets are asserted is issued again is open
 (section 10).
 
-10 Open points
-==============
+10 Timing windows
+=================
 
-The specification does not yet settle the following points, which a
-testbench needs.
-
-1. Whether ``seg_ready`` must be 1 at edge 5 after ``rst_n`` rises, so that a
-   beat offered in the first cycle transfers at edge 6.
-2. Whether edges 4 and 5 are exact, or can be one later when ``rst_n`` changes
-   within the synchronizer's resolving window.
-3. The ``cfg_clk`` edges at which ``cfg_ack`` is forced to 0 after ``rst_n``
-   or ``cfg_rst_n`` falls, and at which the control domain sees each reset end.
-4. The fewest and most ``cfg_clk`` cycles from ``cfg_req`` rising to
-   ``cfg_ack`` rising, and from ``cfg_req`` falling to ``cfg_ack`` falling.
-5. Whether a ``cfg_req`` that is 1 when a control reset ends is taken as a new
-   request, which repeats the access, and whether the control side waits for
-   the core's internal acknowledge to fall first. The same holds for an
-   unacknowledged request when both resets overlap.
-6. The cycles in which ``seg_ready`` is 0 around a read-modify-write, and
-   whether a segment dropped at a full bin costs a cycle.
-7. Whether ``seg_ready`` can be 1 between the marker beat and the close, and
-   the cycles from the marker to the first beat of the next frame when the
-   linked frame is already done.
-8. That ``link_valid`` stays 1 and ``link_data`` unchanged until the record is
-   taken, whether the output register is one of the 16 queue entries, and
-   whether the queue delivers one record in every cycle while ``link_ready``
-   is 1.
-9. What a shadow write does while a commit is pending. If it joins the copy,
-   a frame can again be linked with a half-updated set unless software waits
-   for ``STATUS`` bit 0 to clear.
-10. Whether the copy "at once" is also made when the last seeds in flight
-    drain, or only when ``COMMIT`` is written, and which frame first uses the
-    new set when a ``COMMIT`` write and a swap fall in one ``clk`` cycle.
-11. Whether the cut, ``cz`` and ``cphi`` travel down the pipeline with each
-    row as the weights do. If they do not, seeds of the previous frame still
-    in flight at a swap are judged with the new values.
-12. Whether ``LINKS`` and ``REPLACED`` count at the claim or at the transfer on
-    the link stream, and ``FRAMES`` at the marker or at the close.
-13. The read value of unused register bits, the sign extension of ``cphi`` on
-    a read, the effect of writing ``COMMIT`` bit 0 at 0 and of writing a
-    read-only register, and the exact meaning of ``STATUS`` bit 1 and the
-    edge at which bits 1 and 2 change.
-14. The chain lengths and the clock of each ``scan_in`` and ``scan_out``,
-    the levels of ``rst_n`` and ``cfg_rst_n`` during a shift, and whether
-    ``scan_out`` must be known after reset in ``func``, since a chain can end
-    on a register without reset.
-15. Whether the upstream block may drop ``seg_valid`` or change ``seg_data``
-    before a beat transfers.
+The windows that a testbench needs are fixed by the specification and are
+repeated here. ``seg_ready`` and ``link_valid`` fall by the fourth ``clk``
+edge after ``rst_n`` falls, and ``seg_ready`` rises at the fifth or sixth
+``clk`` edge after ``rst_n`` rises. ``cfg_ack`` is forced to 0 by the fourth
+``cfg_clk`` edge after either reset falls, and a request is taken from the
+fifth ``cfg_clk`` edge after the reset rises. Without a reset, ``cfg_ack``
+rises at most 8 ``cfg_clk`` cycles after ``cfg_req`` rises and falls at most
+8 cycles after ``cfg_req`` falls. After a beat filed into slot 4 to 7,
+``seg_ready`` is 0 for one cycle. ``seg_ready`` is 0 from the cycle after an
+end-of-frame beat is accepted until the swap. A record offered on the link
+stream stays unchanged until it is taken, and the sorter holds ``seg_valid``
+and ``seg_data`` until its beat is taken. The output register is the head of
+the 16-entry queue, which delivers one record a cycle while ``link_ready`` is
+1. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, both resets are held
+at 1 during a shift, and ``scan_out`` may be unknown in ``func``.

@@ -122,11 +122,24 @@ Every clock-gate enable is forced on while the synchronized core reset is
 asserted, so the synchronous reset reaches gated registers. The claim words in
 SRAM are not cleared, because the valid flops mark them as free.
 
-``seg_ready`` and ``link_valid`` are 0 from the fourth ``clk`` edge after
-``rst_n`` falls until the logic leaves reset, which is the fifth ``clk`` edge
-after ``rst_n`` rises. ``cfg_ack`` is 0 while either reset is seen in the
-control domain. A control reset alone leaves the core state, the registers
-and the links unchanged.
+The port timing around a reset is given below as a window, because the
+synchronizer can take one edge more when a reset input changes near a clock
+edge.
+
+=============================================  ==============================
+Event                                          Window
+=============================================  ==============================
+``seg_ready`` and ``link_valid`` fall          by the 4th ``clk`` edge after
+                                               ``rst_n`` falls
+``seg_ready`` rises after ``rst_n`` rises      at the 5th or 6th ``clk`` edge
+``cfg_ack`` forced to 0 after either reset     by the 4th ``cfg_clk`` edge
+falls
+first request taken after either reset rises   from the 5th ``cfg_clk`` edge
+=============================================  ==============================
+
+A beat or a request offered in the first cycle after a reset ends waits, and
+is taken once the port is ready. A control reset alone leaves the core state,
+the registers and the links unchanged.
 
 3.3 Scan
 --------
@@ -138,7 +151,11 @@ the other. ``scan_en`` drives the test enable of every clock gate, and forces
 every SRAM chip enable low. No chain ends on the first stage of a
 synchronizer. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1.
 In the RTL the ``scan_out`` ports are driven low, and the chains are inserted
-after the first placement.
+after the first placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+During a shift both resets are held inactive (1). ``scan_out`` is a test
+output, and in ``func`` it may show the value of a register that has no
+reset, so it is not one of the control outputs that must be known after
+reset.
 
 4 Segments and bins
 ===================
@@ -169,6 +186,10 @@ The phase bin ``pbin`` is ``phi[13:10]``.
 A bin has eight slots. The binner gives each segment the next free slot of its
 bin in the loading half, in arrival order. A segment that arrives at a full
 bin is dropped and counted in ``OVERFLOWS``, and is neither stored nor a seed.
+
+A plain write accepts a beat every cycle. After a beat that is filed into
+slot 4 to 7, ``seg_ready`` is 0 for one cycle while the read-modify-write
+completes. A dropped segment and an end-of-frame beat cost no extra cycle.
 
 4.3 Partner and neighbor bins
 -----------------------------
@@ -439,6 +460,13 @@ after the core reset ends, so the host never sees ``cfg_ack`` rise twice for
 one request. A control reset alone clears the control-side state; the core
 completes an access already in progress with the captured data and drops its
 acknowledge once the internal request is 0.
+
+Without a reset, ``cfg_ack`` rises at most 8 ``cfg_clk`` cycles after
+``cfg_req`` rises, and falls at most 8 cycles after ``cfg_req`` falls. The
+control side takes a new request only once the core's internal acknowledge
+of the last one is 0. A ``cfg_req`` that is still 1 when a control reset ends
+is taken as a new request, so its access is made again. A repeated write
+leaves the same value, and a repeated read returns the current value.
 
 10.2 Shadow and commit
 ----------------------
