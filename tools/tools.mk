@@ -1,0 +1,52 @@
+# ============================================================================
+# tools.mk    Tool commands, versions and thread counts
+# ============================================================================
+
+# Every tool run takes exactly this many threads.
+THREADS := 8
+
+# ============================================================================
+# Synthesis: gatesyn
+# ============================================================================
+
+SYNTH         := gatesyn
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
+SYNTH_SCRIPT  := tools/synth.tcl
+
+# $(call synthesize,LOG)
+synthesize = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
+
+# ============================================================================
+# Place and route: laypnr, on OpenROAD's commands
+# ============================================================================
+
+ROUTER         := laypnr
+ROUTER_VERSION := $(shell $(ROUTER) --version 2>/dev/null | head -1)
+
+# $(call route_script,SCRIPT,LOG)
+route_script = $(ROUTER) -exit -no_splash -no_init -threads $(THREADS) $(1) > $(2) 2>&1
+
+# ============================================================================
+# Pictures: OpenROAD's GUI, off screen
+# ============================================================================
+
+# $(call draw_script,SCRIPT,LOG)
+draw_script = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# ============================================================================
+# Equivalence: eqcheck
+# ============================================================================
+
+EQUIV := eqcheck
+
+# eqcheck refuses paths through links and inputs in its own folder, so it runs
+# in the real build folder with its inputs one level down.
+# $(call prove_equal,NETLIST,LOG)
+prove_equal = mkdir -p $(BUILD) && equiv=$$(realpath $(BUILD))/equiv \
+  && rm -rf $$equiv && mkdir -p $$equiv/in \
+  && cp -r $(SYNTH_DIR)/stages $$equiv/in/stages \
+  && $(SYNTH) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SYNTH_LIB_FILES)) \
+       --remove-port scan_out --threads $(THREADS) -o $$equiv/in/ref.v $(RTL_FILES) \
+       > $(2) 2>&1 \
+  && tclsh tools/eqcheck_job.tcl $(1) $$equiv $(DESIGN_NAME) $(THREADS) $(LIB_FILES) \
+  && cd $$equiv && $(EQUIV) --config job.yaml >> $(2) 2>&1
