@@ -1,0 +1,203 @@
+# ============================================================================
+# floorplan.tcl    Outline, macros and pins
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+
+require_constrained
+
+set db  [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# The scan stage turns every DFFHQN into the SDFH of the same drive, so the
+# core is sized for the scan flops' area.
+set utilization 0.54
+set aspect      1.4
+set core_margin 1.08
+set site        asap7sc7p5t
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
+    set master [$db findMaster SDFHx${drive}_$flavour]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach lib [$db getLibs] {
+  set site_master [$lib findSite $site]
+  if {$site_master ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site_master getWidth]) / $dbu}]
+set row_height [expr {double([$site_master getHeight]) / $dbu}]
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+                   [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+  -site $site
+
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# The rules stay in the database, so every later stage that adds cells only
+# runs global_connect.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set core [$block getCoreArea]
+set core_left   [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right  [expr {double([$core xMax]) / $dbu}]
+
+# ============================================================================
+# Bin-store SRAMs
+# ============================================================================
+
+# Four facing pairs stand on the south core edge, pair k being SRAM k of both
+# halves. SRAM k of half A is mirrored so that its pins, on the left edge of
+# the LEF, face those of half B across the channel. Neighbouring pairs stand
+# back to back, where neither has pins.
+set channel 10.0
+set keepout 2.0
+
+set bank_rams {}
+set claim_rams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128    { lappend bank_rams  $inst }
+    fakeregfile_128x64 { lappend claim_rams $inst }
+  }
+}
+if {[llength $bank_rams] != 8 || [llength $claim_rams] != 2} {
+  error "expected 8 bin-store and 2 claim SRAMs, found [llength $bank_rams] and [llength $claim_rams]"
+}
+
+set bank_master  [[lindex $bank_rams 0] getMaster]
+set claim_master [[lindex $claim_rams 0] getMaster]
+set bank_width   [expr {double([$bank_master getWidth]) / $dbu}]
+set claim_width  [expr {double([$claim_master getWidth]) / $dbu}]
+set claim_height [expr {double([$claim_master getHeight]) / $dbu}]
+set pair_width   [expr {2 * $bank_width + $channel}]
+
+# The pairs are centred between the west core edge and the claim SRAMs, so
+# the binner and the claim logic get bands of equal width at the two ends.
+set span       [expr {$core_right - $claim_width - $keepout - $core_left}]
+set pairs_left [expr {$core_left + ($span - 4 * $pair_width) / 2}]
+if {$pairs_left < $core_left + $keepout} {
+  error "core is too narrow for four SRAM pairs and the claim SRAMs"
+}
+
+foreach inst $bank_rams {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp {half\[([01])\].*sram\[([0-3])\]} $name -> half slot]} {
+    error "no half and slot in the name of $name"
+  }
+  set pair_left [expr {$pairs_left + $slot * $pair_width}]
+  if {$half == 0} {
+    set x $pair_left
+    set orientation MY
+  } else {
+    set x [expr {$pair_left + $bank_width + $channel}]
+    set orientation R0
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $orientation
+}
+
+# ============================================================================
+# Claim SRAMs
+# ============================================================================
+
+# Stacked on the east core edge with their pins facing west, next to the
+# claim logic and the output queue. Claim SRAM p holds the bins whose phase
+# LSB is p, so SRAM 0 is the lower one.
+set claim_left [expr {$core_right - $claim_width}]
+set row 0
+foreach name [lsort -dictionary [lmap inst $claim_rams {$inst getName}]] {
+  set y [expr {$core_bottom + $row * $claim_height}]
+  place_macro -macro_name $name -location [list $claim_left $y] -orientation R0
+  incr row
+}
+set claim_top [expr {$core_bottom + 2 * $claim_height}]
+
+# ============================================================================
+# Keep-outs
+# ============================================================================
+
+# The halo is recorded on each macro, and the tap stage cuts the rows by it.
+# Global placement ignores both, so a placement blockage covers each macro
+# with its halo as well.
+set halo [expr {round($keepout * $dbu)}]
+foreach inst [concat $bank_rams $claim_rams] {
+  $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst $halo $halo $halo $halo
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+require_legal_macros
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Segments on the west edge, links on the east edge above the claim SRAMs,
+# the rest on the north edge. Clocks and resets share the middle of the north
+# edge, with scan to their west and the control port to their east.
+set middle [expr {$die_width / 2}]
+set gap 6.0
+
+set segment_pins [lmap port [get_ports seg_*]  {get_name $port}]
+set link_pins    [lmap port [get_ports link_*] {get_name $port}]
+set scan_pins    [lmap port [get_ports scan_*] {get_name $port}]
+set root_pins    {clk rst_n cfg_clk cfg_rst_n}
+set config_pins  {}
+foreach port [get_ports cfg_*] {
+  if {[get_name $port] ni $root_pins} {
+    lappend config_pins [get_name $port]
+  }
+}
+
+set_io_pin_constraint -pin_names $segment_pins -region left:*
+set_io_pin_constraint -pin_names $link_pins \
+  -region right:[expr {$claim_top + $keepout + 1}]-[expr {$die_height - 1}]
+set_io_pin_constraint -pin_names $root_pins \
+  -region top:[expr {$middle - $gap}]-[expr {$middle + $gap}]
+set_io_pin_constraint -pin_names $root_pins -group -order
+set_io_pin_constraint -pin_names $scan_pins -region top:1-[expr {$middle - $gap}]
+set_io_pin_constraint -pin_names $config_pins \
+  -region top:[expr {$middle + $gap}]-[expr {$die_width - 1}]
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+# ============================================================================
+# Checkpoint
+# ============================================================================
+
+puts [format "utilization: %.1f%% of the core" [core_utilization]]
+write_checkpoint $::env(OUTPUT)
