@@ -84,3 +84,30 @@ u_counts_gate                   1         1          0.3
 ======================  =========  ========  ===========
 total                                 76238      22500.2
 ======================  =========  ========  ===========
+
+4 Lane count
+============
+
+The lane count is set from the first synthesis to whichever of 8 and 4 comes
+nearer the planned 50,000 cells. The eight-lane netlist held 76,238 cells, and
+taking four lanes out (4 x 4,618 cells) leaves about 57,800, so the estimates
+compare as follows.
+
+=======  ==============  ======================
+Lanes    Cells           Distance from 50,000
+=======  ==============  ======================
+8        76,238          26,238
+4        about 57,800    about 7,800
+=======  ==============  ======================
+
+``LANES`` is therefore 4, and the four-lane netlist came out at 58,204 cells.
+At four lanes each row takes two cycles, so the block links four candidate
+pairs per cycle, half the eight-lane rate. The sign-off limit of 7.9 pairs per
+cycle assumes eight lanes and stays listed as not met. The units outside the
+lanes, about 39,800 cells, are twice the plan's estimate. Most of it is flip-
+flops that the plan requires (the 2 x 256 bin counts, the double-buffered seed
+buffer, the shadow and active parameter tables and the claim valid flops) and
+the wide multiplexers that read them. ASAP7's flip-flops have only an
+inverted output, and keeping every register at its RTL polarity adds about one
+inverter per register, so 20,305 of the eight-lane netlist's cells were
+inverters.
