@@ -2,10 +2,10 @@
 ==================
 
 The half ownership and the claim table are checked by two Murphi models with
-rumur before the frame control and claim table RTL is written. The first model
-covers the messages between the binner, the seed reader, frame control and the
-claim table. The second model steps the claim pipeline cycle by cycle. Both
-check ownership, data, order and deadlock, and both are run by ``make model``
+rumur. The first model covers the messages between the binner, the seed
+reader, frame control and the claim table. The second model steps the claim
+pipeline edge by edge with the timing of the four-lane RTL. Both check
+ownership, data, order and deadlock, and both are run by ``make model``
 (``models/model.mk``), which is not part of CI. The target installs the Debian
 package ``rumur`` when it is missing, generates each verifier with two threads,
 compiles it with ``cc -O2 -mcx16`` and fails when a verifier reports an error,
@@ -35,12 +35,21 @@ Message            From, to                  Meaning
 
 A frame holds zero to two segments, each a plain write (slots 0 to 3) or a
 read-modify-write (slots 4 to 7), and ends with a marker beat. Each seed is
-read as a partner row and then a neighbor row. It is counted in its parity's
-seeds-in-flight count at the partner-row read and released at its claim write,
-both in the same step as the read or write, because they are strobes and not
+read as a partner row and then a neighbor row. The hold cycle after each row
+reads no SRAM, because the lanes take the upper half of the row from the
+candidate register, so the half is free once the last neighbor row has been
+captured and ``DONE`` is sent at that read. A seed is counted in its parity's
+seeds-in-flight count at the partner-row read and released at its claim
+stage, each in the same step as that event, because they are strobes and not
 messages. A core reset can occur once per run at any point and returns every
 unit to its reset state. All states reached before a reset are reached again
 after it with the reset spent, so deadlock detection stays complete.
+
+Every swap arms a clear of the new linked frame's parity, as ``frame_ctrl``
+does. The clear is sent when that parity's count is zero. A frame with seeds
+is linked only after ``VALID_CLEARED``, while an empty frame is linked at
+once, and its clear, if still pending at the next swap, is replaced by the
+clear of the next frame.
 
 The checks are listed below.
 
@@ -68,23 +77,53 @@ The model leaves out bins, slots and candidate data, the seed-bin reads, the
 output queue and issue credits, and the control port. Frame numbers are kept
 modulo 4. The valid-flop clear is a one-cycle strobe in the design and is
 modelled as a message with an acknowledge, because no seed of the new frame
-can reach the claim stage within that cycle.
+can reach the claim stage within that cycle. A swap in the very cycle in which
+an empty frame's clear is decided depends on cycle timing and is checked in
+the claim pipeline model (section 13.4).
 
 13.2 Claim pipeline model
 -------------------------
 
 ``models/claim_pipeline.m`` advances every register of the claim path on one
-rule per clock cycle. The seed reader issues a partner-row read at most every
-second cycle, and every frame with seeds starts with a seed-bin read. The
-partner-row read enters a 12-cycle delay line (the design's latency to the
-claim read). The claim read of both candidate words is issued in the next
-cycle, the compare result arrives one cycle later with the read data, and the
-compare and write follow one cycle after that, 15 cycles after the partner
-read. The previous seed's write is forwarded into the read when it is to the
-same word and of the same frame parity. Frame control counts the seeds of each
-parity from partner-row read to claim stage, and a swap into a parity clears
-that parity's valid flops only when the registered count is zero. The first
-seed is issued in the cycle after the clear.
+rule per ``clk`` edge. The seed reader is modelled by its operation register.
+A seed takes a partner-row read, a hold cycle, a neighbor-row read and a hold
+cycle, and the next partner-row read may be decided in that last hold cycle,
+so partner-row reads of one frame are at least four edges apart. Every frame
+with seeds starts with a seed-bin read, which may be decided in the swap cycle
+at the earliest, and its count is taken one edge later. Other seed-bin reads,
+issue-credit stalls and idle cycles are idle edges, and any edge may be idle.
+
+Each seed in flight carries its age, the number of edges since its
+partner-row read, and the claim path acts on it at the ages given below,
+which are those of ``claim_table.sv``. The compare result is fixed by the
+words and flags captured at edge 14, so the model folds edge 15 into edge 14.
+
+====  ===============================================================================
+Age   Event
+====  ===============================================================================
+0     partner-row address captured, seed counted in its parity's count
+2     neighbor-row address and counts captured, swap at the earliest after a last seed
+13    flag row of the partner's curvature bin sampled for the seed's parity
+14    both claim words read, flag bits taken from the row, winner and compare
+15    write registers loaded
+16    claim write and flag set, count released whether or not the seed writes, record
+18    record in the output register
+====  ===============================================================================
+
+The flag row holds the flags as they stand after edge 12, and the SRAM read
+returns the words as they stand after edge 13, since the register file gives
+old data on a write at the same edge. There is no forwarding.
+
+Frame control holds the registered counts and the ``clear_pending``,
+``clear_parity`` and ``clear_strobe`` registers of ``frame_ctrl.sv``. A swap
+sets ``clear_pending`` and loads the new frame's parity, an empty frame's swap
+included. The clear is decided when ``clear_pending`` is set and the
+registered count of that parity is zero, the strobe follows one edge later,
+and the flags are cleared at the edge after that. A seed is issued only while
+``clear_pending`` is 0. A frame with seeds is done from the cycle after its
+last seed's partner-row hold, so the swap falls at edge 2 of that seed at the
+earliest. An empty frame is done at its swap. The loading frame may close,
+empty or with seeds, at any edge after a swap.
 
 The model size is given below.
 
@@ -96,30 +135,30 @@ bins                       2, the partner and neighbor bins of every seed, one i
 slots                      2 a bin
 chi-square                 0, 1 or 2 with the cut at 2, free is 3
 seeds                      3 in one run
-frames                     4 in one run, each closed empty or with seeds at any cycle
+frames                     4 in one run, each closed empty or with seeds at any edge
 valid flops                2 bins x 2 parities
 seeds-in-flight counts     2
-idle cycles                any cycle may be idle (seed-bin reads, issue stalls)
 =========================  ==============================================================
 
 The claim SRAMs start with claims of 0, the strongest value, so a stale word
 read past a clear valid flop changes a result. The winner of a seed is chosen
-when its claim read is issued, since nothing earlier depends on it, which
-keeps the state count down by a factor of about 70. A run restarts when the
-last frame has drained.
+at its claim read, since nothing earlier depends on it. A run restarts when
+the last frame has drained and its clear is done.
 
-Every record is checked against a sequential claim table that is reset at the
-first record of each frame. The ``linked`` and ``replaces`` bits must equal
-the sequential result. No partner slot may be held by two live links of one
-frame, and a record with ``replaces`` set must withdraw a live link. Records
-must come in seed order and frames in increasing order. A valid flop that is
-set by a claim write and cleared by a swap at the same edge is an error.
-Stuttering deadlock detection is used, so a pipeline that waits forever is
-reported.
+Every record is checked at its claim read, where its fields are decided,
+against a sequential claim table that is reset at the first record of each
+frame. The ``linked`` and ``replaces`` bits must equal the sequential result.
+No partner slot may be held by two live links of one frame, and a record with
+``replaces`` set must withdraw a live link. Records must come in seed order
+and frames in increasing order. A valid flop that is set by a claim write and
+cleared by the strobe at the same edge is an error, as in the assertion of
+``claim_table.sv``. Stuttering deadlock detection is used, so a pipeline that
+waits forever is reported.
 
 The model leaves out the lanes, the compare tree, candidate validity, the
-output queue with its credits, the binner and the core reset. Seed-bin reads
-after the first of a frame are represented by idle cycles.
+output queue with its credits, the scanner, the binner and the core reset.
+The binner cannot close a frame on the edge after a swap, so the model allows
+more close timings than the design has.
 
 13.3 Results
 ------------
@@ -131,25 +170,82 @@ hand to check the size, and are not part of ``make model``.
 ===============================================  ===========  ===========  ========
 Model                                            States       Rules fired  Time
 ===============================================  ===========  ===========  ========
-``half_ownership``, 2 segments a frame           278,216      974,368      1 s
-``claim_pipeline``, 3 seeds, 4 frames            311,999      710,443      6 s
-``half_ownership``, 3 segments a frame           1,068,462    3,915,075    3 s
-``claim_pipeline``, 4 seeds, 5 frames            5,052,765    13,449,618   111 s
+``half_ownership``, 2 segments a frame           646,322      2,502,527    3 s
+``claim_pipeline``, 3 seeds, 4 frames            267,441      598,711      7 s
+``half_ownership``, 3 segments a frame           2,053,308    8,162,112    7 s
+``claim_pipeline``, 4 seeds, 5 frames            3,068,355    8,061,257    94 s
 ===============================================  ===========  ===========  ========
 
-The cover points that ``make model`` requires to be hit include a swap that
-waits for seeds of its parity, a marker right behind a read-modify-write, a
-close while the last seed of the linked frame is in flight, seeds of both
-parities in flight, seeds in flight after a core reset, a forwarded write and
-a replaced link.
+The cover points that ``make model`` requires to be hit are listed below.
+
+- A swap that waits for seeds of its parity, in both models.
+- Seeds of both parities in flight, in both models.
+- A marker right behind a read-modify-write.
+- A close while the last seed of the linked frame is in flight.
+- Seeds in flight after a core reset.
+- An empty frame's clear replaced at the next swap.
+- A claim write one edge before the next seed's flag lookup.
+- A replaced link.
+- A first seed ready to issue in the cycle of its frame's clear strobe.
+- A clear strobe while a new clear is pending.
 
 13.4 Findings
 -------------
 
-Both models were first written to the text of sections 9.1 and 9.2. Each
-first run gave one counterexample, and the text is made exact as follows.
+The claim pipeline model finds no error in the four-lane timing of the RTL.
+The margins at the shortest seed spacing are given below, with edges counted
+from the earlier seed's partner-row read. Each was confirmed by moving one
+event in a copy of the model (section 13.5).
 
-**Marker and seg_ready.** Section 9.1 holds ``seg_ready`` at 0 only while a
+=======================================  ==============================  ===========
+Path                                     Edges                           Spare edges
+=======================================  ==============================  ===========
+previous seed's flag to the flag lookup  set at 16, sampled at 17        0
+previous seed's word to the claim read   written at 16, read at 18       1
+count release to the flag clear          released at 16, cleared at 18   1
+=======================================  ==============================  ===========
+
+The flag path has no spare edge, so any earlier lookup or later claim write
+breaks it first. Partner-row reads of different frames are at least six edges apart, because
+of the seed-bin read after the swap, and the first partner-row read of a frame
+falls at least one edge after its clear. A scratch copy with an invariant
+showed that six edges are reached.
+
+**Empty frame clear.** Section 9.2 says that an empty frame clears nothing,
+but ``frame_ctrl`` arms a clear at every swap. The clear of an empty frame
+waits for its parity's count like any other and does no harm. When the next
+swap falls in the cycle in which that clear is decided, ``clear_parity`` is
+reloaded at the same edge as ``clear_strobe`` is set, and the strobe clears
+the flags of the next frame's parity. The previous frame of that parity may
+still have seeds in flight. The model reaches this case (edge numbers from
+the start of the run).
+
+::
+
+    edge 3      frame 0, seed 0, partner-row read
+    edge 16     frame 1, seed 1, partner-row read
+    edge 18     frame 2 (empty) swaps in, parity-0 count still 1
+    edge 19     seed 0 releases the parity-0 count
+    edge 20     frame 3 swaps in while the frame 2 clear is decided
+    edge 21     the strobe clears the parity-1 flags, seed 1 is at age 5
+
+No result changes. The stray clear falls two edges after the last release of
+the empty frame's parity, that is at edge 18 of the last seed two frames
+back. The previous frame's first partner-row read comes at least six edges
+after that seed's, so its first claim write falls at edge 22 at the earliest.
+Until then every flag of its parity is still clear from its own swap, and the
+stray clear changes nothing, with four edges of margin. By the binner's
+pipeline a single-marker frame can close five edges after a swap, so the case
+can also occur in the design. A copy of the model in which an empty frame
+arms no clear, as section 9.2 reads, finds no error either, and only leaves
+the cover point of this case unhit.
+
+**Found on the eight-lane pipeline.** The following two counterexamples came
+from the first runs of both models, written to the text of sections 9.1 and
+9.2 when the block had eight lanes, one seed every two cycles and forwarding
+of the previous seed's claim write. The text was made exact as follows.
+
+*Marker and seg_ready.* Section 9.1 held ``seg_ready`` at 0 only while a
 closed frame waits for the swap. The half ownership model then accepted a
 beat behind the marker and wrote it into the closing frame's half.
 
@@ -163,9 +259,10 @@ beat behind the marker and wrote it into the closing frame's half.
 ``seg_ready`` must therefore be 0 from the cycle after a marker beat is
 accepted until the swap.
 
-**Seeds-in-flight count.** Section 9.2 counts a seed until its claim write.
+*Seeds-in-flight count.* Section 9.2 counted a seed until its claim write.
 A seed that is rejected, or has no winner, makes no write, and the claim
-pipeline model deadlocked (cycle numbers from the start of the run).
+pipeline model deadlocked (cycle numbers from the start of the run, with the
+eight-lane latency).
 
 ::
 
@@ -176,65 +273,70 @@ pipeline model deadlocked (cycle numbers from the start of the run).
     cycle 17    frame 3 (parity 1) swaps in and waits for the count
     cycle 18    seed 0 is rejected, no write, the count stays at 1 for good
 
-Every seed must leave the count in its claim-stage write cycle, whether or not
-it writes.
+Every seed must leave the count in its claim-stage cycle, whether or not it
+writes.
 
-The following points were decided while writing the models, without a
-counterexample.
-
-- An empty frame is done at once. Its swap neither waits for the count nor
-  clears the valid flops, because none of its seeds reads them, and the next
-  frame of that parity clears them at its own swap. Frame control sees that
-  the frame is empty from the occupancy vector of the closed half.
-- The clear is taken from the registered count, so it falls at least one edge
-  after the last claim write of its parity. A set and a clear of one valid
-  flop at the same edge never occur.
-- The parity term of the forwarding compare cannot be exercised. The
-  seed-bin read at the start of every frame puts at least three cycles between
-  the last partner-row read of one frame and the first of the next, so the
-  previous seed's write is still in flight only within one frame. The term is
-  kept as a guard against a later change of the seed reader, and no bench case
-  can reach it.
+The following points were decided on the eight-lane pipeline without a
+counterexample. An empty frame is done at once and its seeds read no flop,
+which still holds. The clear is taken from the registered count, so it falls
+at least one edge after the last claim write of its parity, which also still
+holds. The parity term of the forwarding compare could not be exercised, and
+the four-lane claim table has no forwarding.
 
 13.5 Planted faults
 -------------------
 
 Each model was shown to fail by planting a fault in a copy under
-``build/model/`` (the copies are not kept). Every fault below was found,
-except the one that the previous section shows to be unreachable. The R
-numbers are those of the design review.
+``build/model/`` (the copies are not kept). The results are listed below.
+The R numbers are those of the design review. Rows marked as margins move an
+event by one edge where the model is expected to pass. With two threads the
+number of states at an error varies a little from run to run.
 
-===============================================  ===============  ===================================================  ===========
-Fault                                            Model            Result                                               States
-===============================================  ===============  ===================================================  ===========
-``seg_ready`` held until the close               half_ownership   segment written into the half of another frame       141
-marker closes the frame on entering the bank     half_ownership   no frame closed before its last bank write           67
+=================================================  ===============  ===================================================  =========
+Fault                                              Model            Result                                               States
+=================================================  ===============  ===================================================  =========
+``seg_ready`` held until the close                 half_ownership   segment written into the half of another frame       141
+marker closes the frame on entering the bank       half_ownership   no frame closed before its last bank write           68
 stage (R6)
-``DONE`` sent at the last partner-row read (R4)  half_ownership   seed reader owns its half while walking              1,195
-valid flops cleared without waiting for the      claim_pipeline   valid flop set and cleared at one edge               69,824
+``DONE`` sent at the last partner-row read (R4)    half_ownership   seed reader owns its half while walking              6,484
+clear sent without waiting for the count           half_ownership   valid flops cleared under a seed in flight           12,689
+empty frame's pending clear kept at the next       half_ownership   claim read valid flops that belong to another        4,162
+swap                                                                frame
+flag lookup and claim read one edge earlier        claim_pipeline   linked differs from the sequential claim table       69,927
+(ages 12 and 13)
+flag row sampled one edge earlier (age 12)         claim_pipeline   linked differs from the sequential claim table       70,181
+claim write one edge later (age 17)                claim_pipeline   linked differs from the sequential claim table       83,443
+no hold cycle after the neighbor row, seeds three  claim_pipeline   linked differs from the sequential claim table       73,802
+edges apart
+valid flops cleared without waiting for the        claim_pipeline   flag set and cleared at one edge                     45,868
 count (R1)
-the same, without the same-edge check            claim_pipeline   linked differs from the sequential claim table       239,860
-forwarding removed                               claim_pipeline   linked differs from the sequential claim table       212,258
-count released by a claim write only             claim_pipeline   deadlock                                             131,266
-forwarding without the parity term               claim_pipeline   no error                                             311,999
-===============================================  ===============  ===================================================  ===========
+the same, without the same-edge check              claim_pipeline   linked differs from the sequential claim table       104,764
+count released by a claim write only               claim_pipeline   deadlock                                             58,532
+count released at the claim read (age 14)          claim_pipeline   flag set and cleared at one edge                     47,840
+first seed issued without waiting for the clear    claim_pipeline   linked differs from the sequential claim table       187,954
+margin, SRAM read one edge earlier (age 13)        claim_pipeline   no error                                             352,139
+margin, count released at age 15                   claim_pipeline   no error                                             265,216
+=================================================  ===============  ===================================================  =========
 
-The R4 fault was found as follows: frame 0 (one segment) is linked, frame 1
-(one read-modify-write segment) closes, the partner row of frame 0's only seed
-is read and ``DONE`` is sent, and the swap hands half A to the binner while
-the neighbor-row read is still due. The R1 fault was found in this trace,
-with the same-edge check removed.
+The kept clear of an empty frame first stops the half ownership model at its
+own check that a ``VALID_CLEARED`` belongs to the linked frame, and the row
+gives the result with that check removed. The early flag lookup was found in
+this trace (edges from the start of the run).
 
 ::
 
-    cycle 3     seed 0 of frame 1, partner-row read
-    cycle 6     seed 1 of frame 1, partner-row read, last seed
-    cycle 15    frame 2 (empty) swaps in, done at once
-    cycle 16    seed 0 claim read, winner bin 0 slot 0, chi-square 0
-    cycle 17    frame 3 (parity 1) swaps in
-    cycle 18    parity-1 flops cleared at the edge of seed 0's claim write
-    cycle 19    seed 1 claim read, same winner and chi-square, reads free
-    cycle 21    seed 1 linked with replaces 0, the tie must lose
+    edge 3      seed 0 of frame 0, partner-row read
+    edge 7      seed 1 of frame 0, partner-row read
+    edge 16     seed 0 claim read, winner bin 0 slot 0, chi-square 0
+    edge 19     seed 0 writes its claim and sets the flag, and seed 1
+                samples its flag row at the same edge, seeing it clear
+    edge 20     seed 1 claim read, same winner and chi-square, reads free
+                and is linked, where the tie must lose
+
+The R1 fault, with the same-edge check removed, was found with three seeds
+of frame 0 at edges 3, 8 and 14 followed by two empty frames. The parity-0
+clear of frame 2 falls at edge 20, after seed 0's write at edge 19, and seed
+1 then reads seed 0's claim as free.
 
 13.6 Bench cases
 ----------------
@@ -265,9 +367,9 @@ Case                                      Stimulus                              
                                           neighbor row. Frame N+1 is a single marker. Frames
                                           0, 2, 4 and 6 are such frames and 1, 3 and 5
                                           single markers, all offered back to back
-``bench_claim_forward_tie``               one frame with the partner in bin 0x78 slot 0 and   slot 0 is linked with ``replaces`` 0, slot 1 is
+``bench_claim_back_to_back_tie``          one frame with the partner in bin 0x78 slot 0 and   slot 0 is linked with ``replaces`` 0, slot 1 is
                                           two identical seeds in bin 0x80 slots 0 and 1,      not linked. In a second run the slot 0 seed has
-                                          whose partner-row reads are two cycles apart        ``z`` 1016 (chi-square 4), so slot 1 is linked
+                                          whose partner-row reads are four cycles apart       ``z`` 1016 (chi-square 4), so slot 1 is linked
                                                                                               with ``replaces`` 1
 ``bench_claim_clear_waits_for_count``     frame N holds the partner in bin 0x78 slot 0 and    slot 0 is linked and slot 7 is not (tie). Slots 1
                                           eight seeds in bin 0x80. Slots 0 and 7 are the      to 6 have chi-square 255 and are not linked. Frame
@@ -280,8 +382,14 @@ Case                                      Stimulus                              
                                           frame N+2 one seed in bin 0x00                      marker, and ``FRAMES`` reads 3
 ========================================  ==================================================  ==================================================
 
+In ``bench_claim_back_to_back_tie`` slot 0's claim write and flag set fall
+one edge before slot 1's flag lookup, the path without a spare edge.
+
 In ``bench_claim_clear_waits_for_count`` the partner-row reads of slots 0 and
-7 are 14 cycles apart. Slot 0's claim write therefore lands one cycle after
-slot 7's partner-row read, ahead of any clear, and slot 7's claim read comes
-13 cycles after its partner-row read, behind a clear that does not wait for
-the count. The tie then shows the fault in ``linked``.
+7 are 28 cycles apart. Counted in edges from slot 0's partner-row read, slot
+0's claim write lands at edge 16, before slot 7 is issued, and slot 7 samples
+its flag row at edge 41 and writes at edge 44. Frame N+1 swaps in at edge 30,
+where slot 7's neighbor row is captured. A clear that does not wait for the
+count falls two edges after frame N+2's swap, so the tie shows the fault in
+``linked`` only if frame N+2 swaps in by edge 38. By the binner's pipeline it
+swaps in at edge 36 when its segment and marker are offered as stated.

@@ -378,8 +378,8 @@ read to their claim stage. Every seed leaves the count in its claim-stage
 cycle, whether it writes a claim or not, since a rejected seed never writes
 and would otherwise hold the count forever. The valid flops of a parity are
 cleared only when that count is zero, and the first seed of the new linked
-frame is not issued before. An empty frame is done at once and clears
-nothing.
+frame is not issued before. A clear is armed at every swap, an empty frame's
+too, and an empty frame is done at once.
 
 9.3 Seed order
 --------------

@@ -7,9 +7,13 @@ const
   SLOTS       : 2;
   SEEDS       : 3;
   FRAMES      : 4;
-  LANE_CYCLES : 12;
   CUT         : 2;      -- a chi-square of 2 is a winner rejected by the cut
   FREE        : 3;
+
+  -- edges after the partner-row read
+  FLAG_EDGE   : 13;     -- flag row sampled
+  READ_EDGE   : 14;     -- claim SRAM read, flag bits taken from the row
+  WRITE_EDGE  : 16;     -- claim write, flag set, count release, record
 
 type
   bin_t       : 0..BINS-1;
@@ -18,7 +22,7 @@ type
   seed_count_t: 0..SEEDS;
   frame_t     : 0..FRAMES-1;
   parity_t    : 0..1;
-  lane_t      : 0..LANE_CYCLES-1;
+  age_t       : 0..WRITE_EDGE-1;
 
   -- claims are chi-squares, FREE stands for 8'hFF
   claim_t     : 0..FREE;
@@ -30,42 +34,44 @@ type
 
   seed_data_t : record
     frame     : frame_t;
-    found     : boolean;
-    bin       : bin_t;
-    slot      : slot_t;
-    chi2      : chi2_t;
+    age       : age_t;
   end;
 
-  stage_t     : record
+  result_t    : record
     full      : boolean;
-    seed      : seed_t;
-    word      : array [bin_t] of word_t;
+    write     : boolean;
+    replaces  : boolean;
+    bin       : bin_t;
+    word      : word_t;
   end;
 
-  ctrl_state_t : enum { WAIT_COUNT, LINKING, DONE };
   loading_t   : enum { OPEN, EMPTY, FILLED };
-  action_t    : enum { BUBBLE, ISSUE };
+  op_t        : enum { IDLE, SEED_BIN, PARTNER, PARTNER_HOLD, NEIGHBOR };
+  action_t    : enum { BUBBLE, PULL, ISSUE };
 
 var
   -- claim table
   sram        : array [bin_t] of word_t;
-  valid       : array [bin_t] of array [parity_t] of boolean;
+  flag        : array [bin_t] of array [parity_t] of boolean;
+  flag_row    : array [bin_t] of boolean;
+  result      : result_t;
 
-  -- pipeline
-  lane        : array [lane_t] of stage_t;
-  read_stage  : stage_t;
-  compare_stage : stage_t;
-  write_stage : stage_t;
+  -- seeds in flight, by seed number
   seeds       : array [seed_t] of seed_data_t;
 
-  -- frame control and seed reader
-  ctrl_state  : ctrl_state_t;
-  frame       : frame_t;
-  in_flight   : array [parity_t] of seed_count_t;
-  loading     : loading_t;
+  -- frame control
+  frame         : frame_t;
+  linked_done   : boolean;
+  loading       : loading_t;
+  in_flight     : array [parity_t] of seed_count_t;
+  clear_pending : boolean;
+  clear_parity  : parity_t;
+  clear_strobe  : boolean;
+
+  -- seed reader
+  op          : op_t;
+  bin_counted : boolean;
   frame_open  : boolean;
-  bin_read    : boolean;
-  neighbor_due: boolean;
   last_seed   : boolean;
   next_seed   : seed_count_t;
 
@@ -84,52 +90,72 @@ begin
   return f % 2;
 end;
 
-procedure empty_stage(var stage: stage_t);
+function seed_at(age: age_t): seed_count_t;
 begin
-  stage.full := false;
-  undefine stage.seed;
-  undefine stage.word;
+  for s: seed_t do
+    if !isundefined(seeds[s].age) then
+      if seeds[s].age = age then
+        return s;
+      endif;
+    endif;
+  endfor;
+  return SEEDS;
 end;
 
 function pipeline_empty(): boolean;
-var
-  busy : boolean;
 begin
-  busy := read_stage.full | compare_stage.full | write_stage.full;
-  for i: lane_t do
-    busy := busy | lane[i].full;
+  for s: seed_t do
+    if !isundefined(seeds[s].age) then
+      return false;
+    endif;
   endfor;
-  return !busy;
+  return !result.full;
 end;
 
-procedure reset_model();
+procedure empty_result();
+begin
+  result.full := false;
+  undefine result.write;
+  undefine result.replaces;
+  undefine result.bin;
+  undefine result.word;
+end;
+
+-- the swap into frame f, whose seeds are still in the loading half
+procedure link_frame(kind: loading_t; f: frame_t);
+begin
+  frame         := f;
+  linked_done   := (kind = EMPTY);
+  frame_open    := (kind = FILLED);
+  bin_counted   := false;
+  loading       := OPEN;
+  clear_pending := true;
+  clear_parity  := parity(f);
+end;
+
+procedure reset_model(kind: loading_t);
 begin
   -- the claim SRAMs are not reset, so they start holding the strongest claim
-  -- to make any stale word that leaks past a clear valid flop visible
+  -- to make any stale word that leaks past a clear flag visible
   for b: bin_t do
     for s: slot_t do
       sram[b][s] := 0;
     endfor;
     for p: parity_t do
-      valid[b][p] := false;
+      flag[b][p] := false;
     endfor;
   endfor;
-
-  for i: lane_t do
-    empty_stage(lane[i]);
-  endfor;
-  empty_stage(read_stage);
-  empty_stage(compare_stage);
-  empty_stage(write_stage);
+  undefine flag_row;
+  empty_result();
   undefine seeds;
 
-  frame        := 0;
   in_flight[0] := 0;
   in_flight[1] := 0;
-  loading      := OPEN;
-  neighbor_due := false;
+  clear_strobe := false;
+  op           := IDLE;
   undefine last_seed;
   next_seed    := 0;
+  link_frame(kind, 0);
 
   undefine record_frame;
   next_record := 0;
@@ -137,42 +163,27 @@ begin
   undefine held;
 end;
 
-procedure link_frame(kind: loading_t);
-begin
-  -- an empty frame is done at once and leaves the valid flops alone
-  if kind = EMPTY then
-    ctrl_state := DONE;
-    frame_open := false;
-    undefine bin_read;
-  else
-    ctrl_state := WAIT_COUNT;
-    frame_open := true;
-    bin_read   := false;
-  endif;
-end;
-
 -- ----------------------------------------------------------------------------
 -- Record check against the sequential claim table
 -- ----------------------------------------------------------------------------
 
-procedure check_record(seed: seed_t; linked: boolean; replaces: boolean);
+procedure check_record(seed: seed_t; f: frame_t; found: boolean; bin: bin_t;
+                       slot: slot_t; chi2: chi2_t; linked: boolean;
+                       replaces: boolean);
 var
-  data     : seed_data_t;
   expect   : boolean;
   withdraw : boolean;
 begin
-  data := seeds[seed];
-
   -- order
   if seed != next_record then
     error "record out of seed order";
   endif;
   next_record := next_record + 1;
-  if isundefined(record_frame) | record_frame != data.frame then
-    if !isundefined(record_frame) & record_frame > data.frame then
+  if isundefined(record_frame) | record_frame != f then
+    if !isundefined(record_frame) & record_frame > f then
       error "record of an older frame";
     endif;
-    record_frame := data.frame;
+    record_frame := f;
     for b: bin_t do
       for s: slot_t do
         shadow[b][s] := FREE;
@@ -184,11 +195,11 @@ begin
   -- data
   expect   := false;
   withdraw := false;
-  if data.found then
-    expect   := data.chi2 < CUT & data.chi2 < shadow[data.bin][data.slot];
-    withdraw := expect & shadow[data.bin][data.slot] != FREE;
+  if found then
+    expect   := chi2 < CUT & chi2 < shadow[bin][slot];
+    withdraw := expect & shadow[bin][slot] != FREE;
     if expect then
-      shadow[data.bin][data.slot] := data.chi2;
+      shadow[bin][slot] := chi2;
     endif;
   endif;
   if linked != expect then
@@ -200,159 +211,185 @@ begin
 
   -- ownership
   if linked then
-    if held[data.bin][data.slot] & !replaces then
+    if held[bin][slot] & !replaces then
       error "partner slot held by two live links";
     endif;
-    if !held[data.bin][data.slot] & replaces then
+    if !held[bin][slot] & replaces then
       error "replaces with no live link to withdraw";
     endif;
-    held[data.bin][data.slot] := true;
+    held[bin][slot] := true;
   endif;
 end;
 
 -- ============================================================================
--- One clock cycle
+-- One clock edge
 -- ============================================================================
 
-procedure clock(action: action_t; winner: winner_t; chi2: chi2_t;
-                last: boolean; close: loading_t);
+function swap_due(): boolean;
+begin
+  return linked_done & loading != OPEN;
+end;
+
+procedure clock(action: action_t; last: boolean; winner: winner_t;
+                chi2: chi2_t; close: loading_t);
 var
-  data         : seed_data_t;
-  old_claim    : claim_t;
-  linked       : boolean;
-  replaces     : boolean;
+  clear_next   : boolean;
+  swap         : boolean;
+  writer       : seed_count_t;
+  reader       : seed_count_t;
+  sampler      : seed_count_t;
   write_enable : boolean;
   write_bin    : bin_t;
   write_parity : parity_t;
   write_word   : word_t;
-  clear_enable : boolean;
-  clear_parity : parity_t;
-  captured     : stage_t;
+  captured     : array [bin_t] of word_t;
+  found        : boolean;
+  bin          : bin_t;
+  slot         : slot_t;
+  old_claim    : claim_t;
+  linked       : boolean;
+  replaces     : boolean;
   p            : parity_t;
-  done_now     : boolean;
 begin
-  -- valid flop clear, from the registered count
-  clear_enable := false;
-  if ctrl_state = WAIT_COUNT & in_flight[parity(frame)] = 0 then
-    clear_enable := true;
-    clear_parity := parity(frame);
-  endif;
+  -- decisions from the registers before the edge
+  clear_next   := clear_pending & in_flight[clear_parity] = 0;
+  swap         := swap_due();
 
-  -- write stage: compare, write, record
+  -- claim write and count release, written or not
   write_enable := false;
-  if write_stage.full then
-    data     := seeds[write_stage.seed];
-    linked   := false;
-    replaces := false;
-    if data.found then
-      old_claim := write_stage.word[data.bin][data.slot];
-      linked    := data.chi2 < CUT & data.chi2 < old_claim;
-      replaces  := linked & old_claim != FREE;
-    endif;
-    if linked then
+  writer := seed_at(WRITE_EDGE - 1);
+  if writer != SEEDS then
+    p := parity(seeds[writer].frame);
+    if result.write then
       write_enable := true;
-      write_bin    := data.bin;
-      write_parity := parity(data.frame);
-      write_word   := write_stage.word[data.bin];
-      write_word[data.slot] := data.chi2;
+      write_bin    := result.bin;
+      write_parity := p;
+      write_word   := result.word;
     endif;
-
-    -- every seed leaves the count here, written or not, or a rejected seed
-    -- would hold its parity's count above zero for good
-    in_flight[parity(data.frame)] := in_flight[parity(data.frame)] - 1;
-    check_record(write_stage.seed, linked, replaces);
-    undefine seeds[write_stage.seed];
+    in_flight[p] := in_flight[p] - 1;
+    undefine seeds[writer];
+    empty_result();
   endif;
 
-  -- read stage: claim words of both bins, with forwarding
-  empty_stage(captured);
-  if read_stage.full then
-    captured.full := true;
-    captured.seed := read_stage.seed;
-    p := parity(seeds[read_stage.seed].frame);
-
-    -- the compare result arrives with the read data, and nothing earlier
-    -- depends on it, so the winner is chosen here
-    if winner = BINS * SLOTS then
-      seeds[read_stage.seed].found := false;
-    else
-      seeds[read_stage.seed].found := true;
-      seeds[read_stage.seed].bin   := winner / SLOTS;
-      seeds[read_stage.seed].slot  := winner % SLOTS;
-      seeds[read_stage.seed].chi2  := chi2;
-    endif;
+  -- claim read, with the SRAM contents from before this edge
+  reader := seed_at(READ_EDGE - 1);
+  if reader != SEEDS then
     for b: bin_t do
-      if write_enable & write_bin = b & write_parity = p then
-        captured.word[b] := write_word;
-      elsif valid[b][p] then
-        captured.word[b] := sram[b];
+      if flag_row[b] then
+        captured[b] := sram[b];
       else
         for s: slot_t do
-          captured.word[b][s] := FREE;
+          captured[b][s] := FREE;
         endfor;
       endif;
+    endfor;
+    undefine flag_row;
+
+    -- The tree result reaches the compare one cycle after this read and
+    -- nothing earlier depends on it, so the winner is chosen here.
+    found    := winner < BINS * SLOTS;
+    bin      := 0;
+    slot     := 0;
+    linked   := false;
+    replaces := false;
+    if found then
+      bin       := winner / SLOTS;
+      slot      := winner % SLOTS;
+      old_claim := captured[bin][slot];
+      linked    := chi2 < CUT & chi2 < old_claim;
+      replaces  := linked & old_claim != FREE;
+    endif;
+
+    -- records leave in claim-read order, so each is checked as it is decided
+    check_record(reader, seeds[reader].frame, found, bin, slot, chi2,
+                 linked, replaces);
+
+    result.full     := true;
+    result.write    := linked;
+    result.replaces := replaces;
+    if linked then
+      result.bin        := bin;
+      result.word       := captured[bin];
+      result.word[slot] := chi2;
+    endif;
+  endif;
+
+  -- flag row lookup
+  sampler := seed_at(FLAG_EDGE - 1);
+  if sampler != SEEDS then
+    for b: bin_t do
+      flag_row[b] := flag[b][parity(seeds[sampler].frame)];
     endfor;
   endif;
 
   -- claim table update
-  if write_enable then
-    sram[write_bin] := write_word;
-    valid[write_bin][write_parity] := true;
-  endif;
-  if clear_enable then
+  if clear_strobe then
     if write_enable & write_parity = clear_parity then
-      error "valid flop set and cleared at one edge";
+      error "flag set and cleared at one edge";
     endif;
     for b: bin_t do
-      valid[b][clear_parity] := false;
+      flag[b][clear_parity] := false;
     endfor;
-    ctrl_state := LINKING;
+  endif;
+  if write_enable then
+    sram[write_bin] := write_word;
+    flag[write_bin][write_parity] := true;
   endif;
 
-  -- pipeline advance
-  write_stage   := compare_stage;
-  compare_stage := captured;
-  read_stage    := lane[LANE_CYCLES - 1];
-  for i: lane_t do
-    if i > 0 then
-      lane[LANE_CYCLES - i] := lane[LANE_CYCLES - i - 1];
+  -- seeds age, and a partner-row read starts a new one
+  for s: seed_t do
+    if !isundefined(seeds[s].age) then
+      seeds[s].age := seeds[s].age + 1;
     endif;
   endfor;
-  empty_stage(lane[0]);
-
-  -- seed reader
-  done_now := false;
-  if neighbor_due then
-    neighbor_due := false;
-    done_now     := last_seed;
-    undefine last_seed;
-  elsif action = ISSUE then
-    seeds[next_seed].frame := frame;
-    lane[0].full := true;
-    lane[0].seed := next_seed;
-    in_flight[parity(frame)] := in_flight[parity(frame)] + 1;
-    next_seed    := next_seed + 1;
-    neighbor_due := true;
-    last_seed    := last;
-    if last then
-      frame_open := false;
-    endif;
-  elsif ctrl_state != DONE & !bin_read then
-    bin_read := true;
+  if op = PARTNER then
+    seeds[next_seed - 1].frame := frame;
+    seeds[next_seed - 1].age   := 0;
+    in_flight[parity(frame)]   := in_flight[parity(frame)] + 1;
   endif;
 
-  -- swap at the edge where the last neighbor row is captured, at the earliest
-  if (done_now | ctrl_state = DONE) & loading != OPEN then
-    frame := frame + 1;
-    link_frame(loading);
-    loading := OPEN;
+  -- flag clear strobe
+  clear_strobe := clear_next;
+  if !swap & clear_next then
+    clear_pending := false;
+  endif;
+
+  -- seed reader
+  switch op
+  case PARTNER:
+    op := PARTNER_HOLD;
+  case PARTNER_HOLD:
+    -- the last entry is freed here, so the frame is done from the neighbor
+    -- row's cycle on
+    op := NEIGHBOR;
+    if last_seed then
+      linked_done := true;
+    endif;
+  case NEIGHBOR:
+    op := IDLE;
+    undefine last_seed;
   else
-    if done_now then
-      ctrl_state := DONE;
+    if op = SEED_BIN then
+      bin_counted := true;
     endif;
-    if close != OPEN then
-      loading := close;
-    endif;
+    switch action
+    case PULL:
+      op := SEED_BIN;
+    case ISSUE:
+      op         := PARTNER;
+      next_seed  := next_seed + 1;
+      last_seed  := last;
+      frame_open := !last;
+    else
+      op := IDLE;
+    endswitch;
+  endswitch;
+
+  -- swap at the earliest on the edge that captures the last neighbor row
+  if swap then
+    link_frame(loading, frame + 1);
+  elsif close != OPEN then
+    loading := close;
   endif;
 end;
 
@@ -361,23 +398,31 @@ end;
 -- ============================================================================
 
 ruleset empty: boolean do
-  startstate "frame 0 linked"
+  startstate "frame 0 swapped in"
   begin
-    reset_model();
-    link_frame(empty ? EMPTY : FILLED);
+    reset_model(empty ? EMPTY : FILLED);
   end;
 endruleset;
 
-function reader_free(): boolean;
+-- the next frame's first seed bin may be read from the swap cycle on
+function may_pull(): boolean;
 begin
-  return ctrl_state = LINKING & frame_open & !neighbor_due;
+  return op = IDLE &
+         ((!linked_done & frame_open & !bin_counted) |
+          (swap_due() & loading = FILLED));
+end;
+
+function may_issue(): boolean;
+begin
+  return op = IDLE & bin_counted & frame_open & !clear_pending &
+         next_seed < SEEDS;
 end;
 
 -- seeds still owed to the linked and loading frames must remain
 function feasible(action: action_t; last: boolean; close: loading_t): boolean;
 var
-  issued     : seed_count_t;
-  owed       : seed_count_t;
+  issued : seed_count_t;
+  owed   : seed_count_t;
 begin
   issued := (action = ISSUE ? 1 : 0);
   owed   := 0;
@@ -395,10 +440,10 @@ begin
   return close = OPEN | (loading = OPEN & frame < FRAMES - 1);
 end;
 
--- a winner is offered only in a cycle with a claim read
+-- a winner is offered only on an edge with a claim read
 function result_offered(winner: winner_t; chi2: chi2_t): boolean;
 begin
-  if read_stage.full then
+  if seed_at(READ_EDGE - 1) != SEEDS then
     return winner < BINS * SLOTS | chi2 = 0;
   else
     return winner = BINS * SLOTS & chi2 = 0;
@@ -411,16 +456,24 @@ ruleset close: loading_t; winner: winner_t; chi2: chi2_t do
     may_close(close) & feasible(BUBBLE, false, close) & result_offered(winner, chi2)
   ==>
   begin
-    clock(BUBBLE, winner, chi2, false, close);
+    clock(BUBBLE, false, winner, chi2, close);
+  end;
+
+  rule "cycle, seed bin read"
+    may_pull() & may_close(close) & feasible(PULL, false, close) &
+    result_offered(winner, chi2)
+  ==>
+  begin
+    clock(PULL, false, winner, chi2, close);
   end;
 
   ruleset last: boolean do
     rule "cycle, seed issued"
-      reader_free() & next_seed < SEEDS &
-      may_close(close) & feasible(ISSUE, last, close) & result_offered(winner, chi2)
+      may_issue() & may_close(close) & feasible(ISSUE, last, close) &
+      result_offered(winner, chi2)
     ==>
     begin
-      clock(ISSUE, winner, chi2, last, close);
+      clock(ISSUE, last, winner, chi2, close);
     end;
   endruleset;
 
@@ -428,49 +481,50 @@ endruleset;
 
 -- start over once the last frame has drained, so that only a stuck pipeline
 -- is left without a successor state
-rule "run complete"
-  ctrl_state = DONE & frame = FRAMES - 1 & pipeline_empty()
-==>
-begin
-  reset_model();
-  link_frame(FILLED);
-end;
+ruleset empty: boolean do
+  rule "run complete"
+    frame = FRAMES - 1 & linked_done & op = IDLE & pipeline_empty() &
+    !clear_pending & !clear_strobe
+  ==>
+  begin
+    reset_model(empty ? EMPTY : FILLED);
+  end;
+endruleset;
 
 -- ============================================================================
 -- Coverage
 -- ============================================================================
 
-function writing(): boolean;
+function writes_ahead_of_lookup(): boolean;
 var
-  data : seed_data_t;
+  writer  : seed_count_t;
+  sampler : seed_count_t;
 begin
-  if !write_stage.full then
+  writer  := seed_at(WRITE_EDGE - 1);
+  sampler := seed_at(FLAG_EDGE - 2);
+  if writer = SEEDS | sampler = SEEDS then
     return false;
   endif;
-  data := seeds[write_stage.seed];
-  return data.found & data.chi2 < CUT &
-         data.chi2 < write_stage.word[data.bin][data.slot];
+  return result.write &
+         parity(seeds[writer].frame) = parity(seeds[sampler].frame);
 end;
 
-function replacing(): boolean;
-begin
-  return writing() &
-         write_stage.word[seeds[write_stage.seed].bin][seeds[write_stage.seed].slot] != FREE;
-end;
-
-function same_parity(): boolean;
-begin
-  return parity(seeds[write_stage.seed].frame) = parity(seeds[read_stage.seed].frame);
-end;
-
-cover "write forwarded to the next read"
-  read_stage.full & writing() & same_parity();
+cover "claim write one edge before the next flag lookup"
+  writes_ahead_of_lookup();
 
 cover "link replaced"
-  replacing();
+  result.full & result.replaces;
 
 cover "swap waits for seeds of its parity"
-  ctrl_state = WAIT_COUNT & in_flight[parity(frame)] > 0;
+  clear_pending & in_flight[clear_parity] > 0;
 
 cover "seeds of both parities in flight"
   in_flight[0] > 0 & in_flight[1] > 0;
+
+cover "first seed ready in the clear cycle"
+  clear_strobe & !clear_pending & bin_counted & frame_open & op = IDLE;
+
+-- an empty frame's pending clear meets the next swap, and the strobe then
+-- clears the new frame's parity
+cover "clear strobe under a new pending clear"
+  clear_strobe & clear_pending;

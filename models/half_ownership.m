@@ -57,13 +57,16 @@ type
   link_state_t : enum { IDLE, WAIT_COUNT, CLEARING, LINKING };
 
   ctrl_t      : record
-    load_half    : half_t;
-    closed       : boolean;
-    closed_frame : frame_t;
-    next_frame   : frame_t;
-    link_state   : link_state_t;
-    linked_frame : frame_t;
-    in_flight    : array [parity_t] of depth_t;
+    load_half         : half_t;
+    closed            : boolean;
+    closed_frame      : frame_t;
+    next_frame        : frame_t;
+    link_state        : link_state_t;
+    linked_frame      : frame_t;
+    in_flight         : array [parity_t] of depth_t;
+    clear_pending     : boolean;
+    clear_frame       : frame_t;
+    clear_outstanding : boolean;
   end;
 
   reader_state_t : enum { WAITING, PARTNER, NEIGHBOR };
@@ -187,6 +190,9 @@ begin
   for p: parity_t do
     ctrl.in_flight[p] := 0;
   endfor;
+  ctrl.clear_pending     := false;
+  undefine ctrl.clear_frame;
+  ctrl.clear_outstanding := false;
 
   reader.state := WAITING;
   undefine reader.half;
@@ -355,7 +361,10 @@ begin
   undefine ctrl.closed_frame;
   send(ctrl_to_binner, LOAD, 1 - loaded, ctrl.next_frame);
 
-  -- an empty frame is linked at once and leaves the valid flops alone
+  -- Every swap arms a clear, and a pending clear of an empty frame is
+  -- replaced. An empty frame is linked at once without waiting for it.
+  ctrl.clear_pending := true;
+  ctrl.clear_frame   := ctrl.linked_frame;
   if counts[loaded] = 0 then
     ctrl.link_state := LINKING;
     send(ctrl_to_reader, LINK, loaded, ctrl.linked_frame);
@@ -365,11 +374,16 @@ begin
 end;
 
 rule "clear valid flops"
-  ctrl.link_state = WAIT_COUNT & ctrl.in_flight[parity(ctrl.linked_frame)] = 0
+  ctrl.clear_pending & !ctrl.clear_outstanding &
+  ctrl.in_flight[parity(ctrl.clear_frame)] = 0
 ==>
 begin
-  send(ctrl_to_claim, CLEAR_VALID, 1 - ctrl.load_half, ctrl.linked_frame);
-  ctrl.link_state := CLEARING;
+  send(ctrl_to_claim, CLEAR_VALID, 1 - ctrl.load_half, ctrl.clear_frame);
+  ctrl.clear_pending     := false;
+  ctrl.clear_outstanding := true;
+  if ctrl.link_state = WAIT_COUNT then
+    ctrl.link_state := CLEARING;
+  endif;
 end;
 
 rule "frame_ctrl receive from binner"
@@ -402,11 +416,19 @@ rule "frame_ctrl receive from claim table"
 begin
   switch claim_to_ctrl.kind
   case VALID_CLEARED:
-    if ctrl.link_state != CLEARING then
+    if !ctrl.clear_outstanding then
       error "VALID_CLEARED while no clear is pending";
     endif;
-    ctrl.link_state := LINKING;
-    send(ctrl_to_reader, LINK, 1 - ctrl.load_half, ctrl.linked_frame);
+    ctrl.clear_outstanding := false;
+
+    -- an empty frame's clear holds back nothing
+    if ctrl.link_state = CLEARING then
+      if claim_to_ctrl.frame != ctrl.linked_frame then
+        error "VALID_CLEARED for another frame";
+      endif;
+      ctrl.link_state := LINKING;
+      send(ctrl_to_reader, LINK, 1 - ctrl.load_half, ctrl.linked_frame);
+    endif;
   else
     error "frame_ctrl received an unexpected message from the claim table";
   endswitch;
@@ -519,7 +541,8 @@ end;
 -- Claim table
 -- ============================================================================
 
-rule "claim write"
+-- every seed leaves the count at its claim stage, whether it writes or not
+rule "claim stage"
   claim.used > 0
 ==>
 var
@@ -611,3 +634,6 @@ cover "seeds of both parities in flight"
 
 cover "seeds in flight after a core reset"
   resets_left = 0 & claim.used > 0;
+
+cover "empty frame's clear replaced at the next swap"
+  ctrl.clear_pending & ctrl.link_state = IDLE & ctrl.closed;
