@@ -50,3 +50,18 @@ prove_equal = mkdir -p $(BUILD) && equiv=$$(realpath $(BUILD))/equiv \
        > $(2) 2>&1 \
   && tclsh tools/eqcheck_job.tcl $(1) $$equiv $(DESIGN_NAME) $(THREADS) $(LIB_FILES) \
   && cd $$equiv && $(EQUIV) --config job.yaml >> $(2) 2>&1
+
+# ============================================================================
+# Simulation: Poppy
+# ============================================================================
+
+SIMULATOR         := poppy
+SIMULATOR_VERSION := $(shell $(SIMULATOR) --version 2>/dev/null | head -1)
+SIM_THREADS       := 3
+
+# Netlists take the kit's cell models with their specify blocks off
+SIM_GATE_OPTIONS := -nospecify
+
+# $(call simulate,FILE_LIST,TOP,SEED,LOG,OPTIONS AND PLUSARGS)
+simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+  $(5) > $(4) 2>&1
