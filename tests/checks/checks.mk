@@ -1,0 +1,195 @@
+# ============================================================================
+# checks.mk    Latency, reset and scan simulation checks
+# ============================================================================
+
+CHECK_DIR  := $(BUILD)/checks
+CHECK_SRC  := tests/checks
+CHECK_SEED ?= 1
+NETLIST    ?= rtl
+
+CHECK_LATENCY_TARGETS := check-latency-rtl check-latency-synth check-latency-final
+CHECK_RESET_TARGETS   := check-reset-x-rtl check-reset-x-synth check-reset-x-final
+
+.PHONY: checks check-faults check-latency check-reset-x check-scan $(CHECK_LATENCY_TARGETS) \
+        $(CHECK_RESET_TARGETS) check-latency-fault check-reset-x-fault check-scan-fault
+
+# Every run of these targets takes SIM_THREADS, so they run one at a time
+checks: $(CHECK_LATENCY_TARGETS) $(CHECK_RESET_TARGETS) check-scan
+check-faults: check-latency-fault check-reset-x-fault check-scan-fault
+.NOTPARALLEL: checks check-faults
+
+# ============================================================================
+# Models and netlists
+# ============================================================================
+
+CHECK_MACRO_MODELS := models/fakeram_256x128.sv models/fakeregfile_128x64.sv
+CHECK_RTL_MODELS   := $(CHECK_MACRO_MODELS) models/ICGx1_ASAP7_75t_L.sv
+
+CHECK_NETLIST_synth = $(SYNTH_NETLIST)
+CHECK_NETLIST_final = $(firstword $(wildcard $(FLOW_DIR)/final.v $(FLOW_DIR)/9_route.v))
+CHECK_NETLIST_scan  = $(if $(SCAN_STAGE),$(FLOW_DIR)/$(SCAN_STAGE).v,$(firstword \
+                        $(wildcard $(FLOW_DIR)/final.v $(FLOW_DIR)/9_route.v $(FLOW_DIR)/6_stitch.v)))
+
+# The kit models its cells at regular Vt only. The netlists use the LVT and
+# SLVT twins, which have the same functions, so each model is copied under
+# both names.
+CHECK_CELLS      := $(CHECK_DIR)/cells/asap7_cells.v
+CHECK_CELL_FILES := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
+                    $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v)
+
+$(CHECK_CELLS): $(CHECK_CELL_FILES)
+	@test -n "$(CHECK_CELL_FILES)" || { echo "check: no ASAP7 cell models under $(FLOW_HOME)"; exit 1; }
+	@mkdir -p $(dir $@)
+	@for flavour in L SL; do \
+	  sed -E "s/(_ASAP7_75t)_R\b/\1_$$flavour/g" $(CHECK_CELL_FILES); \
+	done > $@.new && mv $@.new $@
+
+# $(call check_prepare,NETLIST,FOLDER): a fresh folder with files.f and the
+# simulator's version, and the shell variable options. A netlist is copied
+# first, since the flow may rewrite it during the run.
+define check_prepare
+rm -rf $(2) && mkdir -p $(2) && echo "$(SIMULATOR_VERSION)" > $(2)/simulator.txt && \
+if [ "$(1)" = rtl ]; then \
+  test -n "$(RTL_FILES)" || { echo "check: design.json lists no RTL files"; exit 1; }; \
+  options=""; \
+  printf '%s\n' $(CHECK_RTL_MODELS) $(RTL_FILES) > $(2)/files.f; \
+  echo "design: RTL"; \
+elif [ -n "$(CHECK_NETLIST_$(1))" ] && [ -f "$(CHECK_NETLIST_$(1))" ]; then \
+  options="$(SIM_GATE_OPTIONS)"; \
+  cp $(CHECK_NETLIST_$(1)) $(2)/netlist.v && \
+  printf '%s\n' $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(2)/netlist.v > $(2)/files.f; \
+  echo "design: $(CHECK_NETLIST_$(1)) ($$(date -r $(CHECK_NETLIST_$(1)) '+%F %T'), sha256 $$(sha256sum $(2)/netlist.v | cut -c1-12))"; \
+else \
+  echo "check: no netlist for NETLIST=$(1) (rtl, synth or final)"; exit 1; \
+fi
+endef
+
+# $(call check_run,FOLDER,TOP,PLUSARGS,REPORT PATTERN): the run, its report
+# lines, and its status. A run passes only when it exits 0 and prints its
+# PASS line.
+define check_run
+$(call simulate,$(1)/files.f,$(2),$(CHECK_SEED),$(1)/run.log,$$options $(3)); \
+status=$$?; \
+grep -E '$(4)' $(1)/run.log | head -40; \
+if [ $$status -eq 0 ] && grep -qE '^[A-Z-]+ PASS' $(1)/run.log; then exit 0; fi; \
+grep -qE '[A-Z]+ (PASS|FAIL)' $(1)/run.log || tail -20 $(1)/run.log; \
+echo "FAIL  $(2), see $(1)/run.log"; exit 1
+endef
+
+# ============================================================================
+# Latency
+# ============================================================================
+
+LATENCY_SOURCES := $(CHECK_SRC)/check_frames.sv $(CHECK_SRC)/sram_probe.sv $(CHECK_SRC)/latency_check.sv
+LATENCY_ARGS    ?=
+
+check-latency: check-latency-$(NETLIST)
+
+$(CHECK_LATENCY_TARGETS): check-latency-%: $(CHECK_CELLS)
+	@folder=$(CHECK_DIR)/latency_$*; \
+	$(call check_prepare,$*,$$folder) && \
+	printf '%s\n' $(LATENCY_SOURCES) >> $$folder/files.f && \
+	$(call check_run,$$folder,latency_check,$(LATENCY_ARGS),^(latency|row reads|LATENCY))
+
+# The same check on a copy of the synthesized netlist whose link stage valid
+# flop is followed by one more flop, and on the RTL held to 17 cycles. Every
+# record then misses its figure by one, and the check must say so.
+LATENCY_FAULT_REGISTER := u_link_output.stage_valid
+
+check-latency-fault: $(CHECK_CELLS)
+	@folder=$(CHECK_DIR)/latency_fault; \
+	$(call check_prepare,synth,$$folder) && \
+	tclsh $(CHECK_SRC)/netlist_fault.tcl $$folder/netlist.v delay '$(LATENCY_FAULT_REGISTER)' && \
+	printf '%s\n' $(LATENCY_SOURCES) >> $$folder/files.f && \
+	! ( $(call check_run,$$folder,latency_check,,^(latency|row reads|LATENCY)) ) && \
+	grep -q '^latency 19 cycles' $$folder/run.log && \
+	echo "ok    the latency check fails on a delayed $(LATENCY_FAULT_REGISTER)"
+	@folder=$(CHECK_DIR)/latency_expect; \
+	$(call check_prepare,rtl,$$folder) && \
+	printf '%s\n' $(LATENCY_SOURCES) >> $$folder/files.f && \
+	! ( $(call check_run,$$folder,latency_check,+expect=17,^(latency|row reads|LATENCY)) ) && \
+	grep -q '^latency 18 cycles' $$folder/run.log && \
+	echo "ok    the latency check fails on the RTL held to 17 cycles"
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+
+RESET_SOURCES := $(CHECK_SRC)/check_frames.sv $(CHECK_SRC)/reset_check.sv
+
+check-reset-x: check-reset-x-$(NETLIST)
+
+$(CHECK_RESET_TARGETS): check-reset-x-%: $(CHECK_CELLS)
+	@folder=$(CHECK_DIR)/reset_$*; \
+	$(call check_prepare,$*,$$folder) && \
+	printf '%s\n' $(RESET_SOURCES) >> $$folder/files.f && \
+	$(call check_run,$$folder,reset_check,,^(reset|RESET))
+
+# A copy of the RTL in which link_valid has lost its reset
+RESET_FAULT_PATCH := tests/cases/link_valid_no_reset.patch
+
+check-reset-x-fault:
+	@folder=$(CHECK_DIR)/reset_fault; \
+	$(call check_prepare,rtl,$$folder) && \
+	mkdir -p $$folder/rtl && cp $(RTL_FILES) $$folder/rtl/ && \
+	patch -s -d $$folder/rtl -p1 < $(RESET_FAULT_PATCH) && \
+	sed -i 's|^rtl/|'$$folder'/rtl/|' $$folder/files.f && \
+	printf '%s\n' $(RESET_SOURCES) >> $$folder/files.f && \
+	! ( $(call check_run,$$folder,reset_check,,^(reset|RESET)) ) && \
+	grep -q 'link_valid' $$folder/run.log && \
+	echo "ok    the reset check fails on link_valid without reset"
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+SCAN_SOURCES := $(CHECK_SRC)/scan_check.sv
+SCAN_REPORT  := $(REPORTS_DIR)/scan_chains.rpt
+
+# The chain lengths come from the stitch report, which must not be newer
+# than the netlist, or the two come from different runs of the flow
+scan_lengths = awk '$$1 ~ /^[0-9]+$$/ { printf " +length%d=%d", $$1, $$2 }' $(1)
+
+define scan_report
+test -f $(SCAN_REPORT) || { echo "check: $(SCAN_REPORT) is missing"; exit 1; }; \
+if [ $(SCAN_REPORT) -nt "$(CHECK_NETLIST_scan)" ]; then \
+  echo "check: $(SCAN_REPORT) is newer than $(CHECK_NETLIST_scan)"; exit 1; \
+fi; \
+cp $(SCAN_REPORT) $(1)/
+endef
+
+check-scan: $(CHECK_CELLS)
+	@folder=$(CHECK_DIR)/scan; \
+	$(call check_prepare,scan,$$folder) && \
+	$(call scan_report,$$folder) && \
+	printf '%s\n' $(SCAN_SOURCES) >> $$folder/files.f && \
+	lengths=$$($(call scan_lengths,$$folder/scan_chains.rpt)) && \
+	$(call check_run,$$folder,scan_check,$$lengths,^(scan|chain|SCAN))
+
+# Two scratch netlists: the last flops of chains 2 and 10 trade scan inputs,
+# which moves one flop between chains of 751 and 750, and scan_in[3] and
+# scan_in[4] trade places, which keeps every length. The check must fail on
+# both.
+check-scan-fault: $(CHECK_CELLS)
+	@folder=$(CHECK_DIR)/scan_fault_flops; \
+	$(call check_prepare,scan,$$folder) && \
+	$(call scan_report,$$folder) && \
+	first=$$(awk '$$1 == 2 { print $$5 }' $$folder/scan_chains.rpt) && \
+	second=$$(awk '$$1 == 10 { print $$5 }' $$folder/scan_chains.rpt) && \
+	tclsh $(CHECK_SRC)/netlist_fault.tcl $$folder/netlist.v swap-si "$$first" "$$second" && \
+	printf '%s\n' $(SCAN_SOURCES) >> $$folder/files.f && \
+	lengths=$$($(call scan_lengths,$$folder/scan_chains.rpt)) && \
+	! ( $(call check_run,$$folder,scan_check,$$lengths,^(scan|chain|SCAN)) ) && \
+	grep -qE '^chain +2 .*FAIL' $$folder/run.log && grep -qE '^chain +10 .*FAIL' $$folder/run.log && \
+	test $$(grep -cE '^chain +[0-9]+ .*FAIL' $$folder/run.log) -eq 2 && \
+	echo "ok    the scan check fails with the last flops of chains 2 and 10 swapped"
+	@folder=$(CHECK_DIR)/scan_fault_ports; \
+	$(call check_prepare,scan,$$folder) && \
+	$(call scan_report,$$folder) && \
+	tclsh $(CHECK_SRC)/netlist_fault.tcl $$folder/netlist.v swap-ports 'scan_in[3]' 'scan_in[4]' && \
+	printf '%s\n' $(SCAN_SOURCES) >> $$folder/files.f && \
+	lengths=$$($(call scan_lengths,$$folder/scan_chains.rpt)) && \
+	! ( $(call check_run,$$folder,scan_check,$$lengths,^(scan|chain|SCAN)) ) && \
+	grep -qE '^chain +3 .*FAIL' $$folder/run.log && grep -qE '^chain +4 .*FAIL' $$folder/run.log && \
+	test $$(grep -cE '^chain +[0-9]+ .*FAIL' $$folder/run.log) -eq 2 && \
+	echo "ok    the scan check fails with scan_in[3] and scan_in[4] swapped"

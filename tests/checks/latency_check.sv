@@ -1,0 +1,257 @@
+// ============================================================================
+// latency_check.sv    Partner-row read to output register latency
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module latency_check;
+  import check_frames::*;
+
+  // ==========================================================================
+  // Device
+  // ==========================================================================
+
+  logic        clk        = 1'b0;
+  logic        cfg_clk    = 1'b0;
+  logic        rst_n      = 1'b0;
+  logic        cfg_rst_n  = 1'b0;
+  logic        seg_valid  = 1'b0;
+  logic        seg_ready;
+  logic [63:0] seg_data   = 64'd0;
+  logic        seg_eof    = 1'b0;
+  logic        link_valid;
+  logic        link_ready = 1'b1;
+  logic [47:0] link_data;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic [15:0] scan_out;
+
+  // 943 ps, as 472 ps low and 471 ps high at the 1 ps precision
+  initial
+    forever begin
+      #0.472 clk = 1'b1;
+      #0.471 clk = 1'b0;
+    end
+
+  always #5.0 cfg_clk = !cfg_clk;
+
+  chirchiq_ltl dut (
+    .seg_valid  (seg_valid),
+    .seg_ready  (seg_ready),
+    .seg_data   (seg_data),
+    .seg_eof    (seg_eof),
+    .link_valid (link_valid),
+    .link_ready (link_ready),
+    .link_data  (link_data),
+    .cfg_req    (1'b0),
+    .cfg_we     (1'b0),
+    .cfg_addr   (12'd0),
+    .cfg_wdata  (32'd0),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata),
+    .scan_en    (1'b0),
+    .scan_in    (16'd0),
+    .scan_out   (scan_out),
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n)
+  );
+
+  int    expect_latency = 18;
+  int    errors = 0;
+  seed_t seeds [$];
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20)
+      $display("LATENCY ERROR at %0t: %s", $realtime, message);
+  endtask
+
+  // ==========================================================================
+  // Segment driver
+  // ==========================================================================
+
+  // The ready seen between edges is the one that the next edge acts on
+  task automatic send_frame(input frame_t frame);
+    int index;
+    bit accepted;
+    index = 0;
+    @(negedge clk);
+    while (index <= frame.size()) begin
+      seg_valid = 1'b1;
+      seg_eof   = (index == frame.size());
+      seg_data  = seg_eof ? 64'd0 : frame[index];
+      accepted  = (seg_ready === 1'b1);
+      @(negedge clk);
+      if (accepted)
+        index++;
+    end
+    seg_valid = 1'b0;
+    seg_eof   = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Monitor
+  // ==========================================================================
+
+  // Everything is sampled between edges. A read seen after edge n is
+  // captured by the SRAM at edge n+1, and a record seen after edge n entered
+  // the output register at edge n.
+  int         cycle = 0;
+  bit         reading         [3];
+  logic       reading_half    [3];
+  logic [7:0] reading_address [3];
+  int         row_reads = 0;
+  int         matched = 0;
+  int         received = 0;
+  int         capture_edge [$];
+  int         latency_min = 1 << 30;
+  int         latency_max = -1;
+  bit         valid_before = 1'b0;
+  bit         ready_before = 1'b0;
+
+  always @(posedge clk)
+    cycle++;
+
+  // A row read of the linked half enables all four SRAMs of that half at one
+  // address. The binner touches one SRAM at a time.
+  function automatic bit row_read(output logic half, output logic [7:0] address);
+    for (int h = 0; h < 2; h++) begin
+      bit all = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        if (sram_pins::enable[h][s] !== 1'b1 || sram_pins::write[h][s] !== 1'b0
+            || sram_pins::address[h][s] !== sram_pins::address[h][0])
+          all = 1'b0;
+      end
+      if (all) begin
+        half    = 1'(h);
+        address = sram_pins::address[h][0];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      logic       half;
+      logic [7:0] address;
+
+      // Row reads of the last three cycles
+      reading[2]         = reading[1];
+      reading_half[2]    = reading_half[1];
+      reading_address[2] = reading_address[1];
+      reading[1]         = reading[0];
+      reading_half[1]    = reading_half[0];
+      reading_address[1] = reading_address[0];
+      reading[0]         = row_read(half, address);
+      reading_half[0]    = half;
+      reading_address[0] = address;
+      row_reads += int'(reading[0]);
+
+      // The partner row is followed two cycles later by the neighbor row
+      // of the same half, with no read between
+      if (matched < seeds.size() && reading[2] && !reading[1] && reading[0]
+          && reading_half[2] == reading_half[0]) begin
+        seed_t seed;
+        seed = seeds[matched];
+        if (reading_address[2] == partner_of(seed.id[10:3])
+            && reading_address[0] == neighbor_of(seed.id[10:3], seed.side)) begin
+          capture_edge.push_back(cycle - 1);
+          matched++;
+        end
+      end
+
+      // Records entering the output register
+      if (link_valid === 1'b1 && (!valid_before || ready_before)) begin
+        int latency;
+        if ($isunknown(link_data))
+          fail($sformatf("record %0d has unknown bits: %012x", received, link_data));
+        if (received >= seeds.size()) begin
+          fail($sformatf("record %0d beyond the %0d seeds", received, seeds.size()));
+        end else if (capture_edge.size() == 0) begin
+          fail($sformatf("record %0d (seed %03x) before its partner-row read", received, link_data[47:37]));
+        end else begin
+          if (link_data[47:37] !== seeds[received].id || link_data[15:0] !== seeds[received].frame)
+            fail($sformatf("record %0d: seed %03x frame %0d, expected seed %03x frame %0d", received,
+                           link_data[47:37], link_data[15:0], seeds[received].id, seeds[received].frame));
+          latency = cycle - capture_edge.pop_front();
+          latency_min = (latency < latency_min) ? latency : latency_min;
+          latency_max = (latency > latency_max) ? latency : latency_max;
+          if (latency != expect_latency)
+            fail($sformatf("record %0d (seed %03x): latency %0d cycles", received, link_data[47:37], latency));
+        end
+        received++;
+      end else if ($isunknown(link_valid)) begin
+        fail("link_valid is unknown");
+      end
+      valid_before = (link_valid === 1'b1);
+      ready_before = (link_ready === 1'b1);
+    end
+  end
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    frame_t frames [$];
+    int     frame_count;
+    int     occupied;
+
+    frame_count = 4;
+    void'($value$plusargs("expect=%d", expect_latency));
+    void'($value$plusargs("frames=%d", frame_count));
+
+    // The design's own assertions hold once the reset has acted
+    $assertoff(0, dut);
+
+    occupied = 0;
+    for (int number = 0; number < frame_count; number++) begin
+      frames.push_back(build_frame(45 - 5 * (number % 4), 30, (number == 1) ? 11 : 0));
+      occupied += add_seeds(number, frames[number], seeds);
+    end
+
+    #60;
+    if (sram_pins::probes != 8)
+      $fatal(1, "LATENCY FAIL: %0d bin-store SRAMs found, expected 8", sram_pins::probes);
+    rst_n     = 1'b1;
+    cfg_rst_n = 1'b1;
+    $asserton(0, dut);
+    repeat (20) @(posedge clk);
+
+    foreach (frames[index])
+      send_frame(frames[index]);
+
+    fork
+      wait (received >= seeds.size());
+      repeat (40 * seeds.size() + 2000) @(posedge clk);
+    join_any
+    disable fork;
+    repeat (40) @(posedge clk);
+
+    if (matched != seeds.size())
+      fail($sformatf("%0d partner-row reads identified, expected %0d", matched, seeds.size()));
+    if (received != seeds.size())
+      fail($sformatf("%0d records, expected %0d", received, seeds.size()));
+
+    // Each occupied bin is read once as a seed bin, and each seed reads two rows
+    if (row_reads != occupied + 2 * seeds.size())
+      fail($sformatf("%0d row reads, expected %0d seed bins and %0d seeds", row_reads, occupied, seeds.size()));
+    $display("row reads %0d: %0d seed bins, %0d partner and %0d neighbor rows", row_reads, occupied, matched, matched);
+
+    if (latency_max < 0)
+      $display("latency not measured, %0d seeds, no records", seeds.size());
+    else if (latency_min == latency_max)
+      $display("latency %0d cycles, %0d seeds, min %0d max %0d", latency_min, received, latency_min, latency_max);
+    else
+      $display("latency from %0d to %0d cycles, %0d seeds, min %0d max %0d", latency_min, latency_max, received,
+               latency_min, latency_max);
+    if (errors != 0 || latency_min != expect_latency || latency_max != expect_latency)
+      $fatal(1, "LATENCY FAIL: expected %0d cycles for every seed (%0d errors)", expect_latency, errors);
+    $display("LATENCY PASS");
+    $finish;
+  end
+
+endmodule
