@@ -65,3 +65,25 @@ SIM_GATE_OPTIONS := -nospecify
 # $(call simulate,FILE_LIST,TOP,SEED,LOG,OPTIONS AND PLUSARGS)
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   $(5) > $(4) 2>&1
+
+# ============================================================================
+# Own layout checks: activity runs and the RTL's registers
+# ============================================================================
+
+# These checks run beside a layout run, so each takes three threads.
+CHECK_THREADS := 3
+
+# Poppy's VCD of the routed netlist took about a minute a simulated
+# microsecond, so activity comes from a binary of its Verilator interface,
+# whose $dumpfile writes SAIF. Net names begin with an underscore.
+# $(call build_traced,FILE_LIST,TOP,FOLDER,LOG)
+build_traced = $(SIMULATOR) verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal \
+  -j $(CHECK_THREADS) --top-module $(2) --Mdir $(3) -f $(1) > $(4) 2>&1
+
+# $(call run_traced,FOLDER,TOP,PLUSARGS,LOG)
+run_traced = $(1)/V$(2) $(3) > $(4) 2>&1
+
+# The RTL as word-level cells in JSON, unoptimized, for the list of copies
+# $(call rtl_registers,JSON,LOG)
+rtl_registers = $(SYNTH) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SYNTH_LIB_FILES)) --threads $(CHECK_THREADS) \
+  --json $(1) -o $(basename $(1)).v $(RTL_FILES) > $(2) 2>&1
