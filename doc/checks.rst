@@ -231,3 +231,204 @@ Scan                     the last flops of chains 2 and 10 trade scan     length
 Scan                     ``scan_in[3]`` and ``scan_in[4]`` trade places   790 pattern bits wrong in chains 3
                                                                           and 4, lengths correct
 =======================  ===============================================  ===================================
+
+7 Layout checks
+===============
+
+Four further checks measure the final layout against the targets of the
+specification that the sign-off command does not measure: the SLVT share, the
+starting utilization with the clock's insertion delay and the root gates, the
+idle power, and the clone list. They run from the targets of
+``tests/checks/layout_checks.mk`` on three threads, beside a layout run. Each
+copies what it reads from ``build/flow`` into ``build/checks2`` first, prints
+the date and hash of each file, and fails when the flow rewrote a file during
+the copy. Each prints one ``ok`` or ``FAIL`` line a verdict.
+
+====================  ======================================  ==========================================
+Target                Design                                  Fails when
+====================  ======================================  ==========================================
+``check-vt``          ``final.v``                             SLVT cells are more than 25% of the cells
+``check-clock-util``  ``4_scan`` to ``final``, ``final.odb``  the starting utilization is off 54% by
+                                                              more than 2 points, a root gate's enable
+                                                              register is more than 5 um from it, or a
+                                                              gating check fails at SS
+``check-idle``        ``final.v`` and ``final.odb``           idle standard-cell power is above 15% of
+                                                              that of the workload
+``check-clones``      ``final.v``, ``7_place.odb``, the RTL   a copied register is not in
+                                                              ``doc/clones.rst``, or the list names
+                                                              copies that do not exist
+``layout-checks``     all of the above                        any of them fails
+====================  ======================================  ==========================================
+
+The limits can be set on the command line (``VT_LIMIT``, ``UTIL_TARGET``,
+``UTIL_MARGIN``, ``ENABLE_REACH``, ``IDLE_LIMIT``) to see a check fail.
+
+8 SLVT share
+============
+
+The script ``vt_share.tcl`` reads the cell of every instance of the final
+netlist and its LEF class. Fillers, decaps and taps (``CORE SPACER`` and
+``CORE WELLTAP``) and the SRAMs are not counted. The flavour is the suffix of
+the cell name (``_SL``, ``_L``, ``_R``). A cell that no LEF knows fails the
+check.
+
+::
+
+    make check-vt
+    make check-vt-fault
+
+9 Utilization and clock
+=======================
+
+9.1 Utilization
+---------------
+
+Utilization is the area of cells, taps and macros over the core, as in the
+floorplan check. It is read from the DEF of each stage: ``4_scan`` (the start
+of placement, held to 54% within 2 points), ``5_gplace``, ``7_place`` and
+``final``. In ``final`` the fillers and decaps are left out, so the figure is
+that of the placed cells.
+
+9.2 Insertion delay and skew
+----------------------------
+
+The script ``clock_latency.tcl`` reads the final database in the router with
+the SS libraries and the functional constraints, extracts the parasitics with
+the platform's rules (``rcx_patterns.rules``), writes them as SPEF and reads
+them back. The clock network is walked from ``clk`` and ``cfg_clk`` through
+buffers, inverters and clock gates. Each clock pin gets its late arrival at SS
+from the ``clk`` edge at the port, so one derate holds for every pin. The
+table gives the minimum, mean and maximum arrival and their spread (skew) for
+each group below.
+
+=======================  =====================================================
+Group                    Clock pins
+=======================  =====================================================
+flops on the tree        flops of ``clk`` with no clock gate in front
+flops behind a gate      flops of ``clk`` behind a root or stage gate
+SRAM clock pins          ``clk`` of the bin store, ``rclk`` and ``wclk`` of the
+                         claim SRAMs
+root clock gates         gates on the ``clk`` tree with no gate in front
+stage clock gates        gates behind another gate
+cfg_clk registers        every register of ``cfg_clk``
+=======================  =====================================================
+
+9.3 Root gates
+--------------
+
+For each root gate the registers that drive its enable through at most four
+levels of logic are found, and their distance from the gate (centre to
+centre, Manhattan) and the gate's gating-check slack at SS are printed. The
+check fails when a register lies more than 5 um from its gate or a gating
+check fails, because the gate's clock arrives about 200 ps before the flops'.
+
+::
+
+    make check-clock-util
+    make check-clock-util-fault
+
+10 Idle power
+=============
+
+10.1 Activity
+-------------
+
+The testbench runs on the final netlist in the simulator through its
+Verilator interface, with the harness ``power_window`` around it. The kit's
+cell models are renamed to the LVT and SLVT cells as in section 5, and
+tracing stops behind each model's ports (``cell_models.awk``), so the activity
+file holds the cell pins and none of the models' inner wires. Each run
+(``+test=workload`` and ``+test=idle``) is made twice. The first run must pass
+and gives the window between the testbench's ``FIGURE`` lines
+(``workload_start_ns`` to ``workload_end_ns``, ``idle_start_ns`` to
+``idle_end_ns``), which begins after reset and configuration. The second run
+writes SAIF from the start of the window to its end.
+
+The simulator counts the time before ``$dumpvars`` into every net's ``T0``
+and into the file's duration, while it counts toggles from ``$dumpvars`` on.
+``saif_window.awk`` takes that time off both, so that duty and toggle rate are
+those of the window. A net that is 1 when the window opens still gets one
+toggle, which is less than one in 25,000 cycles. The activity is kept in
+``build/checks2/idle/activity`` and is made again only when the netlist's
+content changes.
+
+10.2 Power
+----------
+
+The script ``idle_power.tcl`` reads the final database with the TT libraries
+and the functional constraints (``clk`` at 943 ps, ``cfg_clk`` at 10 ns),
+extracts the parasitics as in section 9.2 and reads each run's SAIF under
+``power_window/bench/dut``. A run in which more than 5% of the pins have no
+activity fails. Standard-cell power is the sum of the sequential,
+combinational and clock groups of ``report_power``. The SRAMs are left out.
+The idle ratio is the idle run's standard-cell power over the workload's.
+
+When the ratio is above the limit, the check lists the groups that take most
+of the idle power. Each cell is put under its unit (the first part of its
+name, lanes as ``g_lane[k]``) and a kind: flops on the tree, flops behind a
+gate, logic, or, for all units together, the clock tree and the clock gates.
+
+::
+
+    make check-idle
+    make check-idle-fault
+
+11 Clone list
+=============
+
+11.1 Copies
+-----------
+
+Synthesis writes the RTL as unoptimized word-level cells in JSON. The script
+``register_copies.tcl`` takes every register bit of it and follows its input
+through the multiplexers of its enable and reset, with its own output written
+as Q, and registers with the same clock, reset and input form one group of
+copies. The groups are then formed again with the bits of each group taken as
+one, until no group grows, so registers that load copies are found as well
+(the row valid pipeline of each lane). The bits are named after the registers
+of the final netlist, whose names keep those of the RTL. A register of the
+final netlist whose name is that of another register with a ``_copy``,
+``_clone``, ``_split`` or ``_dup`` suffix is a copy made by synthesis or
+repair, and forms a group with it.
+
+The first table of ``doc/clones.rst`` lists the groups. Each row names its
+copies as literals of equal width, copy 0 first, and bit i of every copy forms
+one group. Rows that share a register are one group. The check fails when a
+group of the netlist is not listed, or a listed group is not one of the
+netlist's.
+
+11.2 Placed paths
+-----------------
+
+``clone_paths.tcl`` reads a copy of the placed database (``7_place.odb``)
+twice, with estimated parasitics at SS and ideal clocks. In the first session
+every reader of copies 1 and up is moved onto copy 0, except the scan inputs,
+and the worst path through copy 0 of each row is recorded. In the second, on
+the unchanged database, the same start group and endpoint are timed with the
+copies, beside the worst path through any copy. The equivalence of the
+netlist with its copies to the RTL is proved by the flow's equivalence run.
+
+::
+
+    make check-clones
+    make check-clones-fault
+
+12 Layout check fault cases
+===========================
+
+Each layout check has been seen to fail on a bad input. ``make
+layout-check-faults`` repeats them and passes only when each check fails with
+the expected line. The idle fault reuses the activity of ``make check-idle``.
+
+======================  ================================================  ===========================================
+Check                   Bad input                                         Report
+======================  ================================================  ===========================================
+SLVT share              the final netlist with every cell of the lanes    ``FAIL  SLVT share 28.1% above 25%``
+                        in SLVT
+Utilization and clock   a starting target of 50%                          ``FAIL  utilization 54.5% at 4_scan``
+Idle power              the workload and idle activity swapped            ``FAIL  idle ratio`` far above 15%
+Clone list              ``doc/clones.rst`` without the line of            the group of ``seed_word[35]`` and
+                        ``u_seed_reader.tag_side``                        ``tag_side`` not in the clone list
+Clone list              ``doc/clones.rst`` naming                         four listed groups that the netlist does
+                        ``u_binner.alloc_data[43:40]``                    not hold
+======================  ================================================  ===========================================

@@ -1,0 +1,223 @@
+# ============================================================================
+# layout_checks.mk    Vt mix, clock, idle power and clone checks
+# ============================================================================
+
+LAYOUT_CHECK_DIR := $(BUILD)/checks2
+LAYOUT_CHECK_SRC := tests/checks
+
+LAYOUT_CHECKS       := check-vt check-clock-util check-idle check-clones
+LAYOUT_CHECK_FAULTS := check-vt-fault check-clock-util-fault check-idle-fault check-clones-fault
+
+.PHONY: layout-checks layout-check-faults $(LAYOUT_CHECKS) $(LAYOUT_CHECK_FAULTS)
+
+layout-checks: $(LAYOUT_CHECKS)
+layout-check-faults: $(LAYOUT_CHECK_FAULTS)
+.NOTPARALLEL: layout-checks layout-check-faults
+
+$(LAYOUT_CHECKS) $(LAYOUT_CHECK_FAULTS): THREADS := $(CHECK_THREADS)
+
+# ============================================================================
+# Copies of the layout
+# ============================================================================
+
+# $(call layout_copy,FOLDER,FILES): the flow may rewrite its files at any
+# time, so the copy fails when a date moved while it was taken.
+define layout_copy
+mkdir -p $(1) && \
+for file in $(2); do test -f $$file || { echo "FAIL  $$file is missing"; exit 1; }; done && \
+dates="$$(stat -c %Y $(2))" && cp $(2) $(1)/ && \
+{ [ "$$dates" = "$$(stat -c %Y $(2))" ] || { echo "FAIL  the flow rewrote $(2) during the copy"; exit 1; }; } && \
+for file in $(2); do \
+  echo "design: $$file ($$(date -r $$file '+%F %T'), sha256 $$(sha256sum $(1)/$$(basename $$file) | cut -c1-12))"; \
+done
+endef
+
+# $(call layout_report,STATUS,REPORT,LOG): the report, and the end of the log
+# for a run that stopped before its verdict
+define layout_report
+if [ -f $(2) ]; then cat $(2); fi; \
+if [ $(1) -ne 0 ] && ! grep -q '^FAIL' $(2) 2>/dev/null; then tail -20 $(3); echo "FAIL  see $(3)"; fi
+endef
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+
+VT_LIMIT ?= 25
+VT_LEF   := $(SC_LEF) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEF)
+
+check-vt:
+	@folder=$(LAYOUT_CHECK_DIR)/vt; rm -rf $$folder; \
+	$(call layout_copy,$$folder,$(FLOW_DIR)/final.v) && \
+	tclsh $(LAYOUT_CHECK_SRC)/vt_share.tcl $(VT_LIMIT) $$folder/final.v $(VT_LEF)
+
+# A copy of the final netlist with every cell of the lanes in SLVT
+check-vt-fault:
+	@folder=$(LAYOUT_CHECK_DIR)/vt_fault; rm -rf $$folder; \
+	$(call layout_copy,$$folder,$(FLOW_DIR)/final.v) && \
+	sed -E -i 's/^( *[A-Za-z0-9]+_ASAP7_75t_)L( +\\g_lane)/\1SL\2/' $$folder/final.v && \
+	{ tclsh $(LAYOUT_CHECK_SRC)/vt_share.tcl $(VT_LIMIT) $$folder/final.v $(VT_LEF) > $$folder/result.txt; \
+	  status=$$?; cat $$folder/result.txt; } && \
+	[ $$status -ne 0 ] && grep -q '^FAIL  SLVT share' $$folder/result.txt && \
+	echo "ok    the SLVT check fails on the final netlist with the lanes in SLVT"
+
+# ============================================================================
+# Utilization, insertion delay and skew
+# ============================================================================
+
+UTIL_TARGET  ?= 54.0
+UTIL_MARGIN  ?= 2.0
+ENABLE_REACH ?= 5.0
+UTIL_STAGES  := 4_scan 5_gplace 7_place final
+
+# $(call clock_util,FOLDER): utilization of each stage, then the clock of the
+# final layout on extracted parasitics at SS
+define clock_util
+rm -rf $(1); \
+$(call layout_copy,$(1),$(patsubst %,$(FLOW_DIR)/%.def,$(UTIL_STAGES)) $(FLOW_DIR)/final.odb) || exit 1; \
+UTIL_DEFS="$(patsubst %,$(1)/%.def,$(UTIL_STAGES))" UTIL_TARGET=$(UTIL_TARGET) UTIL_MARGIN=$(UTIL_MARGIN) \
+  REPORT=$(1)/utilization.rpt $(call route_script,$(LAYOUT_CHECK_SRC)/utilization.tcl,$(1)/utilization.log); \
+utilization=$$?; \
+$(call layout_report,$$utilization,$(1)/utilization.rpt,$(1)/utilization.log); \
+echo; \
+INPUT_DB=$(1)/final.odb SDC_FILE=constraints/func.sdc CLOCK_TREE_BUILT=1 SPEF=$(1)/final.spef \
+  ENABLE_REACH=$(ENABLE_REACH) REPORT=$(1)/clock.rpt \
+  $(call route_script,$(LAYOUT_CHECK_SRC)/clock_latency.tcl,$(1)/clock.log); \
+clock=$$?; \
+$(call layout_report,$$clock,$(1)/clock.rpt,$(1)/clock.log); \
+[ $$utilization -eq 0 ] && [ $$clock -eq 0 ]
+endef
+
+check-clock-util:
+	@$(call clock_util,$(LAYOUT_CHECK_DIR)/clock_util)
+
+# The same check held to a starting utilization of 50%
+check-clock-util-fault: UTIL_TARGET := 50.0
+check-clock-util-fault:
+	@folder=$(LAYOUT_CHECK_DIR)/clock_util_fault; \
+	( $(call clock_util,$$folder) ); status=$$?; \
+	[ $$status -ne 0 ] && grep -q '^FAIL  utilization' $$folder/utilization.rpt && \
+	echo "ok    the utilization check fails against a 50% target"
+
+# ============================================================================
+# Idle power
+# ============================================================================
+
+IDLE_LIMIT      ?= 15
+IDLE_DIR        := $(LAYOUT_CHECK_DIR)/idle
+IDLE_CELLS      := $(LAYOUT_CHECK_DIR)/cells/asap7_cells.v
+IDLE_CELL_FILES := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
+                   $(wildcard $(PLATFORM_DIR)/verilog/stdcell/empty.v)
+IDLE_MODELS     := models/fakeram_256x128.sv models/fakeregfile_128x64.sv
+BENCH_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+POWER_LIB_FILES := $(call corner_libs,LVT,TT) $(call corner_libs,SLVT,TT) $(MACRO_LIBS)
+
+$(IDLE_CELLS): $(IDLE_CELL_FILES) $(LAYOUT_CHECK_SRC)/cell_models.awk
+	@test -n "$(IDLE_CELL_FILES)" || { echo "FAIL  no ASAP7 cell models under $(PLATFORM_DIR)"; exit 1; }
+	@mkdir -p $(dir $@)
+	@for flavour in L SL; do \
+	  awk -v flavour=$$flavour -f $(LAYOUT_CHECK_SRC)/cell_models.awk $(IDLE_CELL_FILES); \
+	done > $@.new && mv $@.new $@
+
+# $(call activity,FOLDER,RUN): a plain run gives the window between the
+# bench's FIGURE RUN_start_ns and RUN_end_ns lines, and a second run writes
+# the activity of that window.
+define activity
+$(call run_traced,$(1)/obj,power_window,+test=$(2),$(1)/$(2).log); \
+grep -q '^BENCH PASS' $(1)/$(2).log || { tail -5 $(1)/$(2).log; echo "FAIL  +test=$(2) on the final netlist"; exit 1; }; \
+from=$$(awk '$$2 == "$(2)_start_ns" { print $$3 }' $(1)/$(2).log); \
+to=$$(awk '$$2 == "$(2)_end_ns" { print $$3 }' $(1)/$(2).log); \
+[ -n "$$from" ] && [ -n "$$to" ] || { echo "FAIL  +test=$(2) gave no window"; exit 1; }; \
+echo "$(2): window $$from to $$to ns"; \
+$(call run_traced,$(1)/obj,power_window,+test=$(2) +window_from_ns=$$from +window_to_ns=$$to \
+  +activity=$(1)/$(2).raw.saif,$(1)/$(2).window.log); \
+grep -q '^activity from' $(1)/$(2).window.log && [ -s $(1)/$(2).raw.saif ] \
+  || { tail -5 $(1)/$(2).window.log; echo "FAIL  no activity of +test=$(2)"; exit 1; }; \
+awk -v from=$$(awk "BEGIN { printf \"%d\", $$from * 1000 + 0.5 }") -f $(LAYOUT_CHECK_SRC)/saif_window.awk \
+  $(1)/$(2).raw.saif > $(1)/$(2).saif && rm $(1)/$(2).raw.saif
+endef
+
+# $(call idle_power,ACTIVITY,REPORT,LOG): the ratio of the two runs at TT
+define idle_power
+LIB_FILES="$(POWER_LIB_FILES)" INPUT_DB=$(IDLE_DIR)/design/final.odb SDC_FILE=constraints/func.sdc \
+  CLOCK_TREE_BUILT=1 SPEF=$(IDLE_DIR)/design/final_tt.spef ACTIVITY_DIR=$(1) IDLE_LIMIT=$(IDLE_LIMIT) REPORT=$(2) \
+  $(call route_script,$(LAYOUT_CHECK_SRC)/idle_power.tcl,$(3)); \
+status=$$?; $(call layout_report,$$status,$(2),$(3)); exit $$status
+endef
+
+# The simulations are kept for a netlist of the same content.
+check-idle: $(IDLE_CELLS)
+	@rm -rf $(IDLE_DIR)/design; \
+	$(call layout_copy,$(IDLE_DIR)/design,$(FLOW_DIR)/final.v $(FLOW_DIR)/final.odb) || exit 1; \
+	age=$$(( $$(stat -c %Y $(IDLE_DIR)/design/final.v) - $$(stat -c %Y $(IDLE_DIR)/design/final.odb) )); \
+	[ $$age -ge 0 ] && [ $$age -le 600 ] || { echo "FAIL  final.v and final.odb are from different runs"; exit 1; }; \
+	netlist=$$(sha256sum $(IDLE_DIR)/design/final.v | cut -d' ' -f1); \
+	activity=$(IDLE_DIR)/activity; \
+	if [ "$$(cat $$activity/netlist.sha 2>/dev/null)" != "$$netlist" ]; then \
+	  rm -rf $$activity; mkdir -p $$activity; \
+	  printf '%s\n' $(IDLE_CELLS) $(IDLE_MODELS) $(IDLE_DIR)/design/final.v $(BENCH_FILES) \
+	    $(LAYOUT_CHECK_SRC)/power_window.sv > $$activity/files.f; \
+	  $(call build_traced,$$activity/files.f,power_window,$$activity/obj,$$activity/build.log) \
+	    || { tail -20 $$activity/build.log; echo "FAIL  the netlist bench did not build"; exit 1; }; \
+	  ( $(call activity,$$activity,workload) ) & workload=$$!; \
+	  ( $(call activity,$$activity,idle) ) & idle=$$!; \
+	  wait $$workload; first=$$?; wait $$idle; second=$$?; \
+	  [ $$first -eq 0 ] && [ $$second -eq 0 ] || exit 1; \
+	  echo $$netlist > $$activity/netlist.sha; \
+	fi; \
+	$(call idle_power,$$activity,$(IDLE_DIR)/power.rpt,$(IDLE_DIR)/power.log)
+
+# The same activity with the runs swapped, which puts the idle ratio far
+# above the limit
+check-idle-fault:
+	@activity=$(IDLE_DIR)/activity; fault=$(IDLE_DIR)/swapped; \
+	test -f $$activity/netlist.sha || { echo "FAIL  no activity yet, run make check-idle first"; exit 1; }; \
+	rm -rf $$fault && mkdir -p $$fault && \
+	ln -s $$(realpath $$activity/idle.saif) $$fault/workload.saif && \
+	ln -s $$(realpath $$activity/workload.saif) $$fault/idle.saif && \
+	( $(call idle_power,$$fault,$$fault/power.rpt,$$fault/power.log) ); status=$$?; \
+	[ $$status -ne 0 ] && grep -q '^FAIL  idle ratio' $$fault/power.rpt && \
+	echo "ok    the idle check fails with the workload and idle activity swapped"
+
+# ============================================================================
+# Clone list
+# ============================================================================
+
+CLONE_LIST := doc/clones.rst
+
+# $(call clones,FOLDER,LIST): the registers with equal inputs in the RTL and
+# the copies in the final netlist against the list, then each listed group's
+# worst placed path with its readers moved onto copy 0 and with the copies
+define clones
+rm -rf $(1); \
+$(call layout_copy,$(1),$(FLOW_DIR)/final.v $(FLOW_DIR)/7_place.odb) || exit 1; \
+$(call rtl_registers,$(1)/rtl.json,$(1)/rtl.log) || { tail -20 $(1)/rtl.log; echo "FAIL  no register list of the RTL"; exit 1; }; \
+tclsh $(LAYOUT_CHECK_SRC)/register_copies.tcl $(1)/rtl.json $(1)/final.v $(2) $(1)/groups.txt > $(1)/copies.rpt; \
+listed=$$?; cat $(1)/copies.rpt; \
+INPUT_DB=$(1)/7_place.odb SDC_FILE=constraints/func.sdc CLONE_GROUPS=$(1)/groups.txt \
+  CLONE_PATHS=$(1)/merged.txt REPORT=$(1)/paths.rpt MERGE=1 \
+  $(call route_script,$(LAYOUT_CHECK_SRC)/clone_paths.tcl,$(1)/merged.log) && \
+INPUT_DB=$(1)/7_place.odb SDC_FILE=constraints/func.sdc CLONE_GROUPS=$(1)/groups.txt \
+  CLONE_PATHS=$(1)/merged.txt REPORT=$(1)/paths.rpt MERGE=0 \
+  $(call route_script,$(LAYOUT_CHECK_SRC)/clone_paths.tcl,$(1)/apart.log); \
+paths=$$?; echo; $(call layout_report,$$paths,$(1)/paths.rpt,$(1)/apart.log); \
+[ $$listed -eq 0 ] && [ $$paths -eq 0 ]
+endef
+
+check-clones:
+	@$(call clones,$(LAYOUT_CHECK_DIR)/clones,$(CLONE_LIST))
+
+# Two copies of the list: one without the line of u_seed_reader.tag_side, and
+# one in which the binner's phase copy names alloc_data[43:40]
+check-clones-fault:
+	@folder=$(LAYOUT_CHECK_DIR)/clones_fault; mkdir -p $$folder.lists; \
+	grep -v '``u_seed_reader.tag_side``' $(CLONE_LIST) > $$folder.lists/missing.rst; \
+	sed 's/alloc_data\[39:36\]/alloc_data[43:40]/' $(CLONE_LIST) > $$folder.lists/absent.rst; \
+	( $(call clones,$$folder,$$folder.lists/missing.rst) ) > $$folder.lists/missing.txt; status=$$?; \
+	grep -E '^(ok|FAIL) ' $$folder.lists/missing.txt; \
+	[ $$status -ne 0 ] && grep -q '^FAIL .* not in the clone list' $$folder.lists/missing.txt && \
+	echo "ok    the clone check fails on a list without u_seed_reader.tag_side" && \
+	{ ( $(call clones,$$folder,$$folder.lists/absent.rst) ) > $$folder.lists/absent.txt; status=$$?; \
+	  grep -E '^(ok|FAIL) ' $$folder.lists/absent.txt; } && \
+	[ $$status -ne 0 ] && grep -q '^FAIL .* listed groups that the netlist does not hold' $$folder.lists/absent.txt && \
+	echo "ok    the clone check fails on a list that names alloc_data[43:40]"
