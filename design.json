@@ -34,7 +34,19 @@
     "inc": [],
     "data": [],
     "seconds": null,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=directed",
+      "+test=control",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=review",
+      "+test=rate"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ltl_model.sv",

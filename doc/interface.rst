@@ -624,7 +624,8 @@ edge after ``rst_n`` falls, and ``seg_ready`` rises at the fifth or sixth
 fifth ``cfg_clk`` edge after the reset rises. Without a reset, ``cfg_ack``
 rises at most 8 ``cfg_clk`` cycles after ``cfg_req`` rises and falls at most
 8 cycles after ``cfg_req`` falls. After a beat filed into slot 4 to 7,
-``seg_ready`` is 0 for one cycle. ``seg_ready`` is 0 from the cycle after an
+``seg_ready`` is 0 for one cycle within the next three, unless the sorter
+leaves a cycle without a beat first. ``seg_ready`` is 0 from the cycle after an
 end-of-frame beat is accepted until the swap. A record offered on the link
 stream stays unchanged until it is taken, and the sorter holds ``seg_valid``
 and ``seg_data`` until its beat is taken. The output register is the head of

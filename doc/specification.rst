@@ -187,9 +187,11 @@ A bin has eight slots. The binner gives each segment the next free slot of its
 bin in the loading half, in arrival order. A segment that arrives at a full
 bin is dropped and counted in ``OVERFLOWS``, and is neither stored nor a seed.
 
-A plain write accepts a beat every cycle. After a beat that is filed into
-slot 4 to 7, ``seg_ready`` is 0 for one cycle while the read-modify-write
-completes. A dropped segment and an end-of-frame beat cost no extra cycle.
+A plain write accepts a beat every cycle. A beat that is filed into slot 4
+to 7 costs one extra bank cycle for its read-modify-write. ``seg_ready`` is 0
+for one cycle within the three cycles after such a beat, unless the sorter
+leaves a cycle without a beat first, which absorbs the extra cycle. A dropped
+segment and an end-of-frame beat cost no extra cycle.
 
 4.3 Partner and neighbor bins
 -----------------------------
