@@ -2066,9 +2066,9 @@ module chirchiq_ltl_tb;
   task automatic review_claims(input param_set_t p);
     logic [63:0] words [$];
     frame_model  fm;
-    int          shared;
+    int          contested;
     fm     = new;
-    shared = 0;
+    contested = 0;
     for (int round = 0; round < 8; round++) begin
       logic [63:0] s;
       logic [63:0] c;
@@ -2091,7 +2091,7 @@ module chirchiq_ltl_tb;
       // The claim, not the cut, must decide the second seed
       if (fm.records.size() >= 2 && fm.records[fm.records.size() - 1][36:26] == fm.records[fm.records.size() - 2][36:26]
           && fm.records[fm.records.size() - 2][17] && fm.records[fm.records.size() - 1][25:18] < p.cut[7:0])
-        shared++;
+        contested++;
       queue_frame(words);
       words.delete();
       queue_frame(words);
@@ -2102,7 +2102,7 @@ module chirchiq_ltl_tb;
         words.push_back(c);
       queue_frame(words);
     end
-    check(shared >= 6, $sformatf("R1: the last two seeds share a claimed partner in only %0d of 8 frames", shared));
+    check(contested >= 6, $sformatf("R1: the last two seeds share a claimed partner in only %0d of 8 frames", contested));
     drain(8000, "R1");
   endtask
 
