@@ -241,9 +241,15 @@ module claim_table (
   assign old_claim   = winner_word[8*tree_slot +: 8];
   assign accept      = tree_found && (tree_chi2 < compare_cut) && (tree_chi2 < old_claim);
 
+  // Slot by slot with constant part-selects, because a variable part-select
+  // on the left is read differently by some tools.
   always_comb begin
-    updated_word = winner_word;
-    updated_word[8*tree_slot +: 8] = tree_chi2;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (tree_slot == 3'(slot))
+        updated_word[8*slot +: 8] = tree_chi2;
+      else
+        updated_word[8*slot +: 8] = winner_word[8*slot +: 8];
+    end
   end
 
   // ==========================================================================
