@@ -10,14 +10,17 @@ come from that review and rows S1 to S5 from a second one.
 ==========
 
 Each finding is listed below with its severity, the section of the
-specification that now holds the fix, and the run that covers it. The runs are
-planned, and none of them has been made yet.
+specification that now holds the fix, and the run that covers it. Names in
+code type are runs of the testbench (``+test=NAME``). The latency check,
+the four-state reset simulation and the two protocol models are the
+project's own scripts (``make check-latency``, ``make check-reset-x``,
+``make model``), and each has passed on the current design.
 
 ====  ==============================================  ======  ====================================  ==========================
 ID    Failing case                                    Sev.    Fix in the specification              Covered by
 ====  ==============================================  ======  ====================================  ==========================
 R1    A seed of frame N is between its partner read   high    Seeds in flight counted per parity,   claim pipeline model,
-      and its claim read when frame N + 2 swaps in            and clearing waits for zero (9.2      ``frames``
+      and its claim read when frame N + 2 swaps in            and clearing waits for zero (9.2      ``review``
       and clears the flags of its parity, so two              Swap, 5.3 Claim table)
       live links hold one partner (note 1).
 R2    A weight write waits for a swap that does not   high    Shadow table, acknowledged at once    ``control``
@@ -26,29 +29,29 @@ R2    A weight write waits for a swap that does not   high    Shadow table, ackn
 R3    Closed clock gates keep the synchronous reset   high    Gate enables forced on in reset, and  reset four-state
       from the bin counts, so stale counts make               the minimum length covers them (3.2   simulation, ``resets``
       empty slots valid candidates.                           Resets)
-R4    The swap follows the last seed's partner read,  medium  Swap after the last neighbor row and  ``frames``, half ownership
+R4    The swap follows the last seed's partner read,  medium  Swap after the last neighbor row and  ``review``, half ownership
       so its neighbor read goes to the half that the          counts are captured (9.2 Swap)        model
       binner now owns.
-R5    At ``kappa`` = -2048 the negated curvature bin  medium  Partner curvature bin is 15 - c (4.3  ``edges``
+R5    At ``kappa`` = -2048 the negated curvature bin  medium  Partner curvature bin is 15 - c (4.3  ``review``, ``directed``
       is the seed's own, so the partner is never              Partner and neighbor bins)
       searched.
-R6    The marker overtakes the read-modify-write of   high    Marker travels as a token and closes  ``frames``, half ownership
+R6    The marker overtakes the read-modify-write of   high    Marker travels as a token and closes  ``review``, half ownership
       the frame's last segment, whose write then              the frame after the last write (9.1   model
       lands after the swap.                                   Loading)
-R7    Every bin's first partner read waits a cycle    medium  Double-buffered seed buffer, read     ``workload``, ``edges``
+R7    Every bin's first partner read waits a cycle    medium  Double-buffered seed buffer, read     ``rate``, ``workload``
       for its address (note 2).                               one bin ahead (9.3 Seed order)
 R8    Records queued behind a low ``link_ready``      low     Fixed latency ends at the link stage  latency check, ``random``
       reach the port at different latencies.                  register (9.4 Latency)
 R9    The scattering chain does not fit four stages   high    Six stages, one multiply each (6.3    placed timing, latency
       at 943 ps (note 3).                                     Scattering chain and chi-square, 9.4  check
                                                               Latency)
-R10   The cells outside the lanes were                medium  ``LANES`` built at 8, about 55,000    cell count
-      under-counted, and the lane rule picks a lane           cells (1 Design)                      (runs/cellcount.rst)
-      count that buys nothing (note 4).
+R10   The cells outside the lanes were                medium  ``LANES`` is 8 or 4, set by the       cell count
+      under-counted, and the lane rule picks a lane           first cell count, and is 4 (1         (runs/cellcount.rst)
+      count that buys nothing (note 4).                       Design)
 R11   Rows of two curvature bins share the lanes,     medium  Each row carries its weights and      ``random``, ``control``
       and one weight register per slice serves only           coefficients (6.1 Notation)
       one of them.
-S1    A frame is linked with a weight table that is   high    Every value in the shadow, copied at  ``control``, ``frames``
+S1    A frame is linked with a weight table that is   high    Every value in the shadow, copied at  ``control``, ``review``
       half updated, and the cut and prediction                a swap (10.2 Shadow and commit)
       constants take effect mid-frame (note 5).
 S2    A core reset of minimum length is missed on     high    Length includes 4 ``cfg_clk``         ``resets``, reset
@@ -59,9 +62,9 @@ S3    An asynchronously asserted reset reaches the    high    Reset synchronous 
       synchronous logic mid-cycle and splits a                Resets, 10.1 Handshake)               four-state simulation
       control write that the core is applying (note
       7).
-S4    The throughput figure leaves out the cycles     medium  Rate over back-to-back frames with    ``workload``, ``frames``
+S4    The throughput figure leaves out the cycles     medium  Rate over back-to-back frames with    ``workload``, ``rate``
       lost between frames (note 8).                           every gap counted (9.3 Seed order)
-S5    Candidates of the partner and neighbor rows     medium  Lower slot, then partner row first    ``edges``, ``random``
+S5    Candidates of the partner and neighbor rows     medium  Lower slot, then partner row first    ``directed``, ``random``
       with equal slot and chi-square have no order,           (7.1 Compare tree)
       so the RTL and the model can differ.
 ====  ==============================================  ======  ====================================  ==========================
@@ -86,7 +89,9 @@ S5    Candidates of the partner and neighbor rows     medium  Lower slot, then p
    need about 14,600 cells, and about 19,000 with the control port, which puts
    eight lanes at about 55,000 cells. A rule that chose the lane count nearest
    to 50,000 cells would take seven lanes, which present a bin over two cycles
-   and give the throughput of four.
+   and give the throughput of four. The first synthesis then gave 76,238 cells at
+   eight lanes, with about 39,000 outside the lanes, so the rule took four
+   lanes (about 58,000 cells) and the rate halved to 4.0.
 5. Software writes the sixteen curvature-bin entries one at a time while a
    frame is linked, so seeds issued between two writes see a mix of old and
    new values. The cut and the prediction constants were written straight into
