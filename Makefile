@@ -11,11 +11,11 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: ci all synth floorplan taps pdn scan gplace stitch place cts route \
+.PHONY: ci all synth floorplan taps pdn scan gplace stitch place cts route final gds views \
         check-floorplan check-floorplan-fault early equiv ci-flow picture cellcount \
         test model signoff clean-flow FORCE
 
-all: route
+all: gds
 
 # ============================================================================
 # Platform
@@ -124,7 +124,7 @@ $(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(2).inputs
 	@echo "== $(1)"
 	@$(if $(filter %.odb,$(3)),INPUT_DB=$(3)) OUTPUT=$(FLOW_DIR)/$(2) \
 	  $$(call route_script,$(4),$(LOG_DIR)/$(2).log) || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }
-	@grep -E '^(outline|utilization|scan|stitch|macros):' $(LOG_DIR)/$(2).log || true
+	@grep -E '^(outline|utilization|scan|stitch|macros|clock gates|antennas|fillers):' $(LOG_DIR)/$(2).log || true
 
 $(1): $(FLOW_DIR)/$(2).odb
 endef
@@ -145,7 +145,75 @@ $(eval $(call flow_stage,route,9_route,$(FLOW_DIR)/8_cts.odb,flow/route.tcl))
 $(FLOW_DIR)/9_route.odb: private export FAST_LIB_FILES := $(FAST_LIB_FILES)
 $(FLOW_DIR)/9_route.odb: private export CLOCK_TREE_BUILT := 1
 
-# The final database and GDS follow as one more flow_stage call.
+$(eval $(call flow_stage,final,final,$(FLOW_DIR)/9_route.odb,flow/final.tcl))
+$(FLOW_DIR)/final.odb: private export FAST_LIB_FILES := $(FAST_LIB_FILES)
+$(FLOW_DIR)/final.odb: private export CLOCK_TREE_BUILT := 1
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+PYTHON_EXE ?= python3
+
+export KLAYOUT_TECH_FILE := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS_FILES    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The platform has no layout for its SRAMs.
+export GDS_ALLOW_EMPTY := fake.*
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	@echo "== gds"
+	@$(PYTHON_EXE) flow/gds.py $(DESIGN_NAME) $(FLOW_DIR)/final.def $@ > $(LOG_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(LOG_DIR)/gds.log
+
+gds: $(FLOW_DIR)/final.gds
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEWS_DIR := $(BUILD)/views
+VIEW_SDC  := $(VIEWS_DIR)/sdc/func.sdc
+export VIEWS_DIR
+
+ABSTRACT_VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .spef .sdc)
+TIMING_VIEWS   := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),_ss.lib _ff.lib)
+
+# The timing models read a copy of the functional constraints without the
+# ports' driving cell, which would otherwise be counted into every arc.
+$(VIEW_SDC): constraints/func.sdc constraints/common.sdc
+	@mkdir -p $(dir $@)
+	@for file in $^; do sed '/^ *set_driving_cell /d' $$file > $(dir $@)$$(basename $$file); done
+
+$(ABSTRACT_VIEWS) &: $(FLOW_DIR)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	@echo "== abstract, parasitics and constraints"
+	@VIEW=abstract INPUT_DB=$< SDC_FILE=constraints/func.sdc CLOCK_TREE_BUILT=1 \
+	  $(call route_script,flow/views.tcl,$(LOG_DIR)/views_abstract.log) \
+	  || { tail -20 $(LOG_DIR)/views_abstract.log; exit 1; }
+
+# Each corner is written in a session of its own.
+$(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib: private export LIB_FILES := $(LIB_FILES)
+$(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib: private export LIB_FILES := $(FAST_LIB_FILES)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN_NAME).spef $(VIEW_SDC) flow/views.tcl
+	@echo "== timing model $*"
+	@VIEW=$* INPUT_DB=$< SDC_FILE=$(VIEW_SDC) CLOCK_TREE_BUILT=1 \
+	  $(call route_script,flow/views.tcl,$(LOG_DIR)/views_$*.log) \
+	  || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(FLOW_DIR)/final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/final.v $@
+
+views: $(ABSTRACT_VIEWS) $(TIMING_VIEWS) $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .v)
+	@ls -l $^
 
 # ============================================================================
 # Checks of the flow
@@ -187,12 +255,14 @@ ci-flow: stitch
 	$(MAKE) early
 	$(MAKE) equiv
 
-PICTURE_STAGE ?= 9_route
+# The final layout's picture is committed, small enough for the README.
+PICTURE_STAGE ?= final
+PICTURE       ?= $(if $(filter final,$(PICTURE_STAGE)),runs/layout.png,$(REPORTS_DIR)/$(PICTURE_STAGE).png)
 
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
-	@PICTURE_DEF=$(abspath $(FLOW_DIR)/$(PICTURE_STAGE).def) PICTURE=$(abspath $(REPORTS_DIR)/$(PICTURE_STAGE).png) \
+	@PICTURE_DEF=$(abspath $(FLOW_DIR)/$(PICTURE_STAGE).def) PICTURE=$(abspath $(PICTURE)) \
 	  $(call draw_script,flow/picture.tcl,$(LOG_DIR)/picture.log) || { tail -5 $(LOG_DIR)/picture.log; exit 1; }
-	@echo "picture: $(REPORTS_DIR)/$(PICTURE_STAGE).png"
+	@echo "picture: $(PICTURE), $$(stat -c %s $(PICTURE)) bytes"
 
 cellcount: $(SYNTH_NETLIST)
 	tclsh flow/cell_count.tcl $(SYNTH_NETLIST) $(SC_LEF) $(MACRO_LEF)
@@ -217,11 +287,13 @@ endif
 # Sign-off
 # ============================================================================
 
-# The flow ends at detailed routing for now. The final database and its GDS
-# join the stage list above, and this target then runs signoff on them.
-signoff: route
-	@echo "signoff: the layout stops at detailed routing, so there is no final database or GDS to sign off"
-	@exit 1
+# Every stage is rebuilt whose inputs changed since the last run, so a clean
+# checkout goes from synthesis to GDS first. Sign-off runs one whole check at a
+# time on the pinned thread count.
+SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN_NAME)
+
+signoff: gds
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_DIR)
 
 # ============================================================================
 # Continuous integration
@@ -237,4 +309,12 @@ ci:
 	$(MAKE) check-floorplan-fault
 
 clean-flow:
-	rm -rf $(FLOW_DIR) $(BUILD)/equiv $(BUILD)/signoff_early
+	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(BUILD)/equiv $(BUILD)/signoff_early
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+include tests/checks/checks.mk
+
+include tests/checks/layout_checks.mk

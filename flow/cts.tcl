@@ -11,8 +11,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ============================================================================
 
 # The tree builder puts macros on a tree of their own, clocked well before the
-# flops. The SRAM clock pins are taken off while the tree is built and then
-# hung on the leaf of their own clock nearest to them.
+# flops. The SRAM clock pins are taken off while the tree is built, and each
+# is then driven from the register tree at the leaf level nearest to it.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -66,6 +66,8 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+set halo [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
+set sram_leaves 0
 foreach entry $sram_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found x y
@@ -83,7 +85,33 @@ foreach entry $sram_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect [expr {$best eq "" ? $root : $best}]
+  if {$best eq ""} {
+    $iterm connect $root
+    continue
+  }
+
+  # The SRAM gets a twin of the leaf's driver on the same input net, placed
+  # at its clock pin. Hung on the leaf itself, its pin and wire slowed the
+  # leaf's edges to 160 ps.
+  set driver [[$best getFirstOutput] getInst]
+  incr sram_leaves
+  set twin [odb::dbInst_create $block [$driver getMaster] sram_clock_buffer_$sram_leaves]
+  set net [odb::dbNet_create $block sram_clock_$sram_leaves]
+  $net setSigType CLOCK
+  foreach pin [$driver getITerms] {
+    if {[$pin isInputSignal]} {
+      [$twin findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+    } elseif {[$pin isOutputSignal]} {
+      [$twin findITerm [[$pin getMTerm] getName]] connect $net
+    }
+  }
+  $iterm connect $net
+
+  set macro [[$iterm getInst] getBBox]
+  set side [expr {abs($x - [$macro xMin]) < abs($x - [$macro xMax]) ? -1 : 1}]
+  set edge [expr {$side < 0 ? [$macro xMin] - $halo - [[$driver getMaster] getWidth] : [$macro xMax] + $halo}]
+  $twin setLocation $edge $y
+  $twin setPlacementStatus PLACED
 }
 
 # ============================================================================

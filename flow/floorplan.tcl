@@ -135,7 +135,38 @@ foreach inst $bank_rams {
 # Stacked on the east core edge with their pins facing west, next to the
 # claim logic and the output queue. Claim SRAM p holds the bins whose phase
 # LSB is p, so SRAM 0 is the lower one.
-set claim_left [expr {$core_right - $claim_width}]
+
+# The claim SRAM's LEF leaves M4 open for 76 nm behind its pins, up to the
+# supply bars. Where an M3 or M5 track crosses a pin, the router enters it by a
+# via whose M4 enclosure reaches the bars. The SRAMs are therefore moved west
+# to where the pins lie clear of both layers' tracks and are entered along M4.
+set pin_width [expr {round(0.024 * $dbu)}]
+set near_tracks {}
+set claim_left [expr {round(($core_right - $claim_width) * $dbu)}]
+foreach name {M3 M5} {
+  foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer $name]] getGridX] {
+    if {abs($track - $claim_left) < 400} {
+      lappend near_tracks $track
+    }
+  }
+}
+
+set best_clearance -1
+foreach shift [lsearch -all [lrepeat 144 x] x] {
+  set left [expr {$claim_left - $shift}]
+  set clearance Inf
+  foreach track $near_tracks {
+    set distance [expr {max($left - $track, $track - $left - $pin_width, 0)}]
+    set clearance [expr {min($clearance, $distance)}]
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    set best_left $left
+  }
+}
+set claim_left [expr {double($best_left) / $dbu}]
+puts [format "macros: claim SRAM pins %d nm clear of the M3 and M5 tracks" $best_clearance]
+
 set row 0
 foreach name [lsort -dictionary [lmap inst $claim_rams {$inst getName}]] {
   set y [expr {$core_bottom + $row * $claim_height}]

@@ -103,3 +103,30 @@ proc register_sources {net levels} {
   }
   lsort -unique $found
 }
+
+# The root clock gates of the core clock, by their wrappers' names
+proc root_clock_gates {} {
+  set gates {}
+  foreach name {u_lane_gate u_reader_gate u_counts_gate u_claim_gate} {
+    set gate [[ord::get_db_block] findInst $name.u_cell]
+    if {$gate eq "NULL"} {
+      error "no root clock gate $name.u_cell"
+    }
+    lappend gates $gate
+  }
+  return $gates
+}
+
+# The clock root, at the centre of the lane band above the bin-store SRAMs,
+# in database units
+proc clock_root {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set sram_top [$core yMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {($sram_top + [$core yMax]) / 2}]
+}

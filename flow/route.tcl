@@ -23,6 +23,22 @@ global_route -start_incremental
 global_route -end_incremental
 
 # ============================================================================
+# Fill
+# ============================================================================
+
+# Decap cells fill the rows ahead of detailed routing, so that the router
+# sees their M1 shapes, and plain fillers close the gaps under four sites.
+# Both flavours are offered, since a gap takes the implant of the cells
+# beside it.
+set fill_cells {}
+foreach size {x10 x6 x4 x2 x1} {
+  lappend fill_cells DECAP${size}_ASAP7_75t_L DECAP${size}_ASAP7_75t_SL
+}
+lappend fill_cells FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
+filler_placement $fill_cells
+global_connect
+
+# ============================================================================
 # Detailed route
 # ============================================================================
 
@@ -30,9 +46,6 @@ detailed_route \
   -bottom_routing_layer M2 \
   -top_routing_layer    M7 \
   -output_drc           $::env(REPORTS_DIR)/route_drc.rpt
-
-filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
-                  DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
 
 global_connect
 require_supplies

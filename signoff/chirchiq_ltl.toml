@@ -100,3 +100,69 @@ scheme = "other"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["shift"]
 reason = "the resets are held inactive by the tester while the chains shift"
+
+# ============================================================================
+# Supply bumps for the static drop
+# ============================================================================
+
+# The block is fed from the ASIC's bump array, 50 um apart for each rail, with
+# the ground bumps offset by half a pitch in x and y. Each bump is a 16 um pad
+# over the M9 mesh, so each one feeds the M9 straps of its net under the pad,
+# at its centre and 6 um to either side.
+[power]
+sources.VDD = [
+  ["M9", 21.98, 19.0], ["M9", 21.98, 25.0], ["M9", 21.98, 31.0], ["M9", 27.38, 19.0],
+  ["M9", 27.38, 25.0], ["M9", 27.38, 31.0], ["M9", 21.98, 69.0], ["M9", 21.98, 75.0],
+  ["M9", 21.98, 81.0], ["M9", 27.38, 69.0], ["M9", 27.38, 75.0], ["M9", 27.38, 81.0],
+  ["M9", 21.98, 119.0], ["M9", 21.98, 125.0], ["M9", 21.98, 131.0], ["M9", 27.38, 119.0],
+  ["M9", 27.38, 125.0], ["M9", 27.38, 131.0], ["M9", 70.58, 19.0], ["M9", 70.58, 25.0],
+  ["M9", 70.58, 31.0], ["M9", 75.98, 19.0], ["M9", 75.98, 25.0], ["M9", 75.98, 31.0],
+  ["M9", 81.38, 19.0], ["M9", 81.38, 25.0], ["M9", 81.38, 31.0], ["M9", 70.58, 69.0],
+  ["M9", 70.58, 75.0], ["M9", 70.58, 81.0], ["M9", 75.98, 69.0], ["M9", 75.98, 75.0],
+  ["M9", 75.98, 81.0], ["M9", 81.38, 69.0], ["M9", 81.38, 75.0], ["M9", 81.38, 81.0],
+  ["M9", 70.58, 119.0], ["M9", 70.58, 125.0], ["M9", 70.58, 131.0], ["M9", 75.98, 119.0],
+  ["M9", 75.98, 125.0], ["M9", 75.98, 131.0], ["M9", 81.38, 119.0], ["M9", 81.38, 125.0],
+  ["M9", 81.38, 131.0], ["M9", 119.18, 19.0], ["M9", 119.18, 25.0], ["M9", 119.18, 31.0],
+  ["M9", 124.58, 19.0], ["M9", 124.58, 25.0], ["M9", 124.58, 31.0], ["M9", 129.98, 19.0],
+  ["M9", 129.98, 25.0], ["M9", 129.98, 31.0], ["M9", 119.18, 69.0], ["M9", 119.18, 75.0],
+  ["M9", 119.18, 81.0], ["M9", 124.58, 69.0], ["M9", 124.58, 75.0], ["M9", 124.58, 81.0],
+  ["M9", 129.98, 69.0], ["M9", 129.98, 75.0], ["M9", 129.98, 81.0], ["M9", 119.18, 119.0],
+  ["M9", 119.18, 125.0], ["M9", 119.18, 131.0], ["M9", 124.58, 119.0], ["M9", 124.58, 125.0],
+  ["M9", 124.58, 131.0], ["M9", 129.98, 119.0], ["M9", 129.98, 125.0], ["M9", 129.98, 131.0],
+  ["M9", 173.18, 19.0], ["M9", 173.18, 25.0], ["M9", 173.18, 31.0], ["M9", 178.58, 19.0],
+  ["M9", 178.58, 25.0], ["M9", 178.58, 31.0], ["M9", 173.18, 69.0], ["M9", 173.18, 75.0],
+  ["M9", 173.18, 81.0], ["M9", 178.58, 69.0], ["M9", 178.58, 75.0], ["M9", 178.58, 81.0],
+  ["M9", 173.18, 119.0], ["M9", 173.18, 125.0], ["M9", 173.18, 131.0], ["M9", 178.58, 119.0],
+  ["M9", 178.58, 125.0], ["M9", 178.58, 131.0], ["M9", 221.78, 19.0], ["M9", 221.78, 25.0],
+  ["M9", 221.78, 31.0], ["M9", 227.18, 19.0], ["M9", 227.18, 25.0], ["M9", 227.18, 31.0],
+  ["M9", 221.78, 69.0], ["M9", 221.78, 75.0], ["M9", 221.78, 81.0], ["M9", 227.18, 69.0],
+  ["M9", 227.18, 75.0], ["M9", 227.18, 81.0], ["M9", 221.78, 119.0], ["M9", 221.78, 125.0],
+  ["M9", 221.78, 131.0], ["M9", 227.18, 119.0], ["M9", 227.18, 125.0], ["M9", 227.18, 131.0]
+]
+sources.VSS = [
+  ["M9", 46.28, 44.0], ["M9", 46.28, 50.0], ["M9", 46.28, 56.0], ["M9", 51.68, 44.0],
+  ["M9", 51.68, 50.0], ["M9", 51.68, 56.0], ["M9", 57.08, 44.0], ["M9", 57.08, 50.0],
+  ["M9", 57.08, 56.0], ["M9", 46.28, 94.0], ["M9", 46.28, 100.0], ["M9", 46.28, 106.0],
+  ["M9", 51.68, 94.0], ["M9", 51.68, 100.0], ["M9", 51.68, 106.0], ["M9", 57.08, 94.0],
+  ["M9", 57.08, 100.0], ["M9", 57.08, 106.0], ["M9", 46.28, 144.0], ["M9", 46.28, 150.0],
+  ["M9", 46.28, 156.0], ["M9", 51.68, 144.0], ["M9", 51.68, 150.0], ["M9", 51.68, 156.0],
+  ["M9", 57.08, 144.0], ["M9", 57.08, 150.0], ["M9", 57.08, 156.0], ["M9", 94.88, 44.0],
+  ["M9", 94.88, 50.0], ["M9", 94.88, 56.0], ["M9", 100.28, 44.0], ["M9", 100.28, 50.0],
+  ["M9", 100.28, 56.0], ["M9", 105.68, 44.0], ["M9", 105.68, 50.0], ["M9", 105.68, 56.0],
+  ["M9", 94.88, 94.0], ["M9", 94.88, 100.0], ["M9", 94.88, 106.0], ["M9", 100.28, 94.0],
+  ["M9", 100.28, 100.0], ["M9", 100.28, 106.0], ["M9", 105.68, 94.0], ["M9", 105.68, 100.0],
+  ["M9", 105.68, 106.0], ["M9", 94.88, 144.0], ["M9", 94.88, 150.0], ["M9", 94.88, 156.0],
+  ["M9", 100.28, 144.0], ["M9", 100.28, 150.0], ["M9", 100.28, 156.0], ["M9", 105.68, 144.0],
+  ["M9", 105.68, 150.0], ["M9", 105.68, 156.0], ["M9", 143.48, 44.0], ["M9", 143.48, 50.0],
+  ["M9", 143.48, 56.0], ["M9", 148.88, 44.0], ["M9", 148.88, 50.0], ["M9", 148.88, 56.0],
+  ["M9", 154.28, 44.0], ["M9", 154.28, 50.0], ["M9", 154.28, 56.0], ["M9", 143.48, 94.0],
+  ["M9", 143.48, 100.0], ["M9", 143.48, 106.0], ["M9", 148.88, 94.0], ["M9", 148.88, 100.0],
+  ["M9", 148.88, 106.0], ["M9", 154.28, 94.0], ["M9", 154.28, 100.0], ["M9", 154.28, 106.0],
+  ["M9", 143.48, 144.0], ["M9", 143.48, 150.0], ["M9", 143.48, 156.0], ["M9", 148.88, 144.0],
+  ["M9", 148.88, 150.0], ["M9", 148.88, 156.0], ["M9", 154.28, 144.0], ["M9", 154.28, 150.0],
+  ["M9", 154.28, 156.0], ["M9", 197.48, 44.0], ["M9", 197.48, 50.0], ["M9", 197.48, 56.0],
+  ["M9", 202.88, 44.0], ["M9", 202.88, 50.0], ["M9", 202.88, 56.0], ["M9", 197.48, 94.0],
+  ["M9", 197.48, 100.0], ["M9", 197.48, 106.0], ["M9", 202.88, 94.0], ["M9", 202.88, 100.0],
+  ["M9", 202.88, 106.0], ["M9", 197.48, 144.0], ["M9", 197.48, 150.0], ["M9", 197.48, 156.0],
+  ["M9", 202.88, 144.0], ["M9", 202.88, 150.0], ["M9", 202.88, 156.0]
+]
