@@ -14,14 +14,14 @@ place-1  8       76,238  placed       +47.6  0    not run   0.10   -    24,153  
 route-1  4       58,204  routed       +20.4  0    +10.0     0.10   0    21,882  ``runs/placement.rst``
 route-2  4       56,365  routed       +44.5  0    +10.0     0.10   641  21,862  ``001-claim-pin-access``
 route-3  4       56,365  routed       +37.7  0    +10.0     0.10   0    21,754  ``001-claim-pin-access``
-final-1  4       56,365  signed off   +47.0  0    +8.0      0.10   0    21,754  ``002-signoff-first``
+final-1  4       56,365  sign-off     +47.0  0    +8.0      0.10   0    21,754  ``002-signoff-first``
 final-2  4       56,365  final        +59.6  0    +5.8      0.10   0    21,701  ``003-root-clock-gates``
-final-3  4       56,365  signed off   +62.5  0    +6.1      0.10   0    21,701  ``004-bump-fed-drop``
-final-4  4       56,365  signed off   +41.2  0    +7.0      0.10   0    21,720  ``005-signoff-third``
+final-3  4       56,365  sign-off     +62.5  0    +6.1      0.10   0    21,701  ``004-bump-fed-drop``
+final-4  4       56,365  sign-off     +41.2  0    +7.0      0.10   0    21,720  ``005-signoff-third``
 =======  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
-is "signed off", the slacks are sign-off's over both modes and the SS, TT
+is "sign-off", the slacks are sign-off's over both modes and the SS, TT
 and FF corners on extracted parasitics, and the kit's DRC deck found no
 violation beyond the rules that stock blocks break. The final-2 row gives
 the flow's own extracted slacks, taken in one session with both corners.
