@@ -532,6 +532,26 @@ bit of each pipeline stage. SRAM chip enables are 0 whenever no access is
 made. Standard-cell power with no frames, the clock running and the control
 port live must be at most 15% of that in the sustained workload.
 
+Three further root gates stop the binner's allocation and bank stages, the
+output queue and the register bank, with the stage gates listed below them. A
+shadow write lands one ``clk`` edge after its access, so that the bank's root
+gate can be enabled from a register.
+
+===================================  ==============================================  ==================================
+Gate                                 Enable                                          Registers
+===================================  ==============================================  ==================================
+``u_binner_gate``                    a beat accepted or in the binner                allocation and bank stages
+``u_queue_gate``                     claim table busy, a record, or a full link      link stage valid, output and spare
+                                     stage, output or spare register                 registers, FIFO pointers
+``u_link_output.u_gate_stage``       a record from the claim table                   link stage data
+``u_link_output.g_entry[i].u_gate``  a write of FIFO entry i                         FIFO entry i
+``u_bank_gate``                      a shadow write, a pending commit or a counter   the stage gates below
+                                     event
+``u_cfg_regs.u_gate_shadow``         a shadow write                                  shadow table
+``u_cfg_regs.u_gate_active``         a copy                                          active table
+``u_cfg_regs.g_counter[i].u_gate``   an event of counter i                           counter i
+===================================  ==============================================  ==================================
+
 12 Floorplan
 ============
 

@@ -4,6 +4,7 @@
 
 module binner (
   input  logic        clk,
+  input  logic        pipeline_clk,
   input  logic        rst,
 
   // Segment port
@@ -17,6 +18,7 @@ module binner (
   input  logic        swap,
   output logic        frame_close,
   output logic        busy,
+  output logic        pipeline_busy,
 
   // Bin counts of the loading half
   output logic [7:0]  lookup_bin,
@@ -105,11 +107,13 @@ module binner (
     end
   end
 
+  // The data registers load only with a beat, so that idle words on the
+  // port do not toggle them or the bin-count lookup behind them.
   always_ff @(posedge clk) begin
     if (main_free) begin
       if (skid_valid)
         main_data <= skid_data;
-      else
+      else if (accept)
         main_data <= seg_data;
     end
 
@@ -149,7 +153,7 @@ module binner (
   assign segment_stored  = alloc_store;
   assign segment_dropped = alloc_drop;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst) begin
       alloc_valid <= 1'b0;
       alloc_eof   <= 1'b0;
@@ -159,7 +163,7 @@ module binner (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (alloc_free) begin
       alloc_data  <= main_data;
       alloc_bin    <= lookup_bin;
@@ -185,7 +189,7 @@ module binner (
   assign bank_free = !op_valid || op_done;
   assign op_load   = alloc_valid && (alloc_eof || !alloc_full) && bank_free;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst) begin
       op_valid  <= 1'b0;
       op_eof    <= 1'b0;
@@ -204,7 +208,7 @@ module binner (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (op_load) begin
       bank_half    <= loading_half;
       bank_address <= alloc_bin;
@@ -222,5 +226,9 @@ module binner (
 
   // Counts change only while a beat is in allocation
   assign busy = main_valid || alloc_valid;
+
+  // The allocation and bank stages change only in a cycle after one with a
+  // beat accepted or in the pipeline
+  assign pipeline_busy = accept || main_valid || alloc_valid || op_valid;
 
 endmodule

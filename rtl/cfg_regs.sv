@@ -4,7 +4,12 @@
 
 module cfg_regs (
   input  logic         clk,
+  input  logic         bank_clk,
   input  logic         rst,
+  input  logic         scan_en,
+
+  // Bank activity at the next edge
+  output logic         busy,
 
   // Handshake from the control clock
   input  logic         request,
@@ -98,9 +103,29 @@ module cfg_regs (
   assign table_index   = capture_address[3:0];
 
   // ==========================================================================
+  // Stage clock gates
+  // ==========================================================================
+
+  // The bank clock runs only in a cycle that busy announced one edge before.
+  // The counters have a gate each, further down. Reset opens every gate so
+  // that the synchronous reset reaches gated registers.
+  logic shadow_write;
+  logic clock_shadow;
+  logic clock_active;
+
+  clock_gate u_gate_shadow (.clk(bank_clk), .enable(shadow_write | rst),   .test_enable(scan_en), .gated_clk(clock_shadow));
+  clock_gate u_gate_active (.clk(bank_clk), .enable(parameter_copy | rst), .test_enable(scan_en), .gated_clk(clock_active));
+
+  assign busy = write_access || commit_pending
+             || frame_closed || segment_stored || segment_dropped || count_link || count_replace;
+
+  // ==========================================================================
   // Shadow and active tables
   // ==========================================================================
 
+  // A shadow write lands one edge after its access, so that the bank's root
+  // gate can be enabled from a register. The captured address and data stay
+  // held until the control side has seen the acknowledge, long after that.
   logic [7:0]  shadow_cut;
   logic [9:0]  shadow_cz;
   logic [9:0]  shadow_cphi;
@@ -111,6 +136,13 @@ module cfg_regs (
   assign commit_write = write_access && (capture_address == ADDRESS_COMMIT) && capture_data[0];
 
   always_ff @(posedge clk) begin
+    if (rst)
+      shadow_write <= 1'b0;
+    else
+      shadow_write <= write_access;
+  end
+
+  always_ff @(posedge clock_shadow) begin
     if (rst) begin
       shadow_cut  <= RESET_CUT;
       shadow_cz   <= RESET_CZ;
@@ -119,7 +151,7 @@ module cfg_regs (
         shadow_weight[bin] <= RESET_WEIGHT;
         shadow_coef[bin]   <= RESET_COEF;
       end
-    end else if (write_access) begin
+    end else if (shadow_write) begin
       if (capture_address == ADDRESS_CUT)
         shadow_cut <= capture_data[7:0];
       if (capture_address == ADDRESS_PREDICT) begin
@@ -143,7 +175,7 @@ module cfg_regs (
       commit_pending <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock_active) begin
     if (rst) begin
       active_cut  <= RESET_CUT;
       active_cz   <= RESET_CZ;
@@ -176,10 +208,7 @@ module cfg_regs (
   localparam int REPLACED  = 4;
 
   logic [4:0]  counter_event;
-  logic [15:0] counter_low  [5];
-  logic [15:0] counter_high [5];
-  logic        counter_wrap [5];
-  logic [31:0] counter      [5];
+  logic [31:0] counter [5];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -188,24 +217,33 @@ module cfg_regs (
       counter_event <= {count_replace, count_link, segment_dropped, segment_stored, frame_closed};
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 5; index++) begin
+  for (genvar index = 0; index < 5; index++) begin : g_counter
+    logic        clock;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        wrap;
+
+    clock_gate u_gate (
+      .clk         (bank_clk),
+      .enable      (counter_event[index] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (clock)
+    );
+
+    always_ff @(posedge clock) begin
       if (rst) begin
-        counter_low[index]  <= 16'd0;
-        counter_high[index] <= 16'd0;
-        counter_wrap[index] <= 1'b0;
+        low  <= 16'd0;
+        high <= 16'd0;
+        wrap <= 1'b0;
       end else if (counter_event[index]) begin
-        counter_low[index]  <= counter_low[index] + 16'd1;
-        counter_wrap[index] <= (counter_low[index] == 16'hFFFE);
-        if (counter_wrap[index])
-          counter_high[index] <= counter_high[index] + 16'd1;
+        low  <= low + 16'd1;
+        wrap <= (low == 16'hFFFE);
+        if (wrap)
+          high <= high + 16'd1;
       end
     end
-  end
 
-  always_comb begin
-    for (int index = 0; index < 5; index++)
-      counter[index] = {counter_high[index], counter_low[index]};
+    assign counter[index] = {high, low};
   end
 
   // ==========================================================================
@@ -236,7 +274,9 @@ module cfg_regs (
   end
 
   // Read data has no reset, so an acknowledge already on its way to the
-  // control side still carries the value that was read.
+  // control side still carries the value that was read. It loads in the
+  // access cycle itself, which no registered enable can foresee, so it stays
+  // on the free clock.
   always_ff @(posedge clk) begin
     if (read_access)
       core_rdata <= read_value;

@@ -93,6 +93,7 @@ module chirchiq_ltl #(
   // Binner
   logic         frame_close;
   logic         binner_busy;
+  logic         binner_pipeline_busy;
   logic [7:0]   lookup_bin;
   logic [3:0]   lookup_count;
   logic         store;
@@ -160,10 +161,12 @@ module chirchiq_ltl #(
   logic         claim_busy;
   logic         record_valid;
   logic [47:0]  record_data;
+  logic         queue_busy;
   logic         count_link;
   logic         count_replace;
 
   // Configuration
+  logic         bank_busy;
   logic         request;
   logic         acknowledge;
   logic         capture_write;
@@ -188,17 +191,26 @@ module chirchiq_ltl #(
   logic       reader_enable;
   logic       counts_enable;
   logic       claim_enable;
+  logic       binner_enable;
+  logic       queue_enable;
+  logic       bank_enable;
   logic [3:0] lane_countdown;
   logic       lane_clk;
   logic       reader_clk;
   logic       counts_clk;
   logic       claim_clk;
+  logic       binner_clk;
+  logic       queue_clk;
+  logic       bank_clk;
 
   always_ff @(posedge clk) begin
     lane_enable   <= rst || row_next || (lane_countdown != 4'd0);
     reader_enable <= rst || reader_busy || loading_closed || frame_close;
     counts_enable <= rst || binner_busy || loading_closed || frame_close;
     claim_enable  <= rst || tag_push_next || tag_push || claim_busy || clear_next || clear_strobe;
+    binner_enable <= rst || binner_pipeline_busy;
+    queue_enable  <= rst || claim_busy || record_valid || queue_busy;
+    bank_enable   <= rst || bank_busy;
   end
 
   // A row needs the lane clock until its result has left the compare tree
@@ -239,12 +251,34 @@ module chirchiq_ltl #(
     .gated_clk   (claim_clk)
   );
 
+  clock_gate u_binner_gate (
+    .clk         (clk),
+    .enable      (binner_enable),
+    .test_enable (scan_en),
+    .gated_clk   (binner_clk)
+  );
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
   // ==========================================================================
   // Loading
   // ==========================================================================
 
   binner u_binner (
     .clk             (clk),
+    .pipeline_clk    (binner_clk),
     .rst             (rst),
     .seg_valid       (seg_valid),
     .seg_ready       (seg_ready),
@@ -254,6 +288,7 @@ module chirchiq_ltl #(
     .swap            (swap),
     .frame_close     (frame_close),
     .busy            (binner_busy),
+    .pipeline_busy   (binner_pipeline_busy),
     .lookup_bin      (lookup_bin),
     .lookup_count    (lookup_count),
     .store           (store),
@@ -448,7 +483,10 @@ module chirchiq_ltl #(
 
   link_output u_link_output (
     .clk           (clk),
+    .queue_clk     (queue_clk),
     .rst           (rst),
+    .scan_en       (scan_en),
+    .busy          (queue_busy),
     .record_valid  (record_valid),
     .record_data   (record_data),
     .link_valid    (link_valid),
@@ -484,7 +522,10 @@ module chirchiq_ltl #(
 
   cfg_regs u_cfg_regs (
     .clk             (clk),
+    .bank_clk        (bank_clk),
     .rst             (rst),
+    .scan_en         (scan_en),
+    .busy            (bank_busy),
     .request         (request),
     .acknowledge     (acknowledge),
     .capture_write   (capture_write),

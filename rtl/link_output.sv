@@ -4,7 +4,12 @@
 
 module link_output (
   input  logic        clk,
+  input  logic        queue_clk,
   input  logic        rst,
+  input  logic        scan_en,
+
+  // Queue activity at the next edge
+  output logic        busy,
 
   // Records from the claim table
   input  logic        record_valid,
@@ -24,23 +29,40 @@ module link_output (
   output logic        count_replace
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH      = 16;
+  localparam int WAIT_DEPTH = DEPTH - 2;
+
+  logic        stage_valid;
+  logic [47:0] stage_data;
+  logic        spare_valid;
+  logic [3:0]  wait_write;
+
+  // ==========================================================================
+  // Stage clock gates
+  // ==========================================================================
+
+  // The queue clock runs in a cycle only after one in which busy was 1 or a
+  // record was on its way from the claim table. Each FIFO entry has a gate
+  // of its own, further down. Reset opens every gate so that the synchronous
+  // reset reaches gated registers.
+  logic clock_stage;
+
+  assign busy = stage_valid || spare_valid || link_valid;
+
+  clock_gate u_gate_stage (.clk(queue_clk), .enable(record_valid | rst), .test_enable(scan_en), .gated_clk(clock_stage));
 
   // ==========================================================================
   // Link stage
   // ==========================================================================
 
-  logic        stage_valid;
-  logic [47:0] stage_data;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (rst)
       stage_valid <= 1'b0;
     else
       stage_valid <= record_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock_stage) begin
     if (record_valid)
       stage_data <= record_data;
   end
@@ -56,13 +78,9 @@ module link_output (
   // FIFO. A record goes straight into the output register when nothing waits
   // ahead of it. link_ready arrives late in the cycle, so both registers
   // choose between values prepared from registers alone.
-  localparam int WAIT_DEPTH = DEPTH - 2;
-
-  logic        spare_valid;
   logic [47:0] spare_data;
   logic [47:0] wait_data [WAIT_DEPTH];
   logic [3:0]  wait_read;
-  logic [3:0]  wait_write;
   logic [3:0]  wait_count;
   logic [47:0] wait_head;
   logic        wait_any;
@@ -105,7 +123,7 @@ module link_output (
     hold_wait_push   = stage_valid && spare_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (rst) begin
       link_valid  <= 1'b0;
       link_data   <= 48'd0;
@@ -128,7 +146,7 @@ module link_output (
   assign spare_load = !(spare_valid && head_hold);
   assign spare_next = (spare_valid && wait_any) ? wait_head : stage_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (spare_load)
       spare_data <= spare_next;
   end
@@ -150,7 +168,7 @@ module link_output (
   assign hold_write = hold_wait_push ? write_step : wait_write;
   assign hold_count = wait_count + {3'd0, hold_wait_push};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (rst) begin
       wait_read  <= 4'd0;
       wait_write <= 4'd0;
@@ -167,13 +185,26 @@ module link_output (
 
   // The credits keep the entry at the write pointer free whenever a record
   // is in the link stage, so it is written whether or not it is kept.
-  always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      for (int entry = 0; entry < WAIT_DEPTH; entry++) begin
-        if (wait_write == 4'(entry))
-          wait_data[entry] <= stage_data;
-      end
+  for (genvar entry = 0; entry < WAIT_DEPTH; entry++) begin : g_entry
+    logic        clock;
+    logic        write;
+    logic [47:0] word;
+
+    assign write = stage_valid && (wait_write == 4'(entry));
+
+    clock_gate u_gate (
+      .clk         (queue_clk),
+      .enable      (write | rst),
+      .test_enable (scan_en),
+      .gated_clk   (clock)
+    );
+
+    always_ff @(posedge clock) begin
+      if (write)
+        word <= stage_data;
     end
+
+    assign wait_data[entry] = word;
   end
 
   always_ff @(posedge clk) begin

@@ -425,7 +425,7 @@ module tb_chirchiq_ltl_smoke;
     repeat (10) @(posedge clk);
 
     cfg_access(1'b0, 12'h000, 32'd0, value);
-    if (value != 32'h4C544C08)
+    if (value != 32'h4C544C04)
       fail($sformatf("ID reads %08x", value));
 
     for (int index = 0; index < 3; index++)
@@ -492,7 +492,7 @@ module tb_chirchiq_ltl_smoke;
           end
         end
       join
-      if (value != 32'h4C544C08)
+      if (value != 32'h4C544C04)
         fail($sformatf("ID across a core reset reads %08x", value));
       if (acks != 1)
         fail($sformatf("cfg_ack rose %0d times for one request", acks));
