@@ -107,7 +107,7 @@ proc register_sources {net levels} {
 # The root clock gates of the core clock, by their wrappers' names
 proc root_clock_gates {} {
   set gates {}
-  foreach name {u_lane_gate u_reader_gate u_counts_gate u_claim_gate} {
+  foreach name {u_lane_gate u_reader_gate u_counts_gate u_claim_gate u_binner_gate u_queue_gate u_bank_gate} {
     set gate [[ord::get_db_block] findInst $name.u_cell]
     if {$gate eq "NULL"} {
       error "no root clock gate $name.u_cell"
