@@ -292,8 +292,14 @@ endif
 # time on the pinned thread count.
 SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN_NAME)
 
+# The sign-off command, then the project's own checks of what it does not
+# measure. Every part runs, and the target fails if any part failed.
 signoff: gds
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_DIR)
+	@status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) layout-checks || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration
