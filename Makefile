@@ -21,6 +21,8 @@ all: gds
 # Platform
 # ============================================================================
 
+# The installed flow's platform, where the environment does not name it
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
