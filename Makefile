@@ -312,7 +312,7 @@ signoff: gds
 # stage is proved equal to the RTL.
 ci:
 	$(MAKE) test
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-fault
 

@@ -565,4 +565,17 @@ the east end beside the link pins, and the control port, register bank, scan
 ports and clock and reset pins on the north edge. Signals use M2 to M7, and
 the power mesh M8 and M9.
 
+The outline is frozen with the RTL. At the frozen RTL the cells take
+8,874 um2 and the macros 11,798 um2 before placement, and 54% utilization
+gives the outline below.
+
+==============  ===================  ====================
+Figure          Core                 Die
+==============  ===================  ====================
+Width           231.34 um            233.50 um
+Height          165.51 um            167.67 um
+Aspect          1.398                1.393
+Area            38,289 um2           39,150 um2
+==============  ===================  ====================
+
 .. include:: protocol_models.rst
