@@ -11,8 +11,8 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: ci all synth floorplan taps pdn scan gplace stitch place cts route final gds views \
-        check-floorplan check-floorplan-fault early equiv ci-flow picture cellcount \
+.PHONY: ci all synth floorplan taps pdn scan gplace stitch place cts route eco final gds views \
+        check-floorplan check-floorplan-fault check-outline-fault early equiv ci-flow picture cellcount \
         test model signoff clean-flow FORCE
 
 all: gds
@@ -111,7 +111,7 @@ synth: $(SYNTH_NETLIST)
 # Layout stages
 # ============================================================================
 
-FLOW_COMMON := flow/open.tcl flow/checks.tcl flow/netlist.tcl $(SDC_FILES) \
+FLOW_COMMON := flow/open.tcl flow/checks.tcl flow/netlist.tcl flow/outline.tcl $(SDC_FILES) \
                $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 FLOW_SETTINGS := "$(ROUTER_VERSION)" "$(DONT_USE_CELLS)" "$(LIB_FILES)" "$(FAST_LIB_FILES)" \
                  "$(SC_LEF)" "$(MACRO_LEF)"
@@ -126,7 +126,7 @@ $(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(2).inputs
 	@echo "== $(1)"
 	@$(if $(filter %.odb,$(3)),INPUT_DB=$(3)) OUTPUT=$(FLOW_DIR)/$(2) \
 	  $$(call route_script,$(4),$(LOG_DIR)/$(2).log) || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }
-	@grep -E '^(outline|utilization|scan|stitch|macros|clock gates|antennas|fillers):' $(LOG_DIR)/$(2).log || true
+	@grep -E '^(outline|utilization|scan|stitch|macros|clock gates|antennas|fillers|eco):' $(LOG_DIR)/$(2).log || true
 
 $(1): $(FLOW_DIR)/$(2).odb
 endef
@@ -147,7 +147,13 @@ $(eval $(call flow_stage,route,9_route,$(FLOW_DIR)/8_cts.odb,flow/route.tcl))
 $(FLOW_DIR)/9_route.odb: private export FAST_LIB_FILES := $(FAST_LIB_FILES)
 $(FLOW_DIR)/9_route.odb: private export CLOCK_TREE_BUILT := 1
 
-$(eval $(call flow_stage,final,final,$(FLOW_DIR)/9_route.odb,flow/final.tcl))
+# The ECO repairs what is left on extracted parasitics, and reroutes only the
+# nets that it touched.
+$(eval $(call flow_stage,eco,10_eco,$(FLOW_DIR)/9_route.odb,flow/eco.tcl))
+$(FLOW_DIR)/10_eco.odb: private export FAST_LIB_FILES := $(FAST_LIB_FILES)
+$(FLOW_DIR)/10_eco.odb: private export CLOCK_TREE_BUILT := 1
+
+$(eval $(call flow_stage,final,final,$(FLOW_DIR)/10_eco.odb,flow/final.tcl))
 $(FLOW_DIR)/final.odb: private export FAST_LIB_FILES := $(FAST_LIB_FILES)
 $(FLOW_DIR)/final.odb: private export CLOCK_TREE_BUILT := 1
 
@@ -240,6 +246,19 @@ check-floorplan-fault: $(FLOW_DIR)/$(CHECKED_STAGE).odb
 	@grep -E '^FAIL ' $(LOG_DIR)/check_floorplan_fault.log
 	@grep -q '^FAIL  half A slot' $(LOG_DIR)/check_floorplan_fault.log
 
+# The floorplan must stop on an outline that leaves the utilization band, here
+# a die 400 sites (21.6 um) wider than the frozen one.
+check-outline-fault: $(SYNTH_NETLIST)
+	@mkdir -p $(FLOW_DIR)/faults $(LOG_DIR)
+	@awk '$$2 == "die_width" { $$3 = sprintf("%.3f", $$3 + 21.6) } { print }' flow/outline.tcl \
+	  > $(FLOW_DIR)/faults/outline_wide.tcl
+	@grep -E '^set die_width' $(FLOW_DIR)/faults/outline_wide.tcl
+	@! OUTLINE=$(FLOW_DIR)/faults/outline_wide.tcl OUTPUT=$(FLOW_DIR)/faults/1_floorplan_wide \
+	  $(call route_script,flow/floorplan.tcl,$(LOG_DIR)/check_outline_fault.log)
+	@grep -E '^utilization: .* band' $(LOG_DIR)/check_outline_fault.log
+	@grep -q 'leaves the band' $(LOG_DIR)/check_outline_fault.log
+	@echo "ok    the floorplan stops on a die 21.6 um wider than the frozen outline"
+
 early: $(FLOW_DIR)/6_stitch.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/6_stitch.def --out $(BUILD)/signoff_early
 
@@ -315,6 +334,7 @@ ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-fault
+	$(MAKE) check-outline-fault
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(BUILD)/equiv $(BUILD)/signoff_early

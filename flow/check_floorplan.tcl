@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] netlist.tcl]
 
 set flow_dir [file dirname [file normalize [info script]]]
 
-set target_utilization 54.0
-set utilization_margin 2.0
+source [file join $flow_dir outline.tcl]
+
 set target_aspect      1.4
 set aspect_margin      0.02
 set target_channel     10.0
@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
   set used [expr {$used + double([$box getDX]) * [$box getDY]}]
 }
 set utilization [expr {100.0 * $used / (double([$core getDX]) * [$core getDY])}]
-verdict [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
+verdict [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
   utilization [format "%.1f%% of the core before global placement" $utilization]
 
 odb::dbChip_destroy [[ord::get_db] getChip]
@@ -67,6 +67,15 @@ set core_right  [microns [$core xMax]]
 set aspect [expr {double([$core getDX]) / [$core getDY]}]
 verdict [expr {abs($aspect - $target_aspect) <= $aspect_margin}] \
   outline [format "core %.2f x %.2f um, %.3f:1" [microns [$core getDX]] [microns [$core getDY]] $aspect]
+
+set frozen [expr {abs([microns [$die getDX]] - $die_width) < 0.0005
+               && abs([microns [$die getDY]] - $die_height) < 0.0005
+               && abs([microns [$core xMin]] - $core_margin) < 0.0005
+               && abs([microns [$core yMin]] - $core_margin) < 0.0005
+               && abs([microns [$die xMax]] - [microns [$core xMax]] - $core_margin) < 0.0005
+               && abs([microns [$die yMax]] - [microns [$core yMax]] - $core_margin) < 0.0005}]
+verdict $frozen "frozen outline" [format "die %.3f x %.3f um against %.3f x %.3f um" \
+  [microns [$die getDX]] [microns [$die getDY]] $die_width $die_height]
 
 # ============================================================================
 # Macros

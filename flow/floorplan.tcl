@@ -13,13 +13,32 @@ set dbu [$block getDbUnitsPerMicron]
 # Outline
 # ============================================================================
 
-# The scan stage turns every DFFHQN into the SDFH of the same drive, so the
-# core is sized for the scan flops' area.
-set utilization 0.54
-set aspect      1.4
-set core_margin 1.08
-set site        asap7sc7p5t
+source [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : [file join [file dirname [info script]] outline.tcl]}]
 
+set site asap7sc7p5t
+foreach lib [$db getLibs] {
+  set site_master [$lib findSite $site]
+  if {$site_master ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site_master getWidth]) / $dbu}]
+set row_height [expr {double([$site_master getHeight]) / $dbu}]
+
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "the frozen core of $core_width x $core_height um is not a whole number of sites and rows"
+  }
+}
+
+# ============================================================================
+# Utilization
+# ============================================================================
+
+# The scan stage turns every DFFHQN into the SDFH of the same drive, so the
+# utilization counts the scan flops' area.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,24 +53,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-foreach lib [$db getLibs] {
-  set site_master [$lib findSite $site]
-  if {$site_master ne "NULL"} {
-    break
-  }
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.0f um2, macros %.0f um2" \
+  $die_width $die_height $core_width $core_height $cell_area $macro_area]
+puts [format "utilization: %.1f%% of the frozen core with scan flops, band %.1f%% to %.1f%%" $utilization \
+  [expr {$utilization_target - $utilization_margin}] [expr {$utilization_target + $utilization_margin}]]
+if {abs($utilization - $utilization_target) > $utilization_margin} {
+  error [format "utilization %.1f%% leaves the band of %.1f%% +- %.1f around the frozen outline" \
+    $utilization $utilization_target $utilization_margin]
 }
-set site_width [expr {double([$site_master getWidth]) / $dbu}]
-set row_height [expr {double([$site_master getHeight]) / $dbu}]
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -230,5 +241,5 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 # Checkpoint
 # ============================================================================
 
-puts [format "utilization: %.1f%% of the core" [core_utilization]]
+puts [format "utilization: %.1f%% of the core, plain flops" [core_utilization]]
 write_checkpoint $::env(OUTPUT)
