@@ -276,13 +276,20 @@ ci-flow: stitch
 	$(MAKE) early
 	$(MAKE) equiv
 
-# The final layout's picture is committed, small enough for the README.
+# The final layout's picture is committed, small enough for the README. The
+# GUI writes 32-bit colour, which the cell texture takes to about 500 kB, so
+# the picture is kept as a copy of 128 colours at about a quarter of that.
 PICTURE_STAGE ?= final
 PICTURE       ?= $(if $(filter final,$(PICTURE_STAGE)),runs/layout.png,$(REPORTS_DIR)/$(PICTURE_STAGE).png)
+PICTURE_FULL  := $(LOG_DIR)/picture_full.png
+IMAGE_CONVERT ?= convert
 
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
-	@PICTURE_DEF=$(abspath $(FLOW_DIR)/$(PICTURE_STAGE).def) PICTURE=$(abspath $(PICTURE)) \
+	@mkdir -p $(LOG_DIR)
+	@PICTURE_DEF=$(abspath $(FLOW_DIR)/$(PICTURE_STAGE).def) PICTURE=$(abspath $(PICTURE_FULL)) \
 	  $(call draw_script,flow/picture.tcl,$(LOG_DIR)/picture.log) || { tail -5 $(LOG_DIR)/picture.log; exit 1; }
+	@grep '^picture:' $(LOG_DIR)/picture.log
+	@$(IMAGE_CONVERT) $(PICTURE_FULL) +dither -colors 128 PNG8:$(PICTURE)
 	@echo "picture: $(PICTURE), $$(stat -c %s $(PICTURE)) bytes"
 
 cellcount: $(SYNTH_NETLIST)
