@@ -221,3 +221,35 @@ check-clones-fault:
 	  grep -E '^(ok|FAIL) ' $$folder.lists/absent.txt; } && \
 	[ $$status -ne 0 ] && grep -q '^FAIL .* listed groups that the netlist does not hold' $$folder.lists/absent.txt && \
 	echo "ok    the clone check fails on a list that names alloc_data[43:40]"
+
+# ============================================================================
+# DRC windows
+# ============================================================================
+
+# The sign-off DRC runs the kit's deck on a draw of the die's windows. Further
+# draws, each with its own seed and folder, widen what has been checked; the
+# whole run's own draw counts too.
+DRC_SEEDS   ?= 2 3 4 5 6 7 8 9
+DRC_FOLDERS := $(SIGNOFF_DIR) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff_drc_s$(seed))
+
+.PHONY: drc-draws drc-windows drc-windows-fault
+
+drc-draws: gds
+	@for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$(DESIGN_NAME).toml --only drc --seed $$seed -j $(THREADS) \
+	    --out $(BUILD)/signoff_drc_s$$seed > $(LOG_DIR)/drc_s$$seed.log 2>&1; \
+	  tail -1 $(LOG_DIR)/drc_s$$seed.log; \
+	done
+	$(MAKE) drc-windows
+
+drc-windows:
+	@die=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(FLOW_DIR)/final.def) && \
+	$(PYTHON_EXE) $(LAYOUT_CHECK_SRC)/drc_windows.py $$die $(DRC_FOLDERS)
+
+# A draw whose folder holds no windows must fail the union.
+drc-windows-fault:
+	@mkdir -p $(LAYOUT_CHECK_DIR)/drc_empty/drc && echo '{"checks": {}}' > $(LAYOUT_CHECK_DIR)/drc_empty/report.json
+	@! $(PYTHON_EXE) $(LAYOUT_CHECK_SRC)/drc_windows.py 233.496 167.670 $(SIGNOFF_DIR) $(LAYOUT_CHECK_DIR)/drc_empty \
+	  > $(LAYOUT_CHECK_DIR)/drc_empty.txt 2>&1
+	@grep '^FAIL' $(LAYOUT_CHECK_DIR)/drc_empty.txt
+	@echo "ok    the window union fails on a draw without windows"
