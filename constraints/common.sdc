@@ -1,5 +1,5 @@
 # ============================================================================
-# common.sdc    Drive, load, derates and crossings of both modes
+# common.sdc    Drive, load, derates and resets of both modes
 # ============================================================================
 
 # The mode file sets crossing_bound and reads this file after its clocks and
@@ -24,20 +24,6 @@ set_timing_derate -late  -net_delay  1.05
 # The SRAM views are typical only, so they take twice the cell derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
-
-# ============================================================================
-# Clock domain crossings
-# ============================================================================
-
-# clk and cfg_clk are asynchronous. Every path between them passes a two-flop
-# synchronizer or is held data qualified by one, so setup is bounded to one
-# period of the faster clock and hold is not checked.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks cfg_clk] -to [get_clocks clk]
-
-# No hold relation exists between the two asynchronous clocks.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # ============================================================================
 # Asynchronous resets

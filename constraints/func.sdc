@@ -26,6 +26,20 @@ set crossing_bound $core_period
 source [file join [file dirname [info script]] common.sdc]
 
 # ============================================================================
+# Clock domain crossings
+# ============================================================================
+
+# clk and cfg_clk are asynchronous in this mode. Every path between them
+# passes a two-flop synchronizer or is held data qualified by one, so setup is
+# bounded to one period of the faster clock and hold is not checked.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks cfg_clk] -to [get_clocks clk]
+
+# No hold relation exists between the two asynchronous clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+
+# ============================================================================
 # Port budgets from the mean clock arrival
 # ============================================================================
 

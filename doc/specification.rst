@@ -68,8 +68,9 @@ transfer rules are given in the interface description.
 3.1 Clocks
 ----------
 
-The two clocks are asynchronous to each other. The block has a functional
-mode ``func`` and a scan shift mode ``shift``.
+The block has a functional mode ``func`` and a scan shift mode ``shift``. In
+``func`` the two clocks are asynchronous to each other. In ``shift`` they come
+from one tester source (section 3.3).
 
 =============  ======================  ======================
 Clock          ``func``                ``shift``
@@ -149,13 +150,32 @@ chains whose lengths differ by at most one. The chains are stitched by
 placement. A lockup latch is placed wherever a chain passes from one clock to
 the other. ``scan_en`` drives the test enable of every clock gate, and forces
 every SRAM chip enable low. No chain ends on the first stage of a
-synchronizer. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1.
-In the RTL the ``scan_out`` ports are driven low, and the chains are inserted
-after the first placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
-During a shift both resets are held inactive (1). ``scan_out`` is a test
+synchronizer. In the RTL the ``scan_out`` ports are driven low, and the chains
+are inserted after the first placement. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``, and starts and ends on a ``clk`` flop. ``scan_out`` is a test
 output, and in ``func`` it may show the value of a register that has no
 reset, so it is not one of the control outputs that must be known after
 reset.
+
+In ``shift`` the tester drives both clocks from one source at 100 MHz, with
+their rising edges in phase at the pins, and holds ``scan_en`` and both
+resets at 1. ``scan_in`` is driven and ``scan_out`` strobed on ``clk``. One
+source makes the two clocks synchronous during the shift, so every path
+between them is timed against both clock trees. Two unrelated tester clocks
+would leave the domain changes of a chain untimed.
+
+A lockup latch (``DLLx1``) is transparent while the clock of the flop before
+it is low, so it passes the bit half a period later. A chain therefore
+shifts correctly while neither clock reaches its flops more than about half a
+period ahead of the other. The tester must bring the two rising edges to the
+pins within 1 ns of each other. Every path out of a lockup latch keeps at
+least 1 ns of setup and hold slack in ``shift``, and the chains are simulated
+with either clock 1 ns ahead. That skew also exceeds the difference of the
+two clock trees' insertion delays.
+
+The functional paths between the clocks end at D inputs, which no scan flop
+selects while ``scan_en`` is 1. In ``shift`` they keep the delay bound that
+they have in ``func`` and get no hold check.
 
 4 Segments and bins
 ===================

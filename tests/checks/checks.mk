@@ -11,11 +11,12 @@ CHECK_LATENCY_TARGETS := check-latency-rtl check-latency-synth check-latency-fin
 CHECK_RESET_TARGETS   := check-reset-x-rtl check-reset-x-synth check-reset-x-final
 
 .PHONY: checks check-faults check-latency check-reset-x check-scan $(CHECK_LATENCY_TARGETS) \
-        $(CHECK_RESET_TARGETS) check-latency-fault check-reset-x-fault check-scan-fault
+        $(CHECK_RESET_TARGETS) check-latency-fault check-reset-x-fault check-scan-fault \
+        check-scan-timing check-scan-timing-fault
 
 # Every run of these targets takes SIM_THREADS, so they run one at a time
-checks: $(CHECK_LATENCY_TARGETS) $(CHECK_RESET_TARGETS) check-scan
-check-faults: check-latency-fault check-reset-x-fault check-scan-fault
+checks: $(CHECK_LATENCY_TARGETS) $(CHECK_RESET_TARGETS) check-scan check-scan-timing
+check-faults: check-latency-fault check-reset-x-fault check-scan-fault check-scan-timing-fault
 .NOTPARALLEL: checks check-faults
 
 # ============================================================================
@@ -146,6 +147,11 @@ check-reset-x-fault:
 SCAN_SOURCES := $(CHECK_SRC)/scan_check.sv
 SCAN_REPORT  := $(REPORTS_DIR)/scan_chains.rpt
 
+# The netlist runs without cell delays, so each clock in turn is made to lead
+# the other by this much at the pins. It must exceed the difference of the
+# two clock trees' insertion delays, which check-scan-timing holds it to.
+SCAN_SKEW_PS ?= 1000
+
 # The chain lengths come from the stitch report, which must not be newer
 # than the netlist, or the two come from different runs of the flow
 scan_lengths = awk '$$1 ~ /^[0-9]+$$/ { printf " +length%d=%d", $$1, $$2 }' $(1)
@@ -164,12 +170,15 @@ check-scan: $(CHECK_CELLS)
 	$(call scan_report,$$folder) && \
 	printf '%s\n' $(SCAN_SOURCES) >> $$folder/files.f && \
 	lengths=$$($(call scan_lengths,$$folder/scan_chains.rpt)) && \
-	$(call check_run,$$folder,scan_check,$$lengths,^(scan|chain|SCAN))
+	$(call check_run,$$folder,scan_check,$$lengths +skew_ps=$(SCAN_SKEW_PS),^(scan|chain|SCAN))
 
-# Two scratch netlists: the last flops of chains 2 and 10 trade scan inputs,
-# which moves one flop between chains of 751 and 750, and scan_in[3] and
-# scan_in[4] trade places, which keeps every length. The check must fail on
-# both.
+# Three scratch netlists: the last flops of chains 2 and 10 trade scan
+# inputs, which moves one flop between chains of 751 and 750, scan_in[3] and
+# scan_in[4] trade places, which keeps every length, and the first lockup
+# latch of the first chain that has one becomes a buffer. The check must fail
+# on all three, the first two in both passes, and the third only in the pass
+# with cfg_clk late, when the cfg_clk flop behind the missing latch takes the
+# new value of the clk flop ahead of it.
 check-scan-fault: $(CHECK_CELLS)
 	@folder=$(CHECK_DIR)/scan_fault_flops; \
 	$(call check_prepare,scan,$$folder) && \
@@ -179,9 +188,9 @@ check-scan-fault: $(CHECK_CELLS)
 	tclsh $(CHECK_SRC)/netlist_fault.tcl $$folder/netlist.v swap-si "$$first" "$$second" && \
 	printf '%s\n' $(SCAN_SOURCES) >> $$folder/files.f && \
 	lengths=$$($(call scan_lengths,$$folder/scan_chains.rpt)) && \
-	! ( $(call check_run,$$folder,scan_check,$$lengths,^(scan|chain|SCAN)) ) && \
+	! ( $(call check_run,$$folder,scan_check,$$lengths +skew_ps=$(SCAN_SKEW_PS),^(scan|chain|SCAN)) ) && \
 	grep -qE '^chain +2 .*FAIL' $$folder/run.log && grep -qE '^chain +10 .*FAIL' $$folder/run.log && \
-	test $$(grep -cE '^chain +[0-9]+ .*FAIL' $$folder/run.log) -eq 2 && \
+	test $$(grep -cE '^chain +[0-9]+ .*FAIL' $$folder/run.log) -eq 4 && \
 	echo "ok    the scan check fails with the last flops of chains 2 and 10 swapped"
 	@folder=$(CHECK_DIR)/scan_fault_ports; \
 	$(call check_prepare,scan,$$folder) && \
@@ -189,7 +198,71 @@ check-scan-fault: $(CHECK_CELLS)
 	tclsh $(CHECK_SRC)/netlist_fault.tcl $$folder/netlist.v swap-ports 'scan_in[3]' 'scan_in[4]' && \
 	printf '%s\n' $(SCAN_SOURCES) >> $$folder/files.f && \
 	lengths=$$($(call scan_lengths,$$folder/scan_chains.rpt)) && \
-	! ( $(call check_run,$$folder,scan_check,$$lengths,^(scan|chain|SCAN)) ) && \
+	! ( $(call check_run,$$folder,scan_check,$$lengths +skew_ps=$(SCAN_SKEW_PS),^(scan|chain|SCAN)) ) && \
 	grep -qE '^chain +3 .*FAIL' $$folder/run.log && grep -qE '^chain +4 .*FAIL' $$folder/run.log && \
-	test $$(grep -cE '^chain +[0-9]+ .*FAIL' $$folder/run.log) -eq 2 && \
+	test $$(grep -cE '^chain +[0-9]+ .*FAIL' $$folder/run.log) -eq 4 && \
 	echo "ok    the scan check fails with scan_in[3] and scan_in[4] swapped"
+	@folder=$(CHECK_DIR)/scan_fault_lockup; \
+	$(call check_prepare,scan,$$folder) && \
+	$(call scan_report,$$folder) && \
+	chain=$$(awk '$$1 ~ /^[0-9]+$$/ && $$3 > 0 { print $$1; exit }' $$folder/scan_chains.rpt) && \
+	{ test -n "$$chain" || { echo "check: the stitch report lists no lockup latch"; exit 1; }; } && \
+	tclsh $(CHECK_SRC)/netlist_fault.tcl $$folder/netlist.v bypass scan_lockup_$${chain}_0 && \
+	printf '%s\n' $(SCAN_SOURCES) >> $$folder/files.f && \
+	lengths=$$($(call scan_lengths,$$folder/scan_chains.rpt)) && \
+	! ( $(call check_run,$$folder,scan_check,$$lengths +skew_ps=$(SCAN_SKEW_PS),^(scan|chain|SCAN)) ) && \
+	test "$$(grep -E '^chain +[0-9]+ .*FAIL' $$folder/run.log | awk '{ print $$2 }')" = "$$chain" && \
+	test "$$(grep -E '^(scan: cfg_clk|chain +[0-9]+ .*FAIL)' $$folder/run.log | grep -B1 FAIL | head -1)" \
+	  = "scan: cfg_clk $(SCAN_SKEW_PS) ps after clk" && \
+	echo "ok    the scan check fails with scan_lockup_$${chain}_0 bypassed and cfg_clk late"
+
+# ============================================================================
+# Shift timing
+# ============================================================================
+
+# $(call scan_timing,FOLDER,CORNERS): the copied final netlist with the final
+# layout's parasitics in shift mode, one session a corner
+define scan_timing
+status=0; \
+for corner in $(2); do \
+  libs="$(LIB_FILES)"; [ $$corner = FF ] && libs="$(FAST_LIB_FILES)"; \
+  env -u FAST_LIB_FILES -u INPUT_DB LIB_FILES="$$libs" SYNTH_NETLIST=$(1)/final.v SPEF=$(1)/final.spef \
+    SDC_FILE=constraints/shift.sdc CLOCK_TREE_BUILT=1 CORNER=$$corner SCAN_SKEW_PS=$(SCAN_SKEW_PS) \
+    REPORT=$(1)/$$corner.rpt $(call route_script,$(CHECK_SRC)/scan_timing.tcl,$(1)/$$corner.log); \
+  result=$$?; \
+  $(call layout_report,$$result,$(1)/$$corner.rpt,$(1)/$$corner.log); \
+  [ $$result -eq 0 ] || status=1; \
+done; \
+exit $$status
+endef
+
+# The netlist and its parasitics must come from the same run of the final
+# stage, which writes both within a few minutes.
+define scan_timing_copy
+rm -rf $(1); \
+$(call layout_copy,$(1),$(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(2)) || exit 1; \
+age=$$(( $$(stat -c %Y $(FLOW_DIR)/final.spef) - $$(stat -c %Y $(FLOW_DIR)/final.v) )); \
+[ $${age#-} -le 600 ] || { echo "FAIL  final.v and final.spef are from different runs"; exit 1; }
+endef
+
+check-scan-timing check-scan-timing-fault: THREADS := $(CHECK_THREADS)
+
+check-scan-timing:
+	@folder=$(CHECK_DIR)/scan_timing; \
+	$(call scan_timing_copy,$$folder); \
+	$(call scan_timing,$$folder,SS FF)
+
+# A copy of the final netlist in which the last lockup latch of the first
+# chain that has one, where the chain returns from cfg_clk to clk, becomes a
+# buffer. That chain then changes clock from flop to flop.
+check-scan-timing-fault:
+	@folder=$(CHECK_DIR)/scan_timing_fault; \
+	$(call scan_timing_copy,$$folder,$(SCAN_REPORT)); \
+	latch=$$(awk '$$1 ~ /^[0-9]+$$/ && $$3 > 0 { print "scan_lockup_" $$1 "_" ($$3 - 1); exit }' \
+	  $$folder/scan_chains.rpt); \
+	test -n "$$latch" || { echo "FAIL  the stitch report lists no lockup latch"; exit 1; }; \
+	tclsh $(CHECK_SRC)/netlist_fault.tcl $$folder/final.v bypass $$latch || exit 1; \
+	( $(call scan_timing,$$folder,SS) ) > $$folder/result.txt; status=$$?; \
+	grep -E '^(ok|FAIL) ' $$folder/result.txt; \
+	[ $$status -ne 0 ] && grep -q '^FAIL .* changes clock without a lockup latch' $$folder/result.txt && \
+	echo "ok    the shift timing check fails with $$latch bypassed"

@@ -5,6 +5,7 @@
 # tclsh netlist_fault.tcl NETLIST delay REGISTER
 # tclsh netlist_fault.tcl NETLIST swap-si FLOP FLOP
 # tclsh netlist_fault.tcl NETLIST swap-ports PORT PORT
+# tclsh netlist_fault.tcl NETLIST bypass LATCH
 
 lassign $argv netlist mode first second
 
@@ -81,8 +82,20 @@ switch -- $mode {
     }
     puts "fault: $first and $second trade their $count loads"
   }
+  bypass {
+    # The latch becomes a buffer on the same nets, so the next flop takes the
+    # previous flop's output without the latch's half cycle of delay
+    lassign [find_instance $text $first] start end
+    set statement [string range $text $start $end]
+    set input [lindex [pin_net $statement D] 0]
+    set output [lindex [pin_net $statement Q] 0]
+    set name [string map {\\ {}} $first]
+    set buffer "  BUFx2_ASAP7_75t_L check_bypass_[string map {. _ [ _ ] _} $name] (.A($input ), .Y($output ));"
+    set text [string replace $text $start $end $buffer]
+    puts "fault: $name bypassed, $input drives $output"
+  }
   default {
-    error "mode $mode: use delay, swap-si or swap-ports"
+    error "mode $mode: use delay, swap-si, swap-ports or bypass"
   }
 }
 

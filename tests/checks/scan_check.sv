@@ -12,9 +12,15 @@ module scan_check;
   // Device
   // ==========================================================================
 
-  // Both clocks run at 100 MHz in phase, as in the shift constraints, and
-  // both resets are held inactive.
-  logic        clk   = 1'b0;
+  // Both clocks come from one 100 MHz source and both resets are held
+  // inactive. Each pass delays one clock against the other by +skew_ps, to
+  // stand for the difference of the two clock trees, which the netlist runs
+  // without.
+  logic        source  = 1'b0;
+  logic        clk     = 1'b0;
+  logic        cfg_clk = 1'b0;
+  realtime     clk_delay = 0ns;
+  realtime     cfg_delay = 0ns;
   logic [15:0] scan_in = 16'd0;
   logic [15:0] scan_out;
   logic        seg_ready;
@@ -23,7 +29,9 @@ module scan_check;
   logic        cfg_ack;
   logic [31:0] cfg_rdata;
 
-  always #5.0 clk = !clk;
+  always #5.0 source = !source;
+  always @(source) clk     <= #(clk_delay) source;
+  always @(source) cfg_clk <= #(cfg_delay) source;
 
   chirchiq_ltl dut (
     .seg_valid  (1'b0),
@@ -44,7 +52,7 @@ module scan_check;
     .scan_out   (scan_out),
     .clk        (clk),
     .rst_n      (1'b1),
-    .cfg_clk    (clk),
+    .cfg_clk    (cfg_clk),
     .cfg_rst_n  (1'b1)
   );
 
@@ -82,10 +90,10 @@ module scan_check;
   endfunction
 
   // ==========================================================================
-  // Sequence
+  // One pass
   // ==========================================================================
 
-  initial begin
+  task automatic shift_pass();
     logic [15:0] zeros_out;
     logic [15:0] ones_out;
     logic [15:0] parity;
@@ -93,21 +101,12 @@ module scan_check;
     int          flush;
     int          start;
     int          pattern;
-    int          total;
     int          measured [CHAINS];
     int          mismatches;
     int          agreeing;
 
-    total = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), expected[chain]))
-        $fatal(1, "SCAN FAIL: no +length%0d from the stitch report", chain);
-      longest  = (expected[chain] > longest) ? expected[chain] : longest;
-      shortest = (expected[chain] < shortest) ? expected[chain] : shortest;
-      total += expected[chain];
-    end
-    if (longest - shortest > 1)
-      fail($sformatf("the stitch reports lengths from %0d to %0d", shortest, longest));
+    sent.delete();
+    received.delete();
     flush   = longest + 64;
     pattern = 2 * longest + 64;
 
@@ -173,10 +172,43 @@ module scan_check;
       if (mismatches != 0)
         fail($sformatf("chain %0d: %0d of %0d pattern bits differ", chain, mismatches, pattern));
     end
-
-    $display("scan: %0d chains, %0d flops, lengths %0d to %0d, %0d pattern bits a chain", CHAINS, total,
-             shortest, longest, pattern);
     $display("scan: parity from the flushes, one inversion a flop on %0d of %0d chains", agreeing, CHAINS);
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    int skew_ps;
+    int total;
+
+    if (!$value$plusargs("skew_ps=%d", skew_ps) || skew_ps <= 0)
+      $fatal(1, "SCAN FAIL: no positive +skew_ps");
+    total = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), expected[chain]))
+        $fatal(1, "SCAN FAIL: no +length%0d from the stitch report", chain);
+      longest  = (expected[chain] > longest) ? expected[chain] : longest;
+      shortest = (expected[chain] < shortest) ? expected[chain] : shortest;
+      total += expected[chain];
+    end
+    if (longest - shortest > 1)
+      fail($sformatf("the stitch reports lengths from %0d to %0d", shortest, longest));
+    $display("scan: %0d chains, %0d flops, lengths %0d to %0d, %0d pattern bits a chain", CHAINS, total,
+             shortest, longest, 2 * longest + 64);
+
+    // A skew change moves the next edges of one clock only, and the flushes
+    // of the next pass clear whatever it left in the chains.
+    cfg_delay = skew_ps * 1ps;
+    $display("scan: cfg_clk %0d ps after clk", skew_ps);
+    shift_pass();
+    @(negedge clk);
+    cfg_delay = 0ns;
+    clk_delay = skew_ps * 1ps;
+    $display("scan: cfg_clk %0d ps before clk", skew_ps);
+    shift_pass();
+
     if (errors != 0)
       $fatal(1, "SCAN FAIL: %0d errors", errors);
     $display("SCAN PASS");
