@@ -170,7 +170,10 @@ export CELL_GDS_FILES    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 # The platform has no layout for its SRAMs.
 export GDS_ALLOW_EMPTY := fake.*
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+$(FLOW_DIR)/gds.inputs: FORCE | $(FLOW_DIR)/final.odb
+	$(call hash_inputs,$(FLOW_DIR)/final.def flow/gds.py $(CELL_GDS_FILES) $(KLAYOUT_TECH_FILE),"$(GDS_ALLOW_EMPTY)")
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.inputs
 	@echo "== gds"
 	@$(PYTHON_EXE) flow/gds.py $(DESIGN_NAME) $(FLOW_DIR)/final.def $@ > $(LOG_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/gds.log; rm -f $@; exit 1; }
