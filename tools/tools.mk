@@ -66,6 +66,13 @@ SIM_GATE_OPTIONS := -nospecify
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   $(5) > $(4) 2>&1
 
+# One testbench run for tests/run_bench.sh, which puts its file list and top
+# in place of {files} and {top} and adds the run's plusargs. The simulator's
+# own lines after the bench's last start with "poppy:".
+BENCH_SIMULATOR       := $(SIMULATOR) sim -f {files} --top {top} --seed 1 --threads $(SIM_THREADS) \
+  --build-threads $(SIM_THREADS)
+BENCH_SIMULATOR_LINES := ^poppy:
+
 # ============================================================================
 # Own layout checks: activity runs and the RTL's registers
 # ============================================================================
