@@ -302,10 +302,19 @@ cellcount: $(SYNTH_NETLIST)
 # Testbench and models
 # ============================================================================
 
+# The testbenches run in the simulator, then on the planted faults of
+# tests/cases/bench_faults.txt, each of which must fail, and again in
+# Verilator, in which sign-off runs them. Every pass runs, and any can fail
+# the target.
 test:
-	@if [ -f tests/bench.mk ]; then $(MAKE) -f tests/bench.mk; \
-	elif [ -f tests/run_bench.sh ]; then bash tests/run_bench.sh; \
-	else echo "no testbench runner in tests/"; exit 1; fi
+	@status=0; \
+	export BENCH_THREADS=$(SIM_THREADS); \
+	BENCH_SIMULATOR='$(BENCH_SIMULATOR)' BENCH_SIMULATOR_LINES='$(BENCH_SIMULATOR_LINES)' \
+	  bash tests/run_bench.sh || status=1; \
+	BENCH_SIMULATOR='$(BENCH_SIMULATOR)' BENCH_SIMULATOR_LINES='$(BENCH_SIMULATOR_LINES)' \
+	  bash tests/run_bench.sh --faults || status=1; \
+	bash tests/run_bench.sh || status=1; \
+	exit $$status
 
 ifneq ($(wildcard models/model.mk),)
 include models/model.mk

@@ -267,9 +267,17 @@ Cycle by cycle on ``cfg_clk``, a transfer runs as follows:
 6. ``cfg_ack`` and ``cfg_rdata`` become 0 at the same edge. The host can raise
    ``cfg_req`` for the next transfer once it has sampled ``cfg_ack`` at 0.
 
-The number of ``cfg_clk`` cycles in steps 3 and 5 is set by the two
-synchronizers and the core access, and the specification gives no bound
-(section 10).
+Without a reset, ``cfg_ack`` becomes 1 at edge 4 after ``cfg_req`` rises and
+0 at edge 4 after ``cfg_req`` falls, never at another edge. Edge 1 samples
+``cfg_req`` and changes the internal request. In ``clk`` the request
+synchronizer takes two edges, or three when its first flip-flop resolves late,
+and the internal acknowledge register one more, so the acknowledge changes
+within four ``clk`` periods (3.8 ns) of edge 1. That is less than one
+``cfg_clk`` period, so the acknowledge synchronizer takes the change at edge 2
+and passes it on at edge 3, and ``cfg_ack`` follows at edge 4. The window
+holds for any ``clk`` period below 2.3 ns. A host that keeps ``cfg_req`` at 1
+after the acknowledge does not shorten the release, because the internal
+request falls only when ``cfg_req`` is sampled at 0.
 
 The port keeps the following rules:
 
@@ -622,8 +630,8 @@ edge after ``rst_n`` falls, and ``seg_ready`` rises at the fifth or sixth
 ``clk`` edge after ``rst_n`` rises. ``cfg_ack`` is forced to 0 by the fourth
 ``cfg_clk`` edge after either reset falls, and a request is taken from the
 fifth ``cfg_clk`` edge after the reset rises. Without a reset, ``cfg_ack``
-rises at most 8 ``cfg_clk`` cycles after ``cfg_req`` rises and falls at most
-8 cycles after ``cfg_req`` falls. After a beat filed into slot 4 to 7,
+follows each change of ``cfg_req`` at the edge given in section 5.1. After a
+beat filed into slot 4 to 7,
 ``seg_ready`` is 0 for one cycle within the next three, unless the sorter
 leaves a cycle without a beat first. ``seg_ready`` is 0 from the cycle after an
 end-of-frame beat is accepted until the swap. A record offered on the link

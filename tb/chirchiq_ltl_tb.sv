@@ -777,9 +777,9 @@ module chirchiq_ltl_tb;
   endfunction
 
   initial begin : link_monitor
-    bit          stalled = 0;
-    logic [47:0] stalled_data = '0;
-    int          stalled_epoch = 0;
+    static bit          stalled = 0;
+    static logic [47:0] stalled_data = '0;
+    static int          stalled_epoch = 0;
     forever begin
       bit          valid;
       bit          ready;
@@ -816,9 +816,8 @@ module chirchiq_ltl_tb;
   // Control port
   // ==========================================================================
 
-  // Bounds on either handshake edge without a reset, and a watchdog for
-  // requests that meet one
-  localparam int ACK_BOUND = 8;
+  // Watchdog for a request that meets a reset. Without one, both edges of
+  // cfg_ack come exactly ACK_EDGE control edges after those of cfg_req.
   localparam int ACK_LIMIT = 24;
 
   typedef struct {
@@ -919,9 +918,9 @@ module chirchiq_ltl_tb;
         if (res.latency > cfg_worst_latency)
           cfg_worst_latency = res.latency;
         checks_done++;
-        if (res.latency > ACK_BOUND)
-          fail($sformatf("cfg_ack rose %0d control cycles after cfg_req (we %0d, address %03h), at most %0d",
-                         res.latency, host_we, host_addr, ACK_BOUND));
+        if (res.latency != ACK_EDGE)
+          fail($sformatf("cfg_ack rose at control edge %0d after cfg_req (we %0d, address %03h), expected edge %0d",
+                         res.latency, host_we, host_addr, ACK_EDGE));
       end
 
       // Release
@@ -941,9 +940,9 @@ module chirchiq_ltl_tb;
         if (res.release_latency > cfg_worst_release)
           cfg_worst_release = res.release_latency;
         checks_done++;
-        if (res.release_latency > ACK_BOUND)
-          fail($sformatf("cfg_ack fell %0d control cycles after cfg_req fell, at most %0d", res.release_latency,
-                         ACK_BOUND));
+        if (res.release_latency != ACK_EDGE)
+          fail($sformatf("cfg_ack fell at control edge %0d after cfg_req fell, expected edge %0d (held %0d cycles)",
+                         res.release_latency, ACK_EDGE, host_linger));
       end
       cfg_we    = gen.rand64();
       cfg_addr  = gen.rand64();
@@ -1034,10 +1033,10 @@ module chirchiq_ltl_tb;
 
   // Handshake rules and idle read data
   initial begin : cfg_monitor
-    bit req_at_edge = 0;
-    bit ack_prev    = 0;
-    int ack_rises   = 0;
-    bit req_prev    = 0;
+    static bit req_at_edge = 0;
+    static bit ack_prev    = 0;
+    static int ack_rises   = 0;
+    static bit req_prev    = 0;
     forever begin
       bit          ack;
       logic [31:0] rdata;
@@ -1695,6 +1694,13 @@ module chirchiq_ltl_tb;
     drain(20000, "read-modify-write end, busy");
     check_queue_depth(p);
 
+    // More than 2^16 empty frames, so FRAMES carries into its upper half
+    words.delete();
+    for (int i = 0; i < 65537; i++)
+      queue_frame(words);
+    drain(400000, "frame count");
+    check_counters("frame count");
+
     // More than 2^16 drops at one full bin, so OVERFLOWS carries into its upper half
     dropped = tot_overflows;
     words.delete();
@@ -1747,6 +1753,14 @@ module chirchiq_ltl_tb;
     cfg_write(ADDR_LINKS, 32'h55);
     check_counters("after counter writes");
 
+    // Slow host, cfg_req held past the acknowledge
+    for (int linger = 1; linger <= 6; linger++) begin
+      host_linger = linger;
+      cfg_expect(ADDR_ID, ID_VALUE, "ID read by a slow host");
+      cfg_write(ADDR_COMMIT, 32'h0);
+    end
+    host_linger = 0;
+
     // Shadow writes read back and stay out of use until committed
     p = gen.random_set(60);
     write_set(p);
@@ -1791,15 +1805,14 @@ module chirchiq_ltl_tb;
     cfg_worst_latency = 0;
     for (int b = 0; b < 16; b++) begin
       cfg_transfer(1'b1, ADDR_WEIGHT + 12'(b), p.weight[b], res);
-      check(res.acked && res.latency <= ACK_BOUND, $sformatf("weight write with issue stopped: ack after %0d cycles",
-                                                             res.latency));
+      check(res.acked && res.latency == ACK_EDGE, $sformatf("weight write with issue stopped: ack at edge %0d",
+                                                            res.latency));
       shadow = write_param(shadow, ADDR_WEIGHT + 12'(b), p.weight[b]);
     end
     cfg_write(ADDR_CUT, p.cut);
     sets.push_back(shadow);
     cfg_transfer(1'b1, ADDR_COMMIT, 32'h1, res);
-    check(res.acked && res.latency <= ACK_BOUND, $sformatf("commit with issue stopped: ack after %0d cycles",
-                                                           res.latency));
+    check(res.acked && res.latency == ACK_EDGE, $sformatf("commit with issue stopped: ack at edge %0d", res.latency));
     commits_acked = sets.size() - 1;
     frame_at_commit = int'(frames_closed);
     cfg_read(ADDR_COMMIT, data);
@@ -2310,7 +2323,7 @@ module chirchiq_ltl_tb;
       "workload":    watchdog_ns = 100000;
       "idle":        watchdog_ns = 60000;
       "random":      watchdog_ns = 120000;
-      "directed":    watchdog_ns = 160000;
+      "directed":    watchdog_ns = 520000;
       "control":     watchdog_ns = 120000;
       "resets":      watchdog_ns = 60000;
       "reset_sweep": watchdog_ns = 600000;

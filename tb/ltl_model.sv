@@ -27,6 +27,9 @@ package ltl_model;
   localparam logic [31:0] WEIGHT_RESET   = 32'h4040_4040;
   localparam logic [31:0] COEF_RESET     = 32'h0000_0000;
 
+  // cfg_ack changes at this cfg_clk edge after cfg_req changes, without a reset
+  localparam int          ACK_EDGE       = 4;
+
   localparam logic [31:0] CUT_MASK       = 32'h0000_00FF;
   localparam logic [31:0] PREDICT_MASK   = 32'h03FF_03FF;
   localparam logic [31:0] WEIGHT_MASK    = 32'hFFFF_FFFF;

@@ -1,17 +1,29 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_bench.sh    Build the top-level testbench once and run it
+# run_bench.sh    Build and run the testbenches
 # ============================================================================
 #
 # Usage: tests/run_bench.sh [RUN ...]   (a RUN is a plusargs entry, such as "+test=idle")
+#        tests/run_bench.sh --faults    (the planted faults of tests/cases/bench_faults.txt)
 # Without arguments the runs are the bench plusargs of design.json, or those of
-# tests/cases/bench_runs.txt while design.json has none. Logs go to build/bench/logs.
+# tests/cases/bench_runs.txt while design.json has none, followed by those of
+# each [[extra_bench]] in signoff/. Verilator builds each bench once. Where
+# BENCH_SIMULATOR is set, each run is that command instead, with {files} and
+# {top} in place of the file list and the bench's top.
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/bench
 cd "$root"
+if [ -n "${BENCH_SIMULATOR:-}" ]; then
+  pass=simulator
+  tool_lines=${BENCH_SIMULATOR_LINES:-'^- '}
+else
+  pass=verilator
+  tool_lines='^- '
+fi
+out=${BENCH_OUT:-$root/build/bench}/$pass
+threads=${BENCH_THREADS:-3}
 mkdir -p "$out/logs" "$out/kit"
 
 # ----------------------------------------------------------------------------
@@ -20,6 +32,17 @@ mkdir -p "$out/logs" "$out/kit"
 
 read_design() {
   python3 -c "import json,sys; d=json.load(open('design.json')); print($1)"
+}
+
+# Each [[extra_bench]] as one line: top, files and plusargs, split by tabs
+read_extra() {
+  python3 - <<'EOF'
+import glob, tomllib
+for path in sorted(glob.glob("signoff/*.toml")):
+    with open(path, "rb") as handle:
+        for bench in tomllib.load(handle).get("extra_bench", []):
+            print("\t".join([bench["top"], " ".join(bench["files"]), "|".join(bench.get("plusargs", []))]))
+EOF
 }
 
 rtl_files=$(read_design "' '.join(d['files'])")
@@ -58,29 +81,122 @@ EOF
   kit_files="$kit_files $model"
 done
 
+# Bench files by top
+declare -A top_files=([$bench_top]=$bench_files)
+extra_runs=()
+while IFS=$'\t' read -r top files plusargs; do
+  top_files[$top]=$files
+  IFS='|' read -r -a runs <<< "$plusargs"
+  [ ${#runs[@]} -eq 0 ] && runs=("")
+  for run in "${runs[@]}"; do
+    extra_runs+=("$top"$'\t'"$run")
+  done
+done < <(read_extra)
+
 # ----------------------------------------------------------------------------
-# Build
+# Build and run
 # ----------------------------------------------------------------------------
 
-echo "building $bench_top"
-start=$(date +%s)
-if ! verilator --binary --timing -j 4 -Wno-fatal --top-module "$bench_top" --Mdir "$out/obj" \
-     $kit_files $macro_files $rtl_files $bench_files > "$out/logs/build.log" 2>&1; then
-  grep -E '%Error' "$out/logs/build.log" | head -20
-  echo "BUILD FAIL (build/bench/logs/build.log)"
-  exit 1
+# write_list TOP FOLDER RTL...: FOLDER/TOP.f, the files of one bench on the given RTL
+write_list() {
+  local top=$1 folder=$2
+  shift 2
+  # shellcheck disable=SC2086
+  printf '%s\n' $kit_files $macro_files "$@" ${top_files[$top]} > "$folder/$top.f"
+}
+
+trim() {
+  sed -e 's/^ *//' -e 's/ *$//' <<< "$1"
+}
+
+# build TOP FOLDER: in Verilator, the bench's binary in FOLDER/obj_TOP
+build() {
+  local top=$1 folder=$2 start
+  [ $pass = simulator ] && return 0
+  echo "building $top"
+  start=$(date +%s)
+  if ! verilator --binary --timing -j "$threads" -Wno-fatal --top-module "$top" --Mdir "$folder/obj_$top" \
+       -f "$folder/$top.f" > "$folder/build_$top.log" 2>&1; then
+    grep -E '%Error' "$folder/build_$top.log" | head -20
+    echo "BUILD FAIL ($folder/build_$top.log)"
+    return 1
+  fi
+  echo "built in $(( $(date +%s) - start )) s"
+}
+
+# run TOP FOLDER RUN LOG: sets result (PASS or FAIL), first and seconds
+run() {
+  local top=$1 folder=$2 plusargs=$3 log=$4 command status t0 last
+  if [ $pass = simulator ]; then
+    command=${BENCH_SIMULATOR//\{files\}/$folder/$top.f}
+    command=${command//\{top\}/$top}
+  else
+    command=$folder/obj_$top/V$top
+  fi
+  t0=$(date +%s%N)
+  # shellcheck disable=SC2086
+  timeout 120 $command $plusargs +period_ns=$period > "$log" 2>&1
+  status=$?
+  seconds=$(echo "($(date +%s%N) - $t0) / 1000000000" | bc -l)
+
+  # The last line of the bench's own, before the tool's closing lines
+  last=$(grep -vE "$tool_lines" "$log" | grep -v '^$' | tail -1)
+  first=$(grep -m1 -E 'BENCH FAIL|%Error|Assertion failed|\$error' "$log")
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ -z "$first" ]; then
+    result=PASS
+  else
+    result=FAIL
+    [ -z "$first" ] && first="exit $status, last line: $last"
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+
+# Each fault runs on a patched copy of the RTL and must fail with its report
+if [ "${1:-}" = "--faults" ]; then
+  failed=0
+  while IFS='|' read -r patch top plusargs report; do
+    patch=$(trim "$patch")
+    top=$(trim "$top")
+    plusargs=$(trim "$plusargs")
+    report=$(trim "$report")
+    folder=$out/faults/${patch%.patch}
+    rm -rf "$folder" && mkdir -p "$folder/rtl"
+    cp $rtl_files "$folder/rtl/"
+    if ! patch -s -d "$folder/rtl" -p1 < "tests/cases/$patch"; then
+      echo "FAIL  $patch does not apply"
+      failed=$((failed + 1))
+      continue
+    fi
+    # shellcheck disable=SC2046
+    write_list "$top" "$folder" $(for file in $rtl_files; do echo "$folder/rtl/$(basename "$file")"; done)
+    build "$top" "$folder" || { failed=$((failed + 1)); continue; }
+    run "$top" "$folder" "$plusargs" "$folder/run.log"
+    if [ $result = FAIL ] && grep -qF -- "$report" "$folder/run.log"; then
+      echo "ok    $top $plusargs fails with ${patch%.patch}: ${first:0:90}"
+    else
+      echo "FAIL  $top $plusargs on ${patch%.patch}: $result, without \"$report\" (see $folder/run.log)"
+      failed=$((failed + 1))
+    fi
+  done < <(grep -vE '^ *(#|$)' tests/cases/bench_faults.txt)
+  [ $failed -eq 0 ]
+  exit
 fi
-echo "built in $(( $(date +%s) - start )) s"
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
-# The runs come from the command line, else from design.json, else from the case list
-runs=()
+# One entry a run: top, a tab and the plusargs
+entries=()
 if [ $# -gt 0 ]; then
-  runs=("$@")
+  for plusargs in "$@"; do
+    entries+=("$bench_top"$'\t'"$plusargs")
+  done
 else
+  runs=()
   while IFS= read -r line; do
     [ -n "$line" ] && runs+=("$line")
   done < <(read_design "'\n'.join(d['bench']['plusargs'])")
@@ -89,37 +205,36 @@ else
       [ -n "$line" ] && runs+=("$line")
     done < tests/cases/bench_runs.txt
   fi
+  for plusargs in "${runs[@]}"; do
+    entries+=("$bench_top"$'\t'"$plusargs")
+  done
+  entries+=("${extra_runs[@]}")
 fi
-if [ ${#runs[@]} -eq 0 ]; then
+if [ ${#entries[@]} -eq 0 ]; then
   echo "no runs given and none in design.json"
   exit 1
 fi
 
-failed=0
-total_ms=0
-printf '%-28s %-6s %8s  %s\n' "run" "result" "seconds" "first failure"
-for run in "${runs[@]}"; do
-  name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
-  log=$out/logs/$name.log
-  t0=$(date +%s%N)
-  # shellcheck disable=SC2086
-  timeout 120 "$out/obj/V$bench_top" $run +period_ns=$period > "$log" 2>&1
-  status=$?
-  ms=$(( ($(date +%s%N) - t0) / 1000000 ))
-  total_ms=$((total_ms + ms))
-
-  # The simulator's own closing lines start with "- "
-  last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
-  first=$(grep -m1 -E 'BENCH FAIL|%Error|Assertion failed|\$error' "$log")
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ -z "$first" ]; then
-    result=PASS
-  else
-    result=FAIL
-    failed=$((failed + 1))
-    [ -z "$first" ] && first="exit $status, last line: $last"
-  fi
-  printf '%-28s %-6s %8.2f  %s\n' "$name" "$result" "$(echo "$ms / 1000" | bc -l)" "${first:0:110}"
-  grep -h '^FIGURE' "$log" | sed 's/^/    /'
+# shellcheck disable=SC2086
+for top in $(printf '%s\n' "${entries[@]}" | cut -f1 | sort -u); do
+  write_list "$top" "$out" $rtl_files
+  build "$top" "$out" || exit 1
 done
-printf 'total %.1f s over %d runs, %d failed\n' "$(echo "$total_ms / 1000" | bc -l)" "${#runs[@]}" "$failed"
+
+failed=0
+total=0
+echo "$pass"
+printf '%-28s %-6s %8s  %s\n' "run" "result" "seconds" "first failure"
+for entry in "${entries[@]}"; do
+  top=${entry%%$'\t'*}
+  plusargs=${entry#*$'\t'}
+  name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g')
+  [ "$top" != "$bench_top" ] && name=$top${name:+,$name}
+  run "$top" "$out" "$plusargs" "$out/logs/$name.log"
+  total=$(echo "$total + $seconds" | bc -l)
+  [ $result = FAIL ] && failed=$((failed + 1))
+  printf '%-28s %-6s %8.2f  %s\n' "$name" "$result" "$seconds" "${first:0:110}"
+  grep -h '^FIGURE' "$out/logs/$name.log" | sed 's/^/    /'
+done
+printf 'total %.1f s over %d runs, %d failed\n' "$total" "${#entries[@]}" "$failed"
 [ $failed -eq 0 ]

@@ -83,34 +83,65 @@ endef
 
 LATENCY_SOURCES := $(CHECK_SRC)/check_frames.sv $(CHECK_SRC)/sram_probe.sv $(CHECK_SRC)/latency_check.sv
 LATENCY_ARGS    ?=
+LATENCY_REPORT  := ^(row reads|stage|latency|queue|LATENCY)
+
+# $(call latency_tap,DESIGN,FOLDER): the link stage valid flop, found by name
+latency_tap = tclsh $(CHECK_SRC)/stage_tap.tcl $(if $(filter rtl,$(1)),rtl,$(2)/netlist.v) $(2)/stage_tap.sv && \
+  echo $(2)/stage_tap.sv >> $(2)/files.f
 
 check-latency: check-latency-$(NETLIST)
 
+# Each design runs with link_ready at 1, and again with random stalls that
+# fill the queue and stop issue
 $(CHECK_LATENCY_TARGETS): check-latency-%: $(CHECK_CELLS)
 	@folder=$(CHECK_DIR)/latency_$*; \
 	$(call check_prepare,$*,$$folder) && \
 	printf '%s\n' $(LATENCY_SOURCES) >> $$folder/files.f && \
-	$(call check_run,$$folder,latency_check,$(LATENCY_ARGS),^(latency|row reads|LATENCY))
+	$(call latency_tap,$*,$$folder) && \
+	$(call check_run,$$folder,latency_check,$(LATENCY_ARGS),$(LATENCY_REPORT))
+	@folder=$(CHECK_DIR)/latency_$*_stalls; \
+	$(call check_prepare,$*,$$folder) && \
+	printf '%s\n' $(LATENCY_SOURCES) >> $$folder/files.f && \
+	$(call latency_tap,$*,$$folder) && \
+	$(call check_run,$$folder,latency_check,+stalls $(LATENCY_ARGS),$(LATENCY_REPORT))
 
 # The same check on a copy of the synthesized netlist whose link stage valid
-# flop is followed by one more flop, and on the RTL held to 17 cycles. Every
-# record then misses its figure by one, and the check must say so.
+# flop is followed by one more flop, and on the RTL held to 17 cycles. The
+# records then miss their figure, and the check must say so.
 LATENCY_FAULT_REGISTER := u_link_output.stage_valid
+
+# A copy of the RTL whose queue loses the record that would fill it. The run
+# with link_ready at 1 never fills the queue and passes, and the run with
+# stalls must fail on the record after the lost one.
+LATENCY_FAULT_PATCH := tests/cases/queue_drop_when_full.patch
 
 check-latency-fault: $(CHECK_CELLS)
 	@folder=$(CHECK_DIR)/latency_fault; \
 	$(call check_prepare,synth,$$folder) && \
 	tclsh $(CHECK_SRC)/netlist_fault.tcl $$folder/netlist.v delay '$(LATENCY_FAULT_REGISTER)' && \
 	printf '%s\n' $(LATENCY_SOURCES) >> $$folder/files.f && \
-	! ( $(call check_run,$$folder,latency_check,,^(latency|row reads|LATENCY)) ) && \
-	grep -q '^latency 19 cycles' $$folder/run.log && \
+	$(call latency_tap,synth,$$folder) && \
+	! ( $(call check_run,$$folder,latency_check,,$(LATENCY_REPORT)) ) && \
+	grep -q '^LATENCY ERROR.*: latency 19 cycles' $$folder/run.log && \
 	echo "ok    the latency check fails on a delayed $(LATENCY_FAULT_REGISTER)"
 	@folder=$(CHECK_DIR)/latency_expect; \
 	$(call check_prepare,rtl,$$folder) && \
 	printf '%s\n' $(LATENCY_SOURCES) >> $$folder/files.f && \
-	! ( $(call check_run,$$folder,latency_check,+expect=17,^(latency|row reads|LATENCY)) ) && \
+	$(call latency_tap,rtl,$$folder) && \
+	! ( $(call check_run,$$folder,latency_check,+expect=17,$(LATENCY_REPORT)) ) && \
 	grep -q '^latency 18 cycles' $$folder/run.log && \
 	echo "ok    the latency check fails on the RTL held to 17 cycles"
+	@folder=$(CHECK_DIR)/latency_drop; \
+	$(call check_prepare,rtl,$$folder) && \
+	mkdir -p $$folder/rtl && cp $(RTL_FILES) $$folder/rtl/ && \
+	patch -s -d $$folder/rtl -p1 < $(LATENCY_FAULT_PATCH) && \
+	sed -i 's|^rtl/|'$$folder'/rtl/|' $$folder/files.f && \
+	printf '%s\n' $(LATENCY_SOURCES) >> $$folder/files.f && \
+	$(call latency_tap,rtl,$$folder) && \
+	( $(call check_run,$$folder,latency_check,,$(LATENCY_REPORT)) ) && \
+	! ( $(call check_run,$$folder,latency_check,+stalls,$(LATENCY_REPORT)) ) && \
+	grep -q '^LATENCY ERROR.*expected seed' $$folder/run.log && \
+	echo "ok    the latency check fails with stalls on a queue that loses the record that fills it"
 
 # ============================================================================
 # Four-state reset
