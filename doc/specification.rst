@@ -482,8 +482,9 @@ one request. A control reset alone clears the control-side state; the core
 completes an access already in progress with the captured data and drops its
 acknowledge once the internal request is 0.
 
-Without a reset, ``cfg_ack`` rises at most 8 ``cfg_clk`` cycles after
-``cfg_req`` rises, and falls at most 8 cycles after ``cfg_req`` falls. The
+Without a reset, ``cfg_ack`` rises at the fourth ``cfg_clk`` edge after
+``cfg_req`` rises, and falls at the fourth edge after ``cfg_req`` falls, as
+the interface description derives in its section 5.1. The
 control side takes a new request only once the core's internal acknowledge
 of the last one is 0. A ``cfg_req`` that is still 1 when a control reset ends
 is taken as a new request, so its access is made again. A repeated write
@@ -571,14 +572,26 @@ Gate                                 Enable                                     
 ``u_cfg_regs.g_counter[i].u_gate``   an event of counter i                           counter i
 ===================================  ==============================================  ==================================
 
+Every root gate's enable must be 0 in the following states, in which its
+unit has nothing to do:
+
+- with no frames and the control port live, every root gate, except the
+  register bank's during a shadow write or a commit;
+- in a pause of the segment stream inside a loading frame, once the linked
+  frame is done and its records have left, every root gate;
+- while ``link_ready`` is 0 and issue has stopped, the gates of the lanes,
+  claim table, binner and register bank.
+
 12 Floorplan
 ============
 
 The outline is a rectangle of 1.4:1 sized for 54% utilization of cells and
 macros over the core. The eight bin-store SRAMs stand flush with the south
 core edge as four facing pairs. In pair k, SRAM k of half A is mirrored so
-that its pins face SRAM k of half B across a channel of about 10 um. Lane k,
-which takes slots k and k+4, is placed above pair k. The binner and bin counts are at the west
+that its pins face SRAM k of half B across a channel of about 10 um. The
+seed reader fills the channels and the band above the pairs, and the lanes
+lie above it. No fence holds a lane to one pair, so the placer arranges the
+lanes by their timing. The binner and bin counts are at the west
 end beside the segment pins, the claim SRAMs, claim logic and output queue at
 the east end beside the link pins, and the control port, register bank, scan
 ports and clock and reset pins on the north edge. Signals use M2 to M7, and
