@@ -33,6 +33,10 @@ route_script = $(ROUTER) -exit -no_splash -no_init -threads $(THREADS) $(1) > $(
 # $(call draw_script,SCRIPT,LOG)
 draw_script = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
+# The views' check times the block and its models in OpenROAD, the timer that
+# sign-off and the integrator's top use, one corner a session.
+VIEW_TIMER := openroad -no_splash -no_init -threads 1 -exit
+
 # ============================================================================
 # Equivalence: eqcheck
 # ============================================================================
