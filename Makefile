@@ -185,46 +185,79 @@ gds: $(FLOW_DIR)/final.gds
 # Hand-off views
 # ============================================================================
 
-VIEWS_DIR := $(BUILD)/views
-VIEW_SDC  := $(VIEWS_DIR)/sdc/func.sdc
+# The views are taken from the final layout, or from a copy of its .odb, .def,
+# .v, .spef and .gds named by VIEW_LAYOUT.
+VIEW_LAYOUT := $(FLOW_DIR)/final
+VIEWS_DIR   := $(BUILD)/views
+VIEW_WORK   := $(VIEWS_DIR)/work
+VIEW_MODES  := func shift
 export VIEWS_DIR
 
-ABSTRACT_VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .spef .sdc)
-TIMING_VIEWS   := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),_ss.lib _ff.lib)
+VIEW_COPIES  := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .v .spef)
+MODE_VIEWS   := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+TIMING_VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),_ss.lib _ff.lib)
+COMMIT_VIEWS := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(TIMING_VIEWS)
+CONSTRAINTS  := $(wildcard constraints/*.sdc)
 
-# The timing models read a copy of the functional constraints without the
-# ports' driving cell, which would otherwise be counted into every arc.
-$(VIEW_SDC): constraints/func.sdc constraints/common.sdc
+.PHONY: views-commit views-hashes
+
+# $(call view_script,VIEW,LOG,SETTINGS)
+define view_script
+@mkdir -p $(VIEW_WORK)
+@VIEW=$(1) INPUT_DB=$(VIEW_LAYOUT).odb CLOCK_TREE_BUILT=1 $(3) \
+  $(call route_script,flow/views.tcl,$(VIEW_WORK)/$(2).log) \
+  || { tail -20 $(VIEW_WORK)/$(2).log; exit 1; }
+endef
+
+# The netlist, parasitics and DEF are written with the database.
+$(addprefix $(VIEW_LAYOUT),.v .spef .def): $(VIEW_LAYOUT).odb ;
+
+$(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_NAME).%: $(VIEW_LAYOUT).% $(VIEW_LAYOUT).odb
 	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEW_LAYOUT).odb $(CONSTRAINTS) flow/views.tcl
+	@echo "== abstract"
+	$(call view_script,abstract,abstract,SDC_FILE=constraints/func.sdc)
+
+# Both corners are loaded, so that each reference pin of the port budgets
+# suits both.
+$(MODE_VIEWS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEW_LAYOUT).odb $(CONSTRAINTS) flow/views.tcl
+	@echo "== constraints of $*"
+	$(call view_script,sdc,sdc_$*,MODE=$* SDC_FILE=constraints/$*.sdc FAST_LIB_FILES="$(FAST_LIB_FILES)")
+
+# The models read the constraints without set_driving_cell, since a model
+# writer may count the driving cell into every arc.
+MODEL_SDC := $(VIEW_WORK)/sdc/func.sdc
+
+$(MODEL_SDC): $(CONSTRAINTS)
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)
 	@for file in $^; do sed '/^ *set_driving_cell /d' $$file > $(dir $@)$$(basename $$file); done
+	@! grep -n '^[^#]*set_driving_cell' $(dir $@)*.sdc
 
-$(ABSTRACT_VIEWS) &: $(FLOW_DIR)/final.odb flow/views.tcl
-	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
-	@echo "== abstract, parasitics and constraints"
-	@VIEW=abstract INPUT_DB=$< SDC_FILE=constraints/func.sdc CLOCK_TREE_BUILT=1 \
-	  $(call route_script,flow/views.tcl,$(LOG_DIR)/views_abstract.log) \
-	  || { tail -20 $(LOG_DIR)/views_abstract.log; exit 1; }
-
-# Each corner is written in a session of its own.
+# One model serves both modes. Shift only holds scan_en at 1 and slows the
+# clocks, which moves no arc at a port, and check-views holds the model to
+# the block timed in each mode. Each corner is written in a session of its
+# own, both from the one SPEF, since the kit has one set of extraction rules.
 $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib: private export LIB_FILES := $(LIB_FILES)
 $(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib: private export LIB_FILES := $(FAST_LIB_FILES)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN_NAME).spef $(VIEW_SDC) flow/views.tcl
+$(TIMING_VIEWS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_LAYOUT).odb $(VIEWS_DIR)/$(DESIGN_NAME).spef \
+                                                   $(MODEL_SDC) flow/views.tcl
 	@echo "== timing model $*"
-	@VIEW=$* INPUT_DB=$< SDC_FILE=$(VIEW_SDC) CLOCK_TREE_BUILT=1 \
-	  $(call route_script,flow/views.tcl,$(LOG_DIR)/views_$*.log) \
-	  || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+	$(call view_script,model,model_$*,env -u FAST_LIB_FILES CORNER=$* SDC_FILE=$(MODEL_SDC) SPEF=$(word 2,$^))
 
-$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FLOW_DIR)/final.gds
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEWS_DIR)/$(DESIGN_NAME).v: $(FLOW_DIR)/final.odb
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_DIR)/final.v $@
-
-views: $(ABSTRACT_VIEWS) $(TIMING_VIEWS) $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .v)
+views: $(VIEW_COPIES) $(VIEWS_DIR)/$(DESIGN_NAME).lef $(MODE_VIEWS) $(TIMING_VIEWS)
 	@ls -l $^
+
+# The abstract and the models are committed, each with a banner that names
+# this target.
+views-commit: $(COMMIT_VIEWS)
+	@mkdir -p views
+	cp $^ views/
+
+views-hashes: $(VIEW_COPIES)
+	@sh flow/view_hashes.sh $^
 
 # ============================================================================
 # Checks of the flow
@@ -365,3 +398,5 @@ clean-flow:
 include tests/checks/checks.mk
 
 include tests/checks/layout_checks.mk
+
+include tests/checks/views.mk

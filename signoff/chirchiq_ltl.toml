@@ -51,6 +51,19 @@ name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
 # ============================================================================
+# Second testbench
+# ============================================================================
+
+# The root clock-gate enables are internal, and the design's own bench must
+# not look inside it. This bench binds a probe to the clock-gate cell, which
+# the flattened RTL of the mutants keeps, and holds each enable at 0 while its
+# unit has nothing to do.
+[[extra_bench]]
+top      = "root_gates_tb"
+files    = ["tb/ltl_model.sv", "tb/root_gates_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# ============================================================================
 # Scan
 # ============================================================================
 
@@ -166,3 +179,17 @@ sources.VSS = [
   ["M9", 202.88, 106.0], ["M9", 197.48, 144.0], ["M9", 197.48, 150.0], ["M9", 197.48, 156.0],
   ["M9", 202.88, 144.0], ["M9", 202.88, 150.0], ["M9", 202.88, 156.0]
 ]
+
+# ============================================================================
+# Committed views
+# ============================================================================
+
+# The abstract and the timing models in views/ are the copies that make
+# views-commit takes of what make views builds.
+[[rebuilt]]
+committed = "views/chirchiq_ltl.lef"
+built     = "build/views/chirchiq_ltl.lef"
+
+[[rebuilt]]
+committed = "views/chirchiq_ltl_*.lib"
+built     = "build/views/chirchiq_ltl_*.lib"
