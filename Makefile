@@ -367,11 +367,15 @@ SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN_NAME)
 
 # The sign-off command, then the project's own checks of what it does not
 # measure. Every part runs, and the target fails if any part failed.
-signoff: gds
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command.
+SIGNOFF_FLAGS ?=
+
+signoff: gds views
 	@status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) layout-checks || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -4,7 +4,8 @@ Chirchiq-LTL design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 and who worked concrete cases through it to show its faults. Rows R1 to R11
-come from that review and rows S1 to S5 from a second one.
+come from that review and rows S1 to S5 from a second one. Rows C1 to C7
+come from a reading of the frozen design and its first whole sign-off.
 
 1 Findings
 ==========
@@ -67,6 +68,24 @@ S4    The throughput figure leaves out the cycles     medium  Rate over back-to-
 S5    Candidates of the partner and neighbor rows     medium  Lower slot, then partner row first    ``directed``, ``random``
       with equal slot and chi-square have no order,           (7.1 Compare tree)
       so the RTL and the model can differ.
+C1    In shift the crossing exceptions of func also   high    Both clocks from one tester source,   ``check-scan``,
+      stood, so a lockup latch on the wrong phase,            in phase within 1 ns; crossing        ``check-scan-timing``,
+      or a missing one, signed off clean (note 9).            exceptions in func only (3.1, 3.3)    sign-off timing in shift
+C2    The floorplan sized the die from the netlist,   medium  Outline taken as frozen, utilization  ``die_area_um2`` goal,
+      so any later netlist moved the outline and              held to 52% to 56% (12 Floorplan)     ``check-outline-fault``
+      every pin.
+C3    Two mutants survived: the seed reader's root    medium  Idle states of each root gate (11     mutants, root-gate bench,
+      gate held open, and the internal request                Power); ``cfg_ack`` at the fourth     planted faults of ``make
+      dropped early (note 10).                                edge (10.1 Handshake)                 test``
+C4    The latency check never ran with                medium  None needed; the check gained         ``check-latency`` with
+      ``link_ready`` low, so the R8 fix was untested          stalls (9.4 Latency)                  stalls, on the RTL and
+      under a full queue.                                                                           both netlists
+C5    ``make test`` ran the bench only outside the    low     None needed                           ``make test``
+      project's simulator.
+C6    The recorded sign-off figures mixed two runs.   low     None needed                           ``runs/signoff.csv`` from
+                                                                                                    one whole run (note 11)
+C7    The DRC deck ran on 82 of 408 windows, and no   medium  None needed                           further draws (note 11)
+      other window was ever checked.
 ====  ==============================================  ======  ====================================  ==========================
 
 2 Notes
@@ -114,3 +133,21 @@ S5    Candidates of the partner and neighbor rows     medium  Lower slot, then p
    short frames back to back could show 8.0 while delivering less. The rate is
    now measured over the whole run with every gap in the cycle count, against
    a goal of 7.9.
+9. The ``cfg_clk`` tree reaches its flops about 230 ps before the ``clk``
+   tree. With the two clocks asynchronous in shift too, no path through a
+   lockup latch had a hold check, and a latch on the wrong phase still passed.
+   The tester now drives both clocks from one source, so shift times every
+   domain change against both trees. The functional paths into the other
+   clock's D inputs keep the bound of func without a hold check, since no
+   scan flop selects D while ``scan_en`` is 1.
+10. With the seed reader's root-gate enable held at 1, its clock ran while
+    idle, which only power shows. With the internal request dropped as soon as
+    the acknowledge was granted, ``cfg_ack`` fell at the second or third
+    ``cfg_clk`` edge instead of the fourth when the host held ``cfg_req``, and
+    the bench checked only a bound of 8 cycles. A second bench now binds a
+    probe to each root clock gate and requires its enable to be 0 in the idle
+    states of section 11, and the main bench checks both ``cfg_ack`` edges
+    exactly. A control mutant found on the way, the frame counter's carry
+    held at 0, is caught by a run of 65,537 empty frames.
+11. The sign-off record and the DRC draws are given in the closure run's
+    record under ``runs/``.
