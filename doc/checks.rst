@@ -6,9 +6,10 @@ Chirchiq-LTL simulation checks
 ========
 
 Three simulations of the project's own cover what the sign-off command does
-not measure: the fixed latency from the partner-row read to the output
-register, known control outputs after reset from an unknown state, and the
-scan chains in shift mode. They run in the simulator named in ``tools/``, in
+not measure: the fixed latency from the partner-row read to the link stage
+and output registers, known control outputs after reset from an unknown
+state, and the scan chains in shift mode. A timing script holds every clock
+change of the chains in shift to both clock trees. They run in the simulator named in ``tools/``, in
 four states, from the targets of ``tests/checks/checks.mk``. The RTL runs with
 the behavioural SRAM and clock-gate models in ``models/``. Netlists run with
 the kit's cell models and the same SRAM models, without cell delays (section
@@ -22,11 +23,16 @@ the routed ``build/flow/9_route.v``). A netlist is copied into
 ===========================  ============================  ===========================================
 Target                       Design                        Fails when
 ===========================  ============================  ===========================================
-``check-latency``            ``NETLIST``                   any seed's latency is not 18 cycles, or a
-                                                           seed has no partner read or no record
+``check-latency``            ``NETLIST``                   any seed's latency is not 17 cycles to the
+                                                           link stage or 18 to an empty queue's
+                                                           output register, a record is lost or out
+                                                           of order, with and without stalls
 ``check-reset-x``            ``NETLIST``                   a control output is unknown after reset, or
                                                            no frame passes
 ``check-scan``               final, routed or stitched     a chain's length or shifted pattern is wrong
+                                                           with either clock 1 ns ahead
+``check-scan-timing``        final database and SPEF       a clock change of a chain has no lockup
+                                                           latch or under 1 ns of slack in shift
 ``checks``                   all of the above              any of them fails
 ``check-faults``             scratch copies with a fault   any check passes on its fault
 ===========================  ============================  ===========================================
@@ -44,8 +50,12 @@ chain report fails.
 
 The harness ``latency_check`` loads four frames back to back (pairs that
 return half a turn later, competing seeds, random words and one bin filled
-past its eight slots) with ``link_ready`` held at 1, so the output queue stays
-empty. A probe bound into every ``fakeram_256x128`` instance finds its half
+past its eight slots). Each target runs it twice: with ``link_ready`` held at
+1, so the output queue stays empty, and with ``+stalls``, which holds
+``link_ready`` at 0 for random spells of up to 150 cycles, long enough to
+fill the 16-entry queue and stop issue. A tap written by ``stage_tap.tcl``
+follows the link stage valid register by name (in the netlists its scan flop,
+whose output is inverted). A probe bound into every ``fakeram_256x128`` instance finds its half
 and SRAM from the instance path (``g_half[h].g_sram[k]``), which synthesis and
 the router keep, and follows ``ce_in``, ``we_in`` and ``addr_in``.
 
@@ -58,11 +68,15 @@ segments. The latency is counted from the edge at which the SRAMs capture the
 partner address to the edge at which the record enters the output register
 (``link_valid`` rises, or a new record follows one that was taken).
 
-The run fails when any seed's latency differs from the expected figure (18,
-or ``+expect=N``), when a record's seed or frame is out of order, when a
-record has unknown bits, when the numbers of partner reads, records and seeds
-differ, or when the row reads are not one for each occupied bin and two for
-each seed.
+The run fails when any seed takes other than 17 cycles to the link stage
+register, when a record that finds the queue empty takes other than 18 cycles
+to the output register (or ``+expect=N``), when a queued record does not
+enter the output register at the edge at which the one ahead leaves, when a
+record's seed or frame is out of order, when a record has unknown bits, when
+the numbers of partner reads, records and seeds differ, when more than 16
+seeds lie between partner read and transfer, or when the row reads are not
+one for each occupied bin and two for each seed. The run with stalls also
+fails when the queue never fills or issue never stops.
 
 2.2 Running
 -----------
@@ -80,19 +94,24 @@ The check is run as follows. ``LATENCY_ARGS`` passes plusargs
 2.3 Last result
 ---------------
 
-The last results with ``CHECK_SEED=1`` are given below. The final netlist is
-``build/flow/final.v`` of the last layout run. Each run takes under two
-seconds, and seeds 2 to 4 gave the same latency over 471 to 473 seeds.
+The results with ``CHECK_SEED=1`` in run final-6 are given below. The final
+netlist is ``build/flow/final.v`` of that run. The RTL and both netlists gave
+the same lines.
 
-=========================  ==============  =====  =========  ===========  ======
-Design                     Latency         Seeds  Row reads  Min, max     Result
-=========================  ==============  =====  =========  ===========  ======
-RTL                        18 cycles       483    1,299      18, 18       pass
-Synthesized netlist        18 cycles       483    1,299      18, 18       pass
-Final netlist              18 cycles       483    1,299      18, 18       pass
-=========================  ==============  =====  =========  ===========  ======
+=========================  =====  ============  ============  ==================  ======
+Design and run             Seeds  Link stage    Output        Queue               Result
+=========================  =====  ============  ============  ==================  ======
+RTL, ``link_ready`` at 1   483    17 cycles     18 cycles     never held 2        pass
+RTL, stalls                483    17 cycles     18 cycles     full 505 cycles,    pass
+                                                (237 seeds)   issue stopped 11
+                                                              times
+Synthesized netlist        483    17 cycles     as the RTL    as the RTL          pass
+Final netlist              483    17 cycles     as the RTL    as the RTL          pass
+=========================  =====  ============  ============  ==================  ======
 
-The 1,299 row reads are 333 seed-bin reads and 483 partner and 483 neighbor
+With stalls, 246 records waited in the queue and entered the output register
+as the record ahead left, and 237 found it empty and took 18 cycles. The
+1,299 row reads are 333 seed-bin reads and 483 partner and 483 neighbor
 rows, one seed-bin read for each occupied bin and two rows for each seed.
 
 3 Reset from an unknown state
@@ -151,8 +170,11 @@ Final netlist              481          42               32       pass
 
 The harness ``scan_check`` runs the final netlist (``build/flow/final.v``,
 else ``9_route.v``, else ``6_stitch.v``, or ``SCAN_STAGE=NAME``) in shift
-mode. ``scan_en`` is 1, both clocks run at 100 MHz in phase as in the shift
-constraints, and both resets are held at 1. The expected length of each chain
+mode. ``scan_en`` is 1, both clocks run at 100 MHz from one source as in the
+shift constraints, and both resets are held at 1. The whole check runs twice,
+with ``cfg_clk`` ``SCAN_SKEW_PS`` (1,000 ps) behind ``clk`` at the pins and
+then ahead of it. That is more than the difference of the two trees'
+insertion delays, which ``check-scan-timing`` measures and holds below it. The expected length of each chain
 is read from the stitch report (``build/flow/reports/scan_chains.rpt``),
 which must not be newer than the netlist. The reported lengths must differ by
 at most one.
@@ -170,7 +192,18 @@ fails. The order of flops inside a chain cannot be seen by a shift alone.
 
 The lockup latches between the ``clk`` and ``cfg_clk`` parts of a chain hold
 through the high phase and add no stage, so the measured length counts flops
-only.
+only. Without its latch, the ``cfg_clk`` flop behind a ``clk`` flop takes the
+new value in the pass with ``cfg_clk`` late, and the chain reads one flop
+short.
+
+The script ``scan_timing.tcl`` reads the final database with the shift
+constraints and the routed SPEF, one session at SS and one at FF. It finds
+every scan path whose launching and capturing flops have different clocks and
+requires a lockup latch on it, reports the setup and hold slack into and out
+of each latch and of every functional path between the clocks, and fails
+when a latch path keeps less than 1 ns, a functional path misses its bound,
+no lockup path is found, or the trees differ by more than
+``SCAN_SKEW_PS``.
 
 4.2 Running
 -----------
@@ -181,23 +214,27 @@ The check is run as follows.
 
     make check-scan
     make check-scan SCAN_STAGE=6_stitch
+    make check-scan-timing
     make check-scan-fault
+    make check-scan-timing-fault
 
 4.3 Last result
 ---------------
 
-The last result on ``build/flow/final.v`` is given below. The run takes about
-two seconds.
+The results on ``build/flow/final.v`` in run final-6 are given below. Both
+passes, with ``cfg_clk`` 1 ns late and 1 ns early, gave the same lines.
 
 ===========  ======  ========  ========  ======  ======
 Chains       Length  Flops     Lockups   Parity  Result
 ===========  ======  ========  ========  ======  ======
-0 to 9       751     7,510     0         odd     pass
-10 to 15     750     4,500     2         even    pass
+0 to 13      751     10,514    0         odd     pass
+14 and 15    750     1,500     2         even    pass
 ===========  ======  ========  ========  ======  ======
 
-Both lockup latches are in chain 13. The parity learned from the flushes
-equals one inversion a flop on all 16 chains.
+Both lockup latches are in chain 14. The parity learned from the flushes
+equals one inversion a flop on all 16 chains. ``check-scan-timing`` found the
+trees 259.5 ps apart at SS, and each path out of a lockup latch keeps at
+least 4.6 ns of setup and hold slack at SS and FF.
 
 5 Cell models
 =============
@@ -221,15 +258,21 @@ all of them, and passes only when each check fails with the expected report.
 =======================  ===============================================  ===================================
 Check                    Fault                                            Report
 =======================  ===============================================  ===================================
-Latency                  a copy of the synthesized netlist with a second  latency 19 cycles for all 483 seeds
-                         flop behind ``u_link_output.stage_valid``
+Latency                  a copy of the synthesized netlist with a second  ``LATENCY ERROR`` with latency 19
+                         flop behind ``u_link_output.stage_valid``        cycles
 Latency                  ``+expect=17`` on the RTL                        483 errors
+Latency                  a copy of the RTL whose queue loses the record   passes with ``link_ready`` at 1,
+                         that fills it (``queue_drop_when_full.patch``)   ``expected seed`` with stalls
 Reset                    a copy of the RTL in which ``link_valid`` has    ``link_valid`` unknown from the 4th
                          no reset (``link_valid_no_reset.patch``)         edge of reset
 Scan                     the last flops of chains 2 and 10 trade scan     lengths 750 and 751 against 751 and
-                         inputs                                           750, 784 pattern bits wrong in each
-Scan                     ``scan_in[3]`` and ``scan_in[4]`` trade places   790 pattern bits wrong in chains 3
-                                                                          and 4, lengths correct
+                         inputs                                           750 in both passes
+Scan                     ``scan_in[3]`` and ``scan_in[4]`` trade places   pattern bits wrong in chains 3 and
+                                                                          4 in both passes, lengths correct
+Scan                     ``scan_lockup_14_0`` made a buffer               chain 14 reads 749 flops with
+                                                                          ``cfg_clk`` late
+Scan timing              ``scan_lockup_14_1`` made a buffer               a chain changes clock without a
+                                                                          lockup latch, hold -179.1 ps at SS
 =======================  ===============================================  ===================================
 
 7 Layout checks

@@ -74,55 +74,58 @@ Claim write parity            ``u_claim_table.write_parity``                 1  
 ==============
 
 The placed path that calls for each group is found on a copy of the placed
-database (``7_place.odb`` of the last layout run, sha256 564bdd93fa74) with
-estimated parasitics at SS and ideal clocks. Every reader of copies 1 and up
-is moved onto copy 0, the scan inputs aside, and the worst path through copy
-0 of each row is timed. The same path, from the same group to the same
-endpoint, is then timed on the unchanged database with the copies. The results
-of ``make check-clones`` are given below, with the registers under their RTL
-names.
+database of the release layout (``7_place.odb`` of run final-6, sha256
+d1ef618cd7a5) with estimated parasitics at SS and ideal clocks. Every reader
+of copies 1 and up is moved onto copy 0, the scan inputs aside, and the worst
+path through copy 0 of each row is timed. The same path, from the same group
+to the same endpoint, is then timed on the unchanged database with the
+copies. The results of ``make check-clones`` in that run are given below,
+with the registers under their RTL names.
 
 ============================  ========================================  ===========================================================  =========  =========
 Register                      Start, merged                             Endpoint                                                     Merged ps  Copies ps
 ============================  ========================================  ===========================================================  =========  =========
-Seed word                     ``u_seed_reader.seed_word[1]``            ``g_lane[3].u_lane.z_difference_s1[13]``                     -310.7     +166.1
-Seed z constant               ``u_seed_reader.seed_cz[8]``              ``u_seed_reader.seed_cz[38]``                                +618.5     +768.3
-Seed phase constant           ``u_seed_reader.seed_cphi[4]``            ``u_seed_reader.seed_cphi[34]``                              +702.5     +763.4
-Seed weights                  ``u_seed_reader.seed_weight[17]``         ``scan_out[5]``                                              +291.3     +371.5
-Seed coefficients             ``u_seed_reader.seed_coef[8]``            ``u_seed_reader.seed_coef[32]``                              +691.9     +774.3
-Seed entry                    ``u_seed_reader.load_entry``              ``u_seed_reader.seed_word[197]``                             +82.5      +136.7
-Row valid in the lanes        ``g_lane[0].u_lane.row_stage[6]``         ``g_lane[1].u_lane.u_gate_s7.u_cell/ENA``                    +653.0     +775.3
-Partner curvature bin         ``u_claim_table.read_partner_bin[4]``     ``u_claim_table.flag_row[2]``                                +149.0     +266.2
-Compared curvature bin        ``u_claim_table.compare_partner_bin[4]``  ``u_claim_table.write_bin[4]``                               +723.4     +741.8
-Binner bin, phase part        ``u_binner.alloc_bin[1]``                 ``u_bin_counts.count_a[137][0]``                             +332.6     +347.2
-Binner bin, curvature part    ``u_binner.alloc_bin[5]``                 ``u_bin_counts.count_a[2][0]``                               +323.5     +333.1
-Bank address, phase part      ``u_binner.bank_address[3]``              ``u_bin_store.g_half[1].g_sram[3].u_bank.u_sram/wd_in[39]``  +488.5     +501.3
-Bank address, curvature part  ``u_binner.bank_address[4]``              ``u_bin_store.g_half[1].g_sram[3].u_bank.u_sram/wd_in[60]``  +479.8     +497.7
-Claim write parity            ``u_claim_table.write_parity``            ``u_claim_table.flag_even[159]``                             +530.6     +537.0
+Seed word                     ``u_seed_reader.seed_word[14]``           ``g_lane[1].u_lane.r_t_s1[0]``                               -469.2     +133.8
+Seed z constant               ``u_seed_reader.seed_cz[9]``              ``u_seed_reader.seed_cz[19]``                                +586.6     +726.8
+Seed phase constant           ``u_seed_reader.seed_cphi[3]``            ``u_seed_reader.seed_cphi[33]``                              +645.5     +767.2
+Seed weights                  ``u_seed_reader.seed_weight[19]``         ``u_seed_reader.seed_weight[115]``                           +638.7     +780.2
+Seed coefficients             ``u_seed_reader.seed_coef[13]``           ``u_seed_reader.seed_coef[85]``                              +661.8     +786.2
+Seed entry                    ``u_seed_reader.load_entry``              ``u_seed_reader.seed_word[231]``                             +123.8     +152.2
+Row valid in the lanes        ``g_lane[0].u_lane.row_stage[6]``         ``g_lane[2].u_lane.u_gate_s7.u_cell/ENA``                    +617.3     +769.4
+Partner curvature bin         ``u_claim_table.read_partner_bin[6]``     ``u_claim_table.flag_row[15]``                               +202.2     +279.4
+Compared curvature bin        ``u_claim_table.compare_partner_bin[6]``  ``u_claim_table.write_bin[6]``                               +702.8     +723.0
+Binner bin, phase part        ``u_binner.alloc_bin[2]``                 ``u_bin_counts.count_a[71][3]``                              +279.4     +290.8
+Binner bin, curvature part    ``u_binner.alloc_bin[6]``                 ``u_bin_counts.count_a[71][3]``                              +361.0     +373.3
+Bank address, phase part      ``u_binner.bank_address[1]``              ``u_bin_store.g_half[1].g_sram[3].u_bank.u_sram/wd_in[37]``  +467.2     +482.0
+Bank address, curvature part  ``u_binner.bank_address[6]``              ``u_bin_store.g_half[1].g_sram[3].u_bank.u_sram/wd_in[62]``  +443.1     +474.3
+Claim write parity            ``u_claim_table.write_parity``            ``u_claim_table.flag_even[184]``                             +523.2     +532.6
 ============================  ========================================  ===========================================================  =========  =========
 
-The seed word is the only group that a placed path calls for. Copy 0 of bit 1
-is placed at (130, 7) um. With every reader on it, its path to the z residual
-of lane 3 at (201, 24) um misses by 310.7 ps. With the copies, lane 3 reads
-copy 3 at (176, 37) um and the same path has 166.1 ps. The worst path through
-any copy then has 62.0 ps (``seed_word[142]`` to
-``g_lane[2].u_lane.r_t_s1[0]``).
+The seed word is the only group that a placed path calls for. With every
+reader on copy 0, its path from bit 14 to the residual register of lane 1
+misses by 469.2 ps. With the copies, lane 1 reads its own copy and the same
+path has 133.8 ps. The worst path through any copy then has 121.0 ps
+(``seed_word[206]`` to ``g_lane[3].u_lane.r_t_s1[0]``).
 
-The other seed fields keep at least 291 ps when merged, so no path of this
+The other seed fields keep at least 586 ps when merged, so no path of this
 placement calls for their copies at four lanes. Where the worst merged path
 ends at another copy's input, it is that copy's hold loop through its input
 multiplexer, which moved onto copy 0 with the other readers, and the lane
 paths have more slack still. The remaining groups are registers that the RTL
-loads with one value for two or more readers. They keep at least 82.5 ps when
-merged.
+loads with one value for two or more readers. They keep at least 123.8 ps
+when merged.
 
 3 Equivalence
 =============
 
-The netlist with every copy is proved equal to the RTL by the flow's
-equivalence run (``make equiv``). Registers are paired by name there, so each
-copy is proved against its own RTL register. The run was not repeated for
-this list.
+The final routed netlist of the release layout, copies included
+(``build/flow/final.v`` of run final-6, sha256 8e926d177d6a), is proved equal
+to the RTL by the flow's equivalence run on that netlist (``make equiv
+EQUIV_STAGE=final``), which ended with the verdict equivalent. The proof
+holds ``scan_en`` at 0, compares the ten SRAMs at their pins, leaves the
+registers free rather than pairing them by name, and drops the 98,872 fill,
+decap and tap cells, which have no function. The sign-off command's own
+equivalence check proves the synthesized netlist in the same run.
 
 4 Copies by synthesis and repair
 ================================

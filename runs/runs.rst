@@ -19,6 +19,7 @@ final-2  4       56,365  final        +59.6  0    +5.8      0.10   0    21,701  
 final-3  4       56,365  sign-off     +62.5  0    +6.1      0.10   0    21,701  ``004-bump-fed-drop``
 final-4  4       56,365  sign-off     +41.2  0    +7.0      0.10   0    21,720  ``005-signoff-third``
 final-5  4       56,014  sign-off     +49.9  0    +7.7      0.10   0    21,672  ``006-signoff-gated``
+final-6  4       56,014  sign-off     +49.9  0    +7.7      0.10   0    21,672  ``007-signoff-closure``
 =======  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage

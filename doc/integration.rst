@@ -1,0 +1,278 @@
+=================================
+Chirchiq-LTL integration notes
+=================================
+
+1 Design
+========
+
+Chirchiq-LTL is the recurling long-track linker of one detector quadrant, and
+the filter ASIC places four of them. It is a flat ASAP7 hard macro with a
+core clock ``clk`` at 1.06 GHz, a control clock ``cfg_clk`` at 100 MHz and
+ten SRAM macros. Segments enter on the west edge, links leave on the east
+edge, and control, scan, clocks and resets sit on the north edge. The port
+behaviour is given in the interface description.
+
+The figures below come from the whole sign-off run final-6 at commit c01b969
+(``runs/007-signoff-closure.rst``), which ended in SIGNOFF PASS, unless
+another source is named. Its layout is that of run final-5, byte for byte.
+That run synthesized 56,014 standard cells and placed 66,959 with the clock
+tree and repair buffers. The points left to the top are listed in section
+12.
+
+2 Outline and orientation
+=========================
+
+The block is a rectangle with its origin at the lower left corner of the die,
+and its views describe it in orientation R0. The outline was frozen with the
+RTL, so a later netlist change moves no pin. The sizes below are those of the
+specification, section 12, and of the sign-off report of run final-6.
+
+==========  ==============  ==============
+Figure      Die             Core
+==========  ==============  ==============
+Width       233.496 um      231.336 um
+Height      167.670 um      165.510 um
+Area        39,150 um2      38,288 um2
+==========  ==============  ==============
+
+The core lies 1.08 um inside the die on every side. The sorter abuts the west
+edge, as the segment budget of 380 ps assumes, and the fitter takes the links
+at the east edge. The drop of section 5 holds for R0 with its bumps, so
+another orientation or bump placement needs the drop analysis run again.
+
+3 Pins
+======
+
+The signal pins are listed below by interface, from the routed DEF of run
+final-6. Every pin is a bar of 84 by 24 nm at the die edge, on M4 on the west
+and east edges and on M5 on the north edge. The bits of a group are not in
+index order, so the exact places must be taken from the LEF view.
+
+=====================  =====  =====  =====  ================================
+Group                  Pins   Edge   Layer  Pin centres
+=====================  =====  =====  =====  ================================
+``seg_*``              67     west   M4     y = 2.316 to 98.988 um
+``link_*``             50     east   M4     y = 98.604 to 117.804 um
+``scan_in``            16     north  M5     x = 2.028 to 2.508 um (6 pins)
+                                            and 109.548 to 110.412 um
+``scan_out``           16     north  M5     x = 105.612 to 108.108 um
+``scan_en``            1      north  M5     x = 110.700 um
+``clk``, ``rst_n``,    4      north  M5     x = 122.412, 122.508, 122.604
+``cfg_clk``,                                and 122.700 um, in this order
+``cfg_rst_n``
+``cfg_*`` port         79     north  M5     x = 122.796 to 130.668 um
+=====================  =====  =====  =====  ================================
+
+The supply pins are the M9 straps of the block's mesh, 1.6 um wide, the full
+height of the die and 5.4 um apart for each net, with 1.1 um between
+neighbouring straps of the two nets. The DEF of run final-6 has 42 ``VDD``
+straps centred at x = 5.78 to 227.18 um and 43 ``VSS`` straps centred at
+x = 3.08 to 229.88 um.
+
+4 Layers
+========
+
+Signals are routed on M2 to M7 and clocks on M4 to M7, and M1 carries only the
+cells' own shapes and the row rails. The power grid uses M1 and M2 rails, M5
+to M7 straps and a mesh on M8 and M9. The SRAMs block M1 to M4 and are
+crossed on M5 to M7. The abstract obstructs M1 to M9 over the whole die, so
+the top routes no signal over the block. Signals reach the block only at the
+pins of section 3, and the supply only from above M9, through the top's bumps
+on the M9 straps.
+
+5 Supply and static drop
+========================
+
+The static drop was computed from ideal sources at the bumps named under
+``[power]`` in the sign-off configuration. Each rail has a bump every 50 um
+in x and y, and the ground bumps are offset by 25 um in both. A bump is a
+16 um pad, which feeds each strap of its net lying wholly beneath it, at the
+pad's centre and 6 um above and below it, as listed below.
+
+=======  =====  ======================================  =============
+Rail     Bumps  Centres                                 Source points
+=======  =====  ======================================  =============
+``VDD``  15     x = 25, 75, 125, 175, 225 um at         108
+                y = 25, 75, 125 um
+``VSS``  12     x = 50, 100, 150, 200 um at             99
+                y = 50, 100, 150 um
+=======  =====  ======================================  =============
+
+The analysis counts each ``fakeram_256x128`` at 3 mW and each
+``fakeregfile_128x64`` at 1 mW, which are estimates, and the cells at their
+power in the workload. The limit is 3% of the 0.7 V supply on each rail. The
+block's own drop, from the bump points to the cells, is given below from the
+sign-off report of run final-6. The top's drop up to the bump points adds to
+it, and the remainder is what the top may spend if 3% is the total.
+
+=======  ===============  =================================  ===============
+Rail     Block drop       Worst place                        Remainder
+=======  ===============  =================================  ===============
+``VDD``  7.78 mV (1.11%)  clock buffer at (179.2, 40.8) um   13.2 mV (1.89%)
+``VSS``  13.6 mV (1.95%)  claim SRAM C0 at (228.2, 17.7) um  7.4 mV (1.05%)
+=======  ===============  =================================  ===============
+
+6 Clocks
+========
+
+Both clock trees are built inside the block from the ``clk`` and ``cfg_clk``
+pins. The mean arrival at the block's registers, counted from the pin, and
+the skew over the registers that serve ports are given below in ps, from the
+sign-off report of run final-6.
+
+======  ===============  ===============  ===============  ===============
+Corner  ``clk`` arrival  ``clk`` skew     ``cfg_clk``      ``cfg_clk``
+                         at ports         arrival          skew at ports
+======  ===============  ===============  ===============  ===============
+SS      286.4            17.8             62.4             0.8
+TT      210.0            11.1             46.3             0.7
+FF      166.8            7.8              37.1             0.6
+======  ===============  ===============  ===============  ===============
+
+The same report gives a clock skew of 28.2 ps for ``clk`` and a worst clock
+slew of 24.7 ps at TT, and the SRAM clock pins are reached 312.8 to 361.5 ps
+after the pin at SS (own clock check of run final-5, on the same layout).
+
+The port budgets of the interface description, section 2, are counted from
+the mean arrival above, not from the clock pin. The top must therefore
+balance the sorter's and the fitter's registers to the ``clk`` pin plus
+286.4 ps at SS and 166.8 ps at FF, and the control host's registers to the
+``cfg_clk`` pin plus 62.4 ps at SS and 37.1 ps at FF. The timing models give
+this insertion delay as clock-tree-path arcs. On these budgets run final-6
+left at least 272 ps of output setup slack at SS and 44 ps of output hold
+slack at FF.
+
+7 Timing models and margins
+===========================
+
+Timing was closed with a setup uncertainty of 28 ps and a hold uncertainty of
+8 ps on both clocks, and a derate of 5% on every cell and net delay. The
+SRAMs' timing and power views are typical only, so their cell delays take
+twice that derate (0.90 early and 1.10 late), and every figure that involves
+an SRAM is an estimate. Run final-6 ended with +49.9 ps of setup slack in
+``func`` at SS and +7.7 ps of hold slack at FF.
+
+One timing model a corner serves both modes (``chirchiq_ltl_ss.lib`` and
+``chirchiq_ltl_ff.lib`` in ``views/``). Each is written in a session with
+that corner's libraries alone, from the routed parasitics and the functional
+constraints without the ports' driving cell. The top loads one view a corner
+for all its modes, and shift moves no arc at a port: it only holds
+``scan_en`` at 1 and slows the clocks, the scan flops' checks on D and SI do
+not depend on the scan enable, and the functional constraints already time
+the scan ports. The models therefore carry ``scan_in`` setup and hold and
+``scan_out`` clock-to-output beside the functional arcs. ``scan_en`` has no
+arc, since both modes hold it constant.
+
+The setup and hold arcs carry the block's derates (5%, and 10% on the
+SRAMs). The clock-to-output arcs carry none, so the top's own 5% derate
+applies to them, and no arc carries the clock uncertainty, which the top
+applies itself. ``make check-views`` holds each model to the routed block
+timed at that corner in both modes: every seg, link, control and scan arc
+lies from 2 ps optimistic to 15 ps pessimistic of the block (in run final-6,
+-0.18 to +10.60 ps at SS and -0.10 to +5.79 ps at FF, the largest being the
+hold of the control port's inputs), and the FF model's clock-to-output is
+about 58% of the SS model's.
+
+8 Resets
+========
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a reset synchronizer, so the top may release a reset at any
+time. Both clocks must run while either reset is asserted. The reset inputs
+are timed only to the synchronizers' clear pins, with a bound of one ``clk``
+period from the pin. The minimum lengths are listed below, and the outputs
+around a reset are given in the interface description, section 7.
+
+=============  ==========================================================
+Reset          Minimum asserted length
+=============  ==========================================================
+``rst_n``      16 ``clk`` and 4 ``cfg_clk`` periods (40 ns at the nominal
+               clocks)
+``cfg_rst_n``  4 ``cfg_clk`` periods
+=============  ==========================================================
+
+9 Scan
+======
+
+The shift mode is entered with ``scan_en`` at 1 for the whole shift and both
+resets held at 1. Both clocks are driven from one tester source at the shift
+period of 10 ns, with their rising edges within 1 ns of each other at the
+pins (specification, section 3.3). ``scan_in`` is driven and ``scan_out``
+strobed on ``clk``. Capture is not a timed mode, so a capture must pulse one
+clock at a time. The chains are listed below from the scan check of run
+final-6.
+
+==================  ==========================================================
+Figure              Value
+==================  ==========================================================
+Chains              16, chain i from ``scan_in[i]`` to ``scan_out[i]``
+Lengths             751 flops on chains 0 to 13, and 750 on chains 14 and 15
+Flops               12,014, every register but the 6 reset synchronizer flops
+Lockup latches      2, in chain 14, where it passes from one clock to the
+                    other
+==================  ==========================================================
+
+While ``scan_en`` is 1, every clock gate is open and every SRAM chip enable is
+held at 0. In ``shift`` run final-6 left +4.64 ns of setup slack at SS and
++7.7 ps of hold slack at FF. The paths out of the two lockup latches keep
+more than 4.6 ns of setup and hold slack, and the chains were shifted with
+either clock 1 ns ahead of the other. ``scan_out`` has no function in
+``func``.
+
+10 Latency and throughput
+=========================
+
+The downstream fitter aligns hits by the latency, which is 18 ``clk`` cycles
+from the bin-store read of a seed's partner row to the record in the output
+register. Every seed reaches the link stage register 17 cycles after its
+partner read, whatever the data and the backpressure, and the output register
+one cycle later while the output queue is empty. Run final-6 measured both on
+all 483 seeds on the RTL, the synthesized netlist and the final netlist, with
+``link_ready`` at 1 and with stalls that filled the queue. Records leave in seed order,
+four cycles apart within a bin and one cycle more between bins. While
+``link_ready`` is 0, records wait in a 16-entry queue, issue stops once the
+queue and the pipeline hold 16 records, and none is dropped. The queue then
+drains at one record a cycle.
+
+The upstream sorter can pass a beat every cycle, but a segment filed into
+slot 4 to 7 of its bin costs one more cycle, in which ``seg_ready`` is 0.
+``seg_ready`` is also 0 from the cycle after an end-of-frame beat until the
+halves swap, which waits for the previous frame to be linked. The designed
+rate is 4.0 candidate pairs per cycle at four lanes, and run final-6 measured
+4.001 on the sustained workload.
+
+11 Power
+========
+
+Power was estimated at TT from the sustained workload of the testbench and
+its idle run (no frames, clock running, control port live). The figures are
+given below in mW, and those of the SRAMs are estimates.
+
+=============================  ========  ======  ===========================
+Figure                         Workload  Idle    Source
+=============================  ========  ======  ===========================
+Standard cells                 24.55     1.10    own idle check, final-6
+SRAMs                          35.50     24.11   own idle check, final-6
+Whole block                    81.04             sign-off, final-6
+SRAMs within the whole block   59.93             sign-off, final-6
+=============================  ========  ======  ===========================
+
+The two checks differ in the SRAMs' power, and the larger sign-off figure is
+the one to budget with. The idle standard-cell power is 4.5% of that in the
+workload, against a limit of 15%.
+
+12 Open points
+==============
+
+The points below are left to the top.
+
+====  ========================================================================
+No.   Point
+====  ========================================================================
+1     The split of the 3% static drop between the top and the block is to be
+      agreed against the top's own drop analysis, which adds to the block's
+      of section 5.
+2     A capture cycle in test must pulse ``clk`` and ``cfg_clk`` one at a
+      time, since the functional paths between them have no hold check in
+      shift.
+====  ========================================================================
