@@ -475,3 +475,38 @@ Clone list              ``doc/clones.rst`` without the line of            the gr
 Clone list              ``doc/clones.rst`` naming                         four listed groups that the netlist does
                         ``u_binner.alloc_data[43:40]``                    not hold
 ======================  ================================================  ===========================================
+
+13 Hand-off views
+=================
+
+``make check-views`` checks the views that ``make views`` builds against the
+routed layout, and ``make check-views-fault`` sees it fail on an FF model
+written with both corners loaded. It prints one ``ok`` or ``FAIL`` line a
+verdict.
+
+==================  ==============================================================
+Verdict             Fails when
+==================  ==============================================================
+LEF size and pins   the LEF's size is not the die's, or a pin's name, direction,
+                    layer or shape differs from the DEF's
+Liberty ports       a model's ports differ from the netlist's
+Timing              an arc of a seg, link, control or scan port lies more than
+                    2 ps optimistic or 15 ps pessimistic of the routed block,
+                    timed at that corner in ``func`` and ``shift``
+FF below SS         the FF model's clock-to-output or minimum period is above
+                    90% of the SS model's
+==================  ==============================================================
+
+The block is timed in OpenROAD on the routed DEF with the corner's SPEF, and
+each model inside a small wrapper netlist with the top's 5% derate, both with
+no input slew, no uncertainty and 3 fF on each output.
+
+14 DRC windows
+==============
+
+``make drc-draws`` runs the sign-off DRC on further seeds (``DRC_SEEDS``),
+each into its own folder, and ``make drc-windows`` places every window of
+every draw on the die's grid of 24 by 17 windows, as the square that touches
+the most of the window's shapes. It prints the union and the windows never
+checked, and fails when a draw has no windows, failed, or placed two windows
+on one square (``make drc-windows-fault``).
