@@ -33,6 +33,22 @@ with eight threads, in 22 minutes. It renewed ``runs/signoff.csv`` whole.
 The project's own checks of the same run all passed (``make checks``,
 ``make layout-checks``, ``make check-views``).
 
+Run final-7 is the release: a clean checkout of commit 113413c with an empty
+build folder, ``make signoff`` (SIGNOFF PASS, 30 passed, the record check
+among them, and every own check passed), then ``signoff run
+signoff/chirchiq_ltl.toml --release``::
+
+    PASS  mutants      2 of 2 items passed, 1335 s
+            note: survivor 9 (all): rtl/chirchiq_ltl.sv:206: bank_enable stuck at 1
+            note: survivor 96 (control): rtl/chirchiq_ltl.sv:206: reader_enable stuck at 1
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS chirchiq_ltl: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release build gave the routed netlist, SPEF, GDS, LEF and timing models
+of run final-6 with equal hashes (``doc/release.rst``). At the release bars
+the root-gate bench does not count, so the two mutants that only it catches
+survive, within the bars (29 of 30, and 19 of 20 in control logic).
+
 2 ECO stage
 ===========
 

@@ -20,10 +20,11 @@ final-3  4       56,365  sign-off     +62.5  0    +6.1      0.10   0    21,701  
 final-4  4       56,365  sign-off     +41.2  0    +7.0      0.10   0    21,720  ``005-signoff-third``
 final-5  4       56,014  sign-off     +49.9  0    +7.7      0.10   0    21,672  ``006-signoff-gated``
 final-6  4       56,014  sign-off     +49.9  0    +7.7      0.10   0    21,672  ``007-signoff-closure``
+final-7  4       56,014  release      +49.9  0    +7.7      0.10   0    21,672  ``007-signoff-closure``
 =======  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
-is "sign-off", the slacks are sign-off's over both modes and the SS, TT
+is "sign-off" or "release", the slacks are sign-off's over both modes and the SS, TT
 and FF corners on extracted parasitics, and the kit's DRC deck found no
 violation beyond the rules that stock blocks break. The final-2 row gives
 the flow's own extracted slacks, taken in one session with both corners.

@@ -1,0 +1,106 @@
+===============================
+Chirchiq-LTL release 1.0 notes
+===============================
+
+1 Release
+=========
+
+Release 1.0 of Chirchiq-LTL is the flat ASAP7 hard macro of commit 113413c.
+It was built from a clean checkout of that commit with an empty build folder
+by ``make signoff``, which ran the flow from synthesis to GDS, the hand-off
+views, the whole sign-off and the project's own checks, and then signed off
+by ``signoff run signoff/chirchiq_ltl.toml --release`` (run final-7), whose
+record check found every main figure equal to ``runs/signoff.csv``. Later
+commits change documents and CI packages only.
+
+::
+
+    make signoff:   SIGNOFF PASS chirchiq_ltl: 30 passed; not applicable: frozen, antenna, levels, faults
+    --release:      SIGNOFF PASS chirchiq_ltl: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The build reproduced the layout of run final-6 file for file: the routed
+netlist, the SPEF, the GDS, the LEF and both timing models have the hashes
+of that run's build.
+
+2 Hand-off files
+================
+
+The files for the filter ASIC's top level are listed below. The LEF and the
+timing models are committed under ``views/``, and the others are built by
+``make views`` into ``build/views`` and are not committed. ``make
+views-hashes`` prints the hashes of the uncommitted ones.
+
+==========================  ==========================================================================
+File                        SHA-256
+==========================  ==========================================================================
+``chirchiq_ltl.gds``        ``acb870ab8ab6d93ae71be4ca99cc482c6ddd4ff6133e32545e4358e673958e44``
+``chirchiq_ltl.v``          ``8e926d177d6a11978c233c8153bcdee590926f20a79a94529fd798059dd91f12``
+``chirchiq_ltl.spef``       ``c0764fd32d9ce30988f06f883ca6e4a0ae7790a60d2017533e4138e7cdd6fa5f``
+``chirchiq_ltl.lef``        ``2e35adb432f9b99d0eb3336e5a63c3692e2490cc7432d16f6e2c8d0856ad8a2f``
+``chirchiq_ltl_ss.lib``     ``a1cc00ce8340ad8c4e43fb1b7d746e5744ba42f04b66889b4f52674f5efc8f41``
+``chirchiq_ltl_ff.lib``     ``49eee4a8f59c15e87f42a989ad52706f2fc857fd7b6c90446f040544c69910b6``
+``chirchiq_ltl_func.sdc``   ``02f1cc4a4944aae2e191a8130a9ea89147e978365336cdaf5f5376c8725b2903``
+``chirchiq_ltl_shift.sdc``  ``68ce7637702fe293b387ab3df5d81d8d05c4364794b59dc837ccfae7539c04c6``
+==========================  ==========================================================================
+
+The integration notes give the outline, pins, layers, supply, clocks, resets,
+scan protocol, latency, power and the organisation of the timing models.
+
+3 Results
+=========
+
+The release run's main figures are given below. They equal those of run
+final-6 (``runs/007-signoff-closure.rst``), which holds the slack table by
+mode and corner, the clocks, the drop per rail and the worst paths.
+
+===============================  ===============================
+Figure                           Release run
+===============================  ===============================
+Setup slack, func, SS            +49.9 ps
+Setup slack, shift, SS           +4.64 ns
+Hold slack, both modes, FF       +7.7 ps
+Candidate pairs per cycle        4.001
+Latency                          18 cycles for every seed, 17 to
+                                 the link stage
+Synthesized cells                56,014
+Die area                         39,150 um2
+Static IR drop, worst rail       1.95% (VSS)
+Power on the workload, TT        81.0 mW
+Idle ratio (own check)           4.5%
+SLVT share (own check)           7.6%
+Mutants caught, release bars     29 of 30, 19 of 20 in control
+===============================  ===============================
+
+4 Closed
+========
+
+Every check of the sign-off command passes at the release bars, and the
+project's own checks pass on the release build: latency with and without
+stalls on the RTL and both netlists, four-state reset, scan shift with either
+clock 1 ns ahead, shift timing through the lockup latches, SLVT share,
+utilization and clock, idle power, the clone list, and the views against the
+routed block. The routed netlist, copies included, is proved equal to the
+RTL. Nothing stands in ``signoff/pending``.
+
+5 Known weaknesses
+==================
+
+- The SRAM timing and power views are typical only, so every figure that
+  involves an SRAM is an estimate, and the SRAMs take twice the cell derate.
+- The DRC deck ran on a draw of 82 of the 408 windows in the release run.
+  Nine draws together checked 247 windows, and the 161 never checked are
+  listed in ``runs/007-signoff-closure.rst``, section 7.
+- Capture is not a mode of the constraints. A tester must pulse one clock at
+  a time in capture, since the functional paths between the clocks have no
+  hold check in shift.
+- At a release the root-gate bench does not count, and the design's own
+  bench catches 29 of 30 mutants and 19 of 20 in control logic. The one
+  missed in each draw is a root gate's enable held at 1 (the register
+  bank's in the general draw, the seed reader's in the control draw), which
+  changes only power.
+- The views' check allows a model to be 15 ps pessimistic. The control
+  port's input hold in the SS model is 10.6 ps above the routed block's.
+- The copies of the seed weights and coefficients are not needed at four
+  lanes, and keep at least 586 ps of slack when merged.
+- The static drop assumes the bump pattern of the sign-off configuration, and
+  the top's own drop adds to it.
