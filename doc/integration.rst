@@ -13,10 +13,11 @@ edge, and control, scan, clocks and resets sit on the north edge. The port
 behaviour is given in the interface description.
 
 The figures below come from the whole sign-off run final-6 at commit c01b969
-(``runs/007-signoff-closure.rst``), which ended in SIGNOFF PASS, unless
-another source is named. Its layout is that of run final-5, byte for byte.
-That run synthesized 56,014 standard cells and placed 66,959 with the clock
-tree and repair buffers. The points left to the top are listed in section
+(run record "Closure sign-off of the frozen design"), which ended in SIGNOFF
+PASS, unless another source is named. Its layout is that of run final-5,
+byte for byte, and of the release run final-7, file for file. That run
+synthesized 56,014 standard cells and placed 66,959 with the clock tree and
+repair buffers. The points left to the top are listed in section
 12.
 
 2 Outline and orientation

@@ -50,8 +50,9 @@ scan protocol, latency, power and the organisation of the timing models.
 =========
 
 The release run's main figures are given below. They equal those of run
-final-6 (``runs/007-signoff-closure.rst``), which holds the slack table by
-mode and corner, the clocks, the drop per rail and the worst paths.
+final-6 (run record "Closure sign-off of the frozen design"), which holds the
+slack table by mode and corner, the clocks, the drop per rail and the worst
+paths.
 
 ===============================  ===============================
 Figure                           Release run
@@ -89,7 +90,8 @@ RTL. Nothing stands in ``signoff/pending``.
   involves an SRAM is an estimate, and the SRAMs take twice the cell derate.
 - The DRC deck ran on a draw of 82 of the 408 windows in the release run.
   Nine draws together checked 247 windows, and the 161 never checked are
-  listed in ``runs/007-signoff-closure.rst``, section 7.
+  listed in the run record "Closure sign-off of the frozen design", section
+  7.
 - Capture is not a mode of the constraints. A tester must pulse one clock at
   a time in capture, since the functional paths between the clocks have no
   hold check in shift.
