@@ -128,17 +128,19 @@ module binner (
   // The count is looked up as the beat enters allocation. A store to the
   // same bin in that cycle is added afterwards, so the slot decision starts
   // from registers.
-  logic        alloc_valid;
-  logic        alloc_eof;
-  logic [63:0] alloc_data;
-  logic [7:0]  alloc_bin;
-  logic [3:0]  alloc_lookup;
-  logic        alloc_bump;
-  logic [3:0]  alloc_count;
-  logic        alloc_full;
-  logic        alloc_drop;
-  logic        alloc_store;
-  logic        bank_free;
+  logic         alloc_valid;
+  logic         alloc_eof;
+  logic         alloc_sign;
+  logic [59:40] alloc_middle;
+  logic [35:0]  alloc_low;
+  logic [7:0]   alloc_bin;
+  logic [3:0]   alloc_lookup;
+  logic         alloc_bump;
+  logic [3:0]   alloc_count;
+  logic         alloc_full;
+  logic         alloc_drop;
+  logic         alloc_store;
+  logic         bank_free;
 
   assign lookup_bin  = {!main_data[63], main_data[62:60], main_data[39:36]};
   assign alloc_count = alloc_lookup + {3'd0, alloc_bump};
@@ -165,7 +167,9 @@ module binner (
 
   always_ff @(posedge pipeline_clk) begin
     if (alloc_free) begin
-      alloc_data  <= main_data;
+      alloc_sign   <= main_data[63];
+      alloc_middle <= main_data[59:40];
+      alloc_low    <= main_data[35:0];
       alloc_bin    <= lookup_bin;
       alloc_lookup <= lookup_count;
       alloc_bump   <= alloc_store && (alloc_bin == lookup_bin);
@@ -208,13 +212,24 @@ module binner (
     end
   end
 
+  // The word's curvature and phase fields (bits 62:60 and 39:36) are bits
+  // 6:4 and 3:0 of the bin, which each stage holds once, so the word keeps
+  // only its other bits
+  logic         bank_sign;
+  logic [59:40] bank_middle;
+  logic [35:0]  bank_low;
+
   always_ff @(posedge pipeline_clk) begin
     if (op_load) begin
       bank_half    <= loading_half;
       bank_address <= alloc_bin;
-      bank_data    <= alloc_data;
+      bank_sign    <= alloc_sign;
+      bank_middle  <= alloc_middle;
+      bank_low     <= alloc_low;
     end
   end
+
+  assign bank_data = {bank_sign, bank_address[6:4], bank_middle, bank_address[3:0], bank_low};
 
   assign bank_valid = op_valid && !op_eof;
   assign bank_write = !op_slot[2] || op_second;

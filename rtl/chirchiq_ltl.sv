@@ -131,10 +131,11 @@ module chirchiq_ltl #(
   logic [3:0]   cand_valid;
   logic [255:0] cand_data;
   logic [255:0] seed_word;
-  logic [39:0]  seed_cz;
-  logic [39:0]  seed_cphi;
-  logic [127:0] seed_weight;
-  logic [95:0]  seed_coef;
+  logic [9:0]   seed_cz;
+  logic [9:0]   seed_cphi;
+  logic [31:0]  seed_weight;
+  logic [23:0]  seed_coef;
+  logic [8:1]   row_stage;
   logic         tag_push_next;
   logic         tag_push;
   logic [7:0]   tag_seed_bin;
@@ -417,7 +418,17 @@ module chirchiq_ltl #(
     .tag_cut        (tag_cut)
   );
 
-  // Lane k takes slot k in the first cycle of a row and slot k+4 in the second
+  // The row valid of the lanes' stages 2 to 9 is the same in every lane, so
+  // one pipeline serves the stage clock gates of all four
+  always_ff @(posedge lane_clk) begin
+    if (rst)
+      row_stage <= '0;
+    else
+      row_stage <= {row_stage[7:1], row_valid};
+  end
+
+  // Lane k takes slot k in the first cycle of a row and slot k+4 in the
+  // second. Every lane reads the one copy of the seed's active values.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     match_lane u_lane (
       .clk       (lane_clk),
@@ -425,12 +436,13 @@ module chirchiq_ltl #(
       .scan_en   (scan_en),
       .in_valid  (cand_valid[lane]),
       .in_row    (row_valid),
+      .row_stage (row_stage),
       .in_seed   (seed_word[64*lane +: 64]),
       .in_cand   (cand_data[64*lane +: 64]),
-      .in_cz     (seed_cz[10*lane +: 10]),
-      .in_cphi   (seed_cphi[10*lane +: 10]),
-      .in_weight (seed_weight[32*lane +: 32]),
-      .in_coef   (seed_coef[24*lane +: 24]),
+      .in_cz     (seed_cz),
+      .in_cphi   (seed_cphi),
+      .in_weight (seed_weight),
+      .in_coef   (seed_coef),
       .out_valid (lane_valid[lane]),
       .out_chi2  (lane_chi2[8*lane +: 8])
     );

@@ -99,13 +99,17 @@ module claim_table (
   // ==========================================================================
 
   // The partner and neighbor bins differ in the phase-bin LSB, so they sit
-  // in different claim SRAMs and are read together.
+  // in different claim SRAMs and are read together. They share the curvature
+  // bin, which is held once, in read_partner_bin[7:4], for the flag lookup
+  // and both SRAM addresses.
   logic [7:0]  read_seed_bin;
   logic [2:0]  read_seed_slot;
   logic [15:0] read_frame;
   logic [7:0]  read_cut;
   logic [7:0]  read_partner_bin;
+  logic [3:0]  read_neighbor_phase;
   logic [7:0]  read_neighbor_bin;
+  logic [2:0]  read_address_phase [2];
   logic [6:0]  read_address [2];
 
   logic [7:0]  head_bin;
@@ -124,17 +128,21 @@ module claim_table (
       read_seed_slot    <= tag_head[27:25];
       read_frame        <= tag_head[23:8];
       read_cut          <= tag_head[7:0];
-      read_partner_bin  <= head_partner;
-      read_neighbor_bin <= head_neighbor;
+      read_partner_bin    <= head_partner;
+      read_neighbor_phase <= head_neighbor[3:0];
       if (head_partner[0]) begin
-        read_address[1] <= {head_partner[7:4], head_partner[3:1]};
-        read_address[0] <= {head_neighbor[7:4], head_neighbor[3:1]};
+        read_address_phase[1] <= head_partner[3:1];
+        read_address_phase[0] <= head_neighbor[3:1];
       end else begin
-        read_address[0] <= {head_partner[7:4], head_partner[3:1]};
-        read_address[1] <= {head_neighbor[7:4], head_neighbor[3:1]};
+        read_address_phase[0] <= head_partner[3:1];
+        read_address_phase[1] <= head_neighbor[3:1];
       end
     end
   end
+
+  assign read_neighbor_bin = {read_partner_bin[7:4], read_neighbor_phase};
+  assign read_address[0]   = {read_partner_bin[7:4], read_address_phase[0]};
+  assign read_address[1]   = {read_partner_bin[7:4], read_address_phase[1]};
 
   // ==========================================================================
   // Frame-parity flags
@@ -197,6 +205,7 @@ module claim_table (
   logic [15:0] compare_frame;
   logic [7:0]  compare_cut;
   logic [7:0]  compare_partner_bin;
+  logic [3:0]  compare_neighbor_phase;
   logic [7:0]  compare_neighbor_bin;
   logic        compare_parity;
 
@@ -206,10 +215,13 @@ module claim_table (
       compare_seed_slot    <= read_seed_slot;
       compare_frame        <= read_frame;
       compare_cut          <= read_cut;
-      compare_partner_bin  <= read_partner_bin;
-      compare_neighbor_bin <= read_neighbor_bin;
+      compare_partner_bin    <= read_partner_bin;
+      compare_neighbor_phase <= read_neighbor_phase;
     end
   end
+
+  // The neighbor shares the partner's curvature bin
+  assign compare_neighbor_bin = {compare_partner_bin[7:4], compare_neighbor_phase};
 
   assign compare_parity = compare_frame[0];
 
@@ -262,6 +274,7 @@ module claim_table (
   logic [2:0]  claim_slot;
   logic [7:0]  claim_seed_bin;
   logic [2:0]  claim_seed_slot;
+  logic [15:1] claim_frame_upper;
   logic [15:0] claim_frame;
 
   always_ff @(posedge clk) begin
@@ -282,9 +295,12 @@ module claim_table (
       claim_slot      <= tree_slot;
       claim_seed_bin  <= compare_seed_bin;
       claim_seed_slot <= compare_seed_slot;
-      claim_frame     <= compare_frame;
+      claim_frame_upper <= compare_frame[15:1];
     end
   end
+
+  // The frame's parity is write_parity
+  assign claim_frame = {claim_frame_upper, write_parity};
 
   assign retire        = marker[13];
   assign retire_parity = claim_frame[0];

@@ -8,6 +8,7 @@ module match_lane (
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_row,
+  input  logic [8:1]  row_stage,
   input  logic [63:0] in_seed,
   input  logic [63:0] in_cand,
   input  logic [9:0]  in_cz,
@@ -33,20 +34,18 @@ module match_lane (
   endfunction
 
   // ==========================================================================
-  // Valid and row pipeline
+  // Valid pipeline
   // ==========================================================================
 
+  // The row valid of stages 2 to 9 (row_stage) is in_row delayed by one to
+  // eight cycles, from one pipeline that every lane shares.
   logic [9:1] valid_stage;
-  logic [8:1] row_stage;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       valid_stage <= '0;
-      row_stage   <= '0;
-    end else begin
+    else
       valid_stage <= {valid_stage[8:1], in_valid};
-      row_stage   <= {row_stage[7:1], in_row};
-    end
   end
 
   assign out_valid = valid_stage[9];

@@ -45,10 +45,10 @@ module seed_reader (
   output logic [3:0]   cand_valid,
   output logic [255:0] cand_data,
   output logic [255:0] seed_word,
-  output logic [39:0]  seed_cz,
-  output logic [39:0]  seed_cphi,
-  output logic [127:0] seed_weight,
-  output logic [95:0]  seed_coef,
+  output logic [9:0]   seed_cz,
+  output logic [9:0]   seed_cphi,
+  output logic [31:0]  seed_weight,
+  output logic [23:0]  seed_coef,
 
   // Claim tag
   output logic         tag_push_next,
@@ -360,7 +360,6 @@ module seed_reader (
   logic       row_shift;
   logic       row_first;
   logic [3:0] row_count;
-  logic       row_entry;
   logic [2:0] row_slot;
   logic [7:0] row_seed_bin;
 
@@ -378,11 +377,12 @@ module seed_reader (
     end
   end
 
-  // Row counts are captured at the same edge as the row address
+  // Row counts are captured at the same edge as the row address. The entry
+  // serves both the capture of a seed bin's row and the seed select of a
+  // partner or neighbour row.
   always_ff @(posedge clk) begin
     load_entry   <= op_entry;
     row_count    <= count_value;
-    row_entry    <= op_entry;
     row_slot     <= op_slot;
     row_seed_bin <= op_seed_bin;
   end
@@ -451,13 +451,15 @@ module seed_reader (
   // Seed register and lane clones
   // ==========================================================================
 
-  // One copy per lane, each with the active values of the seed's curvature
-  // bin, so a commit or a swap never reaches a seed in flight. The copies
-  // hold for the four cycles in which the lanes take the seed's rows.
+  // The seed word has one copy per lane, since the lanes' residual paths
+  // need each lane's copy near it. The active values of the seed's curvature
+  // bin are held once, for every lane, so a commit or a swap never reaches a
+  // seed in flight. The registers hold for the four cycles in which the lanes
+  // take the seed's rows.
   logic [63:0] selected_seed;
   logic [3:0]  seed_curvature;
 
-  assign selected_seed  = entry_seed[row_entry][row_slot];
+  assign selected_seed  = entry_seed[load_entry][row_slot];
   assign seed_curvature = row_seed_bin[7:4];
   assign tag_push_next  = row_pending && row_first;
 
@@ -471,20 +473,21 @@ module seed_reader (
 
   always_ff @(posedge clk) begin
     if (row_pending && row_first) begin
-      for (int clone = 0; clone < 4; clone++) begin
-        seed_word[64*clone +: 64]   <= selected_seed;
-        seed_cz[10*clone +: 10]     <= active_cz;
-        seed_cphi[10*clone +: 10]   <= active_cphi;
-        seed_weight[32*clone +: 32] <= active_weight[32*seed_curvature +: 32];
-        seed_coef[24*clone +: 24]   <= active_coef[24*seed_curvature +: 24];
-      end
+      for (int clone = 0; clone < 4; clone++)
+        seed_word[64*clone +: 64] <= selected_seed;
+      seed_cz       <= active_cz;
+      seed_cphi     <= active_cphi;
+      seed_weight   <= active_weight[32*seed_curvature +: 32];
+      seed_coef     <= active_coef[24*seed_curvature +: 24];
       tag_seed_bin  <= row_seed_bin;
       tag_seed_slot <= row_slot;
-      tag_side      <= selected_seed[35];
       tag_frame     <= linked_frame;
       tag_cut       <= active_cut;
     end
   end
+
+  // The claim tag's side is the seed word's bit 35, read from lane 0's copy
+  assign tag_side = seed_word[35];
 
   // ==========================================================================
   // Frame end and activity
