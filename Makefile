@@ -111,7 +111,7 @@ synth: $(SYNTH_NETLIST)
 # Layout stages
 # ============================================================================
 
-FLOW_COMMON := flow/open.tcl flow/checks.tcl flow/netlist.tcl flow/outline.tcl $(SDC_FILES) \
+FLOW_COMMON := flow/open.tcl flow/checks.tcl flow/netlist.tcl flow/outline.tcl flow/pin_plan.tcl $(SDC_FILES) \
                $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 FLOW_SETTINGS := "$(ROUTER_VERSION)" "$(DONT_USE_CELLS)" "$(LIB_FILES)" "$(FAST_LIB_FILES)" \
                  "$(SC_LEF)" "$(MACRO_LEF)"

@@ -184,7 +184,6 @@ foreach name [lsort -dictionary [lmap inst $claim_rams {$inst getName}]] {
   place_macro -macro_name $name -location [list $claim_left $y] -orientation R0
   incr row
 }
-set claim_top [expr {$core_bottom + 2 * $claim_height}]
 
 # ============================================================================
 # Keep-outs
@@ -208,34 +207,29 @@ require_legal_macros
 # Pins
 # ============================================================================
 
-# Segments on the west edge, links on the east edge above the claim SRAMs,
-# the rest on the north edge. Clocks and resets share the middle of the north
-# edge, with scan to their west and the control port to their east.
-set middle [expr {$die_width / 2}]
-set gap 6.0
+# Every signal pin stands where the pin plan puts it, each bus in index order
+# at its group's pitch. The plan must name every signal port once, and no
+# other.
+source [file join [file dirname [info script]] pin_plan.tcl]
 
-set segment_pins [lmap port [get_ports seg_*]  {get_name $port}]
-set link_pins    [lmap port [get_ports link_*] {get_name $port}]
-set scan_pins    [lmap port [get_ports scan_*] {get_name $port}]
-set root_pins    {clk rst_n cfg_clk cfg_rst_n}
-set config_pins  {}
-foreach port [get_ports cfg_*] {
-  if {[get_name $port] ni $root_pins} {
-    lappend config_pins [get_name $port]
+set planned {}
+foreach pin [pin_plan_pins] {
+  lassign $pin group port edge layer x y width height
+  if {$port in $planned} {
+    error "pin plan: $port is planned twice"
+  }
+  lappend planned $port
+  if {[$block findBTerm $port] eq "NULL"} {
+    error "pin plan: $port of group $group is no port of the design"
+  }
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $planned} {
+    error "pin plan: port [$bterm getName] has no place in the plan"
   }
 }
-
-set_io_pin_constraint -pin_names $segment_pins -region left:*
-set_io_pin_constraint -pin_names $link_pins \
-  -region right:[expr {$claim_top + $keepout + 1}]-[expr {$die_height - 1}]
-set_io_pin_constraint -pin_names $root_pins \
-  -region top:[expr {$middle - $gap}]-[expr {$middle + $gap}]
-set_io_pin_constraint -pin_names $root_pins -group -order
-set_io_pin_constraint -pin_names $scan_pins -region top:1-[expr {$middle - $gap}]
-set_io_pin_constraint -pin_names $config_pins \
-  -region top:[expr {$middle + $gap}]-[expr {$die_width - 1}]
-
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+puts [format "pins: %d placed by the pin plan in %d groups" [llength $planned] [llength $pin_plan]]
 
 # ============================================================================
 # Checkpoint
