@@ -384,13 +384,16 @@ signoff: gds views
 
 # The README's test command. The function checks run on the RTL, the flow
 # runs through scan stitching after global placement, and the netlist of that
-# stage is proved equal to the RTL.
+# stage is proved equal to the RTL. The committed abstract is checked against
+# the pin plan.
 ci:
 	$(MAKE) test
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-fault
 	$(MAKE) check-outline-fault
+	$(MAKE) check-pin-plan PIN_PLAN_LEF=views/$(DESIGN_NAME).lef
+	$(MAKE) check-pin-plan-fault
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(BUILD)/equiv $(BUILD)/signoff_early

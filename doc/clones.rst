@@ -5,16 +5,19 @@ Chirchiq-LTL clones
 1 Cloned registers
 ==================
 
-The seed reader loads the seed of the row in flight into four copies, one for
-each match lane, together with the curvature bin's weights and coefficients
-and the prediction constants. Lane k reads copy k only, so the seed's fanout to
-the lanes' multipliers is split four ways and each copy can be placed near its
-lane. The copies also hold the active values for the four cycles in which the lanes
-take the seed's rows, so a commit or a swap never reaches a seed in flight.
+The seed reader loads the seed word of the row in flight into four copies,
+one for each match lane. Lane k reads copy k only, so the seed's fanout to the
+lanes' residual logic is split four ways and each copy can be placed near its
+lane. The placed path of section 2 calls for these copies. The curvature
+bin's weights and coefficients and the prediction constants are held once,
+in copy 0, which every lane reads: it holds the active values for the four
+cycles in which the lanes take the seed's rows, so a commit or a swap never
+reaches a seed in flight.
 
-A few other registers of the RTL load the same value as another register,
-each for its own reader. They are listed here because the netlist holds them
-as copies.
+Release 1.0 also held copies 1 to 3 of those fields, and some registers that
+the RTL loaded with the value of another register for a reader of their own.
+Release 1.1 removes them (section 2 gives the placed paths that decided each
+group).
 
 Every group of registers with equal inputs in the RTL, registers that load
 such copies included, and every register that synthesis or repair copies, is
@@ -28,46 +31,6 @@ Seed word                     ``u_seed_reader.seed_word[63:0]``              64 
                               ``u_seed_reader.seed_word[127:64]``
                               ``u_seed_reader.seed_word[191:128]``
                               ``u_seed_reader.seed_word[255:192]``
-Seed side                     ``u_seed_reader.seed_word[35]``                1     claim tag
-                              ``u_seed_reader.tag_side``
-Seed z constant               ``u_seed_reader.seed_cz[9:0]``                 10    lane k reads copy k
-                              ``u_seed_reader.seed_cz[19:10]``
-                              ``u_seed_reader.seed_cz[29:20]``
-                              ``u_seed_reader.seed_cz[39:30]``
-Seed phase constant           ``u_seed_reader.seed_cphi[9:0]``               10    lane k reads copy k
-                              ``u_seed_reader.seed_cphi[19:10]``
-                              ``u_seed_reader.seed_cphi[29:20]``
-                              ``u_seed_reader.seed_cphi[39:30]``
-Seed weights                  ``u_seed_reader.seed_weight[31:0]``            32    lane k reads copy k
-                              ``u_seed_reader.seed_weight[63:32]``
-                              ``u_seed_reader.seed_weight[95:64]``
-                              ``u_seed_reader.seed_weight[127:96]``
-Seed coefficients             ``u_seed_reader.seed_coef[23:0]``              24    lane k reads copy k
-                              ``u_seed_reader.seed_coef[47:24]``
-                              ``u_seed_reader.seed_coef[71:48]``
-                              ``u_seed_reader.seed_coef[95:72]``
-Seed entry                    ``u_seed_reader.load_entry``                   1     SRAM row capture, seed
-                              ``u_seed_reader.row_entry``                          select
-Row valid in the lanes        ``g_lane[0].u_lane.row_stage[8:1]``            8     stage clock gates of
-                              ``g_lane[1].u_lane.row_stage[8:1]``                  each lane
-                              ``g_lane[2].u_lane.row_stage[8:1]``
-                              ``g_lane[3].u_lane.row_stage[8:1]``
-Partner curvature bin         ``u_claim_table.read_partner_bin[7:4]``        4     flag lookup, claim SRAM
-                              ``u_claim_table.read_neighbor_bin[7:4]``             addresses
-                              ``u_claim_table.read_address[0][6:3]``
-                              ``u_claim_table.read_address[1][6:3]``
-Compared curvature bin        ``u_claim_table.compare_partner_bin[7:4]``     4     claim compare
-                              ``u_claim_table.compare_neighbor_bin[7:4]``
-Binner bin, phase part        ``u_binner.alloc_bin[3:0]``                    4     bin counts, bank write
-                              ``u_binner.alloc_data[39:36]``
-Binner bin, curvature part    ``u_binner.alloc_bin[6:4]``                    3     bin counts, bank write
-                              ``u_binner.alloc_data[62:60]``
-Bank address, phase part      ``u_binner.bank_address[3:0]``                 4     bin-store address and
-                              ``u_binner.bank_data[39:36]``                        write data
-Bank address, curvature part  ``u_binner.bank_address[6:4]``                 3     bin-store address and
-                              ``u_binner.bank_data[62:60]``                        write data
-Claim write parity            ``u_claim_table.write_parity``                 1     claim write, retire
-                              ``u_claim_table.claim_frame[0]``
 ============================  =============================================  ====  ===========================
 
 2 Placed paths

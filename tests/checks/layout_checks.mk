@@ -207,20 +207,23 @@ endef
 check-clones:
 	@$(call clones,$(LAYOUT_CHECK_DIR)/clones,$(CLONE_LIST))
 
-# Two copies of the list: one without the line of u_seed_reader.tag_side, and
-# one in which the binner's phase copy names alloc_data[43:40]
+# Two copies of the list: one without the line of lane 3's copy of the seed
+# word, and one that still lists copy 1 of the seed z constant, which release
+# 1.1 removed (the rows of tests/cases/clone_rows_removed.rst, put in front
+# of the seed word's row)
 check-clones-fault:
 	@folder=$(LAYOUT_CHECK_DIR)/clones_fault; mkdir -p $$folder.lists; \
-	grep -v '``u_seed_reader.tag_side``' $(CLONE_LIST) > $$folder.lists/missing.rst; \
-	sed 's/alloc_data\[39:36\]/alloc_data[43:40]/' $(CLONE_LIST) > $$folder.lists/absent.rst; \
+	grep -v '``u_seed_reader.seed_word\[255:192\]``' $(CLONE_LIST) > $$folder.lists/missing.rst; \
+	awk 'FNR == NR { rows = rows $$0 "\n"; next } /^Seed word / { printf "%s", rows } { print }' \
+	  tests/cases/clone_rows_removed.rst $(CLONE_LIST) > $$folder.lists/absent.rst; \
 	( $(call clones,$$folder,$$folder.lists/missing.rst) ) > $$folder.lists/missing.txt; status=$$?; \
 	grep -E '^(ok|FAIL) ' $$folder.lists/missing.txt; \
 	[ $$status -ne 0 ] && grep -q '^FAIL .* not in the clone list' $$folder.lists/missing.txt && \
-	echo "ok    the clone check fails on a list without u_seed_reader.tag_side" && \
+	echo "ok    the clone check fails on a list without lane 3's copy of the seed word" && \
 	{ ( $(call clones,$$folder,$$folder.lists/absent.rst) ) > $$folder.lists/absent.txt; status=$$?; \
 	  grep -E '^(ok|FAIL) ' $$folder.lists/absent.txt; } && \
 	[ $$status -ne 0 ] && grep -q '^FAIL .* listed groups that the netlist does not hold' $$folder.lists/absent.txt && \
-	echo "ok    the clone check fails on a list that names alloc_data[43:40]"
+	echo "ok    the clone check fails on a list that names the removed copy of seed_cz"
 
 # ============================================================================
 # DRC windows
@@ -253,3 +256,30 @@ drc-windows-fault:
 	  > $(LAYOUT_CHECK_DIR)/drc_empty.txt 2>&1
 	@grep '^FAIL' $(LAYOUT_CHECK_DIR)/drc_empty.txt
 	@echo "ok    the window union fails on a draw without windows"
+
+# ============================================================================
+# Port paths
+# ============================================================================
+
+# Worst setup and hold slack of each interface's port paths at the port
+# budgets, and the routed length of its port nets, at SS and at FF, each
+# corner in a session of its own. A report for the run records; the sign-off
+# timing judges the paths. PORT_LAYOUT names another routed layout's .def and
+# .spef, without their suffix.
+PORT_LAYOUT ?= $(FLOW_DIR)/final
+PORT_OUT    ?= $(LAYOUT_CHECK_DIR)/port_paths
+
+.PHONY: port-paths
+
+port-paths: $(PORT_LAYOUT).def $(PORT_LAYOUT).spef $(LAYOUT_CHECK_SRC)/port_paths.tcl constraints/func.sdc
+	@mkdir -p $(PORT_OUT) && rm -f $(PORT_OUT)/*.txt
+	@status=0; \
+	for corner in ss ff; do \
+	  libs="$(LIB_FILES)"; [ $$corner = ff ] && libs="$(FAST_LIB_FILES)"; \
+	  LIB_FILES="$$libs" DEF=$(PORT_LAYOUT).def SPEF=$(PORT_LAYOUT).spef SDC_FILE=constraints/func.sdc \
+	    TABLE=$(PORT_OUT)/$$corner.txt $(VIEW_TIMER) $(LAYOUT_CHECK_SRC)/port_paths.tcl \
+	    > $(PORT_OUT)/$$corner.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for corner in ss ff; do echo "== port paths at $$corner, $(PORT_LAYOUT)"; cat $(PORT_OUT)/$$corner.txt || status=1; done; \
+	exit $$status

@@ -25,7 +25,7 @@ VIEW_LIBS_ff := $(FAST_LIB_FILES)
 BLOCK_TABLES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_TABLES)/block_$(mode)_$(corner).txt))
 MODEL_TABLES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_TABLES)/model_$(corner).txt)
 
-.PHONY: check-views check-views-fault
+.PHONY: check-views check-views-fault check-pin-plan check-pin-plan-fault
 
 # ============================================================================
 # Port timing
@@ -74,9 +74,40 @@ DESIGN_NAME=$(DESIGN_NAME) LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef DEF=$(VIEW_CHECK_
   tclsh tests/checks/views_check.tcl
 endef
 
+# ============================================================================
+# Pin plan
+# ============================================================================
+
+# Every signal pin of the abstract where flow/pin_plan.tcl puts it, each bus
+# in index order at its group's pitch. PIN_PLAN_LEF=views/chirchiq_ltl.lef
+# checks the committed abstract without a build.
+PIN_PLAN_LEF ?= $(VIEWS_DIR)/$(DESIGN_NAME).lef
+PIN_PLAN_SRC := tests/checks/pin_plan_check.tcl flow/pin_plan.tcl flow/outline.tcl
+
+check-pin-plan: $(PIN_PLAN_LEF) $(PIN_PLAN_SRC)
+	@tclsh tests/checks/pin_plan_check.tcl $<
+
+# The abstract of release 1.0, whose buses are not in index order. The check
+# must fail on it, and say so of the buses.
+check-pin-plan-fault: tests/cases/release_1_0.lef $(PIN_PLAN_SRC)
+	@mkdir -p $(BUILD)/pin_plan_fault
+	@! tclsh tests/checks/pin_plan_check.tcl $< > $(BUILD)/pin_plan_fault/result.txt
+	@grep -E '^FAIL|not in index order' $(BUILD)/pin_plan_fault/result.txt | head -6
+	@grep -q '^FAIL  bus order' $(BUILD)/pin_plan_fault/result.txt
+	@grep -q 'seg_data: not in index order' $(BUILD)/pin_plan_fault/result.txt
+	@echo "ok    the pin plan check fails on the abstract of release 1.0"
+
+# ============================================================================
+# The views' check
+# ============================================================================
+
 # The block is timed in each mode at each corner, three sessions at a time.
 check-views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(TIMING_VIEWS) $(VIEWS_DIR)/$(DESIGN_NAME).v \
-             $(VIEW_CHECK_DIR)/layout.def tests/checks/views_check.tcl tests/checks/views_ports.tcl
+             $(VIEW_CHECK_DIR)/layout.def tests/checks/views_check.tcl tests/checks/views_ports.tcl \
+             $(PIN_PLAN_SRC)
+	@mkdir -p $(VIEW_CHECK_DIR) && tclsh tests/checks/pin_plan_check.tcl $< > $(VIEW_CHECK_DIR)/pin_plan.rpt \
+	  ; status=$$?; grep -E '^(ok|FAIL) ' $(VIEW_CHECK_DIR)/pin_plan.rpt; [ $$status -eq 0 ] \
+	  || { echo "FAIL  see $(VIEW_CHECK_DIR)/pin_plan.rpt"; exit 1; }
 	@$(MAKE) --no-print-directory -j $(CHECK_THREADS) $(BLOCK_TABLES) $(MODEL_TABLES)
 	@$(call views_check,$(VIEW_TABLES),$(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib,$(VIEW_CHECK_DIR)/views.rpt) \
 	  || { echo "FAIL  see $(VIEW_CHECK_DIR)/views.rpt"; exit 1; }
