@@ -428,7 +428,7 @@ through the multiplexers of its enable and reset, with its own output written
 as Q, and registers with the same clock, reset and input form one group of
 copies. The groups are then formed again with the bits of each group taken as
 one, until no group grows, so registers that load copies are found as well
-(the row valid pipeline of each lane). The bits are named after the registers
+(in release 1.0, the row valid pipeline of each lane). The bits are named after the registers
 of the final netlist, whose names keep those of the RTL. A register of the
 final netlist whose name is that of another register with a ``_copy``,
 ``_clone``, ``_split`` or ``_dup`` suffix is a copy made by synthesis or
@@ -470,10 +470,12 @@ SLVT share              the final netlist with every cell of the lanes    ``FAIL
                         in SLVT
 Utilization and clock   a starting target of 50%                          ``FAIL  utilization 54.5% at 4_scan``
 Idle power              the workload and idle activity swapped            ``FAIL  idle ratio`` far above 15%
-Clone list              ``doc/clones.rst`` without the line of            the group of ``seed_word[35]`` and
-                        ``u_seed_reader.tag_side``                        ``tag_side`` not in the clone list
-Clone list              ``doc/clones.rst`` naming                         four listed groups that the netlist does
-                        ``u_binner.alloc_data[43:40]``                    not hold
+Clone list              ``doc/clones.rst`` without the line of            the 64 groups of the seed word not in the
+                        ``u_seed_reader.seed_word[255:192]``              clone list
+Clone list              ``doc/clones.rst`` with a row that names          ten listed groups that the netlist does
+                        ``u_seed_reader.seed_cz[19:10]``, the copy that   not hold
+                        release 1.1 removed
+                        (``tests/cases/clone_rows_removed.rst``)
 ======================  ================================================  ===========================================
 
 13 Hand-off views
@@ -487,6 +489,10 @@ verdict.
 ==================  ==============================================================
 Verdict             Fails when
 ==================  ==============================================================
+Pin plan            a signal pin of the LEF is not on the layer, centre, size or
+                    edge that ``flow/pin_plan.tcl`` gives it, a bus does not
+                    rise with its index by its group's pitch within the group's
+                    span, or a signal pin is not in the plan
 LEF size and pins   the LEF's size is not the die's, or a pin's name, direction,
                     layer or shape differs from the DEF's
 Liberty ports       a model's ports differ from the netlist's
@@ -500,6 +506,21 @@ FF below SS         the FF model's clock-to-output or minimum period is above
 The block is timed in OpenROAD on the routed DEF with the corner's SPEF, and
 each model inside a small wrapper netlist with the top's 5% derate, both with
 no input slew, no uncertainty and 3 fF on each output.
+
+The pin plan check (``tests/checks/pin_plan_check.tcl``) reads only the LEF,
+so ``make check-pin-plan PIN_PLAN_LEF=views/chirchiq_ltl.lef`` checks the
+committed abstract without a build, as CI does. ``make check-pin-plan-fault``
+sees it fail on the abstract of release 1.0 (``tests/cases/release_1_0.lef``),
+whose buses are not in index order::
+
+    FAIL  bus order          7 buses in index order at their group's pitch, within its span
+          seg_data: not in index order, 29 of 63 steps go backwards (bits from seg_data[0]: 2.796 4.908 7.980 6.636 10.476 2.316 ...)
+
+``make port-paths`` is a report, not a check: each interface's worst setup
+and hold slack at the port budgets of the functional constraints and the
+routed length of its port nets, at SS and FF, each corner in a session of its
+own (``tests/checks/port_paths.tcl``). ``PORT_LAYOUT`` names another routed
+layout's DEF and SPEF.
 
 14 DRC windows
 ==============

@@ -44,25 +44,37 @@ another orientation or bump placement needs the drop analysis run again.
 3 Pins
 ======
 
-The signal pins are listed below by interface, from the routed DEF of run
-final-6. Every pin is a bar of 84 by 24 nm at the die edge, on M4 on the west
-and east edges and on M5 on the north edge. The bits of a group are not in
-index order, so the exact places must be taken from the LEF view.
+The signal pins stand where the pin plan of the specification, section 12.1,
+puts them, and the routed DEF of the release 1.1 layout and the LEF view in
+``views/`` hold them there, as ``make check-views`` checks. Every pin is a
+bar of 84 by 24 nm that touches the die edge, on M4 on the west and east
+edges and on M5 on the north edge, centred on a track. Each group stands in
+the order below at one pitch, every bus in index order from bit 0, from the
+south on the west and east edges and from the west on the north edge, so an
+abutting neighbour can match a bus bit for bit at the stated pitch.
 
-=====================  =====  =====  =====  ================================
-Group                  Pins   Edge   Layer  Pin centres
-=====================  =====  =====  =====  ================================
-``seg_*``              67     west   M4     y = 2.316 to 98.988 um
-``link_*``             50     east   M4     y = 98.604 to 117.804 um
-``scan_in``            16     north  M5     x = 2.028 to 2.508 um (6 pins)
-                                            and 109.548 to 110.412 um
-``scan_out``           16     north  M5     x = 105.612 to 108.108 um
-``scan_en``            1      north  M5     x = 110.700 um
-``clk``, ``rst_n``,    4      north  M5     x = 122.412, 122.508, 122.604
-``cfg_clk``,                                and 122.700 um, in this order
-``cfg_rst_n``
-``cfg_*`` port         79     north  M5     x = 122.796 to 130.668 um
-=====================  =====  =====  =====  ================================
+=============  =====  =====  ======================  =====  ====  ==============================================
+Group          Edge   Layer  Pin centres, um         Pitch  Pins  Order
+=============  =====  =====  ======================  =====  ====  ==============================================
+Segments       west   M4     y = 98.028 to 155.052   0.864  67    ``seg_data[0]`` to ``[63]``, ``seg_eof``,
+                                                                  ``seg_valid``, ``seg_ready``
+Links          east   M4     y = 100.044 to 123.564  0.480  50    ``link_data[0]`` to ``[47]``, ``link_valid``,
+                                                                  ``link_ready``
+Scan inputs    north  M5     x = 88.332 to 96.972    0.576  16    ``scan_in[0]`` to ``[15]``
+Scan enable    north  M5     x = 98.124              none   1     ``scan_en``
+Scan outputs   north  M5     x = 100.044 to 108.684  0.576  16    ``scan_out[0]`` to ``[15]``
+Clock root     north  M5     x = 116.748 to 119.628  0.960  4     ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``
+Control port   north  M5     x = 121.548 to 166.476  0.576  79    ``cfg_req``, ``cfg_we``, ``cfg_ack``,
+                                                                  ``cfg_addr[0]`` to ``[11]``,
+                                                                  ``cfg_wdata[0]`` to ``[31]``,
+                                                                  ``cfg_rdata[0]`` to ``[31]``
+=============  =====  =====  ======================  =====  ====  ==============================================
+
+The segments face the binner, the links the output queue and the control
+port the register bank, and ``clk`` stands at the middle of the north edge,
+where the clock tree starts. Release 1.0 placed the bits of each bus in the
+order that the pin placer found shortest, so a neighbour built to its LEF
+must be changed to this plan.
 
 The supply pins are the M9 straps of the block's mesh, 1.6 um wide, the full
 height of the die and 5.4 um apart for each net, with 1.1 um between

@@ -597,11 +597,13 @@ the east end beside the link pins, and the control port, register bank, scan
 ports and clock and reset pins on the north edge. Signals use M2 to M7, and
 the power mesh M8 and M9.
 
-The outline is frozen with the RTL. At the frozen RTL the cells take
+The outline is frozen with the RTL. At the frozen RTL the cells took
 8,874 um2 and the macros 11,798 um2 before placement, counting each flop at
 the area of its scan twin, and 54% utilization gave the outline below. The
 core is 4,284 sites wide and 613 rows high, with a margin of 1.08 um to the
-die on every side.
+die on every side. Release 1.1 removed registers that no placed path called
+for (the clone notes, section 2), and its cells take 8,764 um2, or 53.7% of
+the core with the macros.
 
 ==============  ===================  ====================
 Figure          Core                 Die
@@ -615,5 +617,41 @@ Area            38,289 um2           39,150 um2
 The floorplan stage takes this outline as given and no longer sizes it from
 the netlist, so a later netlist change moves no pin. It reports the starting
 utilization that results and stops when that leaves the band of 52% to 56%.
+
+12.1 Pin plan
+-------------
+
+Every signal pin is a bar of 84 by 24 nm that touches the die edge, on M4 on
+the west and east edges and on M5 on the north edge, centred on a track of
+its layer. Each interface takes one stretch of one edge, facing the unit that
+it serves, and its ports stand in the order below at one pitch, every bus in
+index order from bit 0: from the south on the west and east edges, from the
+west on the north edge. Each pitch is a whole number of tracks, which lie
+48 nm apart on M4 and M5.
+
+=============  =====  =====  ======================  =====  ====  ==============================================
+Group          Edge   Layer  Pin centres, um         Pitch  Pins  Order
+=============  =====  =====  ======================  =====  ====  ==============================================
+Segments       west   M4     y = 98.028 to 155.052   0.864  67    ``seg_data[0]`` to ``[63]``, ``seg_eof``,
+                                                                  ``seg_valid``, ``seg_ready``
+Links          east   M4     y = 100.044 to 123.564  0.480  50    ``link_data[0]`` to ``[47]``, ``link_valid``,
+                                                                  ``link_ready``
+Scan inputs    north  M5     x = 88.332 to 96.972    0.576  16    ``scan_in[0]`` to ``[15]``
+Scan enable    north  M5     x = 98.124              none   1     ``scan_en``
+Scan outputs   north  M5     x = 100.044 to 108.684  0.576  16    ``scan_out[0]`` to ``[15]``
+Clock root     north  M5     x = 116.748 to 119.628  0.960  4     ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``
+Control port   north  M5     x = 121.548 to 166.476  0.576  79    ``cfg_req``, ``cfg_we``, ``cfg_ack``,
+                                                                  ``cfg_addr[0]`` to ``[11]``,
+                                                                  ``cfg_wdata[0]`` to ``[31]``,
+                                                                  ``cfg_rdata[0]`` to ``[31]``
+=============  =====  =====  ======================  =====  ====  ==============================================
+
+The segments face the binner at the west end, above the first SRAM pair;
+the links face the output queue at the east end, above the claim SRAMs; the
+control port faces the register bank, east of the clock root; ``clk`` stands
+at the middle of the north edge, where the clock tree starts. The stretches
+do not overlap, and each leaves at least 1.1 um to the next. The flow places
+the pins from this plan (``flow/pin_plan.tcl``), and the views' check holds
+the abstract to it.
 
 .. include:: protocol_models.rst
