@@ -106,7 +106,7 @@ the seed word.
 ---------------
 
 On the placed database of release 1.1 (``7_place.odb``, sha256
-af7f44127c84, which runs final-8 and final-9 built alike), ``make
+af7f44127c84, which runs final-8, final-9 and final-10 built alike), ``make
 check-clones`` finds the seed word's four copies as the only group of equal
 registers in the RTL, and no copy that synthesis or repair made:
 

@@ -12,21 +12,22 @@ ten SRAM macros. Segments enter on the west edge, links leave on the east
 edge, and control, scan, clocks and resets sit on the north edge. The port
 behaviour is given in the interface description.
 
-The figures below come from the whole sign-off run final-6 at commit c01b969
-(run record "Closure sign-off of the frozen design"), which ended in SIGNOFF
-PASS, unless another source is named. Its layout is that of run final-5,
-byte for byte, and of the release run final-7, file for file. That run
-synthesized 56,014 standard cells and placed 66,959 with the clock tree and
-repair buffers. The points left to the top are listed in section
-12.
+The figures below are those of release 1.1. They come from the whole
+sign-off run final-9 at commit 973b15f (run record "Release 1.1: pin plan and
+registers no path called for"), which ended in SIGNOFF PASS, and from the
+project's own checks of its build, unless another source is named. The
+release run final-10 rebuilt its layout file for file. That layout
+synthesized 55,690 standard cells and placed 66,829 with the clock tree and
+repair buffers. The points left to the top are listed in section 12.
 
 2 Outline and orientation
 =========================
 
 The block is a rectangle with its origin at the lower left corner of the die,
 and its views describe it in orientation R0. The outline was frozen with the
-RTL, so a later netlist change moves no pin. The sizes below are those of the
-specification, section 12, and of the sign-off report of run final-6.
+RTL and is unchanged in release 1.1, which moved only the signal pins along
+the same edges (section 3). The sizes below are those of the
+specification, section 12, and of the sign-off report of run final-9.
 
 ==========  ==============  ==============
 Figure      Die             Core
@@ -78,7 +79,7 @@ must be changed to this plan.
 
 The supply pins are the M9 straps of the block's mesh, 1.6 um wide, the full
 height of the die and 5.4 um apart for each net, with 1.1 um between
-neighbouring straps of the two nets. The DEF of run final-6 has 42 ``VDD``
+neighbouring straps of the two nets. The DEF of run final-9 has 42 ``VDD``
 straps centred at x = 5.78 to 227.18 um and 43 ``VSS`` straps centred at
 x = 3.08 to 229.88 um.
 
@@ -115,14 +116,14 @@ The analysis counts each ``fakeram_256x128`` at 3 mW and each
 ``fakeregfile_128x64`` at 1 mW, which are estimates, and the cells at their
 power in the workload. The limit is 3% of the 0.7 V supply on each rail. The
 block's own drop, from the bump points to the cells, is given below from the
-sign-off report of run final-6. The top's drop up to the bump points adds to
+sign-off report of run final-9. The top's drop up to the bump points adds to
 it, and the remainder is what the top may spend if 3% is the total.
 
 =======  ===============  =================================  ===============
 Rail     Block drop       Worst place                        Remainder
 =======  ===============  =================================  ===============
-``VDD``  7.78 mV (1.11%)  clock buffer at (179.2, 40.8) um   13.2 mV (1.89%)
-``VSS``  13.6 mV (1.95%)  claim SRAM C0 at (228.2, 17.7) um  7.4 mV (1.05%)
+``VDD``  9.01 mV (1.29%)  clock buffer at (92.3, 49.4) um    12.0 mV (1.71%)
+``VSS``  13.9 mV (1.98%)  claim SRAM C0 at (228.2, 17.7) um  7.1 mV (1.02%)
 =======  ===============  =================================  ===============
 
 6 Clocks
@@ -131,28 +132,28 @@ Rail     Block drop       Worst place                        Remainder
 Both clock trees are built inside the block from the ``clk`` and ``cfg_clk``
 pins. The mean arrival at the block's registers, counted from the pin, and
 the skew over the registers that serve ports are given below in ps, from the
-sign-off report of run final-6.
+sign-off report of run final-9.
 
 ======  ===============  ===============  ===============  ===============
 Corner  ``clk`` arrival  ``clk`` skew     ``cfg_clk``      ``cfg_clk``
                          at ports         arrival          skew at ports
 ======  ===============  ===============  ===============  ===============
-SS      286.4            17.8             62.4             0.8
-TT      210.0            11.1             46.3             0.7
-FF      166.8            7.8              37.1             0.6
+SS      270.3            19.8             71.1             0.9
+TT      197.2            18.1             52.5             0.8
+FF      156.2            17.7             41.6             0.8
 ======  ===============  ===============  ===============  ===============
 
-The same report gives a clock skew of 28.2 ps for ``clk`` and a worst clock
-slew of 24.7 ps at TT, and the SRAM clock pins are reached 312.8 to 361.5 ps
-after the pin at SS (own clock check of run final-5, on the same layout).
+The same report gives a clock skew of 55.8 ps for ``clk`` and a worst clock
+slew of 24.8 ps at TT, and the SRAM clock pins are reached 309.6 to 360.1 ps
+after the pin at SS (own clock check of the same build).
 
 The port budgets of the interface description, section 2, are counted from
 the mean arrival above, not from the clock pin. The top must therefore
 balance the sorter's and the fitter's registers to the ``clk`` pin plus
-286.4 ps at SS and 166.8 ps at FF, and the control host's registers to the
-``cfg_clk`` pin plus 62.4 ps at SS and 37.1 ps at FF. The timing models give
-this insertion delay as clock-tree-path arcs. On these budgets run final-6
-left at least 272 ps of output setup slack at SS and 44 ps of output hold
+270.3 ps at SS and 156.2 ps at FF, and the control host's registers to the
+``cfg_clk`` pin plus 71.1 ps at SS and 41.6 ps at FF. The timing models give
+this insertion delay as clock-tree-path arcs. On these budgets run final-9
+left at least 272 ps of output setup slack at SS and 31 ps of output hold
 slack at FF.
 
 7 Timing models and margins
@@ -162,8 +163,8 @@ Timing was closed with a setup uncertainty of 28 ps and a hold uncertainty of
 8 ps on both clocks, and a derate of 5% on every cell and net delay. The
 SRAMs' timing and power views are typical only, so their cell delays take
 twice that derate (0.90 early and 1.10 late), and every figure that involves
-an SRAM is an estimate. Run final-6 ended with +49.9 ps of setup slack in
-``func`` at SS and +7.7 ps of hold slack at FF.
+an SRAM is an estimate. Run final-9 ended with +46.7 ps of setup slack in
+``func`` at SS and +10.1 ps of hold slack at FF.
 
 One timing model a corner serves both modes (``chirchiq_ltl_ss.lib`` and
 ``chirchiq_ltl_ff.lib`` in ``views/``). Each is written in a session with
@@ -181,10 +182,10 @@ SRAMs). The clock-to-output arcs carry none, so the top's own 5% derate
 applies to them, and no arc carries the clock uncertainty, which the top
 applies itself. ``make check-views`` holds each model to the routed block
 timed at that corner in both modes: every seg, link, control and scan arc
-lies from 2 ps optimistic to 15 ps pessimistic of the block (in run final-6,
--0.18 to +10.60 ps at SS and -0.10 to +5.79 ps at FF, the largest being the
-hold of the control port's inputs), and the FF model's clock-to-output is
-about 58% of the SS model's.
+lies from 2 ps optimistic to 15 ps pessimistic of the block (in the build
+of run final-9, -0.17 to +11.53 ps at SS and -0.10 to +6.26 ps at FF, the
+largest being the hold of ``cfg_addr[3]``), and the FF model's
+clock-to-output is 53 to 57% of the SS model's.
 
 8 Resets
 ========
@@ -212,22 +213,22 @@ resets held at 1. Both clocks are driven from one tester source at the shift
 period of 10 ns, with their rising edges within 1 ns of each other at the
 pins (specification, section 3.3). ``scan_in`` is driven and ``scan_out``
 strobed on ``clk``. Capture is not a timed mode, so a capture must pulse one
-clock at a time. The chains are listed below from the scan check of run
-final-6.
+clock at a time. The chains are listed below from the scan check of the
+build of run final-9.
 
 ==================  ==========================================================
 Figure              Value
 ==================  ==========================================================
 Chains              16, chain i from ``scan_in[i]`` to ``scan_out[i]``
-Lengths             751 flops on chains 0 to 13, and 750 on chains 14 and 15
-Flops               12,014, every register but the 6 reset synchronizer flops
-Lockup latches      2, in chain 14, where it passes from one clock to the
+Lengths             734 flops on chain 0, and 733 on chains 1 to 15
+Flops               11,729, every register but the 6 reset synchronizer flops
+Lockup latches      2, in chain 13, where it passes from one clock to the
                     other
 ==================  ==========================================================
 
 While ``scan_en`` is 1, every clock gate is open and every SRAM chip enable is
-held at 0. In ``shift`` run final-6 left +4.64 ns of setup slack at SS and
-+7.7 ps of hold slack at FF. The paths out of the two lockup latches keep
+held at 0. In ``shift`` run final-9 left +4.68 ns of setup slack at SS and
++10.1 ps of hold slack at FF. The paths out of the two lockup latches keep
 more than 4.6 ns of setup and hold slack, and the chains were shifted with
 either clock 1 ns ahead of the other. ``scan_out`` has no function in
 ``func``.
@@ -239,10 +240,11 @@ The downstream fitter aligns hits by the latency, which is 18 ``clk`` cycles
 from the bin-store read of a seed's partner row to the record in the output
 register. Every seed reaches the link stage register 17 cycles after its
 partner read, whatever the data and the backpressure, and the output register
-one cycle later while the output queue is empty. Run final-6 measured both on
-all 483 seeds on the RTL, the synthesized netlist and the final netlist, with
-``link_ready`` at 1 and with stalls that filled the queue. Records leave in seed order,
-four cycles apart within a bin and one cycle more between bins. While
+one cycle later while the output queue is empty. The latency check of the
+build of run final-9 measured both on all 483 seeds on the RTL, the
+synthesized netlist and the final netlist, with ``link_ready`` at 1 and with
+stalls that filled the queue. Records leave in seed order, four cycles apart
+within a bin and one cycle more between bins. While
 ``link_ready`` is 0, records wait in a 16-entry queue, issue stops once the
 queue and the pipeline hold 16 records, and none is dropped. The queue then
 drains at one record a cycle.
@@ -251,7 +253,7 @@ The upstream sorter can pass a beat every cycle, but a segment filed into
 slot 4 to 7 of its bin costs one more cycle, in which ``seg_ready`` is 0.
 ``seg_ready`` is also 0 from the cycle after an end-of-frame beat until the
 halves swap, which waits for the previous frame to be linked. The designed
-rate is 4.0 candidate pairs per cycle at four lanes, and run final-6 measured
+rate is 4.0 candidate pairs per cycle at four lanes, and run final-9 measured
 4.001 on the sustained workload.
 
 11 Power
@@ -264,14 +266,14 @@ given below in mW, and those of the SRAMs are estimates.
 =============================  ========  ======  ===========================
 Figure                         Workload  Idle    Source
 =============================  ========  ======  ===========================
-Standard cells                 24.55     1.10    own idle check, final-6
-SRAMs                          35.50     24.11   own idle check, final-6
-Whole block                    81.04             sign-off, final-6
-SRAMs within the whole block   59.93             sign-off, final-6
+Standard cells                 23.89     1.10    own idle check, final-9
+SRAMs                          35.53     24.11   own idle check, final-9
+Whole block                    80.48             sign-off, final-9
+SRAMs within the whole block   59.95             sign-off, final-9
 =============================  ========  ======  ===========================
 
 The two checks differ in the SRAMs' power, and the larger sign-off figure is
-the one to budget with. The idle standard-cell power is 4.5% of that in the
+the one to budget with. The idle standard-cell power is 4.6% of that in the
 workload, against a limit of 15%.
 
 12 Open points
