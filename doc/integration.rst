@@ -16,7 +16,9 @@ The figures below are those of release 1.1. They come from the whole
 sign-off run final-9 at commit 973b15f (run record "Release 1.1: pin plan and
 registers no path called for"), which ended in SIGNOFF PASS, and from the
 project's own checks of its build, unless another source is named. The
-release run final-10 rebuilt its layout file for file. That layout
+release run final-10 rebuilt that layout from a clean checkout, with the same
+placed database and routed netlist, byte for byte, and the same main
+figures. That layout
 synthesized 55,690 standard cells and placed 66,829 with the clock tree and
 repair buffers. The points left to the top are listed in section 12.
 
