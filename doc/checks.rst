@@ -529,5 +529,8 @@ layout's DEF and SPEF.
 each into its own folder, and ``make drc-windows`` places every window of
 every draw on the die's grid of 24 by 17 windows, as the square that touches
 the most of the window's shapes. It prints the union and the windows never
-checked, and fails when a draw has no windows, failed, or placed two windows
-on one square (``make drc-windows-fault``).
+checked, with the share of each under a macro and the signal pins that stand
+in it, from the final DEF's macro and pin placements and the macros' LEF
+sizes. It fails when a draw has no windows, failed, or placed two windows
+on one square (``make drc-windows-fault``), and when the DEF gives no macro
+or no pin.

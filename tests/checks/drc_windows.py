@@ -4,6 +4,7 @@
 
 import json
 import numpy
+import re
 import sys
 from pathlib import Path
 
@@ -57,15 +58,79 @@ def window_of(gds, die_width, die_height):
     return best[1], best[2]
 
 
+# With --def FINAL.def and --lef MACRO.lef (one or more), each window never
+# checked is given the share of its area under a macro and the signal pins
+# that stand in it. Those figures come from the DEF's FIXED macros and pin
+# placements, and from the SIZE of each macro in its LEF.
+def read_sizes(lefs):
+    sizes = {}
+    for lef in lefs:
+        name = None
+        for line in Path(lef).read_text().splitlines():
+            match = re.match(r"\s*MACRO\s+(\S+)", line)
+            if match:
+                name = match.group(1)
+            match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+            if match and name:
+                sizes[name] = (float(match.group(1)), float(match.group(2)))
+    if not sizes:
+        raise SystemExit("FAIL  no macro SIZE in " + " ".join(lefs))
+    return sizes
+
+
+def read_def(path, sizes):
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    macros = []
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for match in re.finditer(r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                             components):
+        if match.group(1) in sizes:
+            width, height = sizes[match.group(1)]
+            if match.group(4) in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            x, y = int(match.group(2)) / units, int(match.group(3)) / units
+            macros.append((x, y, x + width, y + height))
+    pins = []
+    section = text[text.index("\nPINS"):text.index("END PINS")]
+    for block in re.split(r"\n\s*-\s+", section)[1:]:
+        if "USE POWER" in block or "USE GROUND" in block:
+            continue
+        match = re.search(r"(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", block)
+        if not match:
+            raise SystemExit(f"FAIL  {path}: pin {block.split()[0]} has no placement")
+        pins.append((block.split()[0], int(match.group(1)) / units, int(match.group(2)) / units))
+    if not macros or not pins:
+        raise SystemExit(f"FAIL  {path}: {len(macros)} macros and {len(pins)} signal pins found")
+    return macros, pins
+
+
+def options(arguments):
+    plain, layout, lefs = [], None, []
+    while arguments:
+        argument = arguments.pop(0)
+        if argument == "--def":
+            layout = arguments.pop(0)
+        elif argument == "--lef":
+            lefs.append(arguments.pop(0))
+        else:
+            plain.append(argument)
+    if layout and not lefs:
+        raise SystemExit("usage: --def needs at least one --lef with the macros' sizes")
+    return plain, layout, lefs
+
+
 def main():
-    if len(sys.argv) < 4:
-        raise SystemExit("usage: drc_windows.py DIE_WIDTH DIE_HEIGHT SIGNOFF_OUT...")
-    die_width = float(sys.argv[1])
-    die_height = float(sys.argv[2])
+    arguments, layout, lefs = options(sys.argv[1:])
+    if len(arguments) < 3:
+        raise SystemExit("usage: drc_windows.py DIE_WIDTH DIE_HEIGHT SIGNOFF_OUT... "
+                         "[--def FINAL.def --lef MACRO.lef...]")
+    die_width = float(arguments[0])
+    die_height = float(arguments[1])
     covered = set()
     failed = False
     print(f"{'run':28s} {'windows':>7s} {'new':>5s} {'union':>6s}  result")
-    for folder in map(Path, sys.argv[3:]):
+    for folder in map(Path, arguments[2:]):
         report = folder / "report.json"
         windows = sorted((folder / "drc").glob("window*.gds"))
         if not report.is_file() or not windows:
@@ -91,10 +156,27 @@ def main():
                      if (column, row) not in covered)
     width = die_width / COLUMNS
     height = die_height / ROWS
-    print("never checked (x0 y0 x1 y1 in um):")
+    macros, pins = read_def(layout, read_sizes(lefs)) if layout else ([], [])
+    print("never checked (x0 y0 x1 y1 in um" + (", share under a macro, signal pins" if layout else "") + "):")
+    shares = {"half or more": 0, "partly": 0, "none": 0}
+    pins_unchecked = []
     for row, column in missing:
-        print(f"  column {column:2d} row {row:2d}  {column * width:7.2f} {row * height:7.2f} "
-              f"{(column + 1) * width:7.2f} {(row + 1) * height:7.2f}")
+        x0, y0, x1, y1 = column * width, row * height, (column + 1) * width, (row + 1) * height
+        line = f"  column {column:2d} row {row:2d}  {x0:7.2f} {y0:7.2f} {x1:7.2f} {y1:7.2f}"
+        if layout:
+            covered_area = sum(max(0.0, min(x1, mx1) - max(x0, mx0)) * max(0.0, min(y1, my1) - max(y0, my0))
+                               for mx0, my0, mx1, my1 in macros)
+            share = covered_area / (width * height)
+            shares["half or more" if share >= 0.5 else "partly" if share > 0 else "none"] += 1
+            inside = [name for name, x, y in pins
+                      if min(int(x / width), COLUMNS - 1) == column and min(int(y / height), ROWS - 1) == row]
+            pins_unchecked += inside
+            line += f"  {100.0 * share:5.1f}%  " + " ".join(inside)
+        print(line)
+    if layout:
+        print(f"never checked: {len(missing)} windows, " +
+              ", ".join(f"{count} {name} under a macro" for name, count in shares.items()) +
+              f"; {len(pins_unchecked)} of {len(pins)} signal pins in them")
     if failed:
         raise SystemExit(1)
 

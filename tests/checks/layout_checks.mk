@@ -247,7 +247,8 @@ drc-draws: gds
 
 drc-windows:
 	@die=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(FLOW_DIR)/final.def) && \
-	$(PYTHON_EXE) $(LAYOUT_CHECK_SRC)/drc_windows.py $$die $(DRC_FOLDERS)
+	$(PYTHON_EXE) $(LAYOUT_CHECK_SRC)/drc_windows.py $$die $(DRC_FOLDERS) \
+	  --def $(FLOW_DIR)/final.def $(addprefix --lef ,$(MACRO_LEF))
 
 # A draw whose folder holds no windows must fail the union.
 drc-windows-fault:
