@@ -18,9 +18,9 @@ registers no path called for"), which ended in SIGNOFF PASS, and from the
 project's own checks of its build, unless another source is named. The
 release run final-10 rebuilt that layout from a clean checkout, with the same
 placed database and routed netlist, byte for byte, and the same main
-figures. That layout
-synthesized 55,690 standard cells and placed 66,829 with the clock tree and
-repair buffers. The points left to the top are listed in section 12.
+figures. That layout synthesized 55,690 standard cells and placed 66,829
+with the clock tree and repair buffers. The points left to the top are
+listed in section 12.
 
 2 Outline and orientation
 =========================

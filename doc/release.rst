@@ -1,9 +1,141 @@
-===============================
-Chirchiq-LTL release 1.0 notes
-===============================
+============================
+Chirchiq-LTL release notes
+============================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 What changed
+----------------
+
+Release 1.1 of Chirchiq-LTL is the flat ASAP7 hard macro of commit 2eb34dc.
+It was built from a clean checkout of that commit with an empty build folder
+and an empty HOME by ``make signoff``, which ran the flow from synthesis to
+GDS, the hand-off views, the whole sign-off and the project's own checks,
+and then signed off by ``signoff run signoff/chirchiq_ltl.toml --release``
+(run final-10), whose record check found every main figure equal to
+``runs/signoff.csv``, renewed from the whole sign-off of commit 973b15f (run
+final-9).
+
+::
+
+    make signoff:   SIGNOFF PASS chirchiq_ltl: 30 passed; not applicable: frozen, antenna, levels, faults
+    --release:      SIGNOFF PASS chirchiq_ltl: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``make signoff`` took 31 minutes and the release run 24, with eight threads.
+The build reproduced the layout of run final-9: its placed database and its
+routed netlist have the hashes given for that run's build in the clone list
+(``doc/clones.rst``, sections 2.2 and 3), and the committed LEF and timing
+models equal the built ones. Later commits change documents and two
+reports that read the layout (wire by unit, DRC windows), none of them an
+input of the flow or of the sign-off.
+
+For the top level, only the signal pins and the views that carry them change:
+
+- Every signal pin stands where the pin plan of the specification, section
+  12.1, puts it, each bus in index order from bit 0 at one pitch, and each
+  interface in a stated span of its edge. The integration notes, section 3,
+  give the spans. Release 1.0 left the order of the bits to the pin placer,
+  so a neighbour or a top built to its LEF must be changed to this one.
+- The LEF, the timing models, the netlist, the SPEF and the GDS are new.
+  Function, outline, supply straps, layers, clocks, resets, modes, timing
+  budgets and latency are unchanged.
+
+Inside the block, the seed reader holds the active curvature-bin fields of a
+seed once, and registers that the RTL loaded with the value of another
+register are merged onto it: 285 registers fewer, none called for by a
+placed path of release 1.0 (``doc/clones.rst``, section 2). The routed
+netlist was proved equal to the RTL.
+
+1.2 Hand-off files
+------------------
+
+The LEF and the timing models are committed under ``views/``, and the
+others are built by ``make views`` into ``build/views``. The hashes below
+are those of the release build of run final-10.
+
+==========================  ==========================================================================
+File                        SHA-256
+==========================  ==========================================================================
+``chirchiq_ltl.gds``        ``1f4265b5c64671c722a101f1d3986f02162c99c88aa80bc4a527f66004c74a03``
+``chirchiq_ltl.v``          ``4b926b7ac8c0441c55c852e7ed7bdbd1627f194776a5ff0ff208270aae343fce``
+``chirchiq_ltl.spef``       ``03a1808e12989cae529ac257576cfec58c1a38f3b9846f4edcc75f2b908d9b82``
+``chirchiq_ltl.lef``        ``68bce132c1db34e9c66b577a9bd208655a32aafa0a80fefd8e4dde6233365128``
+``chirchiq_ltl_ss.lib``     ``ab52934bbeb6c5f691262cfee166a85684bfb98d2da2316364c8d000ca2fbded``
+``chirchiq_ltl_ff.lib``     ``624d32f85e37cd1b4fd49943d05995fce77db7210b18d11999e72228d418d681``
+``chirchiq_ltl_func.sdc``   ``1c1e5ddf4ef9678bb81197415ce7d766bb6cb6ca0459275d6b1f8bcf96438450``
+``chirchiq_ltl_shift.sdc``  ``3189fb2847ad87289df1f83d71d303ae872c68c7c455401b72965eba329bd066``
+==========================  ==========================================================================
+
+1.3 Results
+-----------
+
+The main figures of the release are given below, from run final-9 and the
+own checks of its build. Run final-10 found the same main figures. The run
+record "Release 1.1: pin plan and registers no path called for" compares them
+with release 1.0.
+
+===============================  ===============================
+Figure                           Release 1.1
+===============================  ===============================
+Setup slack, func, SS            +46.7 ps
+Setup slack, shift, SS           +4.68 ns
+Hold slack, both modes, FF       +10.1 ps
+Candidate pairs per cycle        4.001
+Latency                          18 cycles for every seed, 17 to
+                                 the link stage
+Synthesized cells                55,690
+Die area                         39,150 um2
+Static IR drop, worst rail       1.98% (VSS)
+Power on the workload, TT        80.5 mW
+Idle ratio (own check)           4.6%
+SLVT share (own check)           4.5%
+Mutants caught, release bars     29 of 30, 19 of 20 in control
+===============================  ===============================
+
+1.4 Closed
+----------
+
+Every check of the sign-off command passes at the release bars, and the
+project's own checks pass on the release build: latency with and without
+stalls on the RTL and both netlists, four-state reset, scan shift with
+either clock 1 ns ahead, shift timing through the lockup latches, SLVT
+share, utilization and clock, idle power, the clone list, and the views
+against the routed block, the abstract's pins against the pin plan among
+them. Hold at FF keeps at least +5 ps for the top's flat timing. Nothing
+stands in ``signoff/pending``.
+
+1.5 Known weaknesses
+--------------------
+
+- The SRAM timing and power views are typical only, so every figure that
+  involves an SRAM is an estimate, and the SRAMs take twice the cell derate.
+- The DRC deck ran on a draw of 82 of the 408 windows in the release run.
+  Nine draws together checked 243 windows, and the 165 never checked are
+  listed in the run record "Release 1.1: pin plan and registers no path
+  called for", section 7: 107 of them lie wholly or partly over the SRAMs,
+  and 15 signal pins (``seg_data[0]`` to ``[12]``, ``cfg_rdata[30]`` and
+  ``[31]``) stand in them.
+- Capture is not a mode of the constraints. A tester must pulse one clock at
+  a time in capture, since the functional paths between the clocks have no
+  hold check in shift.
+- At a release the root-gate bench does not count, and the design's own
+  bench catches 29 of 30 mutants and 19 of 20 in control logic (run
+  final-10). The one missed in each draw is a root gate's enable held at 1
+  (the bin store's in the general draw, the seed reader's in the control
+  draw), which changes only power.
+- The views' check allows a model to be 15 ps pessimistic. The hold of
+  ``cfg_addr[3]`` in the SS model is 11.53 ps above the routed block's.
+- The static drop assumes the bump pattern of the sign-off configuration, and
+  the top's own drop adds to it.
+- The ``clk`` skew that sign-off reports rose from 28.2 to 55.8 ps; the port
+  registers stay within 19.8 ps of the mean arrival at SS.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 of Chirchiq-LTL is the flat ASAP7 hard macro of commit 113413c.
 It was built from a clean checkout of that commit with an empty build folder
@@ -22,8 +154,8 @@ The build reproduced the layout of run final-6 file for file: the routed
 netlist, the SPEF, the GDS, the LEF and both timing models have the hashes
 of that run's build.
 
-2 Hand-off files
-================
+2.2 Hand-off files
+------------------
 
 The files for the filter ASIC's top level are listed below. The LEF and the
 timing models are committed under ``views/``, and the others are built by
@@ -46,8 +178,8 @@ File                        SHA-256
 The integration notes give the outline, pins, layers, supply, clocks, resets,
 scan protocol, latency, power and the organisation of the timing models.
 
-3 Results
-=========
+2.3 Results
+-----------
 
 The release run's main figures are given below. They equal those of run
 final-6 (run record "Closure sign-off of the frozen design"), which holds the
@@ -72,8 +204,8 @@ SLVT share (own check)           7.6%
 Mutants caught, release bars     29 of 30, 19 of 20 in control
 ===============================  ===============================
 
-4 Closed
-========
+2.4 Closed
+----------
 
 Every check of the sign-off command passes at the release bars, and the
 project's own checks pass on the release build: latency with and without
@@ -83,8 +215,8 @@ utilization and clock, idle power, the clone list, and the views against the
 routed block. The routed netlist, copies included, is proved equal to the
 RTL. Nothing stands in ``signoff/pending``.
 
-5 Known weaknesses
-==================
+2.5 Known weaknesses
+--------------------
 
 - The SRAM timing and power views are typical only, so every figure that
   involves an SRAM is an estimate, and the SRAMs take twice the cell derate.

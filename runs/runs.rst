@@ -7,24 +7,35 @@ stage that it reached. Slacks are the worst setup and hold slack in ps, at SS
 for setup and at SS and FF for hold. Areas are LEF areas of cells and macros
 in um2, and the overflow is that of global placement.
 
-=======  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
-Run      Lanes   Cells   Stage        WNS    TNS  Hold      Ovfl   DRC  Area    Record
-=======  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
-place-1  8       76,238  placed       +47.6  0    not run   0.10   -    24,153  ``runs/placement.rst``
-route-1  4       58,204  routed       +20.4  0    +10.0     0.10   0    21,882  ``runs/placement.rst``
-route-2  4       56,365  routed       +44.5  0    +10.0     0.10   641  21,862  ``001-claim-pin-access``
-route-3  4       56,365  routed       +37.7  0    +10.0     0.10   0    21,754  ``001-claim-pin-access``
-final-1  4       56,365  sign-off     +47.0  0    +8.0      0.10   0    21,754  ``002-signoff-first``
-final-2  4       56,365  final        +59.6  0    +5.8      0.10   0    21,701  ``003-root-clock-gates``
-final-3  4       56,365  sign-off     +62.5  0    +6.1      0.10   0    21,701  ``004-bump-fed-drop``
-final-4  4       56,365  sign-off     +41.2  0    +7.0      0.10   0    21,720  ``005-signoff-third``
-final-5  4       56,014  sign-off     +49.9  0    +7.7      0.10   0    21,672  ``006-signoff-gated``
-final-6  4       56,014  sign-off     +49.9  0    +7.7      0.10   0    21,672  ``007-signoff-closure``
-final-7  4       56,014  release      +49.9  0    +7.7      0.10   0    21,672  ``007-signoff-closure``
-=======  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
+========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
+Run       Lanes   Cells   Stage        WNS    TNS  Hold      Ovfl   DRC  Area    Record
+========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
+place-1   8       76,238  placed       +47.6  0    not run   0.10   -    24,153  ``runs/placement.rst``
+route-1   4       58,204  routed       +20.4  0    +10.0     0.10   0    21,882  ``runs/placement.rst``
+route-2   4       56,365  routed       +44.5  0    +10.0     0.10   641  21,862  ``001-claim-pin-access``
+route-3   4       56,365  routed       +37.7  0    +10.0     0.10   0    21,754  ``001-claim-pin-access``
+final-1   4       56,365  sign-off     +47.0  0    +8.0      0.10   0    21,754  ``002-signoff-first``
+final-2   4       56,365  final        +59.6  0    +5.8      0.10   0    21,701  ``003-root-clock-gates``
+final-3   4       56,365  sign-off     +62.5  0    +6.1      0.10   0    21,701  ``004-bump-fed-drop``
+final-4   4       56,365  sign-off     +41.2  0    +7.0      0.10   0    21,720  ``005-signoff-third``
+final-5   4       56,014  sign-off     +49.9  0    +7.7      0.10   0    21,672  ``006-signoff-gated``
+final-6   4       56,014  sign-off     +49.9  0    +7.7      0.10   0    21,672  ``007-signoff-closure``
+final-7   4       56,014  release      +49.9  0    +7.7      0.10   0    21,672  ``007-signoff-closure``
+pins-1    4       55,690  routed       +73.2  0    -         -      -    -       ``008-release-1.1``
+final-8   4       55,690  sign-off     +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
+final-9   4       55,690  sign-off     +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
+final-10  4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
+========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
 is "sign-off" or "release", the slacks are sign-off's over both modes and the SS, TT
 and FF corners on extracted parasitics, and the kit's DRC deck found no
 violation beyond the rules that stock blocks break. The final-2 row gives
 the flow's own extracted slacks, taken in one session with both corners.
+
+Run pins-1 was built in a scratch worktree to compare pin placements, and
+only its routed wire length and the flow's setup estimate at SS were kept
+(run record "Release 1.1: pin plan and registers no path called for",
+section 3); its other columns were not recorded. Run final-8 failed only
+the sign-off checks that compare the committed views and the record, which
+were renewed before run final-9.
