@@ -331,3 +331,27 @@ built ones. At the release bars the design's own bench caught 29 of 30
 mutants and 19 of 20 in control logic; the survivors hold a root clock
 gate's enable at 1, which changes only power. The hashes of the hand-off
 files are given in the release notes, section 1.2.
+
+9 Rebuild on a new machine
+==========================
+
+Run final-11 rebuilt commit fde1f42, whose flow inputs equal those of
+commit 2eb34dc, on a newly installed machine with sign-off command version
+1.6d, from an empty build folder. ``make signoff`` passed, every own check
+with it, in 58 minutes with eight threads, its first 16 alongside a CI run
+of the same commit in a clean clone, which also passed. ``signoff run
+signoff/chirchiq_ltl.toml --release`` then took 30 minutes::
+
+    make signoff:   SIGNOFF PASS chirchiq_ltl: 30 passed; not applicable: frozen, antenna, levels, faults
+    --release:      SIGNOFF PASS chirchiq_ltl: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1532 s
+            note: survivor 9 (all): rtl/chirchiq_ltl.sv:207: bank_enable stuck at 1
+            note: survivor 96 (control): rtl/chirchiq_ltl.sv:207: reader_enable stuck at 1
+
+The GDS, the routed netlist, the SPEF and both mode SDCs came out with the
+sha256 of run final-10 (release notes, section 1.2), and the committed LEF
+and models equal the built ones, so release 1.1 rebuilds byte for byte on
+another machine. The models are written one corner a session, from
+constraints without ``set_driving_cell``, and the views' check holds the FF
+model to at most 90% of the SS figures.

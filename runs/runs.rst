@@ -25,6 +25,7 @@ pins-1    4       55,690  routed       +73.2  0    -         -      -    -      
 final-8   4       55,690  sign-off     +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
 final-9   4       55,690  sign-off     +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
 final-10  4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
+final-11  4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
 ========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
