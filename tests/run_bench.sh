@@ -4,12 +4,13 @@
 # ============================================================================
 #
 # Usage: tests/run_bench.sh [RUN ...]   (a RUN is a plusargs entry, such as "+test=idle")
-#        tests/run_bench.sh --faults    (the planted faults of tests/cases/bench_faults.txt)
-# Without arguments the runs are the bench plusargs of design.json, or those of
-# tests/cases/bench_runs.txt while design.json has none, followed by those of
-# each [[extra_bench]] in signoff/. Verilator builds each bench once. Where
+#        tests/run_bench.sh --faults    (the planted faults of BENCH_FAULTS)
+# Without arguments the runs are the bench plusargs of BENCH_DESIGN, or those
+# of tests/cases/bench_runs.txt while it has none, followed by those of each
+# [[extra_bench]] in BENCH_CONFIG. Verilator builds each bench once. Where
 # BENCH_SIMULATOR is set, each run is that command instead, with {files} and
-# {top} in place of the file list and the bench's top.
+# {top} in place of the file list and the bench's top. The defaults are the
+# release 1.1 design, its sign-off configuration and its faults.
 
 set -u
 
@@ -23,6 +24,9 @@ else
   tool_lines='^- '
 fi
 out=${BENCH_OUT:-$root/build/bench}/$pass
+design=${BENCH_DESIGN:-design.json}
+config=${BENCH_CONFIG:-signoff/chirchiq_ltl.toml}
+faults=${BENCH_FAULTS:-tests/cases/bench_faults.txt}
 threads=${BENCH_THREADS:-3}
 mkdir -p "$out/logs" "$out/kit"
 
@@ -31,17 +35,16 @@ mkdir -p "$out/logs" "$out/kit"
 # ----------------------------------------------------------------------------
 
 read_design() {
-  python3 -c "import json,sys; d=json.load(open('design.json')); print($1)"
+  python3 -c "import json,sys; d=json.load(open('$design')); print($1)"
 }
 
 # Each [[extra_bench]] as one line: top, files and plusargs, split by tabs
 read_extra() {
-  python3 - <<'EOF'
-import glob, tomllib
-for path in sorted(glob.glob("signoff/*.toml")):
-    with open(path, "rb") as handle:
-        for bench in tomllib.load(handle).get("extra_bench", []):
-            print("\t".join([bench["top"], " ".join(bench["files"]), "|".join(bench.get("plusargs", []))]))
+  python3 - "$config" <<'EOF'
+import sys, tomllib
+with open(sys.argv[1], "rb") as handle:
+    for bench in tomllib.load(handle).get("extra_bench", []):
+        print("\t".join([bench["top"], " ".join(bench["files"]), "|".join(bench.get("plusargs", []))]))
 EOF
 }
 
@@ -180,7 +183,7 @@ if [ "${1:-}" = "--faults" ]; then
       echo "FAIL  $top $plusargs on ${patch%.patch}: $result, without \"$report\" (see $folder/run.log)"
       failed=$((failed + 1))
     fi
-  done < <(grep -vE '^ *(#|$)' tests/cases/bench_faults.txt)
+  done < <(grep -vE '^ *(#|$)' "$faults")
   [ $failed -eq 0 ]
   exit
 fi
@@ -211,7 +214,7 @@ else
   entries+=("${extra_runs[@]}")
 fi
 if [ ${#entries[@]} -eq 0 ]; then
-  echo "no runs given and none in design.json"
+  echo "no runs given and none in $design"
   exit 1
 fi
 
