@@ -5,7 +5,9 @@ Chirchiq-LTL design review
 The plan was reviewed before design work by reviewers who had no part in it,
 and who worked concrete cases through it to show its faults. Rows R1 to R11
 come from that review and rows S1 to S5 from a second one. Rows C1 to C7
-come from a reading of the frozen design and its first whole sign-off.
+come from a reading of the frozen design and its first whole sign-off. Rows
+T1 to T5 come from a review of the release 1.2 trailer change that worked
+cases through its plan before its RTL was written.
 
 1 Findings
 ==========
@@ -86,6 +88,29 @@ C6    The recorded sign-off figures mixed two runs.   low     None needed       
                                                                                                     one whole run (note 11)
 C7    The DRC deck ran on 82 of 408 windows, and no   medium  None needed                           further draws (note 11)
       other window was ever checked.
+T1    Between spills every root gate is off. An      high    ``frame_ctrl``, on the free clock,    ``trailer``, trailer
+      empty frame swaps in for one cycle, the seed            holds a trailer-owed flag from the    latency check on the RTL
+      reader's gate was closed, and a token loaded            decision until the token issues, and  and both ECO netlists
+      at that edge is lost or takes the previous              the queue's root gate counts the
+      frame's number.                                         flag and the token (13.2, 13.4)
+T2    ``link_ready`` at 0, frame 0 takes all 16      high    A frame finishes only once its token  ``trailer``, half
+      credits, frames 1 and 2 are markers alone and           has issued with a free credit, so at  ownership model
+      swap in anyway, so 19 records meet a 16-entry           most one token waits (13.2)
+      queue or a seed of frame 3 overtakes.
+T3    ``FORMAT`` is committed while frame 7 is       medium  The decision is taken one edge after  ``trailer``, ``control``
+      linked and frame 8, a marker alone, swaps in.           the swap, from the enable that the
+      The copy lands one edge later, so frame 8               copy leaves in the active table
+      loses its trailer, or keeps one that it must            (13.2)
+      not have.
+T4    A token counted as a seed in flight is never   medium  The token takes its credit on an      ``trailer``, gate-level
+      retired, so the next frame of that parity               input of its own, and the in-flight   runs of the patched bench
+      never clears and ``seg_ready`` stays 0.                 counts stay for seeds (13.2)
+T5    The ECO's own targets lay in the project's     medium  Numeric maximum goals on cells        ECO sign-off: goals and
+      file without numbers, so a much larger ECO              added and removed and nets rerouted,  frozen items
+      could pass, and a goal on moved cells                   each with its reason, in the ECO's
+      repeated frozen placement.                              configuration; moved cells left to
+                                                              frozen placement (runs record of the
+                                                              ECO)
 ====  ==============================================  ======  ====================================  ==========================
 
 2 Notes

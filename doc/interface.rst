@@ -200,7 +200,7 @@ seed order. Frames follow in the order in which they were closed, the bins of a
 frame follow in ascending index, and the slots of a bin follow in ascending
 order. All records of a frame leave before the first record of the next. An
 empty frame takes a frame number and gives no record, so a number can be
-missing from the stream.
+missing from the stream, unless the trailer of section 4.5 is enabled.
 
 The latency is counted from the ``clk`` edge at which the bin-store SRAMs
 capture the seed's partner-row address to the edge at which the record enters
@@ -228,6 +228,51 @@ queue empty and ``link_ready`` at 1.
 While issue is stopped the linked frame cannot finish and the swap waits. Once
 the loading frame is closed, ``seg_ready`` stays 0 until ``link_ready`` lets
 the linked frame finish. The control port is not held up (section 9.8).
+
+4.5 Trailer
+-----------
+
+Release 1.2 can close every frame on the link stream with a trailer record.
+The trailer is enabled by bit 0 of ``FORMAT`` (section 6), which is 0 after a
+core reset, and with it at 0 the link stream is exactly that of release 1.1.
+A frame gets a trailer exactly when the set that was active when the frame
+swapped into the linked half has the enable at 1, so a commit pending at
+the swap of an empty frame counts for that frame. The trailer is laid out as
+follows.
+
+=======  ============  ==========================================================
+Bits     Field         Trailer
+=======  ============  ==========================================================
+47:36    count         number of seed records of the frame, 0 to 2048
+35:26    zero          0
+25:18    ``chi2``      255
+17       linked        0
+16       replaces      1
+15:0     frame         the frame's number, as in a seed record
+=======  ============  ==========================================================
+
+A seed record never has ``linked`` at 0 with ``replaces`` at 1, so bits
+17:16 at 01 mark a trailer. Each frame linked with the enable at 1 gives
+exactly one trailer, after its last seed record and before the first record
+of the next frame. An empty frame gives its trailer too, with a count of 0.
+
+A trailer takes a place in the output queue like a seed record and is issued
+only when the queue has room, so backpressure never drops or reorders a
+trailer. A frame, empty or not, finishes only once its trailer has been
+issued, so backpressure reaches ``seg_ready`` only through the swap, as in
+section 4.4. Trailers are issued at least 17 cycles apart, so with the
+trailer on an empty frame, or a frame of fewer than about five seeds, takes
+at least 17 cycles.
+
+The trailer's timing is fixed while the output queue is empty, ``link_ready``
+is 1 and no trailer was issued in the 17 cycles before. For a frame with
+seeds, the trailer enters the output register 20 cycles after the edge at
+which the SRAMs capture the partner-row address of the frame's last seed,
+two cycles after that seed's record. For an empty frame it enters the output
+register 20 cycles after the ``clk`` edge at which the frame swaps into the
+linked half. Both events are internal, so the timing is checked at those
+points inside the block. Seed records keep the latency of section 4.3 with
+the trailer on or off.
 
 5 Control port
 ==============
@@ -341,6 +386,7 @@ Address        Name            Access  Reset         Contents
 0x002          ``COMMIT``      RW      0             write bit 0 = 1 to commit; reads bit 0 pending
 0x004          ``CUT``         RW      0x000000FF    bits 7:0 cut (shadow)
 0x005          ``PREDICT``     RW      0x00400100    bits 9:0 ``cz``, bits 25:16 ``cphi`` (shadow)
+0x006          ``FORMAT``      RW      0             bit 0 trailer enable (shadow, release 1.2)
 0x010+b        ``WEIGHT[b]``   RW      0x40404040    bits 7:0 ``w_phi``, 15:8 ``w_z``, 23:16 ``w_k``,
                                                      31:24 ``w_t`` of curvature bin b (shadow)
 0x020+b        ``COEF[b]``     RW      0             bits 7:0 ``a1``, 15:8 ``a2``, 23:16 ``a3``
@@ -358,8 +404,8 @@ and ``COEF`` takes 0x020 to 0x02F.
 6.2 Shadow and commit
 ---------------------
 
-``CUT``, ``PREDICT``, ``WEIGHT[b]`` and ``COEF[b]`` each have a shadow and an
-active copy. The rules are:
+``CUT``, ``PREDICT``, ``FORMAT``, ``WEIGHT[b]`` and ``COEF[b]`` each have a
+shadow and an active copy. The rules are:
 
 - A write goes to the shadow and is acknowledged at once. A read returns the
   shadow. The active table cannot be read.
@@ -386,9 +432,12 @@ they agree with the streams as follows:
 
 - ``FRAMES`` equals the number of markers accepted since the core reset.
 - ``SEGMENTS`` plus ``OVERFLOWS`` equals the number of segment beats accepted.
-- ``SEGMENTS`` equals the number of records on the link stream.
-- ``LINKS`` and ``REPLACED`` equal the number of records with ``linked`` and
-  ``replaces`` set.
+- ``SEGMENTS`` equals the number of seed records on the link stream.
+- ``LINKS`` equals the number of records with ``linked`` set, and
+  ``REPLACED`` the number with both ``linked`` and ``replaces`` set. A
+  trailer counts in neither.
+- With ``FORMAT`` bit 0 active for every frame, the number of trailers
+  equals ``FRAMES``.
 
 All four identities hold modulo 2^32.
 
@@ -408,8 +457,8 @@ listed below.
 Reset            Effect
 ===============  =============================================================
 ``rst_n``        Discards the frame being loaded, any closed frame that waits,
-                 the linked frame and every record in the pipeline and the
-                 output queue. Afterwards half A loads frame 0 and nothing is
+                 the linked frame and every record and trailer in the
+                 pipeline and the output queue. Afterwards half A loads frame 0 and nothing is
                  linked. The configuration registers take their reset values,
                  the counters and frame number return to 0, and the core side
                  of the control handshake and, through its synchronized copy,

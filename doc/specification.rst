@@ -357,7 +357,8 @@ occur.
 8 Link record
 =============
 
-Every seed gives exactly one record, in seed order.
+Every seed gives exactly one record, in seed order. With the trailer of
+release 1.2 enabled, each frame ends with a trailer record (section 13).
 
 =========  ===========  ======================================================
 Bits       Field        Meaning
@@ -521,6 +522,7 @@ Address        Name            Access  Reset         Contents
 0x002          ``COMMIT``      RW      0             write bit 0 = 1 to commit; reads bit 0 pending
 0x004          ``CUT``         RW      0x000000FF    bits 7:0 cut (shadow)
 0x005          ``PREDICT``     RW      0x00400100    bits 9:0 ``cz``, bits 25:16 ``cphi`` (shadow)
+0x006          ``FORMAT``      RW      0             bit 0 trailer enable (shadow, release 1.2)
 0x010+b        ``WEIGHT[b]``   RW      0x40404040    bits 7:0 ``w_phi``, 15:8 ``w_z``, 23:16 ``w_k``,
                                                      31:24 ``w_t`` of curvature bin b (shadow)
 0x020+b        ``COEF[b]``     RW      0             bits 7:0 ``a1``, 15:8 ``a2``, 23:16 ``a3``
@@ -655,3 +657,96 @@ the pins from this plan (``flow/pin_plan.tcl``), and the views' check holds
 the abstract to it.
 
 .. include:: protocol_models.rst
+
+13 Frame trailer
+================
+
+Release 1.2 adds an optional trailer record that closes every linked frame
+on the link stream, so that the fitter can tell an empty frame from one
+whose records were lost and can close a frame without waiting for the next
+one. It is made as an ECO on the routed release 1.1 layout, and ports, pins,
+outline, clocks, modes and budgets are those of release 1.1. With the enable at 0 the block behaves exactly as
+release 1.1, and the enable is 0 after a core reset.
+
+13.1 Register and record
+------------------------
+
+The enable is bit 0 of ``FORMAT`` at 0x006, a shadow register that follows
+the rules of section 10.2. Its other bits read 0. A frame gets a trailer
+exactly when the set that was active when it swapped into the linked half
+has the enable at 1. The trailer is laid out as follows.
+
+=========  ============  ====================================================
+Bits       Field         Trailer
+=========  ============  ====================================================
+47:36      count         seed records of the frame, 0 to 2048
+35:26      zero          0
+25:18      chi2          255
+17         linked        0
+16         replaces      1
+15:0       frame         the frame's number
+=========  ============  ====================================================
+
+No seed record has ``linked`` at 0 with ``replaces`` at 1, so bits 17:16
+tell the two kinds apart.
+
+13.2 Token
+----------
+
+The trailer is carried by a token. The parameter copy of a swap lands one
+edge after the swap, so ``frame_ctrl``, which has no root gate, takes the
+decision at that edge from the enable that the active table holds after it
+(``format_next``), and keeps a trailer-owed flag until the token issues.
+While a trailer may be owed the frame cannot finish, even an empty one whose
+scan ended before the swap.
+
+The token issues in the first cycle in which the seed reader reports the
+linked frame done, the flag is set, the output queue has a free credit and
+no earlier token is still on its way. A frame is done only when its last
+seed's rows have been scheduled, and a seed issues only in a partner-row
+cycle, so a token never issues with a seed. The frame finishes in the
+token's cycle and the next frame may swap in at the same edge, so no seed of
+the next frame issues before the token and at most one token waits.
+
+The token takes a place in the output queue's occupancy count on an input of
+its own. The in-flight counts of section 9.2 count seeds only, since no
+claim stage retires a token. In the link output a countdown carries the
+token to the link stage register at the 17th edge after its issue, the edge
+at which a seed issued in the same cycle would arrive, and one register set
+holds the frame number and the seed count taken at the issue. The seed
+reader counts the seeds issued for the linked frame and clears the count at
+each swap. A token issues only once the previous one has arrived, so
+trailers issue at least 17 cycles apart, and a frame with fewer than about
+five seeds takes 17 cycles with the trailer on.
+
+13.3 Timing
+-----------
+
+With the output queue empty, ``link_ready`` at 1 and no token issued in the
+17 cycles before, the token issues two cycles after the partner-row read of
+the frame's last seed, or two cycles after the swap edge of an empty frame.
+The trailer therefore enters the output register 20 cycles after the edge
+at which the SRAMs capture the last seed's partner-row address, two cycles
+after that seed's record, and 20 cycles after an empty frame's swap edge. It
+enters the link stage register one cycle before. Seed records keep their
+latency of 18 cycles with the trailer on or off, because the token takes no
+seed's place in the schedule.
+
+13.4 Counters, resets, clock gating and rate
+--------------------------------------------
+
+``SEGMENTS`` counts stored segments and so equals the number of seed
+records. ``LINKS`` counts records with ``linked`` set and ``REPLACED`` those
+with both ``linked`` and ``replaces`` set, so a trailer is never counted.
+With the enable at 1 for every frame the number of trailers equals
+``FRAMES``. A core reset clears the flag, the token and any trailer in the
+link stage or the queue with the records, and loads 0 into both copies of
+``FORMAT``.
+
+The output queue's root gate is also enabled while a trailer is owed or a
+token is on its way, and the link-stage data gate when the token arrives.
+The flag and the decision are in ``frame_ctrl``, which runs on the free
+clock, and the token's registers are in the output queue, so an empty
+frame's trailer travels while the lanes, seed reader and claim table stay
+gated. The sustained rate of section 9.3 is measured with the trailer
+enabled and must stay at least 3.95.
