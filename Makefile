@@ -407,3 +407,9 @@ include tests/checks/checks.mk
 include tests/checks/layout_checks.mk
 
 include tests/checks/views.mk
+
+# ============================================================================
+# Release 1.2, the trailer ECO
+# ============================================================================
+
+include eco/eco.mk

@@ -1,0 +1,128 @@
+# ============================================================================
+# eco.mk    Release 1.2, the trailer ECO on the release 1.1 layout
+# ============================================================================
+
+ECO_NAME     := $(DESIGN_NAME)_eco
+ECO_DIR      := $(BUILD)/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_LOG_DIR  := $(ECO_DIR)/logs
+ECO_REPORTS  := $(ECO_FLOW_DIR)/reports
+ECO_PATCHES  := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH    := $(ECO_DIR)/synth/$(DESIGN_NAME).v
+ECO_START    := $(FLOW_DIR)/final
+
+.PHONY: eco-src eco-synth eco-test eco eco-gds eco-views eco-signoff
+
+# ============================================================================
+# Patched sources
+# ============================================================================
+
+# rtl/ and tb/ stay as released. The patches are applied to a copy.
+$(ECO_DIR)/src.inputs: FORCE
+	$(call hash_inputs,$(ECO_PATCHES) $(RTL_FILES) $(sort $(wildcard tb/*.sv)),)
+
+$(ECO_SRC)/patched: $(ECO_DIR)/src.inputs
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+eco-src: $(ECO_SRC)/patched
+
+# The patched bench on the patched RTL, in the simulator and then in
+# Verilator, and the planted faults of the trailer
+eco-test: $(ECO_SRC)/patched
+	@status=0; \
+	export BENCH_THREADS=$(SIM_THREADS) BENCH_DESIGN=eco/design.json BENCH_CONFIG=signoff/$(ECO_NAME).toml \
+	  BENCH_FAULTS=eco/bench_faults.txt BENCH_OUT=$(ECO_DIR)/bench; \
+	BENCH_SIMULATOR='$(BENCH_SIMULATOR)' BENCH_SIMULATOR_LINES='$(BENCH_SIMULATOR_LINES)' \
+	  bash tests/run_bench.sh || status=1; \
+	if [ -f eco/bench_faults.txt ]; then \
+	  BENCH_SIMULATOR='$(BENCH_SIMULATOR)' BENCH_SIMULATOR_LINES='$(BENCH_SIMULATOR_LINES)' \
+	    bash tests/run_bench.sh --faults || status=1; \
+	fi; \
+	bash tests/run_bench.sh || status=1; \
+	exit $$status
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+
+$(ECO_DIR)/synth/synth.inputs: FORCE | $(ECO_SRC)/patched
+	$(call hash_inputs,$(ECO_RTL) $(SYNTH_SCRIPT) constraints/func.sdc constraints/common.sdc $(SYNTH_LIB_FILES),\
+	  "$(SYNTH_VERSION)" "$(DONT_USE_CELLS)")
+
+$(ECO_SYNTH): private export SYNTH_DIR := $(ECO_DIR)/synth
+$(ECO_SYNTH): private export RTL_FILES := $(ECO_RTL)
+$(ECO_SYNTH): $(ECO_DIR)/synth/synth.inputs
+	@mkdir -p $(ECO_LOG_DIR)
+	@echo "== synthesis of the patched RTL"
+	@rm -rf $(ECO_DIR)/synth/stages
+	@$(call synthesize,$(ECO_LOG_DIR)/synth.log) || { tail -30 $(ECO_LOG_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]|PROOF-001' $(ECO_LOG_DIR)/synth.log || true
+
+eco-synth: $(ECO_SYNTH)
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+ECO_SETTINGS := FAST_LIB_FILES="$(FAST_LIB_FILES)" CLOCK_TREE_BUILT=1 ECO_START=$(ECO_FLOW_DIR)/0_start \
+                REPORTS_DIR=$(ECO_REPORTS)
+
+# Records of the start's nets and cells
+$(ECO_FLOW_DIR)/0_start.inputs: FORCE | $(ECO_START).odb
+	$(call hash_inputs,flow/eco_start.tcl flow/eco_nets.tcl $(FLOW_COMMON) $(ECO_START).odb,$(FLOW_SETTINGS))
+
+$(ECO_FLOW_DIR)/0_start.nets: $(ECO_FLOW_DIR)/0_start.inputs
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOG_DIR)
+	@echo "== eco start records"
+	@INPUT_DB=$(ECO_START).odb OUTPUT=$(ECO_FLOW_DIR)/0_start $(ECO_SETTINGS) \
+	  $(call route_script,flow/eco_start.tcl,$(ECO_LOG_DIR)/0_start.log) \
+	  || { tail -30 $(ECO_LOG_DIR)/0_start.log; exit 1; }
+	@grep -E '^eco:' $(ECO_LOG_DIR)/0_start.log
+
+# $(call eco_stage,TARGET,CHECKPOINT,PREVIOUS,SCRIPT,MORE INPUTS)
+define eco_stage
+$(ECO_FLOW_DIR)/$(2).inputs: FORCE | $(3) $(ECO_FLOW_DIR)/0_start.nets
+	$$(call hash_inputs,$(4) $(5) flow/eco_nets.tcl $(FLOW_COMMON) $(3) $(ECO_FLOW_DIR)/0_start.nets,$(FLOW_SETTINGS))
+
+$(ECO_FLOW_DIR)/$(2).odb: $(ECO_FLOW_DIR)/$(2).inputs
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOG_DIR)
+	@echo "== eco $(1)"
+	@INPUT_DB=$(3) OUTPUT=$(ECO_FLOW_DIR)/$(2) $(ECO_SETTINGS) \
+	  $$(call route_script,$(4),$(ECO_LOG_DIR)/$(2).log) || { tail -30 $(ECO_LOG_DIR)/$(2).log; exit 1; }
+	@grep -E '^(eco|scan|stitch|antennas|fillers|clock gates):' $(ECO_LOG_DIR)/$(2).log || true
+
+eco-$(1): $(ECO_FLOW_DIR)/$(2).odb
+endef
+
+$(eval $(call eco_stage,place,3_place,$(ECO_FLOW_DIR)/2_patch.odb,flow/eco_place.tcl))
+$(eval $(call eco_stage,stitch,4_stitch,$(ECO_FLOW_DIR)/3_place.odb,flow/eco_stitch.tcl,flow/netlist.tcl))
+$(eval $(call eco_stage,route,5_route,$(ECO_FLOW_DIR)/4_stitch.odb,flow/eco_route.tcl))
+$(eval $(call eco_stage,repair,6_repair,$(ECO_FLOW_DIR)/5_route.odb,flow/eco_repair.tcl))
+$(eval $(call eco_stage,final,final,$(ECO_FLOW_DIR)/6_repair.odb,flow/final.tcl,flow/netlist.tcl))
+
+# ============================================================================
+# GDS and views
+# ============================================================================
+
+$(ECO_FLOW_DIR)/gds.inputs: FORCE | $(ECO_FLOW_DIR)/final.odb
+	$(call hash_inputs,$(ECO_FLOW_DIR)/final.def flow/gds.py $(CELL_GDS_FILES) $(KLAYOUT_TECH_FILE),"$(GDS_ALLOW_EMPTY)")
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/gds.inputs
+	@echo "== eco gds"
+	@$(PYTHON_EXE) flow/gds.py $(DESIGN_NAME) $(ECO_FLOW_DIR)/final.def $@ > $(ECO_LOG_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LOG_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO_LOG_DIR)/gds.log
+
+eco-gds: $(ECO_FLOW_DIR)/final.gds
+
+eco-views: $(ECO_FLOW_DIR)/final.odb
+	$(MAKE) views VIEW_LAYOUT=$(ECO_FLOW_DIR)/final VIEWS_DIR=$(ECO_DIR)/views
+
+eco: eco-gds eco-views
