@@ -26,6 +26,10 @@ ROUTER_VERSION := $(shell $(ROUTER) --version 2>/dev/null | head -1)
 # $(call route_script,SCRIPT,LOG)
 route_script = $(ROUTER) -exit -no_splash -no_init -threads $(THREADS) $(1) > $(2) 2>&1
 
+# The router's hold repair pads ends that already meet the margin. The ECO
+# repairs only the ends that miss it, so that the patch stays small.
+HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # ============================================================================
 # Pictures: OpenROAD's GUI, off screen
 # ============================================================================
