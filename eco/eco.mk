@@ -88,7 +88,7 @@ $(ECO_FLOW_DIR)/0_start.nets: $(ECO_FLOW_DIR)/0_start.inputs
 
 # $(call eco_stage,TARGET,CHECKPOINT,PREVIOUS,SCRIPT,MORE INPUTS)
 define eco_stage
-$(ECO_FLOW_DIR)/$(2).inputs: FORCE | $(3) $(ECO_FLOW_DIR)/0_start.nets
+$(ECO_FLOW_DIR)/$(2).inputs: FORCE | $(3) $(5) $(ECO_FLOW_DIR)/0_start.nets
 	$$(call hash_inputs,$(4) $(5) flow/eco_nets.tcl $(FLOW_COMMON) $(3) $(ECO_FLOW_DIR)/0_start.nets,$(FLOW_SETTINGS))
 
 $(ECO_FLOW_DIR)/$(2).odb: $(ECO_FLOW_DIR)/$(2).inputs
@@ -101,10 +101,28 @@ $(ECO_FLOW_DIR)/$(2).odb: $(ECO_FLOW_DIR)/$(2).inputs
 eco-$(1): $(ECO_FLOW_DIR)/$(2).odb
 endef
 
+# The patch: the changed registers' cones of the patched synthesis, matched
+# against the start's netlist by simulation
+$(ECO_FLOW_DIR)/1_cones.inputs: FORCE | $(ECO_SYNTH) $(ECO_START).odb
+	$(call hash_inputs,flow/eco_cones.py $(ECO_SYNTH) $(ECO_START).v $(LIB_FILES),)
+
+$(ECO_FLOW_DIR)/1_cones/plan.tcl: $(ECO_FLOW_DIR)/1_cones.inputs
+	@mkdir -p $(dir $@) $(ECO_LOG_DIR)
+	@echo "== eco cones"
+	@python3 flow/eco_cones.py --old $(ECO_START).v --new $(ECO_SYNTH) --out $(dir $@) \
+	  > $(ECO_LOG_DIR)/1_cones.log 2>&1 || { tail -30 $(ECO_LOG_DIR)/1_cones.log; exit 1; }
+	@grep -E '^eco:' $(ECO_LOG_DIR)/1_cones.log
+
+eco-cones: $(ECO_FLOW_DIR)/1_cones/plan.tcl
+
+$(eval $(call eco_stage,patch,2_patch,$(ECO_START).odb,flow/eco_patch.tcl,$(ECO_FLOW_DIR)/1_cones/plan.tcl flow/netlist.tcl))
+$(ECO_FLOW_DIR)/2_patch.odb: private export ECO_PLAN := $(ECO_FLOW_DIR)/1_cones/plan.tcl
+
 $(eval $(call eco_stage,place,3_place,$(ECO_FLOW_DIR)/2_patch.odb,flow/eco_place.tcl))
 $(eval $(call eco_stage,stitch,4_stitch,$(ECO_FLOW_DIR)/3_place.odb,flow/eco_stitch.tcl,flow/netlist.tcl))
 $(eval $(call eco_stage,route,5_route,$(ECO_FLOW_DIR)/4_stitch.odb,flow/eco_route.tcl))
 $(eval $(call eco_stage,repair,6_repair,$(ECO_FLOW_DIR)/5_route.odb,flow/eco_repair.tcl))
+$(ECO_FLOW_DIR)/6_repair.odb: private export HOLD_REPAIR_OPTIONS := $(HOLD_REPAIR_OPTIONS)
 $(eval $(call eco_stage,final,final,$(ECO_FLOW_DIR)/6_repair.odb,flow/final.tcl,flow/netlist.tcl))
 
 # ============================================================================

@@ -2,8 +2,14 @@
 # layout_checks.mk    Vt mix, clock, idle power and clone checks
 # ============================================================================
 
-LAYOUT_CHECK_DIR := $(BUILD)/checks2
+LAYOUT_CHECK_DIR ?= $(BUILD)/checks2
 LAYOUT_CHECK_SRC := tests/checks
+
+# The layout and design that the checks read, release 1.1's unless the ECO
+# names its own
+CHECKED_FLOW   ?= $(FLOW_DIR)
+CHECKED_DESIGN ?= design.json
+CLONE_STAGE    ?= 7_place
 
 LAYOUT_CHECKS       := check-vt check-clock-util check-idle check-clones
 LAYOUT_CHECK_FAULTS := check-vt-fault check-clock-util-fault check-idle-fault check-clones-fault
@@ -48,13 +54,13 @@ VT_LEF   := $(SC_LEF) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEF)
 
 check-vt:
 	@folder=$(LAYOUT_CHECK_DIR)/vt; rm -rf $$folder; \
-	$(call layout_copy,$$folder,$(FLOW_DIR)/final.v) && \
+	$(call layout_copy,$$folder,$(CHECKED_FLOW)/final.v) && \
 	tclsh $(LAYOUT_CHECK_SRC)/vt_share.tcl $(VT_LIMIT) $$folder/final.v $(VT_LEF)
 
 # A copy of the final netlist with every cell of the lanes in SLVT
 check-vt-fault:
 	@folder=$(LAYOUT_CHECK_DIR)/vt_fault; rm -rf $$folder; \
-	$(call layout_copy,$$folder,$(FLOW_DIR)/final.v) && \
+	$(call layout_copy,$$folder,$(CHECKED_FLOW)/final.v) && \
 	sed -E -i 's/^( *[A-Za-z0-9]+_ASAP7_75t_)L( +\\g_lane)/\1SL\2/' $$folder/final.v && \
 	{ tclsh $(LAYOUT_CHECK_SRC)/vt_share.tcl $(VT_LIMIT) $$folder/final.v $(VT_LEF) > $$folder/result.txt; \
 	  status=$$?; cat $$folder/result.txt; } && \
@@ -68,13 +74,13 @@ check-vt-fault:
 UTIL_TARGET  ?= 54.0
 UTIL_MARGIN  ?= 2.0
 ENABLE_REACH ?= 5.0
-UTIL_STAGES  := 4_scan 5_gplace 7_place final
+UTIL_STAGES  ?= 4_scan 5_gplace 7_place final
 
 # $(call clock_util,FOLDER): utilization of each stage, then the clock of the
 # final layout on extracted parasitics at SS
 define clock_util
 rm -rf $(1); \
-$(call layout_copy,$(1),$(patsubst %,$(FLOW_DIR)/%.def,$(UTIL_STAGES)) $(FLOW_DIR)/final.odb) || exit 1; \
+$(call layout_copy,$(1),$(patsubst %,$(CHECKED_FLOW)/%.def,$(UTIL_STAGES)) $(CHECKED_FLOW)/final.odb) || exit 1; \
 UTIL_DEFS="$(patsubst %,$(1)/%.def,$(UTIL_STAGES))" UTIL_TARGET=$(UTIL_TARGET) UTIL_MARGIN=$(UTIL_MARGIN) \
   REPORT=$(1)/utilization.rpt $(call route_script,$(LAYOUT_CHECK_SRC)/utilization.tcl,$(1)/utilization.log); \
 utilization=$$?; \
@@ -109,7 +115,7 @@ IDLE_CELLS      := $(LAYOUT_CHECK_DIR)/cells/asap7_cells.v
 IDLE_CELL_FILES := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
                    $(wildcard $(PLATFORM_DIR)/verilog/stdcell/empty.v)
 IDLE_MODELS     := models/fakeram_256x128.sv models/fakeregfile_128x64.sv
-BENCH_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+BENCH_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKED_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
 POWER_LIB_FILES := $(call corner_libs,LVT,TT) $(call corner_libs,SLVT,TT) $(MACRO_LIBS)
 
 $(IDLE_CELLS): $(IDLE_CELL_FILES) $(LAYOUT_CHECK_SRC)/cell_models.awk
@@ -148,7 +154,7 @@ endef
 # The simulations are kept for a netlist of the same content.
 check-idle: $(IDLE_CELLS)
 	@rm -rf $(IDLE_DIR)/design; \
-	$(call layout_copy,$(IDLE_DIR)/design,$(FLOW_DIR)/final.v $(FLOW_DIR)/final.odb) || exit 1; \
+	$(call layout_copy,$(IDLE_DIR)/design,$(CHECKED_FLOW)/final.v $(CHECKED_FLOW)/final.odb) || exit 1; \
 	age=$$(( $$(stat -c %Y $(IDLE_DIR)/design/final.v) - $$(stat -c %Y $(IDLE_DIR)/design/final.odb) )); \
 	[ $$age -ge 0 ] && [ $$age -le 600 ] || { echo "FAIL  final.v and final.odb are from different runs"; exit 1; }; \
 	netlist=$$(sha256sum $(IDLE_DIR)/design/final.v | cut -d' ' -f1); \
@@ -190,14 +196,14 @@ CLONE_LIST := doc/clones.rst
 # worst placed path with its readers moved onto copy 0 and with the copies
 define clones
 rm -rf $(1); \
-$(call layout_copy,$(1),$(FLOW_DIR)/final.v $(FLOW_DIR)/7_place.odb) || exit 1; \
+$(call layout_copy,$(1),$(CHECKED_FLOW)/final.v $(CHECKED_FLOW)/$(CLONE_STAGE).odb) || exit 1; \
 $(call rtl_registers,$(1)/rtl.json,$(1)/rtl.log) || { tail -20 $(1)/rtl.log; echo "FAIL  no register list of the RTL"; exit 1; }; \
 tclsh $(LAYOUT_CHECK_SRC)/register_copies.tcl $(1)/rtl.json $(1)/final.v $(2) $(1)/groups.txt > $(1)/copies.rpt; \
 listed=$$?; cat $(1)/copies.rpt; \
-INPUT_DB=$(1)/7_place.odb SDC_FILE=constraints/func.sdc CLONE_GROUPS=$(1)/groups.txt \
+INPUT_DB=$(1)/$(CLONE_STAGE).odb SDC_FILE=constraints/func.sdc CLONE_GROUPS=$(1)/groups.txt \
   CLONE_PATHS=$(1)/merged.txt REPORT=$(1)/paths.rpt MERGE=1 \
   $(call route_script,$(LAYOUT_CHECK_SRC)/clone_paths.tcl,$(1)/merged.log) && \
-INPUT_DB=$(1)/7_place.odb SDC_FILE=constraints/func.sdc CLONE_GROUPS=$(1)/groups.txt \
+INPUT_DB=$(1)/$(CLONE_STAGE).odb SDC_FILE=constraints/func.sdc CLONE_GROUPS=$(1)/groups.txt \
   CLONE_PATHS=$(1)/merged.txt REPORT=$(1)/paths.rpt MERGE=0 \
   $(call route_script,$(LAYOUT_CHECK_SRC)/clone_paths.tcl,$(1)/apart.log); \
 paths=$$?; echo; $(call layout_report,$$paths,$(1)/paths.rpt,$(1)/apart.log); \
@@ -246,9 +252,9 @@ drc-draws: gds
 	$(MAKE) drc-windows
 
 drc-windows:
-	@die=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(FLOW_DIR)/final.def) && \
+	@die=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(CHECKED_FLOW)/final.def) && \
 	$(PYTHON_EXE) $(LAYOUT_CHECK_SRC)/drc_windows.py $$die $(DRC_FOLDERS) \
-	  --def $(FLOW_DIR)/final.def $(addprefix --lef ,$(MACRO_LEF))
+	  --def $(CHECKED_FLOW)/final.def $(addprefix --lef ,$(MACRO_LEF))
 
 # A draw whose folder holds no windows must fail the union.
 drc-windows-fault:
@@ -267,7 +273,7 @@ drc-windows-fault:
 # corner in a session of its own. A report for the run records; the sign-off
 # timing judges the paths. PORT_LAYOUT names another routed layout's .def and
 # .spef, without their suffix.
-PORT_LAYOUT ?= $(FLOW_DIR)/final
+PORT_LAYOUT ?= $(CHECKED_FLOW)/final
 PORT_OUT    ?= $(LAYOUT_CHECK_DIR)/port_paths
 
 .PHONY: port-paths
