@@ -64,7 +64,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=review",
-      "+test=rate"
+      "+test=rate",
+      "+test=trailer"
     ]
   },
   "spec": "doc/specification.rst",
