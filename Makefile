@@ -376,19 +376,23 @@ signoff: gds views
 	$(MAKE) checks || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-# The README's test command. The function checks run on the RTL, the flow
+# The README's test command. The function checks run on the RTL of both
+# releases, the ECO's on its patched copy. The release 1.1 flow
 # runs through scan stitching after global placement, and the netlist of that
 # stage is proved equal to the RTL. The committed abstract is checked against
 # the pin plan.
 ci:
 	$(MAKE) test
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	$(MAKE) eco-test ECO_TEST_VERILATOR=0
+	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_eco
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-fault
 	$(MAKE) check-outline-fault

@@ -695,29 +695,37 @@ tell the two kinds apart.
 
 The trailer is carried by a token. The parameter copy of a swap lands one
 edge after the swap, so ``frame_ctrl``, which has no root gate, takes the
-decision at that edge from the enable that the active table holds after it
-(``format_next``), and keeps a trailer-owed flag until the token issues.
-While a trailer may be owed the frame cannot finish, even an empty one whose
-scan ended before the swap.
+decision at that edge from the enable that the active register holds after
+it, and keeps a trailer-owed flag until the token issues. ``frame_ctrl``
+holds the active enable itself and a copy of the ``FORMAT`` shadow, so the
+decision is local. While a trailer may be owed the frame cannot finish, even
+an empty one whose scan ended before the swap. Whether a frame may owe one
+in the cycle after its swap is known a cycle ahead from the copy that the
+swap starts, so the swap reads registers of ``frame_ctrl`` alone.
 
 The token issues in the first cycle in which the seed reader reports the
-linked frame done, the flag is set, the output queue has a free credit and
-no earlier token is still on its way. A frame is done only when its last
-seed's rows have been scheduled, and a seed issues only in a partner-row
-cycle, so a token never issues with a seed. The frame finishes in the
-token's cycle and the next frame may swap in at the same edge, so no seed of
-the next frame issues before the token and at most one token waits.
+linked frame done, the flag is set and the token's credit register is set.
+That register is loaded from the output queue's count one edge ahead,
+without that cycle's pop, and is cleared at each issue. It is set when the
+queue has a free place and no earlier token is still on its way. A frame is
+done only when its last seed's rows have been scheduled, and a seed issues
+only in a partner-row cycle, so a token never issues with a seed. The frame
+finishes in the token's cycle and the next frame may swap in at the same
+edge, so no seed of the next frame issues before the token and at most one
+token waits.
 
-The token takes a place in the output queue's occupancy count on an input of
-its own. The in-flight counts of section 9.2 count seeds only, since no
-claim stage retires a token. In the link output a countdown carries the
-token to the link stage register at the 17th edge after its issue, the edge
-at which a seed issued in the same cycle would arrive, and one register set
-holds the frame number and the seed count taken at the issue. The seed
-reader counts the seeds issued for the linked frame and clears the count at
-each swap. A token issues only once the previous one has arrived, so
-trailers issue at least 17 cycles apart, and a frame with fewer than about
-five seeds takes 17 cycles with the trailer on.
+The token's place enters the queue's occupancy count one edge after its
+issue, on the count's own issue input, which the seed issue shares. No seed
+can issue in that cycle, since the next frame's first seed issues three
+cycles after the swap at the earliest. The in-flight counts of section 9.2
+count seeds only, since no claim stage retires a token. In the link output
+a countdown carries the token to the link stage register at the 17th edge
+after its issue, the edge at which a seed issued in the same cycle would
+arrive, and one register set holds the frame number and the seed count taken
+at the issue. The seed reader counts the seeds issued for the linked frame
+and clears the count one edge after each swap. A token issues only once the
+previous one has arrived, so trailers issue at least 17 cycles apart, and a
+frame with fewer than about five seeds takes 17 cycles with the trailer on.
 
 13.3 Timing
 -----------

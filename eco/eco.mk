@@ -13,7 +13,7 @@ ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH    := $(ECO_DIR)/synth/$(DESIGN_NAME).v
 ECO_START    := $(FLOW_DIR)/final
 
-.PHONY: eco-src eco-synth eco-test eco eco-gds eco-views eco-signoff
+.PHONY: eco-src eco-synth eco-test eco eco-gds eco-views eco-checks eco-signoff
 
 # ============================================================================
 # Patched sources
@@ -34,7 +34,10 @@ $(ECO_SRC)/patched: $(ECO_DIR)/src.inputs
 eco-src: $(ECO_SRC)/patched
 
 # The patched bench on the patched RTL, in the simulator and then in
-# Verilator, and the planted faults of the trailer
+# Verilator, and the planted faults of the trailer. CI leaves the Verilator
+# pass to the sign-off command's bench check.
+ECO_TEST_VERILATOR ?= 1
+
 eco-test: $(ECO_SRC)/patched
 	@status=0; \
 	export BENCH_THREADS=$(SIM_THREADS) BENCH_DESIGN=eco/design.json BENCH_CONFIG=signoff/$(ECO_NAME).toml \
@@ -45,7 +48,7 @@ eco-test: $(ECO_SRC)/patched
 	  BENCH_SIMULATOR='$(BENCH_SIMULATOR)' BENCH_SIMULATOR_LINES='$(BENCH_SIMULATOR_LINES)' \
 	    bash tests/run_bench.sh --faults || status=1; \
 	fi; \
-	bash tests/run_bench.sh || status=1; \
+	if [ "$(ECO_TEST_VERILATOR)" = 1 ]; then bash tests/run_bench.sh || status=1; fi; \
 	exit $$status
 
 # ============================================================================
@@ -143,4 +146,47 @@ eco-gds: $(ECO_FLOW_DIR)/final.gds
 eco-views: $(ECO_FLOW_DIR)/final.odb
 	$(MAKE) views VIEW_LAYOUT=$(ECO_FLOW_DIR)/final VIEWS_DIR=$(ECO_DIR)/views
 
+# The hand-off abstract and models of release 1.2 are the committed views
+eco-views-commit: $(ECO_FLOW_DIR)/final.odb
+	$(MAKE) views-commit VIEW_LAYOUT=$(ECO_FLOW_DIR)/final VIEWS_DIR=$(ECO_DIR)/views
+
 eco: eco-gds eco-views
+
+# ============================================================================
+# Sign-off of the ECO
+# ============================================================================
+
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(ECO_NAME)
+
+# The project's own checks, on the ECO's netlists and database, with the
+# patched RTL and bench
+ECO_CHECK_SETTINGS := CHECKED_FLOW=$(ECO_FLOW_DIR) CHECKED_DESIGN=eco/design.json CHECKED_SYNTH=$(ECO_SYNTH) \
+                      RTL_FILES="$(ECO_RTL)" CHECK_DIR=$(ECO_DIR)/checks LAYOUT_CHECK_DIR=$(ECO_DIR)/checks2 \
+                      REPORTS_DIR=$(ECO_REPORTS) CLONE_STAGE=3_place UTIL_STAGES="3_place final" \
+                      VIEW_LAYOUT=$(ECO_FLOW_DIR)/final VIEWS_DIR=$(ECO_DIR)/views
+
+eco-checks: $(ECO_FLOW_DIR)/final.odb
+	@status=0; \
+	$(MAKE) checks layout-checks check-views check-pin-plan $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) check-trailer-rtl check-trailer-eco ECO_NETLIST=$(ECO_SYNTH) CHECK_DIR=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) check-trailer-eco ECO_NETLIST=$(ECO_FLOW_DIR)/final.v CHECK_DIR=$(ECO_DIR)/checks_final || status=1; \
+	$(MAKE) check-eco-pins check-eco-pins-fault || status=1; \
+	exit $$status
+
+# The 1.2 abstract's pins against those of the release 1.1 abstract built
+# beside it, and against release 1.0's, which must differ
+.PHONY: check-eco-pins check-eco-pins-fault
+
+check-eco-pins: $(VIEWS_DIR)/$(DESIGN_NAME).lef
+	@test -f $(ECO_DIR)/views/$(DESIGN_NAME).lef || { echo "FAIL  no abstract of the ECO"; exit 1; }
+	@python3 tests/checks/lef_pins.py $(VIEWS_DIR)/$(DESIGN_NAME).lef $(ECO_DIR)/views/$(DESIGN_NAME).lef
+
+check-eco-pins-fault:
+	@! python3 tests/checks/lef_pins.py tests/cases/release_1_0.lef $(ECO_DIR)/views/$(DESIGN_NAME).lef
+	@echo "ok    the pin comparison fails against the release 1.0 abstract"
+
+eco-signoff: eco-gds eco-views
+	@status=0; \
+	signoff run signoff/$(ECO_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status

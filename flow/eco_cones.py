@@ -861,7 +861,7 @@ class Patch:
             if key not in old.sink:
                 continue
             old_net = old.sink[key][3]
-            for name in ("values", "confirm"):
+            for name in ("values", "confirm", "support"):
                 if state[name].get(old_net, 0) != self.new_state[name].get(entry[3], 0):
                     left.add(key)
         return left
@@ -1112,8 +1112,13 @@ def compare(old_netlist, new_netlist, width, seed):
     new = Design(new_netlist, width, seed)
     old_values = old.simulate()
     new_values = new.simulate()
+    numbers = {}
+    old_support = old.supports(numbers)
+    new_support = new.supports(numbers)
     differ = [key for key, entry in new.sink.items()
-              if key not in old.sink or old_values.get(old.sink[key][3], 0) != new_values.get(entry[3], 0)]
+              if key not in old.sink
+              or old_values.get(old.sink[key][3], 0) != new_values.get(entry[3], 0)
+              or old_support.get(old.sink[key][3], 0) != new_support.get(entry[3], 0)]
     missing = sorted(set(new.register_names) ^ set(old.register_names))
     return sorted(differ), missing, old, new
 
@@ -1208,12 +1213,24 @@ def main():
     # Changed sinks
     compared = Counter(entry[0] for key, entry in new.sink.items() if key in old.sink)
     print("sinks compared: " + ", ".join(f"{count} {kind}" for kind, count in sorted(compared.items())))
+    # A sink whose words agree but whose leaves differ is taken as changed.
+    # Such a sink is nearly constant, as an enable behind a wide decode is,
+    # and its difference shows only in states that random words miss.
     changed = []
+    hidden = 0
     for key, entry in sorted(new.sink.items()):
         if key not in old.sink:
             changed.append((key, "added"))
-        elif old_values.get(old.sink[key][3], 0) != new_values.get(entry[3], 0):
+            continue
+        old_net = old.sink[key][3]
+        if any(old_state[name].get(old_net, 0) != new_state[name].get(entry[3], 0)
+               for name in ("values", "confirm")):
             changed.append((key, "changed"))
+        elif old_state["support"].get(old_net, 0) != new_state["support"].get(entry[3], 0):
+            changed.append((key, "changed"))
+            hidden += 1
+    if hidden:
+        print(f"sinks: {hidden} agree in every word but read other leaves, and are taken as changed")
     by_kind = Counter(new.sink[key][0] + " " + state for key, state in changed)
     for kind, count in sorted(by_kind.items()):
         print(f"sinks: {count} {kind}")

@@ -102,6 +102,38 @@ foreach inst $new_cells {
 }
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every input port drives one buffer. A new cell that the patch hung on a
+# port's net moves behind that buffer.
+set moved_loads 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set buffered "NULL"
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $start_cells [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set buffered [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$buffered eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $buffered
+      incr moved_loads
+    }
+  }
+}
+puts "eco: $moved_loads loads of new cells moved from port nets behind the port buffers"
+
+# ============================================================================
 # Legalization
 # ============================================================================
 
@@ -112,6 +144,92 @@ set held [lock_start_cells $start_cells]
 detailed_placement
 release_cells $held
 check_placement
+
+# ============================================================================
+# Clock leaves
+# ============================================================================
+
+# A new flop takes the clock leaf of the nearest start flop that is clocked
+# from the same gate or port, now that its place is known.
+proc leaf_source {net} {
+  global leaf_source_cache
+  if {[info exists leaf_source_cache($net)]} {
+    return $leaf_source_cache($net)
+  }
+  set source ""
+  set current $net
+  for {set depth 0} {$depth < 16 && $current ne "NULL"} {incr depth} {
+    if {[llength [$current getBTerms]]} {
+      set source [[lindex [$current getBTerms] 0] getName]
+      break
+    }
+    set driver [$current getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set source [$inst getName]
+      break
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      break
+    }
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    set current $next
+  }
+  set leaf_source_cache($net) $source
+  return $source
+}
+
+set flops_by_source [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] || ![regexp {^SDF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} {
+    continue
+  }
+  dict lappend flops_by_source [leaf_source $clock] $inst
+}
+
+set releafed 0
+foreach inst $new_cells {
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set source [leaf_source $clock]
+  if {$source eq "" || ![dict exists $flops_by_source $source]} {
+    error "no start flop is clocked like [$inst getName] ([$clock getName])"
+  }
+  lassign [cell_centre $inst] x y
+  set best "NULL"
+  set best_distance Inf
+  foreach other [dict get $flops_by_source $source] {
+    lassign [cell_centre $other] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $other
+    }
+  }
+  set leaf [[$best findITerm CLK] getNet]
+  if {$leaf ne $clock} {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $leaf
+    incr releafed
+  }
+}
+puts "eco: $releafed new flops moved to the clock leaf of their nearest start flop of the same source"
 
 set moves {}
 dict for {name target} $targets {

@@ -9,9 +9,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $::env(REPORTS_DIR)
 set rules   $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# The same margins as the release 1.1 repair
+# The release 1.1 repair's margins, 5 ps, held at sign-off. The ECO's new
+# scan links read up to 1.5 ps less in sign-off than here, so hold is
+# repaired to 6.5 ps.
 set setup_margin 5
-set hold_margin  5
+set hold_margin  6.5
 
 # ============================================================================
 # Extracted parasitics, each corner read on its own
@@ -163,9 +165,9 @@ report_corners $reports/eco_repair_after.rpt
 
 set channel [open $reports/eco_repair.rpt w]
 if {$needs_design || $needs_setup || $needs_hold} {
-  puts $channel [format "eco: repaired to setup margin %d ps and hold margin %d ps" $setup_margin $hold_margin]
+  puts $channel [format "eco: repaired to setup margin %d ps and hold margin %.1f ps" $setup_margin $hold_margin]
 } else {
-  puts $channel [format "eco: nothing to repair, every slack above setup margin %d ps and hold margin %d ps" \
+  puts $channel [format "eco: nothing to repair, every slack above setup margin %d ps and hold margin %.1f ps" \
     $setup_margin $hold_margin]
 }
 puts $channel [format "eco: %d cells added, %d resized, %d removed, %d nets rerouted" \

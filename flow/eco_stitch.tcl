@@ -388,6 +388,27 @@ puts $channel [format "%-48s %5s  %-48s %10s" flop chain "after flop" distance]
 puts $channel [join $report \n]
 close $channel
 
+# The chain report in the form of the release stitch, which the scan checks
+# read
+set channel [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+puts $channel [format "%-6s %6s %8s  %s" chain length lockups "first and last flop"]
+set index 0
+foreach entry $after_chains {
+  set flops {}
+  set latches 0
+  foreach element [lindex $entry 0] {
+    if {[lindex $element 0] eq "flop"} {
+      lappend flops [lindex $element 1]
+    } else {
+      incr latches
+    }
+  }
+  puts $channel [format "%-6d %6d %8d  %s  %s" $index [llength $flops] $latches \
+    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  incr index
+}
+close $channel
+
 puts [format "stitch: %d new flops joined, chains of %d to %d flops" \
   [llength $new_flops] [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts]]
 

@@ -179,17 +179,3 @@ sources.VSS = [
   ["M9", 202.88, 106.0], ["M9", 197.48, 144.0], ["M9", 197.48, 150.0], ["M9", 197.48, 156.0],
   ["M9", 202.88, 144.0], ["M9", 202.88, 150.0], ["M9", 202.88, 156.0]
 ]
-
-# ============================================================================
-# Committed views
-# ============================================================================
-
-# The abstract and the timing models in views/ are the copies that make
-# views-commit takes of what make views builds.
-[[rebuilt]]
-committed = "views/chirchiq_ltl.lef"
-built     = "build/views/chirchiq_ltl.lef"
-
-[[rebuilt]]
-committed = "views/chirchiq_ltl_*.lib"
-built     = "build/views/chirchiq_ltl_*.lib"

@@ -178,6 +178,20 @@ sources.VSS = [
 ]
 
 # ============================================================================
+# Committed views
+# ============================================================================
+
+# The abstract and the timing models in views/ are those of release 1.2,
+# the copies that make eco-views-commit takes of the ECO database's views.
+[[rebuilt]]
+committed = "views/chirchiq_ltl.lef"
+built     = "build/eco/views/chirchiq_ltl.lef"
+
+[[rebuilt]]
+committed = "views/chirchiq_ltl_*.lib"
+built     = "build/eco/views/chirchiq_ltl_*.lib"
+
+# ============================================================================
 # Frozen layout
 # ============================================================================
 
@@ -187,7 +201,35 @@ sources.VSS = [
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
+# The removed cells are those that the ECO's cone stage lists as left
+# without a load once the patched cones drive their registers: the old
+# terms of the finish and swap condition, the occupancy count, the link
+# stage data, the REPLACED event and read bit 0, with their buffers.
+except = [
+  "_3061_", "_3065_", "hold13882", "hold13899", "hold13924", "hold13934", "hold13937",
+  "rebuffer5443", "rebuffer78", "rebuffer79", "u_cfg_regs._08943_", "u_cfg_regs._09506_",
+  "u_cfg_regs._09521_", "u_cfg_regs._09522_", "u_cfg_regs._09524_", "u_cfg_regs._09525_",
+  "u_cfg_regs._09527_", "u_cfg_regs._09528_", "u_cfg_regs._09531_", "u_cfg_regs._09535_",
+  "u_cfg_regs._09538_", "u_cfg_regs._09539_", "u_cfg_regs._09540_", "u_cfg_regs._09545_",
+  "u_cfg_regs._09546_", "u_cfg_regs._11330_", "u_cfg_regs._11331_", "u_claim_table._4111_",
+  "u_frame_ctrl._174_", "u_frame_ctrl._305_", "u_frame_ctrl._306_", "u_link_output._3162_",
+  "u_link_output._3164_", "u_link_output._3166_", "u_link_output._3168_", "u_link_output._3170_",
+  "u_link_output._3172_", "u_link_output._3174_", "u_link_output._3176_", "u_link_output._3178_",
+  "u_link_output._3180_", "u_link_output._3182_", "u_link_output._3184_", "u_link_output._3186_",
+  "u_link_output._3188_", "u_link_output._3190_", "u_link_output._3192_", "u_link_output._3194_",
+  "u_link_output._3196_", "u_link_output._3198_", "u_link_output._3200_", "u_link_output._3202_",
+  "u_link_output._3204_", "u_link_output._3206_", "u_link_output._3208_", "u_link_output._3210_",
+  "u_link_output._3212_", "u_link_output._3214_", "u_link_output._3216_", "u_link_output._3218_",
+  "u_link_output._3220_", "u_link_output._3222_", "u_link_output._3224_", "u_link_output._3226_",
+  "u_link_output._3228_", "u_link_output._3230_", "u_link_output._3232_", "u_link_output._3234_",
+  "u_link_output._3236_", "u_link_output._3238_", "u_link_output._3240_", "u_link_output._3242_",
+  "u_link_output._3244_", "u_link_output._3246_", "u_link_output._3248_", "u_link_output._3250_",
+  "u_link_output._3252_", "u_link_output._3254_", "u_link_output._3256_", "u_link_output._4263_",
+  "u_link_output._4264_", "u_link_output._4265_", "u_link_output._4266_", "u_link_output._4267_",
+  "u_link_output._4268_", "u_link_output._4269_", "u_link_output._4270_", "u_link_output._4271_",
+  "u_link_output._4272_", "u_link_output._4273_", "u_link_output._4274_", "u_link_output._4275_",
+  "u_link_output._4276_", "u_link_output._4277_", "u_link_output._4282_"
+]
 reason = "logic of the start that the patched cones replace, left without a load and removed"
 
 # ============================================================================
