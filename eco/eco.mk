@@ -167,7 +167,7 @@ ECO_CHECK_SETTINGS := CHECKED_FLOW=$(ECO_FLOW_DIR) CHECKED_DESIGN=eco/design.jso
 
 eco-checks: $(ECO_FLOW_DIR)/final.odb
 	@status=0; \
-	$(MAKE) checks layout-checks check-views check-pin-plan $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) -k checks layout-checks check-views check-pin-plan $(ECO_CHECK_SETTINGS) || status=1; \
 	$(MAKE) check-trailer-rtl check-trailer-eco ECO_NETLIST=$(ECO_SYNTH) CHECK_DIR=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) check-trailer-eco ECO_NETLIST=$(ECO_FLOW_DIR)/final.v CHECK_DIR=$(ECO_DIR)/checks_final || status=1; \
 	$(MAKE) check-eco-pins check-eco-pins-fault || status=1; \
@@ -190,3 +190,20 @@ eco-signoff: eco-gds eco-views
 	signoff run signoff/$(ECO_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
+
+# Further draws of the sign-off DRC on the 1.2 GDS, each with its own seed
+# and folder, and the windows that they and the whole run cover together
+ECO_DRC_FOLDERS := $(ECO_SIGNOFF_DIR) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff_eco_drc_s$(seed))
+
+.PHONY: eco-drc-draws eco-drc-windows
+
+eco-drc-draws: $(ECO_FLOW_DIR)/final.gds
+	@for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$(ECO_NAME).toml --only drc --seed $$seed -j $(THREADS) \
+	    --out $(BUILD)/signoff_eco_drc_s$$seed > $(ECO_LOG_DIR)/drc_s$$seed.log 2>&1; \
+	  tail -1 $(ECO_LOG_DIR)/drc_s$$seed.log; \
+	done
+	$(MAKE) eco-drc-windows
+
+eco-drc-windows:
+	$(MAKE) drc-windows CHECKED_FLOW=$(ECO_FLOW_DIR) DRC_FOLDERS="$(ECO_DRC_FOLDERS)"

@@ -149,8 +149,11 @@ check_placement
 # Clock leaves
 # ============================================================================
 
-# A new flop takes the clock leaf of the nearest start flop that is clocked
-# from the same gate or port, now that its place is known.
+# A new flop takes the clock leaf of its gate or port whose flops lie
+# nearest to it, now that its place is known. Each leaf takes a few new
+# flops at most, so that no leaf net grows long.
+set leaf_limit 3
+
 proc leaf_source {net} {
   global leaf_source_cache
   if {[info exists leaf_source_cache($net)]} {
@@ -189,7 +192,8 @@ proc leaf_source {net} {
   return $source
 }
 
-set flops_by_source [dict create]
+# Each leaf net of start flops with the mean place of its flops
+set leaf_sums [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]] || ![regexp {^SDF} [[$inst getMaster] getName]]} {
     continue
@@ -198,38 +202,56 @@ foreach inst [$block getInsts] {
   if {$clock eq "NULL"} {
     continue
   }
-  dict lappend flops_by_source [leaf_source $clock] $inst
+  lassign [cell_centre $inst] x y
+  if {[dict exists $leaf_sums $clock]} {
+    lassign [dict get $leaf_sums $clock] sum_x sum_y count
+  } else {
+    lassign {0 0 0} sum_x sum_y count
+  }
+  dict set leaf_sums $clock [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+}
+set leaves_by_source [dict create]
+dict for {clock sums} $leaf_sums {
+  lassign $sums sum_x sum_y count
+  dict lappend leaves_by_source [leaf_source $clock] [list $clock [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 set releafed 0
+set taken [dict create]
 foreach inst $new_cells {
   if {![regexp {^SDF} [[$inst getMaster] getName]]} {
     continue
   }
   set clock [[$inst findITerm CLK] getNet]
   set source [leaf_source $clock]
-  if {$source eq "" || ![dict exists $flops_by_source $source]} {
+  if {$source eq "" || ![dict exists $leaves_by_source $source]} {
     error "no start flop is clocked like [$inst getName] ([$clock getName])"
   }
   lassign [cell_centre $inst] x y
+  set choices {}
+  foreach leaf [dict get $leaves_by_source $source] {
+    lassign $leaf net leaf_x leaf_y
+    lappend choices [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net]
+  }
   set best "NULL"
-  set best_distance Inf
-  foreach other [dict get $flops_by_source $source] {
-    lassign [cell_centre $other] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $other
+  foreach choice [lsort -real -index 0 $choices] {
+    set net [lindex $choice 1]
+    if {![dict exists $taken $net] || [dict get $taken $net] < $leaf_limit} {
+      set best $net
+      break
     }
   }
-  set leaf [[$best findITerm CLK] getNet]
-  if {$leaf ne $clock} {
+  if {$best eq "NULL"} {
+    error "every clock leaf of $source already takes $leaf_limit new flops"
+  }
+  dict incr taken $best
+  if {$best ne $clock} {
     [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect $leaf
+    [$inst findITerm CLK] connect $best
     incr releafed
   }
 }
-puts "eco: $releafed new flops moved to the clock leaf of their nearest start flop of the same source"
+puts "eco: $releafed new flops moved to the nearest clock leaf of their gate or port, at most $leaf_limit a leaf"
 
 set moves {}
 dict for {name target} $targets {

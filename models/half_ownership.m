@@ -6,6 +6,8 @@ const
   SEGMENTS     : 2;
   FRAME_COUNT  : 4;
   LANE_DEPTH   : 2 * SEGMENTS;
+  PIPE_DEPTH   : LANE_DEPTH + 1;
+  QUEUE_DEPTH  : 2;
 
 type
   half_t      : 0..1;
@@ -13,7 +15,10 @@ type
   frame_t     : 0..FRAME_COUNT-1;
   segment_t   : 0..SEGMENTS;
   depth_t     : 0..LANE_DEPTH;
-  lane_t      : 0..LANE_DEPTH-1;
+  pipe_t      : 0..PIPE_DEPTH;
+  lane_t      : 0..PIPE_DEPTH-1;
+  place_t     : 0..QUEUE_DEPTH;
+  credit_t    : 0..QUEUE_DEPTH+1;
 
   owner_t     : enum { NOBODY, BINNER, READER };
 
@@ -67,6 +72,9 @@ type
     clear_pending     : boolean;
     clear_frame       : frame_t;
     clear_outstanding : boolean;
+    reader_done       : boolean;
+    trailer_owed      : boolean;
+    frame_seeds       : segment_t;
   end;
 
   reader_state_t : enum { WAITING, PARTNER, NEIGHBOR };
@@ -79,15 +87,35 @@ type
     next      : segment_t;
   end;
 
-  seed_t      : record
+  flight_kind_t : enum { SEED, TRAILER };
+
+  flight_t    : record
+    kind      : flight_kind_t;
     frame     : frame_t;
     parity    : parity_t;
   end;
 
   claim_t     : record
     epoch     : array [parity_t] of frame_t;
-    lane      : array [lane_t] of seed_t;
-    used      : depth_t;
+    lane      : array [lane_t] of flight_t;
+    used      : pipe_t;
+  end;
+
+  link_t      : record
+    occupancy     : credit_t;
+    queued        : place_t;
+    trailer_frame : frame_t;
+  end;
+
+  -- the linked frame as the specification defines it
+  expect_t    : record
+    valid          : boolean;
+    committed      : boolean;
+    frame          : frame_t;
+    seeds          : segment_t;
+    issued         : segment_t;
+    trailer        : boolean;
+    trailer_issued : boolean;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -106,6 +134,10 @@ var
   ctrl        : ctrl_t;
   reader      : reader_t;
   claim       : claim_t;
+  link        : link_t;
+
+  -- active trailer enable of FORMAT
+  format_on   : boolean;
 
   -- bin store halves, as the checks see them
   counts      : array [half_t] of segment_t;
@@ -116,6 +148,7 @@ var
   -- stimulus and checks
   input_frame : frame_t;
   last_linked : frame_t;
+  expect      : expect_t;
   resets_left : 0..1;
 
 -- ----------------------------------------------------------------------------
@@ -164,6 +197,35 @@ begin
   return (frame + 1) % FRAME_COUNT;
 end;
 
+function token_in_flight(): boolean;
+begin
+  for i: lane_t do
+    if i < claim.used then
+      if claim.lane[i].kind = TRAILER then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function seed_behind_token(): boolean;
+var
+  token : boolean;
+begin
+  token := false;
+  for i: lane_t do
+    if i < claim.used then
+      if claim.lane[i].kind = TRAILER then
+        token := true;
+      elsif token then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 procedure core_reset();
 begin
   take(binner_to_ctrl);
@@ -193,6 +255,9 @@ begin
   ctrl.clear_pending     := false;
   undefine ctrl.clear_frame;
   ctrl.clear_outstanding := false;
+  ctrl.reader_done       := false;
+  ctrl.trailer_owed      := false;
+  ctrl.frame_seeds       := 0;
 
   reader.state := WAITING;
   undefine reader.half;
@@ -209,6 +274,13 @@ begin
   endfor;
   claim.used := 0;
 
+  -- tokens and records in flight or queued are discarded
+  link.occupancy := 0;
+  link.queued    := 0;
+  undefine link.trailer_frame;
+
+  format_on := false;
+
   -- the bin store itself is not reset, only its counts
   for h: half_t do
     counts[h] := 0;
@@ -222,6 +294,13 @@ begin
 
   input_frame := 0;
   undefine last_linked;
+  expect.valid := false;
+  undefine expect.committed;
+  undefine expect.frame;
+  undefine expect.seeds;
+  undefine expect.issued;
+  undefine expect.trailer;
+  undefine expect.trailer_issued;
 end;
 
 startstate "core reset released"
@@ -346,32 +425,67 @@ end;
 -- Frame control
 -- ============================================================================
 
-rule "swap"
-  ctrl.closed & ctrl.link_state = IDLE
-==>
-var
-  loaded : half_t;
-begin
-  loaded := ctrl.load_half;
-  owner[loaded]     := READER;
-  owner[1 - loaded] := BINNER;
-  ctrl.load_half    := 1 - loaded;
-  ctrl.linked_frame := ctrl.closed_frame;
-  ctrl.closed       := false;
-  undefine ctrl.closed_frame;
-  send(ctrl_to_binner, LOAD, 1 - loaded, ctrl.next_frame);
+-- Only a swap or a copy at once reads the pending bit, so a commit is
+-- modelled in the step that takes it. A commit with the swap toggles the
+-- enable.
+ruleset commit: boolean do
+  rule "swap"
+    ctrl.closed & ctrl.link_state = IDLE
+  ==>
+  var
+    loaded : half_t;
+  begin
+    loaded := ctrl.load_half;
 
-  -- Every swap arms a clear, and a pending clear of an empty frame is
-  -- replaced. An empty frame is linked at once without waiting for it.
-  ctrl.clear_pending := true;
-  ctrl.clear_frame   := ctrl.linked_frame;
-  if counts[loaded] = 0 then
-    ctrl.link_state := LINKING;
-    send(ctrl_to_reader, LINK, loaded, ctrl.linked_frame);
-  else
-    ctrl.link_state := WAIT_COUNT;
-  endif;
-end;
+    if expect.valid then
+      error "frame swapped in before the linked frame finished";
+    endif;
+
+    -- A commit pending at the swap counts for the frame that swaps in. The
+    -- commit is kept for the cover points of empty frames alone.
+    expect.valid          := true;
+    expect.frame          := ctrl.closed_frame;
+    expect.seeds          := counts[loaded];
+    expect.issued         := 0;
+    expect.trailer        := commit ? !format_on : format_on;
+    expect.trailer_issued := false;
+    if counts[loaded] = 0 then
+      expect.committed := commit;
+    else
+      undefine expect.committed;
+    endif;
+
+    owner[loaded]     := READER;
+    owner[1 - loaded] := BINNER;
+    ctrl.load_half    := 1 - loaded;
+    ctrl.linked_frame := ctrl.closed_frame;
+    ctrl.closed       := false;
+    undefine ctrl.closed_frame;
+    send(ctrl_to_binner, LOAD, 1 - loaded, ctrl.next_frame);
+
+    -- Every swap arms a clear, and a pending clear of an empty frame is
+    -- replaced. An empty frame is linked at once without waiting for it.
+    ctrl.clear_pending := true;
+    ctrl.clear_frame   := ctrl.linked_frame;
+
+    -- The copy and the trailer decision fall at the edge after the swap. No
+    -- other step reads or writes the enable or the flag in that cycle, so
+    -- both are taken here, the decision from the value the copy leaves.
+    if commit then
+      format_on := !format_on;
+    endif;
+    ctrl.trailer_owed  := format_on;
+    ctrl.reader_done   := false;
+    ctrl.frame_seeds   := 0;
+
+    if counts[loaded] = 0 then
+      ctrl.link_state := LINKING;
+      send(ctrl_to_reader, LINK, loaded, ctrl.linked_frame);
+    else
+      ctrl.link_state := WAIT_COUNT;
+    endif;
+  end;
+endruleset;
 
 rule "clear valid flops"
   ctrl.clear_pending & !ctrl.clear_outstanding &
@@ -444,12 +558,73 @@ begin
     if ctrl.link_state != LINKING then
       error "DONE while no frame is linked";
     endif;
-    ctrl.link_state := IDLE;
-    undefine ctrl.linked_frame;
+    if ctrl.reader_done then
+      error "second DONE for a frame";
+    endif;
+    ctrl.reader_done := true;
   else
     error "frame_ctrl received an unexpected message from the seed reader";
   endswitch;
   take(reader_to_ctrl);
+end;
+
+-- The token takes a queue place of its own and is not counted in the
+-- seeds-in-flight counts, which only a claim stage releases
+rule "trailer token issue"
+  ctrl.trailer_owed & ctrl.reader_done &
+  link.occupancy < QUEUE_DEPTH & !token_in_flight()
+==>
+begin
+  if !expect.valid then
+    error "trailer token while no frame is linked";
+  endif;
+  if !expect.trailer then
+    error "trailer token for a frame without the enable";
+  endif;
+  if expect.trailer_issued then
+    error "second trailer token for a frame";
+  endif;
+  if expect.issued != expect.seeds then
+    error "trailer token before the frame's last seed";
+  endif;
+  if ctrl.frame_seeds != expect.seeds then
+    error "trailer count differs from the frame's seeds";
+  endif;
+  if claim.used = PIPE_DEPTH then
+    error "more seeds and tokens in flight than the lanes hold";
+  endif;
+  claim.lane[claim.used].kind  := TRAILER;
+  claim.lane[claim.used].frame := expect.frame;
+  undefine claim.lane[claim.used].parity;
+  claim.used := claim.used + 1;
+  link.occupancy     := link.occupancy + 1;
+  link.trailer_frame := ctrl.linked_frame;
+  expect.trailer_issued := true;
+  ctrl.trailer_owed     := false;
+end;
+
+rule "frame finished"
+  ctrl.link_state = LINKING & ctrl.reader_done & !ctrl.trailer_owed
+==>
+begin
+  if expect.issued != expect.seeds then
+    error "frame finished before its last seed issued";
+  endif;
+  if expect.trailer & !expect.trailer_issued then
+    error "frame finished before its trailer issued";
+  endif;
+  expect.valid := false;
+  undefine expect.committed;
+  undefine expect.frame;
+  undefine expect.seeds;
+  undefine expect.issued;
+  undefine expect.trailer;
+  undefine expect.trailer_issued;
+
+  ctrl.link_state  := IDLE;
+  ctrl.reader_done := false;
+  ctrl.frame_seeds := 0;
+  undefine ctrl.linked_frame;
 end;
 
 -- ============================================================================
@@ -501,19 +676,32 @@ begin
 end;
 
 rule "partner row read"
-  reader.state = PARTNER
+  reader.state = PARTNER & link.occupancy < QUEUE_DEPTH
 ==>
 begin
   if owner[reader.half] != READER then
     error "partner row read from a half the seed reader does not own";
   endif;
-  if claim.used = LANE_DEPTH then
-    error "more seeds in flight than the lanes hold";
+  if !expect.valid | expect.frame != reader.frame then
+    error "seed issued for a frame that is not linked";
   endif;
+  if expect.trailer_issued then
+    error "seed issued after its frame's trailer";
+  endif;
+  if expect.issued = expect.seeds then
+    error "more seeds issued than the frame holds";
+  endif;
+  if claim.used = PIPE_DEPTH then
+    error "more seeds and tokens in flight than the lanes hold";
+  endif;
+  claim.lane[claim.used].kind   := SEED;
   claim.lane[claim.used].frame  := reader.frame;
   claim.lane[claim.used].parity := parity(reader.frame);
   claim.used := claim.used + 1;
   ctrl.in_flight[parity(reader.frame)] := ctrl.in_flight[parity(reader.frame)] + 1;
+  link.occupancy   := link.occupancy + 1;
+  ctrl.frame_seeds := ctrl.frame_seeds + 1;
+  expect.issued    := expect.issued + 1;
   reader.state := NEIGHBOR;
 end;
 
@@ -541,27 +729,45 @@ end;
 -- Claim table
 -- ============================================================================
 
--- every seed leaves the count at its claim stage, whether it writes or not
-rule "claim stage"
+-- Every seed leaves the count at its claim stage, whether it writes or not.
+-- Seeds and tokens take the same number of edges from issue to the link
+-- stage, so they reach it in issue order, and no record is held back on
+-- its way there, full queue or not.
+rule "claim and link stage"
   claim.used > 0
 ==>
 var
-  seed : seed_t;
+  head : flight_t;
 begin
-  seed := claim.lane[0];
-  if isundefined(claim.epoch[seed.parity]) then
-    error "claim of a frame whose valid flops were never cleared";
-  elsif claim.epoch[seed.parity] != seed.frame then
-    error "claim read valid flops that belong to another frame";
+  head := claim.lane[0];
+  if head.kind = SEED then
+    if isundefined(claim.epoch[head.parity]) then
+      error "claim of a frame whose valid flops were never cleared";
+    elsif claim.epoch[head.parity] != head.frame then
+      error "claim read valid flops that belong to another frame";
+    endif;
+    ctrl.in_flight[head.parity] := ctrl.in_flight[head.parity] - 1;
+  else
+    if isundefined(link.trailer_frame) then
+      error "trailer without a frame number";
+    elsif link.trailer_frame != head.frame then
+      error "trailer carries the number of another frame";
+    endif;
+    undefine link.trailer_frame;
   endif;
+
+  if link.queued = QUEUE_DEPTH then
+    error "output queue overflow";
+  endif;
+  link.queued := link.queued + 1;
+
   for i: lane_t do
-    if i < LANE_DEPTH - 1 then
+    if i < PIPE_DEPTH - 1 then
       claim.lane[i] := claim.lane[i + 1];
     endif;
   endfor;
-  undefine claim.lane[LANE_DEPTH - 1];
+  undefine claim.lane[PIPE_DEPTH - 1];
   claim.used := claim.used - 1;
-  ctrl.in_flight[seed.parity] := ctrl.in_flight[seed.parity] - 1;
 end;
 
 rule "claim table receive"
@@ -572,7 +778,8 @@ begin
   case CLEAR_VALID:
     for i: lane_t do
       if i < claim.used then
-        if claim.lane[i].parity = parity(ctrl_to_claim.frame) then
+        if claim.lane[i].kind = SEED &
+           claim.lane[i].parity = parity(ctrl_to_claim.frame) then
           error "valid flops cleared under a seed in flight";
         endif;
       endif;
@@ -583,6 +790,34 @@ begin
     error "claim table received an unexpected message";
   endswitch;
   take(ctrl_to_claim);
+end;
+
+-- ============================================================================
+-- Link side
+-- ============================================================================
+
+-- link_ready may stay at 0 for any time
+rule "link side takes a record"
+  link.queued > 0
+==>
+begin
+  if link.occupancy = 0 then
+    error "credit returned that was never taken";
+  endif;
+  link.queued    := link.queued - 1;
+  link.occupancy := link.occupancy - 1;
+end;
+
+-- ============================================================================
+-- Control port
+-- ============================================================================
+
+-- with no frame linked and no seed in flight the copy is made at once
+rule "FORMAT commit copied at once"
+  ctrl.link_state = IDLE & ctrl.in_flight[0] = 0 & ctrl.in_flight[1] = 0
+==>
+begin
+  format_on := !format_on;
 end;
 
 -- ============================================================================
@@ -637,3 +872,27 @@ cover "seeds in flight after a core reset"
 
 cover "empty frame's clear replaced at the next swap"
   ctrl.clear_pending & ctrl.link_state = IDLE & ctrl.closed;
+
+cover "trailer token waits for a credit"
+  ctrl.trailer_owed & ctrl.reader_done & link.occupancy = QUEUE_DEPTH;
+
+cover "trailer token waits for the token ahead"
+  ctrl.trailer_owed & ctrl.reader_done & token_in_flight();
+
+cover "empty frame's trailer token waits for a credit"
+  ctrl.trailer_owed & expect.seeds = 0 & link.occupancy = QUEUE_DEPTH;
+
+cover "output queue full"
+  link.queued = QUEUE_DEPTH;
+
+cover "seed of the next frame behind a trailer token"
+  seed_behind_token();
+
+cover "commit at an empty frame's swap turns the trailer on"
+  expect.valid & expect.seeds = 0 & expect.committed & expect.trailer;
+
+cover "commit at an empty frame's swap turns the trailer off"
+  expect.valid & expect.seeds = 0 & expect.committed & !expect.trailer;
+
+cover "trailer tokens discarded by a core reset"
+  resets_left > 0 & token_in_flight() & link.queued > 0;

@@ -3,6 +3,11 @@
 # ============================================================================
 
 CHECK_DIR  := $(BUILD)/checks
+
+# The layout and synthesis that the checks read, release 1.1's unless the
+# ECO names its own
+CHECKED_FLOW  ?= $(FLOW_DIR)
+CHECKED_SYNTH ?= $(SYNTH_NETLIST)
 CHECK_SRC  := tests/checks
 CHECK_SEED ?= 1
 NETLIST    ?= rtl
@@ -26,10 +31,10 @@ check-faults: check-latency-fault check-reset-x-fault check-scan-fault check-sca
 CHECK_MACRO_MODELS := models/fakeram_256x128.sv models/fakeregfile_128x64.sv
 CHECK_RTL_MODELS   := $(CHECK_MACRO_MODELS) models/ICGx1_ASAP7_75t_L.sv
 
-CHECK_NETLIST_synth = $(SYNTH_NETLIST)
-CHECK_NETLIST_final = $(firstword $(wildcard $(FLOW_DIR)/final.v $(FLOW_DIR)/9_route.v))
-CHECK_NETLIST_scan  = $(if $(SCAN_STAGE),$(FLOW_DIR)/$(SCAN_STAGE).v,$(firstword \
-                        $(wildcard $(FLOW_DIR)/final.v $(FLOW_DIR)/9_route.v $(FLOW_DIR)/6_stitch.v)))
+CHECK_NETLIST_synth = $(CHECKED_SYNTH)
+CHECK_NETLIST_final = $(firstword $(wildcard $(CHECKED_FLOW)/final.v $(CHECKED_FLOW)/9_route.v))
+CHECK_NETLIST_scan  = $(if $(SCAN_STAGE),$(CHECKED_FLOW)/$(SCAN_STAGE).v,$(firstword \
+                        $(wildcard $(CHECKED_FLOW)/final.v $(CHECKED_FLOW)/9_route.v $(CHECKED_FLOW)/6_stitch.v)))
 
 # The kit models its cells at regular Vt only. The netlists use the LVT and
 # SLVT twins, which have the same functions, so each model is copied under
@@ -142,6 +147,70 @@ check-latency-fault: $(CHECK_CELLS)
 	! ( $(call check_run,$$folder,latency_check,+stalls,$(LATENCY_REPORT)) ) && \
 	grep -q '^LATENCY ERROR.*expected seed' $$folder/run.log && \
 	echo "ok    the latency check fails with stalls on a queue that loses the record that fills it"
+
+# ============================================================================
+# Trailer latency
+# ============================================================================
+
+# The release 1.2 RTL in the order of design.json, and a netlist of it, both
+# from variables, so that the same check runs on any copy or netlist
+ECO_SRC           ?= $(BUILD)/eco/src
+TRAILER_RTL_FILES ?= $(addprefix $(ECO_SRC)/,$(call design_list,files))
+ECO_NETLIST       ?=
+CHECK_NETLIST_eco  = $(ECO_NETLIST)
+
+TRAILER_SOURCES := $(CHECK_SRC)/check_frames.sv $(CHECK_SRC)/sram_probe.sv $(CHECK_SRC)/trailer_check.sv
+TRAILER_ARGS    ?=
+TRAILER_REPORT  := ^(trailer|latency|queue|TRAILER|FATAL)
+TRAILER_TARGETS := check-trailer-rtl check-trailer-eco
+
+.PHONY: $(TRAILER_TARGETS) check-trailer-fault
+
+# $(call trailer_tap,DESIGN,FOLDER): the link stage, loading parity and root
+# gate taps, found by name
+trailer_tap = tclsh $(CHECK_SRC)/trailer_tap.tcl $(if $(filter rtl,$(1)),rtl,$(2)/netlist.v) $(2)/trailer_tap.sv && \
+  echo $(2)/trailer_tap.sv >> $(2)/files.f
+
+# $(call trailer_design,DESIGN): a missing RTL file or netlist fails the run
+trailer_design = $(if $(filter rtl,$(1)), \
+  missing=$$(for file in $(RTL_FILES); do [ -f $$file ] || echo $$file; done); \
+  [ -z "$$missing" ] || { echo "check: missing RTL files:" $$missing; exit 1; }, \
+  [ -n "$(ECO_NETLIST)" ] || { echo "check: ECO_NETLIST names no netlist"; exit 1; })
+
+check-trailer-rtl check-trailer-fault: RTL_FILES := $(TRAILER_RTL_FILES)
+
+# Each design runs with link_ready at 1, and again with random stalls that
+# fill the queue and hold trailers for a credit
+$(TRAILER_TARGETS): check-trailer-%: $(CHECK_CELLS)
+	@folder=$(CHECK_DIR)/trailer_$*; \
+	$(call trailer_design,$*) && \
+	$(call check_prepare,$*,$$folder) && \
+	printf '%s\n' $(TRAILER_SOURCES) >> $$folder/files.f && \
+	$(call trailer_tap,$*,$$folder) && \
+	$(call check_run,$$folder,trailer_check,$(TRAILER_ARGS),$(TRAILER_REPORT))
+	@folder=$(CHECK_DIR)/trailer_$*_stalls; \
+	$(call trailer_design,$*) && \
+	$(call check_prepare,$*,$$folder) && \
+	printf '%s\n' $(TRAILER_SOURCES) >> $$folder/files.f && \
+	$(call trailer_tap,$*,$$folder) && \
+	$(call check_run,$$folder,trailer_check,+stalls $(TRAILER_ARGS),$(TRAILER_REPORT))
+
+# A copy of the release 1.2 RTL whose token takes one edge more to the link
+# stage. Every trailer is then a cycle late, and the check must say so.
+check-trailer-fault:
+	@folder=$(CHECK_DIR)/trailer_late; \
+	$(call trailer_design,rtl) && \
+	$(call check_prepare,rtl,$$folder) && \
+	mkdir -p $$folder/rtl && cp $(RTL_FILES) $$folder/rtl/ && \
+	sed -i "s/TOKEN_EDGES = 5'd17;/TOKEN_EDGES = 5'd18;/" $$folder/rtl/link_output.sv && \
+	grep -q "TOKEN_EDGES = 5'd18;" $$folder/rtl/link_output.sv && \
+	printf '%s\n' $(CHECK_RTL_MODELS) $(addprefix $$folder/rtl/,$(notdir $(RTL_FILES))) $(TRAILER_SOURCES) \
+	  > $$folder/files.f && \
+	$(call trailer_tap,rtl,$$folder) && \
+	! ( $(call check_run,$$folder,trailer_check,,$(TRAILER_REPORT)) ) && \
+	grep -q '^TRAILER ERROR.*trailer of frame .* reached the link stage 20 edges after .*, expected 19' \
+	  $$folder/run.log && \
+	echo "ok    the trailer check fails on a token one edge late"
 
 # ============================================================================
 # Four-state reset
@@ -271,8 +340,8 @@ endef
 # stage, which writes both within a few minutes.
 define scan_timing_copy
 rm -rf $(1); \
-$(call layout_copy,$(1),$(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(2)) || exit 1; \
-age=$$(( $$(stat -c %Y $(FLOW_DIR)/final.spef) - $$(stat -c %Y $(FLOW_DIR)/final.v) )); \
+$(call layout_copy,$(1),$(CHECKED_FLOW)/final.v $(CHECKED_FLOW)/final.spef $(2)) || exit 1; \
+age=$$(( $$(stat -c %Y $(CHECKED_FLOW)/final.spef) - $$(stat -c %Y $(CHECKED_FLOW)/final.v) )); \
 [ $${age#-} -le 600 ] || { echo "FAIL  final.v and final.spef are from different runs"; exit 1; }
 endef
 

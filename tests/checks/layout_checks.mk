@@ -239,7 +239,7 @@ check-clones-fault:
 # draws, each with its own seed and folder, widen what has been checked; the
 # whole run's own draw counts too.
 DRC_SEEDS   ?= 2 3 4 5 6 7 8 9
-DRC_FOLDERS := $(SIGNOFF_DIR) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff_drc_s$(seed))
+DRC_FOLDERS ?= $(SIGNOFF_DIR) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff_drc_s$(seed))
 
 .PHONY: drc-draws drc-windows drc-windows-fault
 
