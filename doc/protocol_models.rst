@@ -70,16 +70,81 @@ valid flops owned by one frame                    a clear while a seed of that p
                                                   flops were last cleared for another frame
 frames linked in order                            ``LINK`` is not for frame 0 after a reset, or
                                                   not for the frame after the last one linked
+no queue overflow                                 a record or trailer enters the link stage with
+                                                  every queue place taken, or a transfer returns
+                                                  a credit that was never taken
+one trailer per frame with the enable             a token for a frame that owes none, a second
+                                                  token, a frame finished without its token, or a
+                                                  token count that differs from the frame's seeds
+trailer after the frame's last seed               a token before the frame's last seed, or a seed
+                                                  issued after its frame's token or for a frame
+                                                  that is not linked
+next frame only after the token                   a swap while the linked frame is not finished
+trailer carries its own frame                     a trailer reaches the link stage with the
+                                                  number of another frame
 no deadlock                                       a state with no successor
 ================================================  ==============================================
 
-The model leaves out bins, slots and candidate data, the seed-bin reads, the
-output queue and issue credits, and the control port. Frame numbers are kept
-modulo 4. The valid-flop clear is a one-cycle strobe in the design and is
-modelled as a message with an acknowledge, because no seed of the new frame
-can reach the claim stage within that cycle. A swap in the very cycle in which
-an empty frame's clear is decided depends on cycle timing and is checked in
-the claim pipeline model (section 13.4).
+The model leaves out bins, slots and candidate data, the seed-bin reads and
+the control port's handshake. Frame numbers are kept modulo 4. The valid-flop
+clear is a one-cycle strobe in the design and is modelled as a message with an
+acknowledge, because no seed of the new frame can reach the claim stage within
+that cycle. A swap in the very cycle in which an empty frame's clear is
+decided depends on cycle timing and is checked in the claim pipeline model
+(section 13.4).
+
+**Release 1.2 trailer.** The model also holds the trailer token, the output
+queue with its issue credits, the link side and the active ``FORMAT`` enable.
+The enable is one bit. A commit is modelled inside the step that takes it,
+either a swap or the copy made at once when no frame is linked and no seed is
+in flight, because nothing else reads the pending bit. A commit at a swap
+toggles the enable for the frame that swaps in. The design copies the set and
+decides the trailer-owed flag at the edge after the swap, from the value that
+the active enable takes at that edge. No other step reads or writes the
+enable or the flag in that cycle, so the model takes both in the swap step,
+the decision after the copy.
+
+Frame control issues the token once the seed reader's ``DONE`` has come in,
+only with a free credit and only while no other token is in flight, and the
+frame is finished only after that. A seed takes a credit at its partner-row
+read and a token at its issue, and the token is not counted in the
+seeds-in-flight counts. Seeds and tokens travel in issue order in one pipe,
+since both take 17 edges to the link stage. A seed's claim stage and its
+entry into the link stage are one step, and no record is held back on its
+way. The trailer's frame number is loaded into one trailer register at the
+issue and read at the link stage, as in ``link_output.sv``, so a second token
+in flight would overwrite it. The queue is a count of records from the link
+stage to the port. The link side takes a record in any step or in none, so
+``link_ready`` can stay at 0 for any time.
+
+Every check is made against the frame as the specification defines it,
+recorded at its swap: its number, its segment count, and whether it owes a
+trailer, that is the active enable or, with a commit pending at the swap, the
+committed value. The copy made at once is possible in every idle state, and
+only there. A state with a stuck frame is never idle, so it still has no
+successor and the deadlock check finds it (T4 in section 13.5). The size of
+the model is given below.
+
+====================================  ==================================================
+Item                                  Size
+====================================  ==================================================
+segments                              0 to 2 a frame
+frame numbers                         4, kept modulo 4
+output queue                          2 places, 16 in the design
+lanes                                 5 places for seeds and the token in flight
+core resets                           1 a run, at any point
+``FORMAT`` commits                    any number, at any swap or idle state
+====================================  ==================================================
+
+The trailer part leaves out the cycle timing of the token and the credits,
+which the latency checks cover (``tests/checks/trailer_check.sv``). In
+particular the design counts a token's place one edge after its issue and
+takes the token's credit from a register set one edge earlier, and both rest
+on the next frame's first seed issuing three cycles after the swap at the
+earliest. The model counts the place at the issue. It also leaves out the
+root clock gates and their enables, the trailer's count and fixed fields
+(the count is compared at the issue), the counters, shadow writes that are
+never committed, and the wrap of frame numbers at 2^16.
 
 13.2 Claim pipeline model
 -------------------------
@@ -165,16 +230,24 @@ more close timings than the design has.
 
 Both models pass at the sizes given. The runs below were made with two
 threads on the project machine. The last two rows are larger runs made by
-hand to check the size, and are not part of ``make model``.
+hand to check the size, and are not part of ``make model``. ``make model``
+takes about 110 s in all, generation and compilation included, against
+its limit of 300 s a verifier.
 
 ===============================================  ===========  ===========  ========
 Model                                            States       Rules fired  Time
 ===============================================  ===========  ===========  ========
-``half_ownership``, 2 segments a frame           646,322      2,502,527    3 s
-``claim_pipeline``, 3 seeds, 4 frames            267,441      598,711      7 s
-``half_ownership``, 3 segments a frame           2,053,308    8,162,112    7 s
+``half_ownership``, 2 queue places               12,603,584   60,542,456   88 s
+``claim_pipeline``, 3 seeds, 4 frames            267,441      598,711      10 s
+``half_ownership``, 3 queue places               23,963,844   117,764,210  179 s
 ``claim_pipeline``, 4 seeds, 5 frames            3,068,355    8,061,257    94 s
 ===============================================  ===========  ===========  ========
+
+Release 1.1's half ownership model, without the trailer, the queue and the
+enable, had 646,322 states. The trailer multiplies the state space mostly
+through frames with and without a trailer in flight together, so the queue
+is kept at two places in ``make model``. With three places a frame of two
+seeds and its token fill the queue.
 
 The cover points that ``make model`` requires to be hit are listed below.
 
@@ -188,6 +261,13 @@ The cover points that ``make model`` requires to be hit are listed below.
 - A replaced link.
 - A first seed ready to issue in the cycle of its frame's clear strobe.
 - A clear strobe while a new clear is pending.
+- A token that waits for a credit, an empty frame's token among them.
+- A token that waits for the token ahead.
+- A full output queue.
+- A seed of the next frame behind a token in flight.
+- A commit at an empty frame's swap that turns the trailer on, and one that
+  turns it off.
+- Tokens and records discarded by a core reset.
 
 13.4 Findings
 -------------
@@ -283,14 +363,23 @@ at least one edge after the last claim write of its parity, which also still
 holds. The parity term of the forwarding compare could not be exercised, and
 the four-lane claim table has no forwarding.
 
+**Trailer.** The half ownership model finds no error in the trailer as the
+RTL of release 1.2 implements it. With the trailer on for every frame, no
+swap waits for seeds of its parity. Frame N+2 swaps in only once frame N+1
+has issued its token, at least 17 edges after frame N's token and so at least
+19 edges after frame N's last partner-row read, and that seed has released
+its count three edges before. The cover point of the wait is hit only through
+frames without a trailer, so the bench must run the parity wait with the
+trailer off.
+
 13.5 Planted faults
 -------------------
 
 Each model was shown to fail by planting a fault in a copy under
 ``build/model/`` (the copies are not kept). The results are listed below.
-The R numbers are those of the design review. Rows marked as margins move an
-event by one edge where the model is expected to pass. With two threads the
-number of states at an error varies a little from run to run.
+The R and T numbers are those of the design review. Rows marked as margins
+move an event by one edge where the model is expected to pass. With two
+threads the number of states at an error varies a little from run to run.
 
 =================================================  ===============  ===================================================  =========
 Fault                                              Model            Result                                               States
@@ -316,6 +405,14 @@ count released at the claim read (age 14)          claim_pipeline   flag set and
 first seed issued without waiting for the clear    claim_pipeline   linked differs from the sequential claim table       187,954
 margin, SRAM read one edge earlier (age 13)        claim_pipeline   no error                                             352,139
 margin, count released at age 15                   claim_pipeline   no error                                             265,216
+token takes no credit                              half_ownership   credit returned that was never taken                 281
+token issued without a free credit                 half_ownership   output queue overflow                                7,353
+token counted in the seeds-in-flight count (T4)    half_ownership   deadlock                                             603,417
+trailer decided before the swap's copy (T3)        half_ownership   frame finished before its trailer issued             292
+frame finished without waiting for its token (T2)  half_ownership   frame finished before its trailer issued             563
+second token issued while one is in flight         half_ownership   trailer carries the number of another frame          24,200
+token issued while seeds are still due             half_ownership   trailer token before the frame's last seed           4,607
+seed count kept from the frame before              half_ownership   trailer count differs from the frame's seeds         9,035
 =================================================  ===============  ===================================================  =========
 
 The kept clear of an empty frame first stops the half ownership model at its
@@ -393,3 +490,31 @@ where slot 7's neighbor row is captured. A clear that does not wait for the
 count falls two edges after frame N+2's swap, so the tie shows the fault in
 ``linked`` only if frame N+2 swaps in by edge 38. By the binner's pipeline it
 swaps in at edge 36 when its segment and marker are offered as stated.
+
+The counterexamples of the trailer faults give the cases listed below. Each
+starts from a core reset, with ``FORMAT`` committed at 1 on the idle block
+unless stated, and compares every record and trailer with the reference
+model.
+
+==================================================  ==================================================
+Stimulus                                            Expected
+==================================================  ==================================================
+``FORMAT`` written 1 and committed while frame N    frame N gives no trailer and frame N+1 gives one
+is linked with the trailer off, frame N+1 a single  with count 0. With ``FORMAT`` 0 committed the
+marker that swaps in with the commit pending        other way round, frame N+1 gives none
+frames N and N+1 single markers, back to back,      two trailers with count 0 and frame numbers N and
+``link_ready`` at 1                                 N+1, the second 17 cycles after the first
+``link_ready`` held at 0, frame N with 16 seeds,    never more than 16 records between issue and
+then three single markers                           transfer. Once ``link_ready`` rises, the 16 seed
+                                                    records and then the four trailers in frame order
+a single marker, then a frame with one seed,        the seed record and both trailers appear, so the
+``link_ready`` at 1                                 trailer's transfer returned only its own credit
+frames N and N+1 single markers, frame N+2 (the     frame N+2's record appears within 100 cycles of
+parity of N) one seed                               its marker, so no token holds a seeds-in-flight
+                                                    count
+==================================================  ==================================================
+
+Frames that all carry a trailer never make a swap wait for seeds of its
+parity (section 13.4), so ``bench_claim_clear_waits_for_count`` and
+``bench_claim_rejected_releases_count`` keep their value only with the
+trailer off.

@@ -1,5 +1,5 @@
 -- ============================================================================
--- half_ownership.m    Bin store half ownership messages
+-- half_ownership.m    Half ownership, trailer token and queue credits
 -- ============================================================================
 
 const
@@ -18,6 +18,9 @@ type
   pipe_t      : 0..PIPE_DEPTH;
   lane_t      : 0..PIPE_DEPTH-1;
   place_t     : 0..QUEUE_DEPTH;
+
+  -- one credit more than the queue holds, so that a token issued without a
+  -- free credit shows as an overflow rather than a range error
   credit_t    : 0..QUEUE_DEPTH+1;
 
   owner_t     : enum { NOBODY, BINNER, READER };

@@ -288,21 +288,24 @@ module trailer_check;
   bit          gates_closed = 1'b0;
   int          closed_run = 0;
 
-  // Latency ranges by kind: seeds, trailers of frames with seeds and of
-  // empty frames, each after an idle gap too
-  typedef enum int { SEEDS, FULL_FRAMES, EMPTY_FRAMES, FULL_AFTER_IDLE, EMPTY_AFTER_IDLE } kind_t;
-  int stage_min  [5] = '{default: 1 << 30};
-  int stage_max  [5] = '{default: -1};
-  int output_min [5] = '{default: 1 << 30};
-  int output_max [5] = '{default: -1};
-  int measured   [5] = '{default: 0};
+  // Latency ranges by kind: seeds with the trailer off and on, trailers of
+  // frames with seeds and of empty frames, each after an idle gap too
+  typedef enum int {
+    SEEDS_OFF, SEEDS_ON, FULL_FRAMES, EMPTY_FRAMES, FULL_AFTER_IDLE, EMPTY_AFTER_IDLE
+  } kind_t;
+
+  int stage_min  [6] = '{default: 1 << 30};
+  int stage_max  [6] = '{default: -1};
+  int output_min [6] = '{default: 1 << 30};
+  int output_max [6] = '{default: -1};
+  int measured   [6] = '{default: 0};
 
   trailer_tap u_tap ();
 
   always @(posedge clk)
     cycle++;
 
-  function automatic void note(ref int low [5], ref int high [5], input kind_t kind, input int value);
+  function automatic void note(ref int low [6], ref int high [6], input kind_t kind, input int value);
     low[kind]  = (value < low[kind]) ? value : low[kind];
     high[kind] = (value > high[kind]) ? value : high[kind];
   endfunction
@@ -327,6 +330,10 @@ module trailer_check;
     if (plan.seeds > 0)
       return (matched >= plan.first + plan.seeds) ? capture_edge[plan.first + plan.seeds - 1] : -1;
     return (swap_edge.size() > plan.number) ? swap_edge[plan.number] : -1;
+  endfunction
+
+  function automatic kind_t seed_kind(input record_t entry);
+    return plans[entry.frame].trailer ? SEEDS_ON : SEEDS_OFF;
   endfunction
 
   function automatic kind_t kind_of(input plan_t plan);
@@ -496,7 +503,7 @@ module trailer_check;
           end else begin
             int latency;
             latency = cycle - capture_edge[entry.seed];
-            note(stage_min, stage_max, SEEDS, latency);
+            note(stage_min, stage_max, seed_kind(entry), latency);
             if (latency != SEED_STAGE)
               fail($sformatf("%s reached the link stage %0d cycles after its partner-row read", name_of(entry),
                              latency));
@@ -544,8 +551,8 @@ module trailer_check;
                              name_of(entry), latency, TRAILER_OUTPUT));
           end else if (!entry.trailer) begin
             latency = cycle - capture_edge[entry.seed];
-            note(output_min, output_max, SEEDS, latency);
-            measured[SEEDS]++;
+            note(output_min, output_max, seed_kind(entry), latency);
+            measured[seed_kind(entry)]++;
             if (latency != SEED_OUTPUT)
               fail($sformatf("%s: latency %0d cycles with the queue empty", name_of(entry), latency));
           end
@@ -750,8 +757,8 @@ module trailer_check;
              held_by_credit, freed_late, held_by_token);
 
     // Every figure must have been measured, or the run proves nothing
-    if (measured[SEEDS] == 0)
-      fail("no seed latency measured");
+    if (measured[SEEDS_OFF] == 0 || measured[SEEDS_ON] == 0)
+      fail("no seed latency measured with the trailer off or with it on");
     if (!stalls) begin
       for (int kind = FULL_FRAMES; kind <= EMPTY_AFTER_IDLE; kind++) begin
         kind_t which;
