@@ -39,116 +39,6 @@ proc cell_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set places [dict create]
-foreach pass {1 2 3 4 5 6} {
-  set next [dict create]
-  foreach inst $new_cells {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      set others [$net getITerms]
-      if {[llength $others] > $fanout_limit} {
-        continue
-      }
-      foreach other $others {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} {
-          continue
-        }
-        set name [$neighbour getName]
-        if {[dict exists $is_new $name]} {
-          if {![dict exists $places $name]} {
-            continue
-          }
-          lassign [dict get $places $name] x y
-        } else {
-          lassign [cell_centre $neighbour] x y
-        }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-      }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
-        incr count
-      }
-    }
-    if {$count == 0} {
-      if {[dict exists $places [$inst getName]]} {
-        dict set next [$inst getName] [dict get $places [$inst getName]]
-      } else {
-        dict set next [$inst getName] $centre
-      }
-      continue
-    }
-    dict set next [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  }
-  set places $next
-}
-
-set targets [dict create]
-foreach inst $new_cells {
-  lassign [dict get $places [$inst getName]] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  dict set targets [$inst getName] [list $x $y]
-}
-
-# ============================================================================
-# Port buffers
-# ============================================================================
-
-# Every input port drives one buffer. A new cell that the patch hung on a
-# port's net moves behind that buffer.
-set moved_loads 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  set buffered "NULL"
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[dict exists $start_cells [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-      set buffered [[$inst findITerm Y] getNet]
-    }
-  }
-  if {$buffered eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {![dict exists $start_cells [[$iterm getInst] getName]]} {
-      $iterm disconnect
-      $iterm connect $buffered
-      incr moved_loads
-    }
-  }
-}
-puts "eco: $moved_loads loads of new cells moved from port nets behind the port buffers"
-
-# ============================================================================
-# Legalization
-# ============================================================================
-
-# Fill is put back before routing. Every start cell is locked, so only the
-# new cells move into free sites.
-remove_fillers
-set held [lock_start_cells $start_cells]
-detailed_placement
-release_cells $held
-check_placement
-
-# ============================================================================
-# Clock leaves
-# ============================================================================
-
 # A new flop takes the clock leaf of its gate or port whose flops lie
 # nearest to it, now that its place is known. Each leaf takes a few new
 # flops at most, so that no leaf net grows long.
@@ -215,6 +105,145 @@ dict for {clock sums} $leaf_sums {
   lassign $sums sum_x sum_y count
   dict lappend leaves_by_source [leaf_source $clock] [list $clock [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
+
+# A new flop is also drawn to the nearest clock leaf of its gate, with the
+# weight of three times its other pins, so that its leaf net stays short.
+set leaf_pull 3
+
+proc nearest_leaf {source x y} {
+  global leaves_by_source
+  set best {}
+  set best_distance Inf
+  foreach leaf [dict get $leaves_by_source $source] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $leaf_x $leaf_y]
+    }
+  }
+  return $best
+}
+
+set places [dict create]
+foreach pass {1 2 3 4 5 6} {
+  set next [dict create]
+  foreach inst $new_cells {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set others [$net getITerms]
+      if {[llength $others] > $fanout_limit} {
+        continue
+      }
+      foreach other $others {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        set name [$neighbour getName]
+        if {[dict exists $is_new $name]} {
+          if {![dict exists $places $name]} {
+            continue
+          }
+          lassign [dict get $places $name] x y
+        } else {
+          lassign [cell_centre $neighbour] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      if {[dict exists $places [$inst getName]]} {
+        dict set next [$inst getName] [dict get $places [$inst getName]]
+      } else {
+        dict set next [$inst getName] $centre
+      }
+      continue
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+      set source [leaf_source [[$inst findITerm CLK] getNet]]
+      if {[dict exists $leaves_by_source $source]} {
+        lassign [nearest_leaf $source $x $y] leaf_x leaf_y
+        set x [expr {($sum_x + $leaf_pull * $count * $leaf_x) / ((1 + $leaf_pull) * $count)}]
+        set y [expr {($sum_y + $leaf_pull * $count * $leaf_y) / ((1 + $leaf_pull) * $count)}]
+      }
+    }
+    dict set next [$inst getName] [list $x $y]
+  }
+  set places $next
+}
+
+set targets [dict create]
+foreach inst $new_cells {
+  lassign [dict get $places [$inst getName]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set targets [$inst getName] [list $x $y]
+}
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every input port drives one buffer. A new cell that the patch hung on a
+# port's net moves behind that buffer.
+set moved_loads 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set buffered "NULL"
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $start_cells [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set buffered [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$buffered eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $buffered
+      incr moved_loads
+    }
+  }
+}
+puts "eco: $moved_loads loads of new cells moved from port nets behind the port buffers"
+
+# ============================================================================
+# Legalization
+# ============================================================================
+
+# Fill is put back before routing. Every start cell is locked, so only the
+# new cells move into free sites.
+remove_fillers
+set held [lock_start_cells $start_cells]
+detailed_placement
+release_cells $held
+check_placement
+
+# ============================================================================
+# Clock leaves
+# ============================================================================
 
 set releafed 0
 set taken [dict create]
