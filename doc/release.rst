@@ -2,10 +2,112 @@
 Chirchiq-LTL release notes
 ============================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 What changed
+----------------
+
+Release 1.2 adds an optional trailer record that closes every frame on the
+link stream (specification, section 13, and interface description, section
+4.5). It is an ECO on the routed release 1.1 layout, signed off as the level
+``chirchiq_ltl_eco`` by ``make signoff`` after release 1.1. Its whole
+sign-off at commit bef5967 (run eco-10) had not finished when these notes
+were written, so release 1.2 is not yet signed off.
+
+For the top level:
+
+- ``FORMAT`` at 0x006 is a new shadow register. Bit 0 enables the trailer
+  and follows the shadow and commit rules of ``CUT``. It is 0 after a core
+  reset, and with it at 0 the block behaves exactly as release 1.1, so a
+  top that never writes 0x006 sees no change. Software that wrote 0x006,
+  which release 1.1 left unmapped, now sets the enable.
+- With the enable at 1, each linked frame, empty ones too, ends with one
+  trailer record: bits 47:36 the frame's seed-record count, 25:18 at 255,
+  17:16 at 01 and 15:0 the frame number. It enters the output register 20
+  cycles after the last seed's partner-row read or an empty frame's swap,
+  with the queue empty. Trailers issue at least 17 cycles apart.
+- ``REPLACED`` counts only records with ``linked`` and ``replaces`` set, so a
+  trailer never counts. Reset behaviour is that of release 1.1.
+- The LEF is byte for byte release 1.1's, so pins, pin order, outline and
+  obstructions do not change. The GDS, netlist, SPEF and timing models are
+  new.
+
+1.2 Hand-off files
+------------------
+
+The LEF and the timing models are committed under ``views/``, built from the
+ECO database by ``make eco-views`` into ``build/eco/views`` and copied by
+``make eco-views-commit``. The hashes are those of run eco-10's build.
+
+==========================  ==========================================================================
+File                        SHA-256
+==========================  ==========================================================================
+``chirchiq_ltl.gds``        ``1b4226dfc13ba0f24f55994eda903cceed86291f5a65cd90c6f129791f5c6ca3``
+``chirchiq_ltl.v``          ``505c7c9278639254f38c9d1bc7c1f01d95ff7d5e3587849ade59545500137c10``
+``chirchiq_ltl.spef``       ``e551efb4b5a3f0d734ce60650a131654ff5ea46c97ae081b65cd0595e2fead4e``
+``chirchiq_ltl.lef``        ``68bce132c1db34e9c66b577a9bd208655a32aafa0a80fefd8e4dde6233365128``
+``chirchiq_ltl_ss.lib``     ``248d587a8269fbdb76720f0592e3b847a32380aaa74ec8fa6cbb16634cc6fcfc``
+``chirchiq_ltl_ff.lib``     ``1ae406838eb60356c1a1f227498a1b4d8d7864ed251f6686686f7c97ec0afbb2``
+``chirchiq_ltl_func.sdc``   ``1c1e5ddf4ef9678bb81197415ce7d766bb6cb6ca0459275d6b1f8bcf96438450``
+``chirchiq_ltl_shift.sdc``  ``ef88161e5990d0c0ff80bdc9c56f92483cc6ad2825fab2e6824358212392b2b2``
+==========================  ==========================================================================
+
+1.3 Results
+-----------
+
+The main figures are given below, from run eco-10 and the own checks of its
+build. The run record "Release 1.2: frame trailer as a functional ECO"
+compares them with release 1.1.
+
+===============================  ===============================
+Figure                           Release 1.2
+===============================  ===============================
+Setup slack, func, SS            +20.3 ps
+Setup slack, shift, SS           +4.68 ns
+Hold slack, both modes, FF       +5.5 ps
+Candidate pairs per cycle        4.001, trailer on
+Latency                          18 cycles for every seed, 17 to
+                                 the link stage; trailer 20 (19)
+ECO cells added and removed      349 and 95 (flow)
+Idle ratio (own check)           4.6%, trailer on
+SLVT share (own check)           4.5%
+===============================  ===============================
+
+1.4 Closed and open
+-------------------
+
+Closed: in run eco-10 the checks lock, rebuilt, placement, size, grid,
+structure, design, frozen, parasitics, electrical, slack, corners,
+crossings, lvs, equiv, macros, coverage, bench, exceptions, constrained,
+clocks, sdc, routing, ir and rtl passed, and the own checks of section 7 of the run record.
+Open: the rest of run eco-10 (gatesim, power, drc, mutants, goals,
+record), the views' timing check on its build, a
+clean-checkout ``--release`` run of both levels and the DRC draws.
+
+1.5 Known weaknesses
+--------------------
+
+- The weaknesses of release 1.1 (section 2.5) stand: typical-only SRAM
+  views, DRC on a draw of windows, capture not a mode, the views' 15 ps
+  tolerance, the bump pattern of the static drop.
+- Trailers issue at least 17 cycles apart, so with the trailer on an empty
+  frame or one of fewer than about five seeds takes 17 cycles.
+- Under backpressure a token waits one cycle more than its free place, since
+  its credit is a register loaded without the cycle's pop.
+- A token's queue place is counted one edge after its issue on the seed
+  issue's input. That no seed issues in that cycle follows from the swap and
+  the read schedule (at least three cycles to the next frame's first seed)
+  and is asserted in simulation, not proved.
+- The patch's cones were matched by random simulation. Sign-off proved the
+  final netlist of run eco-8 equal to the patched RTL, and that of run
+  eco-10 equal to the patched synthesis and to the patched RTL.
+
+
+2 Release 1.1
+=============
+
+2.1 What changed
 ----------------
 
 Release 1.1 of Chirchiq-LTL is the flat ASAP7 hard macro of commit 2eb34dc.
@@ -47,10 +149,10 @@ register are merged onto it: 285 registers fewer, none called for by a
 placed path of release 1.0 (``doc/clones.rst``, section 2). The routed
 netlist was proved equal to the RTL.
 
-1.2 Hand-off files
+2.2 Hand-off files
 ------------------
 
-The LEF and the timing models are committed under ``views/``, and the
+The LEF and the timing models were committed under ``views/``, and the
 others are built by ``make views`` into ``build/views``. The hashes below
 are those of the release build of run final-10.
 
@@ -67,7 +169,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``3189fb2847ad87289df1f83d71d303ae872c68c7c455401b72965eba329bd066``
 ==========================  ==========================================================================
 
-1.3 Results
+2.3 Results
 -----------
 
 The main figures of the release are given below, from run final-9 and the
@@ -93,7 +195,7 @@ SLVT share (own check)           4.5%
 Mutants caught, release bars     29 of 30, 19 of 20 in control
 ===============================  ===============================
 
-1.4 Closed
+2.4 Closed
 ----------
 
 Every check of the sign-off command passes at the release bars, and the
@@ -105,7 +207,7 @@ against the routed block, the abstract's pins against the pin plan among
 them. Hold at FF keeps at least +5 ps for the top's flat timing. Nothing
 stands in ``signoff/pending``.
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
 - The SRAM timing and power views are typical only, so every figure that
@@ -131,10 +233,10 @@ stands in ``signoff/pending``.
 - The ``clk`` skew that sign-off reports rose from 28.2 to 55.8 ps; the port
   registers stay within 19.8 ps of the mean arrival at SS.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of Chirchiq-LTL is the flat ASAP7 hard macro of commit 113413c.
@@ -154,7 +256,7 @@ The build reproduced the layout of run final-6 file for file: the routed
 netlist, the SPEF, the GDS, the LEF and both timing models have the hashes
 of that run's build.
 
-2.2 Hand-off files
+3.2 Hand-off files
 ------------------
 
 The files for the filter ASIC's top level are listed below. The LEF and the
@@ -178,7 +280,7 @@ File                        SHA-256
 The integration notes give the outline, pins, layers, supply, clocks, resets,
 scan protocol, latency, power and the organisation of the timing models.
 
-2.3 Results
+3.3 Results
 -----------
 
 The release run's main figures are given below. They equal those of run
@@ -204,7 +306,7 @@ SLVT share (own check)           7.6%
 Mutants caught, release bars     29 of 30, 19 of 20 in control
 ===============================  ===============================
 
-2.4 Closed
+3.4 Closed
 ----------
 
 Every check of the sign-off command passes at the release bars, and the
@@ -215,7 +317,7 @@ utilization and clock, idle power, the clone list, and the views against the
 routed block. The routed netlist, copies included, is proved equal to the
 RTL. Nothing stands in ``signoff/pending``.
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
 - The SRAM timing and power views are typical only, so every figure that

@@ -9,7 +9,7 @@ ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_LOG_DIR  := $(ECO_DIR)/logs
 ECO_REPORTS  := $(ECO_FLOW_DIR)/reports
 ECO_PATCHES  := eco/rtl.patch $(wildcard eco/tb.patch)
-ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(call design_list,files))
 ECO_SYNTH    := $(ECO_DIR)/synth/$(DESIGN_NAME).v
 ECO_START    := $(FLOW_DIR)/final
 
@@ -159,15 +159,19 @@ eco: eco-gds eco-views
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(ECO_NAME)
 
 # The project's own checks, on the ECO's netlists and database, with the
-# patched RTL and bench
+# patched RTL and bench. Utilization is judged from the release placement's
+# start, release 1.1's scan stage, on which the ECO builds.
 ECO_CHECK_SETTINGS := CHECKED_FLOW=$(ECO_FLOW_DIR) CHECKED_DESIGN=eco/design.json CHECKED_SYNTH=$(ECO_SYNTH) \
-                      RTL_FILES="$(ECO_RTL)" CHECK_DIR=$(ECO_DIR)/checks LAYOUT_CHECK_DIR=$(ECO_DIR)/checks2 \
-                      REPORTS_DIR=$(ECO_REPORTS) CLONE_STAGE=3_place UTIL_STAGES="3_place final" \
+                      CHECK_DIR=$(ECO_DIR)/checks LAYOUT_CHECK_DIR=$(ECO_DIR)/checks2 \
+                      REPORTS_DIR=$(ECO_REPORTS) CLONE_STAGE=3_place UTIL_STAGES="../../flow/4_scan 3_place final" \
                       VIEW_LAYOUT=$(ECO_FLOW_DIR)/final VIEWS_DIR=$(ECO_DIR)/views
 
+# The RTL that a check reads is named only where no layout stage is built,
+# since the release stages hash the RTL list too.
 eco-checks: $(ECO_FLOW_DIR)/final.odb
 	@status=0; \
-	$(MAKE) -k checks layout-checks check-views check-pin-plan $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) -k checks layout-checks $(ECO_CHECK_SETTINGS) RTL_FILES="$(ECO_RTL)" || status=1; \
+	$(MAKE) -k check-views check-pin-plan $(ECO_CHECK_SETTINGS) || status=1; \
 	$(MAKE) check-trailer-rtl check-trailer-eco ECO_NETLIST=$(ECO_SYNTH) CHECK_DIR=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) check-trailer-eco ECO_NETLIST=$(ECO_FLOW_DIR)/final.v CHECK_DIR=$(ECO_DIR)/checks_final || status=1; \
 	$(MAKE) check-eco-pins check-eco-pins-fault || status=1; \

@@ -81,7 +81,7 @@ UTIL_STAGES  ?= 4_scan 5_gplace 7_place final
 define clock_util
 rm -rf $(1); \
 $(call layout_copy,$(1),$(patsubst %,$(CHECKED_FLOW)/%.def,$(UTIL_STAGES)) $(CHECKED_FLOW)/final.odb) || exit 1; \
-UTIL_DEFS="$(patsubst %,$(1)/%.def,$(UTIL_STAGES))" UTIL_TARGET=$(UTIL_TARGET) UTIL_MARGIN=$(UTIL_MARGIN) \
+UTIL_DEFS="$(patsubst %,$(1)/%.def,$(notdir $(UTIL_STAGES)))" UTIL_TARGET=$(UTIL_TARGET) UTIL_MARGIN=$(UTIL_MARGIN) \
   REPORT=$(1)/utilization.rpt $(call route_script,$(LAYOUT_CHECK_SRC)/utilization.tcl,$(1)/utilization.log); \
 utilization=$$?; \
 $(call layout_report,$$utilization,$(1)/utilization.rpt,$(1)/utilization.log); \
