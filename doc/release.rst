@@ -12,8 +12,8 @@ Release 1.2 adds an optional trailer record that closes every frame on the
 link stream (specification, section 13, and interface description, section
 4.5). It is an ECO on the routed release 1.1 layout, signed off as the level
 ``chirchiq_ltl_eco`` by ``make signoff`` after release 1.1. Its whole
-sign-off at commit bef5967 (run eco-10) had not finished when these notes
-were written, so release 1.2 is not yet signed off.
+sign-off at commit bef5967 (run eco-10, with ``--record``) ended in SIGNOFF
+PASS, 30 passed. The clean-checkout ``--release`` run is still to be made.
 
 For the top level:
 
@@ -69,7 +69,7 @@ Hold slack, both modes, FF       +5.5 ps
 Candidate pairs per cycle        4.001, trailer on
 Latency                          18 cycles for every seed, 17 to
                                  the link stage; trailer 20 (19)
-ECO cells added and removed      349 and 95 (flow)
+ECO cells added and removed      349 and 95, 784 nets rerouted
 Idle ratio (own check)           4.6%, trailer on
 SLVT share (own check)           4.5%
 ===============================  ===============================
@@ -81,8 +81,8 @@ Closed: in run eco-10 the checks lock, rebuilt, placement, size, grid,
 structure, design, frozen, parasitics, electrical, slack, corners,
 crossings, lvs, equiv, macros, coverage, bench, exceptions, constrained,
 clocks, sdc, routing, ir and rtl passed, and the own checks of section 7 of the run record.
-Open: the rest of run eco-10 (gatesim, power, drc, mutants, goals,
-record), the views' timing check on its build, a
+Every check of run eco-10 passed (30, with antenna, levels and faults
+not applicable). Open: the views' timing check on its build, a
 clean-checkout ``--release`` run of both levels and the DRC draws.
 
 1.5 Known weaknesses

@@ -33,10 +33,8 @@ eco-8        clock leaf of the nearest start flop, hold  whole sign-off: 29 pass
              to 6.5 ps                                   ps clock slew at TT on one leaf), ``record``
 eco-9        at most three new flops a leaf              whole sign-off with ``--record``: ``clocks``
                                                          FAIL, 65.1 ps at the same leaf, 85 um away
-eco-10       new flops drawn to their nearest leaf       whole sign-off with ``--record``: 26 checks
-                                                         passed, routing, ir and rtl among them, with
-                                                         gatesim, power, drc, mutants and the record
-                                                         still running (section 7)
+eco-10       new flops drawn to their nearest leaf       whole sign-off with ``--record``: SIGNOFF
+                                                         PASS, 30 passed, record written
 ===========  ==========================================  ==============================================
 
 Runs eco-8 to eco-10 are whole runs of the ECO's sign-off, each on the
@@ -68,14 +66,13 @@ Cells removed by the patch      95
 Cells added by the repair       20
 Cells resized (ECO cells only)  5
 Nets created                    320
-Nets rerouted (sign-off)        not yet read (841 in run eco-8)
+Nets rerouted (sign-off)        784
 ==============================  =====
 
-Sign-off's frozen check passed in run eco-10 with the 95 removed cells
-listed, and run eco-8 counted 410 added (over the goal, since mended), 95
-removed, none resized and none moved, with 841 nets rerouted. The goals are
-at most 400 added, 150 removed and 1,000 nets rerouted, and run eco-10's
-build adds 349 by the flow's count.
+Sign-off's frozen check in run eco-10 counts 349 cells added, 95 removed,
+none resized and none moved, and 784 nets rerouted, within the goals of at
+most 400, 150 and 1,000. Run eco-7 had counted 410 added, over the goal,
+before the leaf and placement changes.
 
 3 Slack after each stage
 ========================
@@ -133,8 +130,9 @@ Latency                         18 (17)             18 (17), trailer 20
                                                     (19)
 ==============================  ==================  ==================
 
-Power on the workload of run eco-10 was still being computed, and its
-static drop per rail and ``clk`` skew were not read into this record. Run eco-8, on a build whose new flops had longer
+Sign-off's power on the workload is 80.22 mW against 80.48 mW, the worst
+static drop 13.7 mV (1.96%) against 13.9 mV (1.98%), the routed wire
+503,105 um, DRC 0 violations, and mutants 30 of 30 and 20 of 20. Run eco-8, on a build whose new flops had longer
 clock leaves, passed ``power`` and ``ir``.
 
 5 Findings
@@ -170,18 +168,14 @@ branch at the root, probably delayed by the tree builder to match the
 gated branches' insertion, and not by the gated flops. Release 1.1 placed the root
 gates within 15 um of the clock root and their enable registers within
 8 um of the gates. No database of release 1.0 was available to compare sink
-by sink, so the earlier 28.2 ps is not traced here. Release 1.2's skew is
-not yet read (section 7).
+by sink, so the earlier 28.2 ps is not traced here. Release 1.2's skew
+is 57.2 ps.
 
 7 Not run
 =========
 
-- Run eco-10 had not finished: ``routing``, ``ir`` and ``rtl`` had passed,
-  and ``gatesim``, ``power``, ``drc``, ``mutants``, ``goals`` and ``record``
-  were still running, so the ECO is not yet signed off and
-  ``runs/signoff.csv`` has no row for ``chirchiq_ltl_eco``. Run eco-8, whose
-  layout differs only in the clock leaves of new flops and the repair,
-  passed every one of them but ``clocks`` and ``record``.
+- Run eco-10 ended in SIGNOFF PASS (30 passed) and wrote the rows of
+  ``chirchiq_ltl_eco`` in ``runs/signoff.csv``.
 - Own checks on run eco-10's build that passed: latency on the patched RTL
   and both ECO netlists with and without stalls, the trailer check with its
   timing (19 cycles to the link stage, 20 to the port) on the same three,

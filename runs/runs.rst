@@ -29,7 +29,7 @@ final-11  4       55,690  release      +46.7  0    +10.1     0.10   0    21,618 
 eco-1     4       55,666  routed ECO   +36.3  0    +10.2     -      0    -       ``009-release-1.2``
 eco-5     4       55,434  routed ECO   +12.4  0    +5.1      -      0    -       ``009-release-1.2``
 eco-8     4       55,434  sign-off     +30.8  0    +6.9      -      0    -       ``009-release-1.2``
-eco-10    4       55,434  sign-off     +20.3  0    +5.5      -      -    -       ``009-release-1.2``
+eco-10    4       55,434  sign-off     +20.3  0    +5.5      -      0    -       ``009-release-1.2``
 ========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage

@@ -17,3 +17,21 @@ chirchiq_ltl,setup_slack_ns,0.046744
 chirchiq_ltl,synth_cells,55690
 chirchiq_ltl,timed_endpoints,49786
 chirchiq_ltl,wire_length_um,491767
+chirchiq_ltl_eco,bench_idle_end_ns,29443.8
+chirchiq_ltl_eco,bench_idle_start_ns,528.2
+chirchiq_ltl_eco,bench_pairs_per_cycle,4.001
+chirchiq_ltl_eco,bench_workload_end_ns,27719.1
+chirchiq_ltl_eco,bench_workload_start_ns,3408.2
+chirchiq_ltl_eco,cell_area_um2,9857.32
+chirchiq_ltl_eco,core_area_um2,38288.4
+chirchiq_ltl_eco,die_area_um2,39150.3
+chirchiq_ltl_eco,excepted_endpoints,4012
+chirchiq_ltl_eco,exceptions,12
+chirchiq_ltl_eco,hold_slack_ns,0.005541
+chirchiq_ltl_eco,max_delays_ns,10.943
+chirchiq_ltl_eco,period_ns,0.943
+chirchiq_ltl_eco,power_mw,80.2212
+chirchiq_ltl_eco,setup_slack_ns,0.020329
+chirchiq_ltl_eco,synth_cells,55963
+chirchiq_ltl_eco,timed_endpoints,49998
+chirchiq_ltl_eco,wire_length_um,503105
