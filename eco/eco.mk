@@ -152,6 +152,21 @@ eco-views-commit: $(ECO_FLOW_DIR)/final.odb
 
 eco: eco-gds eco-views
 
+# The picture of the 1.2 layout, drawn as release 1.1's by units and kept as
+# a copy of 128 colours for the README
+ECO_PICTURE      := runs/layout-1.2.png
+ECO_PICTURE_FULL := $(ECO_LOG_DIR)/picture_full.png
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_FLOW_DIR)/final.odb
+	@mkdir -p $(ECO_LOG_DIR)
+	@PICTURE_DEF=$(abspath $(ECO_FLOW_DIR)/final.def) PICTURE=$(abspath $(ECO_PICTURE_FULL)) \
+	  $(call draw_script,flow/picture.tcl,$(ECO_LOG_DIR)/picture.log) || { tail -5 $(ECO_LOG_DIR)/picture.log; exit 1; }
+	@grep '^picture:' $(ECO_LOG_DIR)/picture.log
+	@$(IMAGE_CONVERT) $(ECO_PICTURE_FULL) +dither -colors 128 PNG8:$(ECO_PICTURE)
+	@echo "picture: $(ECO_PICTURE), $$(stat -c %s $(ECO_PICTURE)) bytes"
+
 # ============================================================================
 # Sign-off of the ECO
 # ============================================================================
