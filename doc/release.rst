@@ -13,7 +13,13 @@ link stream (specification, section 13, and interface description, section
 4.5). It is an ECO on the routed release 1.1 layout, signed off as the level
 ``chirchiq_ltl_eco`` by ``make signoff`` after release 1.1. Its whole
 sign-off at commit bef5967 (run eco-10, with ``--record``) ended in SIGNOFF
-PASS, 30 passed. The clean-checkout ``--release`` run is still to be made.
+PASS, 30 passed. Release 1.2 is commit 250b4d5: from a clean checkout of it
+with an empty build folder and an empty HOME, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt both levels and ended in SIGNOFF PASS at
+the release bars for each, ``chirchiq_ltl`` with 29 passed and
+``chirchiq_ltl_eco`` with 31 passed, with every own check passing (runs
+final-13 and eco-13). The records of both levels were renewed on a clean
+build of the same commit (runs final-12 and eco-12) and did not change.
 
 For the top level:
 
@@ -38,7 +44,8 @@ For the top level:
 
 The LEF and the timing models are committed under ``views/``, built from the
 ECO database by ``make eco-views`` into ``build/eco/views`` and copied by
-``make eco-views-commit``. The hashes are those of run eco-10's build.
+``make eco-views-commit``. The hashes are those of run eco-10's build, and
+runs eco-11 and eco-13 rebuilt each file with the same hash.
 
 ==========================  ==========================================================================
 File                        SHA-256
@@ -57,7 +64,7 @@ File                        SHA-256
 -----------
 
 The main figures are given below, from run eco-10 and the own checks of its
-build. The run record "Release 1.2: frame trailer as a functional ECO"
+build. Runs eco-12 and eco-13 found the same main figures. The run record "Release 1.2: frame trailer as a functional ECO"
 compares them with release 1.1.
 
 ===============================  ===============================
@@ -72,18 +79,33 @@ Latency                          18 cycles for every seed, 17 to
 ECO cells added and removed      349 and 95, 784 nets rerouted
 Idle ratio (own check)           4.6%, trailer on
 SLVT share (own check)           4.5%
+Power on the workload, TT        80.2 mW
+Static IR drop, worst rail       1.96% (VSS)
+Mutants caught, release bars     29 of 30, 19 of 20 in control
+DRC draws, union of windows      243 of 408, no violation
 ===============================  ===============================
 
 1.4 Closed and open
 -------------------
 
-Closed: in run eco-10 the checks lock, rebuilt, placement, size, grid,
-structure, design, frozen, parasitics, electrical, slack, corners,
-crossings, lvs, equiv, macros, coverage, bench, exceptions, constrained,
-clocks, sdc, routing, ir and rtl passed, and the own checks of section 7 of the run record.
-Every check of run eco-10 passed (30, with antenna, levels and faults
-not applicable). Open: the views' timing check on its build, a
-clean-checkout ``--release`` run of both levels and the DRC draws.
+Closed: every check of the sign-off command passes for both levels at the
+release bars (runs final-13 and eco-13): for release 1.2 lock, rebuilt,
+placement, size, grid, structure, design, frozen, parasitics, electrical,
+slack, corners, crossings, lvs, equiv, macros, coverage, bench, exceptions,
+constrained, clocks, sdc, routing, ir, gatesim, power, drc, mutants, goals
+and record, with antenna, levels and faults not applicable. The project's
+own checks pass on the release build of both levels: latency and the
+trailer's timing on the patched RTL and both ECO netlists, four-state
+reset, scan shift with either clock ahead, shift timing through the lockup
+latches, SLVT share, utilization, clock, idle ratio with the trailer on,
+the clone list, the views against the routed block, the pin plan on the
+1.2 LEF and its pins equal to release 1.1's. Eight further DRC draws on the
+1.2 GDS passed (run record "Release 1.2: frame trailer as a functional
+ECO", section 9). Hold at FF keeps at least +5 ps. Nothing stands in
+``signoff/pending``.
+
+Open: nothing for the release. The DRC deck has not seen 165 of the 408
+windows, the same as in release 1.1 (section 1.5).
 
 1.5 Known weaknesses
 --------------------
@@ -91,6 +113,9 @@ clean-checkout ``--release`` run of both levels and the DRC draws.
 - The weaknesses of release 1.1 (section 2.5) stand: typical-only SRAM
   views, DRC on a draw of windows, capture not a mode, the views' 15 ps
   tolerance, the bump pattern of the static drop.
+- Nine DRC draws on the 1.2 GDS checked 243 of the 408 windows; the 165
+  never checked are release 1.1's, and 2 of the ECO's 349 new cells stand
+  in one of them (column 16, row 9).
 - Trailers issue at least 17 cycles apart, so with the trailer on an empty
   frame or one of fewer than about five seeds takes 17 cycles.
 - Under backpressure a token waits one cycle more than its free place, since

@@ -35,11 +35,25 @@ eco-9        at most three new flops a leaf              whole sign-off with ``-
                                                          FAIL, 65.1 ps at the same leaf, 85 um away
 eco-10       new flops drawn to their nearest leaf       whole sign-off with ``--record``: SIGNOFF
                                                          PASS, 30 passed, record written
+eco-11       clean checkout of 250b4d5, empty build      flow, ECO and every own check at both levels
+             folder and HOME, ``make signoff``           passed; sign-off refused ``--record`` and
+                                                         ``--release`` together (SIGNOFF ERROR)
+final-12     release 1.1 sign-off with ``--record`` on   SIGNOFF PASS, 27 passed; record unchanged
+             eco-11's build
+eco-12       ECO sign-off with ``--record`` on eco-11's  SIGNOFF PASS, 29 passed; record unchanged
+             build
+drc draws    seeds 2 to 9 on eco-11's 1.2 GDS            each PASS, union 243 of 408 windows
+final-13,    clean checkout of 250b4d5, empty build      see section 8
+eco-13       folder and HOME, ``make signoff`` with
+             ``--release``
 ===========  ==========================================  ==============================================
 
 Runs eco-8 to eco-10 are whole runs of the ECO's sign-off, each on the
 build of its commit. Run eco-10 is the build of commit bef5967. Its
-figures below are its timing reports and the flow's.
+figures below are its timing reports and the flow's. Runs eco-11 to eco-13
+rebuilt commit 250b4d5, which since bef5967 changes the views' targets, the
+check plumbing, the committed models and documents, and gave the same
+hand-off files byte for byte (section 7).
 
 2 Patch
 =======
@@ -171,20 +185,154 @@ gates within 15 um of the clock root and their enable registers within
 by sink, so the earlier 28.2 ps is not traced here. Release 1.2's skew
 is 57.2 ps.
 
-7 Not run
+7 Rebuild and records
+=====================
+
+Run eco-11 cloned commit 250b4d5 into a new folder, linked its build folder
+to an empty one and ran ``make signoff SIGNOFF_FLAGS="--record --release"``
+with an empty HOME. The flow rebuilt release 1.1 from synthesis to GDS and
+its views, then the ECO's stages from the patched synthesis to GDS and its
+views, and the own checks of both levels, every one of which passed. The
+sign-off command refused the two flags together at both levels (SIGNOFF
+ERROR: a release compares the figures with the record, which must be
+written in a run of its own), so the record and the release were run apart:
+
+- Run final-12, ``signoff run signoff/chirchiq_ltl.toml --record`` on
+  eco-11's build: SIGNOFF PASS, 27 passed, with rebuilt, frozen, antenna,
+  levels, faults and record not applicable and lock not applicable in that
+  folder, which has no lock beside it (it passed in run final-13).
+- Run eco-12, ``signoff run signoff/chirchiq_ltl_eco.toml --record`` on the
+  same build: SIGNOFF PASS, 29 passed, with lock, antenna, levels, faults
+  and record not applicable. Frozen counted 349 cells added, 95 removed,
+  none resized or moved and 784 nets rerouted; slack, DRC (82 windows, no
+  violation) and mutants passed as in run eco-10.
+
+Both runs rewrote ``runs/signoff.csv`` with the figures that it already
+held, byte for byte, so the committed record stands for commit 250b4d5.
+
+Run eco-11's hand-off files have the sha256 of run eco-10 (release notes,
+section 1.2): GDS 1b4226dfc13b, netlist 505c7c927863, SPEF e551efb4b5a3,
+LEF 68bce132c1db, SS model 248d587a8269, FF model 1ae406838eb6, func SDC
+1c1e5ddf4ef9, shift SDC ef88161e5990. The committed LEF and models equal
+the built ones. Release 1.1's files rebuilt with the sha256 of release
+notes, section 2.2 (GDS 1f4265b5c646, netlist 4b926b7ac8c0).
+
+The own checks of run eco-11 on the ECO, with the patched RTL and bench:
+
+- latency on the patched RTL and both ECO netlists, with and without
+  stalls: every seed 18 cycles, 17 to the link stage;
+- the trailer check on the same three: seeds 18 (17) with the trailer on
+  and off, trailers 20 (19) after a frame's last partner read, after an
+  empty frame's swap and after an idle gap, ``FORMAT`` committed on and off;
+- four-state reset, scan shift through the 16 chains with either clock
+  ahead, and shift timing through both lockup latches at SS and FF;
+- SLVT share 4.5%, utilization 54.2% at release 1.1's scan stage (57.0%
+  final), clock (enable registers within 5 um, gating checks met at SS),
+  idle ratio 4.6% with the trailer on, and the clone list;
+- the views' check: the SS and FF models within -0.17 to +11.53 ps and
+  -0.10 to +6.27 ps of the routed block over 228 arcs in each mode, each
+  arc timed in the block, and FF at most 90% of SS; LEF and Liberty ports
+  equal to the netlist's;
+- the pin plan on the 1.2 LEF, and its 235 pins equal to release 1.1's
+  shape for shape, a comparison that fails against release 1.0's abstract.
+
+8 Release
 =========
 
-- Run eco-10 ended in SIGNOFF PASS (30 passed) and wrote the rows of
-  ``chirchiq_ltl_eco`` in ``runs/signoff.csv``.
-- Own checks on run eco-10's build that passed: latency on the patched RTL
-  and both ECO netlists with and without stalls, the trailer check with its
-  timing (19 cycles to the link stage, 20 to the port) on the same three,
-  four-state reset, scan shift with either clock ahead, shift timing
-  through the lockup latches, SLVT share, utilization, clock, idle ratio
-  with the trailer on, clone list, pin plan on the 1.2 LEF, and the LEF's
-  pins equal to release 1.1's. The views' timing check was still running.
-- A clean checkout with an empty build folder, ``make signoff`` and
-  ``--release`` on both configurations were not run.
-- The DRC draws with seeds 2 to 9 on the 1.2 GDS were not run.
-- Release 1.1's record was not renewed; its flow inputs are those of run
-  final-9, and the 1.1 build rebuilt here gave its hand-off files' hashes.
+Runs final-13 and eco-13 are one command. It cloned commit 250b4d5 into a new folder beside
+the project, linked its build folder to an empty one and ran ``make signoff
+SIGNOFF_FLAGS=--release`` with an empty HOME, which builds both levels and
+runs the sign-off of each at the release bars and every own check::
+
+    make signoff, release 1.1:  SIGNOFF PASS chirchiq_ltl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff, release 1.2:  SIGNOFF PASS chirchiq_ltl_eco: 31 passed; not applicable: antenna, levels, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  frozen       6 of 6 items passed, 185 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1430 s
+            note: survivor 10 (all): [patched copy of] rtl/chirchiq_ltl.sv:215: bank_enable stuck at 1
+            note: survivor 96 (control): [patched copy of] rtl/chirchiq_ltl.sv:215: reader_enable stuck at 1
+
+The lines above after the verdicts are those of release 1.2's run (eco-13);
+the mutant notes name the patched RTL copy in the build folder, shortened
+here. The whole command took 72 minutes with eight threads and exited 0:
+every own check of both levels passed, the same as in run eco-11. At the
+release bars each level's bench caught 29 of 30 mutants and 19 of 20 in
+control logic; the survivors hold a root clock gate's enable at 1, which
+changes only power, as in release 1.1. The record check found every main
+figure of both levels equal to ``runs/signoff.csv``. Frozen counted 349
+cells added, 95 removed, none resized or moved and 784 nets rerouted, within
+the goals. The hand-off files of both levels came out with the sha256 of
+section 7, and the committed LEF and models equal the built ones.
+
+``runs/layout-1.2.png`` is the picture of run eco-13's final layout, drawn
+by ``make eco-picture``.
+
+9 DRC draws
+===========
+
+The sign-off DRC draws 82 of the die's 408 windows. Eight further draws
+(seeds 2 to 9, each with its own folder, four threads each, one at a time)
+ran on the 1.2 GDS of run eco-11's build, and ``make eco-drc-windows``
+placed every window on the grid, with the draw of run eco-12 first. Every
+draw passed with no violation beyond the rules that stock blocks break,
+each in 12 to 15 minutes.
+
+=================  =======  ===  =====
+Draw               Windows  New  Union
+=================  =======  ===  =====
+run eco-12         82       82   82
+seed 2             82       54   136
+seed 3             82       37   173
+seed 4             82       22   195
+seed 5             82       14   209
+seed 6             82       9    218
+seed 7             82       11   229
+seed 8             82       7    236
+seed 9             82       7    243
+=================  =======  ===  =====
+
+The union covers 243 windows (59.6%). The 165 windows never checked are
+those of release 1.1 (run record "Release 1.1", section 7), window for
+window: 92 lie at least half over an SRAM, 15 partly, and the other 58
+along the west edge, in the channel above the SRAMs and along the north
+edge. The same 15 signal pins stand in them, ``seg_data[0]`` to ``[12]``
+and ``cfg_rdata[30]`` and ``[31]``. Of the ECO's 349 new cells, 2 stand in
+a window never checked (column 16, row 9); the other 347 were checked by at
+least one draw. By row of the grid (row 0 at the south edge, column 0 at
+the west edge)::
+
+    never checked: 165 windows, 92 half or more under a macro, 15 partly under a macro, 58 none under a macro; 15 of 233 signal pins in them
+
+=====  =======  ================================================
+Row    Windows  Columns never checked
+=====  =======  ================================================
+0      12       0, 3, 5 to 7, 10 to 12, 15 to 16, 22 to 23
+1      14       0 to 3, 5 to 6, 8, 10 to 12, 15 to 17, 19
+2      13       0 to 3, 5 to 7, 10, 14 to 16, 19, 23
+3      15       0 to 4, 6 to 7, 10 to 12, 14 to 16, 19, 23
+4      14       0 to 3, 6 to 7, 10 to 12, 15 to 17, 19, 23
+5      15       0, 2 to 3, 6 to 8, 10 to 12, 14 to 16, 18 to 19, 21
+6      18       0 to 7, 10 to 12, 15 to 17, 19, 21 to 23
+7      16       0 to 7, 10 to 12, 14 to 16, 19, 22
+8      11       0 to 2, 4, 6 to 8, 11, 14 to 15, 19
+9      9        0, 2 to 5, 11, 16, 18 to 19
+10     1        0
+14     4        19 to 20, 22 to 23
+15     8        1, 4, 9, 19 to 23
+16     15       0 to 7, 17 to 23
+=====  =======  ================================================
+
+10 Not run
+==========
+
+- Capture is not a mode, as in release 1.1, and the SRAM views are
+  typical only.
+- The DRC deck has not seen the 165 windows of section 9; the router's own
+  check found no violation there.
+- ``make model`` (the protocol models, with the owed token and the
+  credits in the half-ownership model) is not part of ``make signoff`` or
+  CI. Run apart on commit 250b4d5, it passed: claim pipeline 267,441
+  states, half ownership 12,603,584 states, no invariant broken.

@@ -30,6 +30,11 @@ eco-1     4       55,666  routed ECO   +36.3  0    +10.2     -      0    -      
 eco-5     4       55,434  routed ECO   +12.4  0    +5.1      -      0    -       ``009-release-1.2``
 eco-8     4       55,434  sign-off     +30.8  0    +6.9      -      0    -       ``009-release-1.2``
 eco-10    4       55,434  sign-off     +20.3  0    +5.5      -      0    -       ``009-release-1.2``
+eco-11    4       55,434  rebuilt ECO  +20.3  0    +5.5      -      0    -       ``009-release-1.2``
+final-12  4       55,690  sign-off     +46.7  0    +10.1     0.10   0    21,618  ``009-release-1.2``
+eco-12    4       55,434  sign-off     +20.3  0    +5.5      -      0    -       ``009-release-1.2``
+final-13  4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``009-release-1.2``
+eco-13    4       55,434  release      +20.3  0    +5.5      -      0    -       ``009-release-1.2``
 ========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
@@ -43,4 +48,6 @@ only its routed wire length and the flow's setup estimate at SS were kept
 (run record "Release 1.1: pin plan and registers no path called for",
 section 3); its other columns were not recorded. Run final-8 failed only
 the sign-off checks that compare the committed views and the record, which
-were renewed before run final-9.
+were renewed before run final-9. Run eco-11 rebuilt both levels from a
+clean checkout; its slacks are those of runs final-12 and eco-12, which
+signed off its build.
