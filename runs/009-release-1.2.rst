@@ -58,8 +58,14 @@ hand-off files byte for byte (section 7).
 2 Patch
 =======
 
-The patched synthesis has 55,434 cells and 11,785 registers, against 55,690
-and 11,735 in release 1.1. Matched against the routed netlist by random
+The patched synthesis (``build/eco/synth/chirchiq_ltl.v``) has 55,963 cells
+and 11,788 registers by sign-off's count (``synth_cells``: every standard
+cell, the 10 SRAMs aside), against 55,690 and 11,735 in release 1.1.
+Synthesis' own count of the same netlist (FLOW-040 in its log) includes the
+SRAMs: 55,973 and 55,700. Sign-off's size bar counts 55,877 and 55,596
+cells, buffers and tie cells aside. The 55,434 cells and 11,785 registers
+given here before came from an earlier synthesis of the patch and were
+stale. Matched against the routed netlist by random
 simulation of 16,384 words, 2,220 registers change their next state, all but
 74 of them through 9 nets of the database that take a new driver, the swap
 among them (2,139 registers behind it). 53 registers are new: the trailer

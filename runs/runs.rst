@@ -5,7 +5,10 @@ Runs
 Each run of the flow that decided something is listed below, with the last
 stage that it reached. Slacks are the worst setup and hold slack in ps, at SS
 for setup and at SS and FF for hold. Areas are LEF areas of cells and macros
-in um2, and the overflow is that of global placement.
+in um2, and the overflow is that of global placement. Cells are those of
+the run's synthesized netlist as sign-off counts them (``synth_cells``:
+every standard cell, the SRAMs aside); for the ECO runs that is the
+synthesis of the patched RTL, unchanged since run eco-5.
 
 ========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 Run       Lanes   Cells   Stage        WNS    TNS  Hold      Ovfl   DRC  Area    Record
@@ -27,14 +30,14 @@ final-9   4       55,690  sign-off     +46.7  0    +10.1     0.10   0    21,618 
 final-10  4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
 final-11  4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
 eco-1     4       55,666  routed ECO   +36.3  0    +10.2     -      0    -       ``009-release-1.2``
-eco-5     4       55,434  routed ECO   +12.4  0    +5.1      -      0    -       ``009-release-1.2``
-eco-8     4       55,434  sign-off     +30.8  0    +6.9      -      0    -       ``009-release-1.2``
-eco-10    4       55,434  sign-off     +20.3  0    +5.5      -      0    -       ``009-release-1.2``
-eco-11    4       55,434  rebuilt ECO  +20.3  0    +5.5      -      0    -       ``009-release-1.2``
+eco-5     4       55,963  routed ECO   +12.4  0    +5.1      -      0    -       ``009-release-1.2``
+eco-8     4       55,963  sign-off     +30.8  0    +6.9      -      0    -       ``009-release-1.2``
+eco-10    4       55,963  sign-off     +20.3  0    +5.5      -      0    -       ``009-release-1.2``
+eco-11    4       55,963  rebuilt ECO  +20.3  0    +5.5      -      0    -       ``009-release-1.2``
 final-12  4       55,690  sign-off     +46.7  0    +10.1     0.10   0    21,618  ``009-release-1.2``
-eco-12    4       55,434  sign-off     +20.3  0    +5.5      -      0    -       ``009-release-1.2``
+eco-12    4       55,963  sign-off     +20.3  0    +5.5      -      0    -       ``009-release-1.2``
 final-13  4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``009-release-1.2``
-eco-13    4       55,434  release      +20.3  0    +5.5      -      0    -       ``009-release-1.2``
+eco-13    4       55,963  release      +20.3  0    +5.5      -      0    -       ``009-release-1.2``
 ========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
