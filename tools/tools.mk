@@ -30,6 +30,11 @@ route_script = $(ROUTER) -exit -no_splash -no_init -threads $(THREADS) $(1) > $(
 # repairs only the ends that miss it, so that the patch stays small.
 HOLD_REPAIR_OPTIONS := -hold_missed_only
 
+# The tree builder spends skew on timing unless a limit bounds it. The
+# compact derivative bounds all skew of its tree, so that the ungated branch
+# at the clock root and the gated leaves are balanced.
+COMPACT_CTS_OPTIONS := -max_skew 30
+
 # ============================================================================
 # Pictures: OpenROAD's GUI, off screen
 # ============================================================================
@@ -58,6 +63,10 @@ prove_equal = mkdir -p $(BUILD) && equiv=$$(realpath $(BUILD))/equiv \
        > $(2) 2>&1 \
   && tclsh tools/eqcheck_job.tcl $(1) $$equiv $(DESIGN_NAME) $(THREADS) $(LIB_FILES) \
   && cd $$equiv && $(EQUIV) --config job.yaml >> $(2) 2>&1
+
+# A proof that ended on a difference at the named output port
+# $(call equiv_differs,PORT,LOG)
+equiv_differs = grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(2) && grep -q 'Found difference for PO: $(1) ' $(2)
 
 # ============================================================================
 # Simulation: Poppy
