@@ -6,11 +6,12 @@ source [file join [file dirname [info script]] netlist.tcl]
 
 set flow_dir [file dirname [file normalize [info script]]]
 
-source [file join $flow_dir outline.tcl]
+# A derivative names its outline in OUTLINE and its channel in SRAM_CHANNEL.
+source [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : [file join $flow_dir outline.tcl]}]
 
 set target_aspect      1.4
 set aspect_margin      0.02
-set target_channel     10.0
+set target_channel     [expr {[info exists ::env(SRAM_CHANNEL)] ? $::env(SRAM_CHANNEL) : 10.0}]
 set channel_margin     1.0
 set least_keepout      1.9
 set edge_margin        0.5

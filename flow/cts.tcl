@@ -33,10 +33,12 @@ foreach inst [$block getInsts] {
 # M5 has a third of the resistance of the platform's clock wire estimate.
 set_wire_rc -clock -layer M5
 
+# A derivative may add options of the tree builder in CTS_OPTIONS.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable
+  -sink_clustering_enable \
+  {*}[expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 
 # The leaves under a clock net: nets behind the tree's buffers that reach a
 # register's clock pin

@@ -93,7 +93,9 @@ set core_right  [expr {double([$core xMax]) / $dbu}]
 # halves. SRAM k of half A is mirrored so that its pins, on the left edge of
 # the LEF, face those of half B across the channel. Neighbouring pairs stand
 # back to back, where neither has pins.
-set channel 10.0
+#
+# A derivative on another outline sets its own channel in SRAM_CHANNEL.
+set channel [expr {[info exists ::env(SRAM_CHANNEL)] ? $::env(SRAM_CHANNEL) : 10.0}]
 set keepout 2.0
 
 set bank_rams {}
@@ -209,8 +211,8 @@ require_legal_macros
 
 # Every signal pin stands where the pin plan puts it, each bus in index order
 # at its group's pitch. The plan must name every signal port once, and no
-# other.
-source [file join [file dirname [info script]] pin_plan.tcl]
+# other. A derivative names its own plan in PIN_PLAN.
+source [expr {[info exists ::env(PIN_PLAN)] ? $::env(PIN_PLAN) : [file join [file dirname [info script]] pin_plan.tcl]}]
 
 set planned {}
 foreach pin [pin_plan_pins] {

@@ -8,8 +8,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Cells fill about 40% of the rows left beside the SRAMs. A target density of
 # 0.6 keeps each lane's logic together above its SRAM pair while leaving room
-# for the repair buffers.
-set density 0.60
+# for the repair buffers. A derivative on another outline sets its own in
+# PLACE_DENSITY.
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 
 # Timing-driven placement also sizes cells. SLVT is held back for the timing
 # repair of the placement stage.
@@ -44,6 +45,29 @@ proc on_site {x} {
   expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}
 }
 
+# A pair that would stand on a well tap moves east past it. On the released
+# outline no tap falls under the row of gates.
+set row_taps {}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    if {[$box yMin] == $row_y} {
+      lappend row_taps [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+proc clear_of_taps {x width} {
+  global row_taps
+  foreach tap $row_taps {
+    lassign $tap tap_left tap_right
+    if {$x < $tap_right && $tap_left < $x + $width} {
+      return [clear_of_taps $tap_right $width]
+    }
+  }
+  return $x
+}
+
 set root_gates [root_clock_gates]
 set gate_pitch [expr {round(4.0 * $dbu)}]
 set x [expr {$root_x - ([llength $root_gates] - 1) * $gate_pitch / 2}]
@@ -54,6 +78,9 @@ foreach gate $root_gates {
     error "[$gate getName] has [llength $registers] enable registers, not one"
   }
   set register [lindex $registers 0]
+  set pair_width [expr {[[$register getMaster] getWidth] + [[$gate getMaster] getWidth]}]
+  set left [on_site [expr {$x - [[$register getMaster] getWidth]}]]
+  incr x [expr {[clear_of_taps $left $pair_width] - $left}]
   $gate setOrient $row_orient
   $gate setLocation [on_site $x] $row_y
   $register setOrient $row_orient

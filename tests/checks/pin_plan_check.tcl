@@ -15,8 +15,9 @@
 # It exits 1 on any fault, and on an abstract that it cannot read.
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
-source [file join $root flow outline.tcl]
-source [file join $root flow pin_plan.tcl]
+# A derivative names its outline in OUTLINE and its plan in PIN_PLAN.
+source [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : [file join $root flow outline.tcl]}]
+source [expr {[info exists ::env(PIN_PLAN)] ? $::env(PIN_PLAN) : [file join $root flow pin_plan.tcl]}]
 
 lassign $argv lef_file
 if {$lef_file eq "" || ![file readable $lef_file]} {
