@@ -377,6 +377,7 @@ signoff: gds views
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) compact-signoff || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -387,7 +388,12 @@ signoff: gds views
 # releases, the ECO's on its patched copy. The release 1.1 flow
 # runs through scan stitching after global placement, and the netlist of that
 # stage is proved equal to the RTL. The committed abstract is checked against
-# the pin plan.
+# the pin plan. The compact derivative's flow runs through its spare stage
+# and scan stitch, with its floorplan and scan check, early sign-off, supply
+# table and the proof of its stitched netlist, spares included, against the
+# patched RTL; its committed abstract is checked against its pin plan and
+# against release 1.2's pin groups. Its function checks are the ECO level's,
+# since it has the same RTL and bench.
 ci:
 	$(MAKE) test
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
@@ -398,6 +404,11 @@ ci:
 	$(MAKE) check-outline-fault
 	$(MAKE) check-pin-plan PIN_PLAN_LEF=views/$(DESIGN_NAME).lef
 	$(MAKE) check-pin-plan-fault
+	signoff run signoff/$(DESIGN_NAME)_compact.toml --only lock --out $(BUILD)/signoff_ci_compact
+	$(MAKE) compact-ci-flow
+	$(MAKE) compact-bump-check-fault
+	$(COMPACT_CHECK_ENV) $(MAKE) check-pin-plan PIN_PLAN_LEF=views/compact/$(DESIGN_NAME).lef
+	$(MAKE) compact-pin-groups compact-pin-groups-fault COMPACT_LEF=views/compact/$(DESIGN_NAME).lef
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(BUILD)/equiv $(BUILD)/signoff_early
@@ -417,3 +428,9 @@ include tests/checks/views.mk
 # ============================================================================
 
 include eco/eco.mk
+
+# ============================================================================
+# Release 1.3, the compact derivative
+# ============================================================================
+
+include compact/compact.mk
