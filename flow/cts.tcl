@@ -40,6 +40,19 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   {*}[expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 
+# A net that reaches a register's clock pin. A net that feeds only clock
+# gates is no leaf: on the compact outline the nearest such net to two bank
+# SRAMs was the root gates' own, 180 ps ahead of the registers.
+proc drives_register {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [regexp {^(SDF|DFF|DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The leaves under a clock net: nets behind the tree's buffers that reach a
 # register's clock pin
 proc clock_leaves {net} {
@@ -59,7 +72,7 @@ proc clock_leaves {net} {
           set buffered 1
         }
       }
-      if {!$buffered} {
+      if {!$buffered && [drives_register $net]} {
         lappend leaves $net
       }
     }
