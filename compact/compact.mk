@@ -250,3 +250,22 @@ compact-signoff: compact-gds compact-views
 	  || status=1; \
 	$(MAKE) compact-checks || status=1; \
 	exit $$status
+
+# Further draws of the sign-off DRC on the derivative's GDS, each with its own
+# seed and folder, and the windows that they and the whole run cover together
+COMPACT_DRC_THREADS ?= $(THREADS)
+COMPACT_DRC_FOLDERS := $(BUILD)/signoff/$(COMPACT_NAME) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff_compact_drc_s$(seed))
+
+.PHONY: compact-drc-draws compact-drc-windows
+
+compact-drc-draws: $(COMPACT_FLOW_DIR)/final.gds
+	@mkdir -p $(COMPACT_LOG_DIR)
+	@for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$(COMPACT_NAME).toml --only drc --seed $$seed -j $(COMPACT_DRC_THREADS) \
+	    --out $(BUILD)/signoff_compact_drc_s$$seed > $(COMPACT_LOG_DIR)/drc_s$$seed.log 2>&1; \
+	  tail -1 $(COMPACT_LOG_DIR)/drc_s$$seed.log; \
+	done
+	$(MAKE) compact-drc-windows
+
+compact-drc-windows:
+	$(MAKE) drc-windows CHECKED_FLOW=$(COMPACT_FLOW_DIR) DRC_FOLDERS="$(COMPACT_DRC_FOLDERS)"

@@ -17,6 +17,24 @@ chirchiq_ltl,setup_slack_ns,0.046744
 chirchiq_ltl,synth_cells,55690
 chirchiq_ltl,timed_endpoints,49786
 chirchiq_ltl,wire_length_um,491767
+chirchiq_ltl_compact,bench_idle_end_ns,29443.8
+chirchiq_ltl_compact,bench_idle_start_ns,528.2
+chirchiq_ltl_compact,bench_pairs_per_cycle,4.001
+chirchiq_ltl_compact,bench_workload_end_ns,27719.1
+chirchiq_ltl_compact,bench_workload_start_ns,3408.2
+chirchiq_ltl_compact,cell_area_um2,9746.96
+chirchiq_ltl_compact,core_area_um2,30481.2
+chirchiq_ltl_compact,die_area_um2,31251.2
+chirchiq_ltl_compact,excepted_endpoints,4012
+chirchiq_ltl_compact,exceptions,12
+chirchiq_ltl_compact,hold_slack_ns,0.008276
+chirchiq_ltl_compact,max_delays_ns,10.943
+chirchiq_ltl_compact,period_ns,0.943
+chirchiq_ltl_compact,power_mw,79.5944
+chirchiq_ltl_compact,setup_slack_ns,0.090076
+chirchiq_ltl_compact,synth_cells,55963
+chirchiq_ltl_compact,timed_endpoints,50116
+chirchiq_ltl_compact,wire_length_um,460285
 chirchiq_ltl_eco,bench_idle_end_ns,29443.8
 chirchiq_ltl_eco,bench_idle_start_ns,528.2
 chirchiq_ltl_eco,bench_pairs_per_cycle,4.001
