@@ -7,7 +7,10 @@ and who worked concrete cases through it to show its faults. Rows R1 to R11
 come from that review and rows S1 to S5 from a second one. Rows C1 to C7
 come from a reading of the frozen design and its first whole sign-off. Rows
 T1 to T5 come from a review of the release 1.2 trailer change that worked
-cases through its plan before its RTL was written.
+cases through its plan before its RTL was written. Rows D1 to D5 come from
+a review of the plan of the release 1.3 compact derivative (specification,
+section 14), given the requirements, the plan and the released
+implementation, before its layout was made.
 
 1 Findings
 ==========
@@ -111,6 +114,30 @@ T5    The ECO's own targets lay in the project's     medium  Numeric maximum goa
       repeated frozen placement.                              configuration; moved cells left to
                                                               frozen placement (runs record of the
                                                               ECO)
+D1    A spare scan flop with its clock pin on a tie  high    A spare flop is an ordinary scan      compact stitch and
+      net: the stitch finds no clock for it and               flop with its data input tied,        floorplan and scan
+      stops, and the constraint check reports an              clocked from the nearest core flop's  check, ``check-scan``
+      unclocked register pin. Added after the                 clock net and stitched before the     on the final netlist,
+      stitch, it is on no chain.                              chains are balanced (14.5)            spare check, sign-off
+                                                                                                    ``constrained``
+D2    Release 1.2's 67 segment pins reach y =        high    Each group keeps edge, order and      pin plan check and pin
+      155.05 um, above a die of at most 149.6 um, so          pitch and moves by whole tracks only  group check on the
+      pins fall off, and if pitches and offsets               as far as the smaller die needs; the  derivative's abstract,
+      follow the edge the sorter no longer meets              integration notes give each group's   sign-off port budgets
+      the bus.                                                first pin (14.2)
+D3    VDD keeps 12 of 15 bumps and VSS 8 whole       medium  A grid of its own with wider M8 and   sign-off ``ir``, the run
+      ones: the same power on about 77% of the area           M9 straps (14.3), aimed at 2.0% per   record's table of drop
+      raises the ground drop from 13.7 to about               rail; integration notes give each     per rail
+      17.8 mV (2.5%) on release 1.2's grid, and the           rail's drop and the top's remainder
+      top's remainder falls from 7.1 to 3.2 mV.
+D4    Release 1.1's gated flops alone reach their    low     The tree builder's skew bound holds   sign-off ``clocks``, the
+      clock over 37.3 ps, so balancing the ungated            the ungated branch and the gated      run record's skew table
+      branch alone cannot reach 28 ps of skew.                leaves together, aimed at 40 ps or    by branch
+                                                              less (14.4)
+D5    No landing check proves the netlist that       low     CI proves the stitched netlist,       ``make compact-equiv``
+      carries the spares, so a tie cell wired onto            spares included, equal to the         in CI, seen to fail on
+      a live net would show only in a whole                   patched RTL (14.6)                    a copy with a spare's
+      sign-off.                                                                                     tie net on a live input
 ====  ==============================================  ======  ====================================  ==========================
 
 2 Notes

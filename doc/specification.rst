@@ -758,3 +758,144 @@ clock, and the token's registers are in the output queue, so an empty
 frame's trailer travels while the lanes, seed reader and claim table stay
 gated. The sustained rate of section 9.3 is measured with the trailer
 enabled and must stay at least 3.95.
+
+14 Compact derivative
+=====================
+
+Release 1.3 adds a second layout of release 1.2's function, the level
+``chirchiq_ltl_compact``, in an outline at least 20% smaller, so that the
+filter ASIC's four linkers give back floor space. It is synthesized from the
+patched RTL with the same script, so its netlist before layout is the ECO
+level's synthesis, and its ports, clocks, modes, resets, registers, record
+format, latency and rate are those of sections 2 to 13. Every target of the
+specification holds as for release 1.2; only the outline, the pin places,
+the power grid and the clock tree's balance differ, and spare cells are
+added. Releases 1.1 and 1.2 stay as they are. A top uses either layout,
+never both: both keep the macro name ``chirchiq_ltl``.
+
+14.1 Outline and floorplan
+--------------------------
+
+==============  ===================  ====================
+Figure          Core                 Die
+==============  ===================  ====================
+Width           207.144 um           209.304 um
+Height          147.150 um           149.310 um
+Aspect          1.408                1.402
+Area            30,481 um2           31,251 um2
+==============  ===================  ====================
+
+The die is 20.2% below the released 39,150 um2 and within the limit of
+31,320 um2, a 1.4:1 rectangle within 1%. The core keeps the margin of
+1.08 um and is 3,836 sites wide and 545 rows high. At the first floorplan
+the cells took 8,737 um2 with every flop at the area of its scan twin and
+the macros 11,798 um2, a starting utilization of 67.4%, against the plan's
+70%. A die at 70% (about 30,200 um2) would leave the fourth column of
+ground bumps partly off the block (section 14.3); this one is frozen at the
+area limit instead, and the floorplan stage holds it to the band of 65.4%
+to 69.4%.
+
+The SRAMs stand as in section 12, placed by the same queries on the new
+core: four facing pairs on the south core edge with a channel of 10 um
+between the halves, and the claim SRAMs stacked on the east core edge. The
+logic band above the pairs is 61 um high. In the first layout of the
+derivative the cells filled 55% of the free sites (8,977 of 16,331 um2 at
+global placement), and 29 gcell edges at global route were used beyond the
+quarter kept back for the detailed router, each by one track, all within
+14 um of the south edge in the mouths of the SRAM channels and none over
+the edge's full capacity. The channel therefore stays at 10 um, which leaves
+bands of 11.5 um at both ends of the SRAM row, and the placement density is
+0.75, in place of release 1.2's 0.60 over a fill of about 40%.
+
+14.2 Pin plan
+-------------
+
+Every group of section 12.1 keeps its edge, layer, order and pitch, and
+moves along its edge by whole tracks of 48 nm only where the smaller die
+needs it:
+
+=============  =====  ======================  =========================  ==========
+Group          Edge   Pin centres, um         Move                       First pin
+=============  =====  ======================  =========================  ==========
+Segments       west   y = 91.164 to 148.188   143 tracks south           91.164
+Links          east   y = 100.044 to 123.564  none                       100.044
+Scan inputs    north  x = 76.236 to 84.876    252 tracks west            76.236
+Scan enable    north  x = 86.028              252 tracks west            86.028
+Scan outputs   north  x = 87.948 to 96.588    252 tracks west            87.948
+Clock root     north  x = 104.652 to 107.532  252 tracks west            104.652
+Control port   north  x = 109.452 to 154.380  252 tracks west            109.452
+=============  =====  ======================  =========================  ==========
+
+The segment group of release 1.2 reaches y = 155.052 um, above the die; 143
+tracks are the fewest that bring its last pin within the core's height. The
+clock root stands at the middle of the north edge, 104.652 um on this die,
+and the other north groups move with it, which keeps their spacing. The
+links fit as they stand. The derivative's plan is ``compact/pin_plan.tcl``,
+which applies these moves to the released plan.
+
+14.3 Power grid
+---------------
+
+The block is fed from the ASIC's bump array of release 1.2's configuration,
+taken from the die's origin (integration notes, section 5). On this die VDD
+keeps 12 of its 15 bumps and VSS 8 whole ones and the lowest source points
+of the 4 in its top row. The grid is release 1.2's with two changes. The M8
+and M9 straps are 1.7 um wide in place of 1.6, on the same pitch of 5.4 um
+for each net; straps of 1 um and wider need 1.0 um between them over a long
+run, which is all the pitch allows. And each claim SRAM gets M7 straps of
+its own every 2.72 um, joined to M6 and M8, since the core's M7 straps, 10.8
+um apart, leave the claim SRAMs without one on this core. The drop limit
+stays 3% per rail, and the derivative aims at release 1.2's 2.0%. Its
+sign-off drop is 1.37% on VDD and 1.36% on VSS (run record "Release 1.3:
+compact derivative", section 4).
+
+14.4 Clock tree
+---------------
+
+Release 1.1's ``clk`` skew at sign-off was 55.8 ps, set by the short
+ungated branch at the clock root, which the tree builder delayed to match
+the gated branches, while the gated flops alone spread over 37.3 ps. The
+derivative's tree is built with a bound of 30 ps on all its skew, the
+ungated branch and every gated leaf together, and aims at 40 ps or less;
+sign-off reports 26.6 ps. An SRAM's clock pin is driven by a copy of the
+driver of the nearest leaf that reaches a register, placed at the pin.
+
+14.5 Spare cells
+----------------
+
+After global placement and before the chains are stitched, the spare stage
+adds groups of two NAND2, two NOR2, two inverters, a buffer, an AOI21, an
+OAI21 and a scan flop, each group with one tie cell that holds every gate
+input and the flop's data input low; gate outputs stay open. The number of
+groups is 1% of the logic cells at that stage divided by the ten spares of
+a group. Group k stands at the cell in the middle of the k-th of equal
+shares of a walk through the placed cells in stripes of 15 um, so that
+every group serves the same number of cells and dense areas get more
+groups. The gates and tie cells are dont_touch. A spare flop is an ordinary
+scan flop, clocked from the clock net of the nearest core flop, so that the
+tree builder clocks it from that flop's leaf, with SE on ``scan_en``; it is
+not dont_touch, since the tree builder stops on a dont_touch register, and
+the stitch puts it on a chain like any other flop, so the 16 chains stay
+balanced within one flop and every flop but the reset synchronizers' is on
+a chain. The spares count in the utilization, the Vt share and the power.
+The release lists their names and places.
+
+14.6 Build and sign-off
+-----------------------
+
+``rtl/``, ``tb/``, ``constraints/`` and ``eco/`` are unchanged. The release
+flow scripts gained settings read from the environment (outline, pin plan,
+SRAM channel, placement density and the tree builder's options), whose
+defaults keep releases 1.1 and 1.2 as they were; the global placement stage
+also moves a root gate and its enable register past a well tap that would
+stand under them, which on the released outline moves nothing. The
+derivative's outline, pin plan, power grid, spare stage and settings are its
+own files under ``compact/``. ``signoff/chirchiq_ltl_compact.toml`` includes
+the derivative's locked limits and runs the patched bench, its mutants,
+equivalence with the patched synthesis and with the patched RTL, and the
+layout checks on the derivative's database, with no frozen table.
+``make signoff`` builds and signs off all three levels and runs every own
+check on each. CI runs the derivative's flow through the scan stitch, its
+early sign-off, its floorplan and scan check with its outline and pin plan,
+and the proof of its stitched netlist, spares included, against the patched
+RTL, which must fail on a copy with a spare's tie net on a live input.
