@@ -534,3 +534,47 @@ in it, from the final DEF's macro and pin placements and the macros' LEF
 sizes. It fails when a draw has no windows, failed, or placed two windows
 on one square (``make drc-windows-fault``), and when the DEF gives no macro
 or no pin.
+
+15 Compact derivative
+=====================
+
+The checks above run on the derivative's build with ``make compact-checks``,
+on the patched RTL and bench, the ECO level's synthesis and the derivative's
+netlists and database (``build/compact``), with its outline, pin plan and a
+utilization target of 67.4%. Four more hold what only the derivative has.
+Each is seen to fail on the fault case named.
+
+==============================  ===================================  ===================================
+Target                          Fails when                           Fault case
+==============================  ===================================  ===================================
+``compact-spares-check``        a spare group is incomplete, the     ``compact-spares-check-fault``: a
+                                spares are outside 0.8% to 1.2% of   copy of the final database in which
+                                the logic cells, an input is off     a spare NAND2 drives ``link_valid``
+                                its group's tie net or the tie net   and a spare inverter lost its
+                                reaches another cell, a gate output  dont_touch
+                                is wired, dont_touch is on a flop
+                                or off a gate, a spare flop is not
+                                clocked from ``clk`` or not on a
+                                chain, or a group spreads over more
+                                than 10 um
+``compact-pin-groups``          a pin group of the derivative's      ``compact-pin-groups-fault``:
+                                abstract is not on release 1.2's     against release 1.0's abstract,
+                                edge, in its order and pitch, moved  whose buses run out of order
+                                as one by whole tracks, or a pin
+                                leaves the die
+``compact-bump-check``          the ``[power]`` table of the         ``compact-bump-check-fault``:
+                                derivative's sign-off configuration  against the released grid
+                                is not the one that
+                                ``compact/bump_points.py`` derives
+                                from the built grid
+``compact-equiv``               the stitched netlist, spares         ``compact-equiv-fault``: a copy in
+                                included, is not proved equal to     which the inverter that drives
+                                the patched RTL                      ``link_valid`` reads a spare's tie
+                                                                     net; the proof must end on a
+                                                                     difference at that port
+==============================  ===================================  ===================================
+
+``compact-check-floorplan`` runs the floorplan and scan check of section 7
+with the derivative's outline, channel and pin plan. ``make
+compact-drc-draws`` and ``compact-drc-windows`` are the draws of section 14 on
+the derivative's GDS.

@@ -293,3 +293,122 @@ No.   Point
       time, since the functional paths between them have no hold check in
       shift.
 ====  ========================================================================
+
+13 Compact derivative (release 1.3)
+===================================
+
+13.1 Which block
+----------------
+
+Release 1.3 adds a second layout of release 1.2's function, the compact
+derivative (specification, section 14), signed off as the level
+``chirchiq_ltl_compact``. Its ports, behaviour, registers, latency, rate,
+resets and scan are those of sections 8 to 10 and of release 1.2. Both
+layouts keep the macro name ``chirchiq_ltl``, so a top uses either the
+released block or the derivative, never both. The derivative's LEF, timing
+models and spare list are in ``views/compact/``. The figures below come from
+its whole sign-off run compact-3, which ended in SIGNOFF PASS, and from the
+own checks of that build (run record "Release 1.3: compact derivative").
+
+13.2 Outline
+------------
+
+==========  ==============  ==============
+Figure      Die             Core
+==========  ==============  ==============
+Width       209.304 um      207.144 um
+Height      149.310 um      147.150 um
+Area        31,251 um2      30,481 um2
+==========  ==============  ==============
+
+The block is a rectangle with its origin at the lower left corner of the
+die, described in orientation R0, with the core 1.08 um inside the die.
+
+13.3 Pins
+---------
+
+Every group of section 3 keeps its edge, layer, order and pitch and has
+moved along its edge by whole tracks:
+
+=============  =====  ==========================  ===================
+Group          Edge   First pin, um               Move from 1.2
+=============  =====  ==========================  ===================
+Segments       west   y = 91.164                  6.864 um south
+Links          east   y = 100.044                 none
+Scan inputs    north  x = 76.236                  12.096 um west
+Scan enable    north  x = 86.028                  12.096 um west
+Scan outputs   north  x = 87.948                  12.096 um west
+Clock root     north  x = 104.652                 12.096 um west
+Control port   north  x = 109.452                 12.096 um west
+=============  =====  ==========================  ===================
+
+The last pin of each group is its first pin plus the pitch of section 3
+times one less than its pin count. The sorter abuts the west edge and meets
+the segment bus bit for bit if it starts its bus at the block's origin plus
+91.164 um. A top that keeps the sorter where it meets release 1.2's bus,
+and slides the derivative up by 6.864 um to meet it instead, puts the
+block's origin 6.864 um above the bump array's rows, which the drop below
+does not assume (section 13.4). The fitter's link bus is where it was.
+
+13.4 Supply and static drop
+---------------------------
+
+The drop assumes the ASIC's bump array of section 5 taken from the block's
+own origin: VDD bumps at x = 25, 75, 125, 175 um and y = 25, 75, 125 um, and
+VSS bumps at x = 50, 100, 150, 200 um and y = 50, 100, 150 um, each a 16 um
+pad over the M9 straps of its net. On this die VDD has 12 bumps with 90
+source points, and VSS 8 whole bumps and the lowest points of the 4 in its
+top row, 77 points in all; the sign-off configuration lists them, generated
+from the grid. Another offset between the block and the array needs the
+drop analysis run again.
+
+=======  ===============  =====================================  ===============
+Rail     Block drop       Worst place                            Remainder
+=======  ===============  =====================================  ===============
+``VDD``  9.60 mV (1.37%)  claim SRAM C0 at (204.0, 18.0) um      11.4 mV (1.63%)
+``VSS``  9.52 mV (1.36%)  claim SRAM C0 at (204.0, 17.7) um      11.5 mV (1.64%)
+=======  ===============  =====================================  ===============
+
+The remainder is what the top may spend up to the bump points if 3% of the
+0.7 V supply is the total. The SRAM powers are the estimates of section 5.
+
+13.5 Clocks and timing
+----------------------
+
+The mean arrival at the registers, counted from the pin, in ps, from the
+sign-off report of run compact-3:
+
+======  ===============  ===============  ===============
+Corner  ``clk`` arrival  ``clk`` skew     ``cfg_clk``
+                         at ports         arrival
+======  ===============  ===============  ===============
+SS      271.3            13.6             75.4
+TT      198.0            12.5             55.5
+FF      156.4            12.1             43.8
+======  ===============  ===============  ===============
+
+Sign-off's ``clk`` skew is 26.6 ps, against 57.2 ps in release 1.2, and its
+worst clock slew 28.8 ps at TT. The top balances the sorter's and the
+fitter's registers to the ``clk`` pin plus these arrivals, as in section 6.
+Run compact-3 ended with +90.1 ps of setup slack in ``func`` at SS, +8.3 ps
+of hold slack at FF in both modes, and +259.7 ps of output setup slack at
+SS and +42.0 ps of output hold slack at FF at the port budgets. The timing
+models are written as in section 7, and ``make check-views`` held them to
+the routed derivative: -0.18 to +10.78 ps of the block at SS and -0.06 to
++5.90 ps at FF.
+
+13.6 Scan, spares and power
+---------------------------
+
+The 16 chains hold 740 or 741 of 11,841 scan flops, every register but the
+6 reset synchronizer flops, with 2 lockup latches in chain 13. 59 spare
+groups, each of two NAND2x1, two NOR2x1, two INVx2, a BUFx2, an AOI21x1, an
+OAI21x1 and an SDFHx1 with one TIELOx1 holding their inputs low, stand over
+the logic area: ``views/compact/spares.txt`` gives every spare cell's name,
+place, orientation and a flop's clock net. Gate outputs are open and the
+gates are dont_touch. The spare flops are on the chains, so a pattern set
+of the derivative differs from release 1.2's.
+
+Power in the workload is 79.59 mW at TT by sign-off, of which the SRAMs'
+estimate is 59.79 mW; the standard cells take 23.27 mW in the workload and
+1.05 mW idle by the own check, an idle ratio of 4.5%.

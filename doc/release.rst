@@ -2,10 +2,60 @@
 Chirchiq-LTL release notes
 ============================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 What changed
+----------------
+
+Release 1.3 adds the compact derivative, the level ``chirchiq_ltl_compact``
+(specification, section 14): release 1.2's function, from the same patched
+RTL and synthesis, laid out anew in an outline of 209.304 by 149.310 um,
+31,251 um2, 20.2% below the released 39,150 um2, with 590 spare cells.
+Releases 1.1 and 1.2 are unchanged, and ``make signoff`` builds and signs off
+all three levels. The derivative's record run compact-3, on the layout built
+from commit df4646e, ended in SIGNOFF PASS, 29 passed.
+
+For the top level:
+
+- Function, ports, registers, clocks, modes, resets, record format, latency
+  and rate are release 1.2's.
+- Both layouts keep the macro name ``chirchiq_ltl``. A top uses either the
+  released block or the derivative, never both.
+- The outline, the pin places, the supply bumps that fall on the block and
+  the timing models are new (integration notes, section 13). Every pin group
+  keeps its edge, order and pitch: the segment group moves 6.864 um south
+  and the north groups 12.096 um west; the links do not move.
+- 59 spare groups, each of two NAND2, two NOR2, two inverters, a buffer, an
+  AOI21, an OAI21 and a scan flop, with one tie cell, stand over the logic
+  area for a later fix in metal. ``views/compact/spares.txt`` lists every
+  spare cell with its place.
+
+1.2 Hand-off files
+------------------
+
+The LEF, the timing models and the spare list are committed under
+``views/compact/``, built from the derivative's database by ``make
+compact-views`` into ``build/compact/views`` and copied by ``make
+compact-views-commit``. The hashes are those of the build of run compact-3.
+
+==========================  ==========================================================================
+File                        SHA-256
+==========================  ==========================================================================
+``chirchiq_ltl.gds``        ``e8c6064ca2569960a37f3d05073e64607b5a0d0893a5a7454a2320c2ba582acb``
+``chirchiq_ltl.v``          ``bf203c6789538ce598fdde82137a8622909fc26d61b94aa044e79648bb78f7f4``
+``chirchiq_ltl.spef``       ``67bdeccfa2ff48b11e5877df6b0cd55b87e84b42af40bb2247d907e5c73ada10``
+``chirchiq_ltl.lef``        ``eb3f4031128678959d1adc88962e48ab015571d9afe34e3f211481def164be9f``
+``chirchiq_ltl_ss.lib``     ``6547d7a64af9bd542f8a63f0d8eb4dc83b6520f6d49a683a5bbb80da87245ba9``
+``chirchiq_ltl_ff.lib``     ``2f6e803380377f026e588f5168e875dcfbea5e4560c6bb87bab236349ffc1e06``
+``chirchiq_ltl_func.sdc``   ``55db1d00fcc71162deccdeb099e0fea433d5ee91a2d497a71c36864341032b41``
+``chirchiq_ltl_shift.sdc``  ``d325205cdad4f3c19b255cef2179f26825b29a071335734270dcfaa03db2655f``
+==========================  ==========================================================================
+
+2 Release 1.2
+=============
+
+2.1 What changed
 ----------------
 
 Release 1.2 adds an optional trailer record that closes every frame on the
@@ -39,7 +89,7 @@ For the top level:
   obstructions do not change. The GDS, netlist, SPEF and timing models are
   new.
 
-1.2 Hand-off files
+2.2 Hand-off files
 ------------------
 
 The LEF and the timing models are committed under ``views/``, built from the
@@ -60,7 +110,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``ef88161e5990d0c0ff80bdc9c56f92483cc6ad2825fab2e6824358212392b2b2``
 ==========================  ==========================================================================
 
-1.3 Results
+2.3 Results
 -----------
 
 The main figures are given below, from run eco-10 and the own checks of its
@@ -85,7 +135,7 @@ Mutants caught, release bars     29 of 30, 19 of 20 in control
 DRC draws, union of windows      243 of 408, no violation
 ===============================  ===============================
 
-1.4 Closed and open
+2.4 Closed and open
 -------------------
 
 Closed: every check of the sign-off command passes for both levels at the
@@ -105,12 +155,12 @@ ECO", section 9). Hold at FF keeps at least +5 ps. Nothing stands in
 ``signoff/pending``.
 
 Open: nothing for the release. The DRC deck has not seen 165 of the 408
-windows, the same as in release 1.1 (section 1.5).
+windows, the same as in release 1.1 (section 3.5).
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
-- The weaknesses of release 1.1 (section 2.5) stand: typical-only SRAM
+- The weaknesses of release 1.1 (section 3.5) stand: typical-only SRAM
   views, DRC on a draw of windows, capture not a mode, the views' 15 ps
   tolerance, the bump pattern of the static drop.
 - Nine DRC draws on the 1.2 GDS checked 243 of the 408 windows; the 165
@@ -129,10 +179,10 @@ windows, the same as in release 1.1 (section 1.5).
   eco-10 equal to the patched synthesis and to the patched RTL.
 
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 Release 1.1 of Chirchiq-LTL is the flat ASAP7 hard macro of commit 2eb34dc.
@@ -174,7 +224,7 @@ register are merged onto it: 285 registers fewer, none called for by a
 placed path of release 1.0 (``doc/clones.rst``, section 2). The routed
 netlist was proved equal to the RTL.
 
-2.2 Hand-off files
+3.2 Hand-off files
 ------------------
 
 The LEF and the timing models were committed under ``views/``, and the
@@ -194,7 +244,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``3189fb2847ad87289df1f83d71d303ae872c68c7c455401b72965eba329bd066``
 ==========================  ==========================================================================
 
-2.3 Results
+3.3 Results
 -----------
 
 The main figures of the release are given below, from run final-9 and the
@@ -220,7 +270,7 @@ SLVT share (own check)           4.5%
 Mutants caught, release bars     29 of 30, 19 of 20 in control
 ===============================  ===============================
 
-2.4 Closed
+3.4 Closed
 ----------
 
 Every check of the sign-off command passes at the release bars, and the
@@ -232,7 +282,7 @@ against the routed block, the abstract's pins against the pin plan among
 them. Hold at FF keeps at least +5 ps for the top's flat timing. Nothing
 stands in ``signoff/pending``.
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
 - The SRAM timing and power views are typical only, so every figure that
@@ -258,10 +308,10 @@ stands in ``signoff/pending``.
 - The ``clk`` skew that sign-off reports rose from 28.2 to 55.8 ps; the port
   registers stay within 19.8 ps of the mean arrival at SS.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of Chirchiq-LTL is the flat ASAP7 hard macro of commit 113413c.
@@ -281,7 +331,7 @@ The build reproduced the layout of run final-6 file for file: the routed
 netlist, the SPEF, the GDS, the LEF and both timing models have the hashes
 of that run's build.
 
-3.2 Hand-off files
+4.2 Hand-off files
 ------------------
 
 The files for the filter ASIC's top level are listed below. The LEF and the
@@ -305,7 +355,7 @@ File                        SHA-256
 The integration notes give the outline, pins, layers, supply, clocks, resets,
 scan protocol, latency, power and the organisation of the timing models.
 
-3.3 Results
+4.3 Results
 -----------
 
 The release run's main figures are given below. They equal those of run
@@ -331,7 +381,7 @@ SLVT share (own check)           7.6%
 Mutants caught, release bars     29 of 30, 19 of 20 in control
 ===============================  ===============================
 
-3.4 Closed
+4.4 Closed
 ----------
 
 Every check of the sign-off command passes at the release bars, and the
@@ -342,7 +392,7 @@ utilization and clock, idle power, the clone list, and the views against the
 routed block. The routed netlist, copies included, is proved equal to the
 RTL. Nothing stands in ``signoff/pending``.
 
-3.5 Known weaknesses
+4.5 Known weaknesses
 --------------------
 
 - The SRAM timing and power views are typical only, so every figure that

@@ -10,41 +10,47 @@ the run's synthesized netlist as sign-off counts them (``synth_cells``:
 every standard cell, the SRAMs aside); for the ECO runs that is the
 synthesis of the patched RTL, unchanged since run eco-5.
 
-========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
-Run       Lanes   Cells   Stage        WNS    TNS  Hold      Ovfl   DRC  Area    Record
-========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
-place-1   8       76,238  placed       +47.6  0    not run   0.10   -    24,153  ``runs/placement.rst``
-route-1   4       58,204  routed       +20.4  0    +10.0     0.10   0    21,882  ``runs/placement.rst``
-route-2   4       56,365  routed       +44.5  0    +10.0     0.10   641  21,862  ``001-claim-pin-access``
-route-3   4       56,365  routed       +37.7  0    +10.0     0.10   0    21,754  ``001-claim-pin-access``
-final-1   4       56,365  sign-off     +47.0  0    +8.0      0.10   0    21,754  ``002-signoff-first``
-final-2   4       56,365  final        +59.6  0    +5.8      0.10   0    21,701  ``003-root-clock-gates``
-final-3   4       56,365  sign-off     +62.5  0    +6.1      0.10   0    21,701  ``004-bump-fed-drop``
-final-4   4       56,365  sign-off     +41.2  0    +7.0      0.10   0    21,720  ``005-signoff-third``
-final-5   4       56,014  sign-off     +49.9  0    +7.7      0.10   0    21,672  ``006-signoff-gated``
-final-6   4       56,014  sign-off     +49.9  0    +7.7      0.10   0    21,672  ``007-signoff-closure``
-final-7   4       56,014  release      +49.9  0    +7.7      0.10   0    21,672  ``007-signoff-closure``
-pins-1    4       55,690  routed       +73.2  0    -         -      -    -       ``008-release-1.1``
-final-8   4       55,690  sign-off     +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
-final-9   4       55,690  sign-off     +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
-final-10  4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
-final-11  4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
-eco-1     4       55,666  routed ECO   +36.3  0    +10.2     -      0    -       ``009-release-1.2``
-eco-5     4       55,963  routed ECO   +12.4  0    +5.1      -      0    -       ``009-release-1.2``
-eco-8     4       55,963  sign-off     +30.8  0    +6.9      -      0    -       ``009-release-1.2``
-eco-10    4       55,963  sign-off     +20.3  0    +5.5      -      0    -       ``009-release-1.2``
-eco-11    4       55,963  rebuilt ECO  +20.3  0    +5.5      -      0    -       ``009-release-1.2``
-final-12  4       55,690  sign-off     +46.7  0    +10.1     0.10   0    21,618  ``009-release-1.2``
-eco-12    4       55,963  sign-off     +20.3  0    +5.5      -      0    -       ``009-release-1.2``
-final-13  4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``009-release-1.2``
-eco-13    4       55,963  release      +20.3  0    +5.5      -      0    -       ``009-release-1.2``
-========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
+==========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
+Run         Lanes   Cells   Stage        WNS    TNS  Hold      Ovfl   DRC  Area    Record
+==========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
+place-1     8       76,238  placed       +47.6  0    not run   0.10   -    24,153  ``runs/placement.rst``
+route-1     4       58,204  routed       +20.4  0    +10.0     0.10   0    21,882  ``runs/placement.rst``
+route-2     4       56,365  routed       +44.5  0    +10.0     0.10   641  21,862  ``001-claim-pin-access``
+route-3     4       56,365  routed       +37.7  0    +10.0     0.10   0    21,754  ``001-claim-pin-access``
+final-1     4       56,365  sign-off     +47.0  0    +8.0      0.10   0    21,754  ``002-signoff-first``
+final-2     4       56,365  final        +59.6  0    +5.8      0.10   0    21,701  ``003-root-clock-gates``
+final-3     4       56,365  sign-off     +62.5  0    +6.1      0.10   0    21,701  ``004-bump-fed-drop``
+final-4     4       56,365  sign-off     +41.2  0    +7.0      0.10   0    21,720  ``005-signoff-third``
+final-5     4       56,014  sign-off     +49.9  0    +7.7      0.10   0    21,672  ``006-signoff-gated``
+final-6     4       56,014  sign-off     +49.9  0    +7.7      0.10   0    21,672  ``007-signoff-closure``
+final-7     4       56,014  release      +49.9  0    +7.7      0.10   0    21,672  ``007-signoff-closure``
+pins-1      4       55,690  routed       +73.2  0    -         -      -    -       ``008-release-1.1``
+final-8     4       55,690  sign-off     +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
+final-9     4       55,690  sign-off     +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
+final-10    4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
+final-11    4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``008-release-1.1``
+eco-1       4       55,666  routed ECO   +36.3  0    +10.2     -      0    -       ``009-release-1.2``
+eco-5       4       55,963  routed ECO   +12.4  0    +5.1      -      0    -       ``009-release-1.2``
+eco-8       4       55,963  sign-off     +30.8  0    +6.9      -      0    -       ``009-release-1.2``
+eco-10      4       55,963  sign-off     +20.3  0    +5.5      -      0    -       ``009-release-1.2``
+eco-11      4       55,963  rebuilt ECO  +20.3  0    +5.5      -      0    -       ``009-release-1.2``
+final-12    4       55,690  sign-off     +46.7  0    +10.1     0.10   0    21,618  ``009-release-1.2``
+eco-12      4       55,963  sign-off     +20.3  0    +5.5      -      0    -       ``009-release-1.2``
+final-13    4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``009-release-1.2``
+eco-13      4       55,963  release      +20.3  0    +5.5      -      0    -       ``009-release-1.2``
+compact-0   4       55,963  routed       +29.3  0    +7.2      0.10   128  -       ``010-release-1.3``
+compact-1   4       55,963  sign-off     +74.4  0    +10.1     0.10   0    21,626  ``010-release-1.3``
+compact-2   4       55,963  power, ir    -      -    -         0.10   0    -       ``010-release-1.3``
+compact-3   4       55,963  sign-off     +90.1  0    +8.3      0.10   0    21,545  ``010-release-1.3``
+==========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
 is "sign-off" or "release", the slacks are sign-off's over both modes and the SS, TT
 and FF corners on extracted parasitics, and the kit's DRC deck found no
-violation beyond the rules that stock blocks break. The final-2 row gives
-the flow's own extracted slacks, taken in one session with both corners.
+violation beyond the rules that stock blocks break. The final-2 and
+compact-0 rows give the flow's own extracted slacks, taken in one session
+with both corners. The compact rows count the cells of the ECO level's
+synthesis, from which the derivative is laid out.
 
 Run pins-1 was built in a scratch worktree to compare pin placements, and
 only its routed wire length and the flow's setup estimate at SS were kept
