@@ -885,7 +885,8 @@ The release lists their names and places.
 
 ``rtl/``, ``tb/``, ``constraints/`` and ``eco/`` are unchanged. The release
 flow scripts gained settings read from the environment (outline, pin plan,
-SRAM channel, placement density and the tree builder's options), whose
+SRAM channel, placement density, the tree builder's options and the SRAM
+clock leaves), whose
 defaults keep releases 1.1 and 1.2 as they were; the global placement stage
 also moves a root gate and its enable register past a well tap that would
 stand under them, which on the released outline moves nothing. The

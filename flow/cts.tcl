@@ -40,10 +40,15 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   {*}[expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 
-# A net that reaches a register's clock pin. A net that feeds only clock
-# gates is no leaf: on the compact outline the nearest such net to two bank
-# SRAMs was the root gates' own, 180 ps ahead of the registers.
+# A net that reaches a register's clock pin. With SRAM_CLOCK_LEAVES set to
+# registers, a net that feeds only clock gates is no leaf: on the compact
+# outline the nearest such net to two bank SRAMs was the root gates' own,
+# 180 ps ahead of the registers. The releases take every net without a
+# buffer load, as before.
 proc drives_register {net} {
+  if {![info exists ::env(SRAM_CLOCK_LEAVES)] || $::env(SRAM_CLOCK_LEAVES) ne "registers"} {
+    return 1
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
         && [regexp {^(SDF|DFF|DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {

@@ -128,9 +128,14 @@ The tree was built with the tree builder's bound of 30 ps on all skew
 (``COMPACT_CTS_OPTIONS``). In compact-1 two bank SRAMs' clock pins hung on
 copies of the root clock gates' driver, which the SRAM stage had taken for
 the nearest leaf since it had no buffer load: those pins reached their
-clock at 114.7 ps, against 297 ps at the flops. A leaf must now reach a
-register's clock pin. Arrivals at SS on extracted parasitics (own clock
-check), against release 1.1's:
+clock at 114.7 ps, against 297 ps at the flops. For the derivative a leaf
+must now reach a register's clock pin (``SRAM_CLOCK_LEAVES=registers``).
+The rule was first made for every level, on the reading that release 1.1's
+SRAMs already hung on register leaves; the first release run showed its
+tree stage's database changed, so the rule became the derivative's setting
+and the release's tree stage again gave its database of release 1.1 byte
+for byte. Arrivals at SS on extracted parasitics (own clock check), against
+release 1.1's:
 
 =========================  ====================  ====================
 Sinks                      Release 1.1, ps       compact-3, ps
