@@ -254,6 +254,10 @@ compact-signoff: compact-gds compact-views
 # Further draws of the sign-off DRC on the derivative's GDS, each with its own
 # seed and folder, and the windows that they and the whole run cover together
 COMPACT_DRC_THREADS ?= $(THREADS)
+
+# Sign-off reports 352 windows on this die; a grid of 22 by 16 is the one on
+# which every drawn window falls on one square.
+COMPACT_DRC_GRID := 22x16
 COMPACT_DRC_FOLDERS := $(BUILD)/signoff/$(COMPACT_NAME) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff_compact_drc_s$(seed))
 
 .PHONY: compact-drc-draws compact-drc-windows
@@ -268,4 +272,5 @@ compact-drc-draws: $(COMPACT_FLOW_DIR)/final.gds
 	$(MAKE) compact-drc-windows
 
 compact-drc-windows:
-	$(MAKE) drc-windows CHECKED_FLOW=$(COMPACT_FLOW_DIR) DRC_FOLDERS="$(COMPACT_DRC_FOLDERS)"
+	$(MAKE) drc-windows CHECKED_FLOW=$(COMPACT_FLOW_DIR) DRC_FOLDERS="$(COMPACT_DRC_FOLDERS)" \
+	  DRC_GRID_OPTION="--grid $(COMPACT_DRC_GRID)"

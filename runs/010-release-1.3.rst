@@ -193,7 +193,36 @@ Not yet run at the time of writing.
 9 DRC draws
 ===========
 
-Not yet run at the time of writing.
+``make compact-drc-draws`` ran the sign-off DRC on the derivative's GDS
+(the build of compact-3, rebuilt byte for byte in the release run) with
+seeds 2 to 9, four threads each, beside the release run. Every draw
+passed with no violation beyond the rules that stock blocks break. Sign-off
+reports 352 windows on this die; ``drc_windows.py`` placed every window of
+every draw on one square of a grid of 22 by 16 (its new ``--grid`` option;
+the released die keeps 24 by 17).
+
+=========================  =======  =====  =====
+Run                        Windows  New    Union
+=========================  =======  =====  =====
+compact-3 (seed 1)         71       71     71
+seed 2                     71       47     118
+seed 3                     71       31     149
+seed 4                     71       18     167
+seed 5                     71       11     178
+seed 6                     71       13     191
+seed 7                     71       9      200
+seed 8                     71       6      206
+seed 9                     71       4      210
+=========================  =======  =====  =====
+
+Together the nine draws checked 210 of the 352 windows (59.7%). Of the 142
+never checked, 116 lie half or more under an SRAM, 6 partly, and 20 not at
+all: the west column from the south edge to y = 74.7 um, a row along the
+north edge, and the north-east corner. Nineteen signal pins stand in them:
+``link_data[45]`` to ``[47]``, ``link_valid`` and ``link_ready`` in column
+21 row 13, and ``scan_en`` and ``scan_out[0]`` to ``[12]`` in column 9 row
+15. Five spare cells of group 53 (its tie cell, two NAND2, a NOR2 and an
+inverter) stand in column 21 row 13.
 
 10 Not run
 ==========

@@ -10,6 +10,8 @@ from pathlib import Path
 
 import klayout.db as db
 
+# The sign-off deck's grid of windows on the released die; --grid gives
+# another die's
 COLUMNS = 24
 ROWS = 17
 BOUNDARY_LAYER = (235, 0)
@@ -106,10 +108,16 @@ def read_def(path, sizes):
 
 
 def options(arguments):
+    global COLUMNS, ROWS
     plain, layout, lefs = [], None, []
     while arguments:
         argument = arguments.pop(0)
-        if argument == "--def":
+        if argument == "--grid":
+            match = re.fullmatch(r"(\d+)x(\d+)", arguments.pop(0) if arguments else "")
+            if not match:
+                raise SystemExit("usage: --grid COLUMNSxROWS")
+            COLUMNS, ROWS = int(match.group(1)), int(match.group(2))
+        elif argument == "--def":
             layout = arguments.pop(0)
         elif argument == "--lef":
             lefs.append(arguments.pop(0))
@@ -124,7 +132,7 @@ def main():
     arguments, layout, lefs = options(sys.argv[1:])
     if len(arguments) < 3:
         raise SystemExit("usage: drc_windows.py DIE_WIDTH DIE_HEIGHT SIGNOFF_OUT... "
-                         "[--def FINAL.def --lef MACRO.lef...]")
+                         "[--grid COLUMNSxROWS] [--def FINAL.def --lef MACRO.lef...]")
     die_width = float(arguments[0])
     die_height = float(arguments[1])
     covered = set()

@@ -253,7 +253,7 @@ drc-draws: gds
 
 drc-windows:
 	@die=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(CHECKED_FLOW)/final.def) && \
-	$(PYTHON_EXE) $(LAYOUT_CHECK_SRC)/drc_windows.py $$die $(DRC_FOLDERS) \
+	$(PYTHON_EXE) $(LAYOUT_CHECK_SRC)/drc_windows.py $$die $(DRC_FOLDERS) $(DRC_GRID_OPTION) \
 	  --def $(CHECKED_FLOW)/final.def $(addprefix --lef ,$(MACRO_LEF))
 
 # A draw whose folder holds no windows must fail the union.
