@@ -14,7 +14,13 @@ RTL and synthesis, laid out anew in an outline of 209.304 by 149.310 um,
 31,251 um2, 20.2% below the released 39,150 um2, with 590 spare cells.
 Releases 1.1 and 1.2 are unchanged, and ``make signoff`` builds and signs off
 all three levels. The derivative's record run compact-3, on the layout built
-from commit df4646e, ended in SIGNOFF PASS, 29 passed.
+from commit df4646e, ended in SIGNOFF PASS, 29 passed. Release 1.3 is commit
+18ca5d8: from a clean checkout of it with an empty build folder and an empty
+HOME, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt all three levels and
+ended in SIGNOFF PASS at the release bars for each (``chirchiq_ltl`` 29
+passed, ``chirchiq_ltl_eco`` 31, ``chirchiq_ltl_compact`` 30), with every own
+check passing and every hand-off file of the three levels with the sha256
+of these notes (runs final-14, eco-14 and compact-4).
 
 For the top level:
 
@@ -37,7 +43,8 @@ For the top level:
 The LEF, the timing models and the spare list are committed under
 ``views/compact/``, built from the derivative's database by ``make
 compact-views`` into ``build/compact/views`` and copied by ``make
-compact-views-commit``. The hashes are those of the build of run compact-3.
+compact-views-commit``. The hashes are those of the build of run compact-3,
+and run compact-4 rebuilt each file with the same hash.
 
 ==========================  ==========================================================================
 File                        SHA-256
@@ -51,6 +58,82 @@ File                        SHA-256
 ``chirchiq_ltl_func.sdc``   ``55db1d00fcc71162deccdeb099e0fea433d5ee91a2d497a71c36864341032b41``
 ``chirchiq_ltl_shift.sdc``  ``d325205cdad4f3c19b255cef2179f26825b29a071335734270dcfaa03db2655f``
 ==========================  ==========================================================================
+
+1.3 Results
+-----------
+
+The main figures are given below, from run compact-3 and the own checks of
+its build, with release 1.2's from run eco-10. The run record "Release 1.3:
+compact derivative" gives the decisions behind them.
+
+===============================  ====================  ====================
+Figure                           Release 1.3           Release 1.2
+===============================  ====================  ====================
+Die                              209.304 x 149.310 um  233.496 x 167.670 um
+                                 31,251 um2            39,150 um2
+Utilization, scan stage (own)    67.9%                 54.2%
+Utilization, sign-off (final)    71.2%                 57.0%
+Placed cells                     66,596                67,083
+Setup slack, func, SS            +90.1 ps              +20.3 ps
+Setup slack, shift, SS           +4.65 ns              +4.68 ns
+Hold slack, both modes, FF       +8.3 ps               +5.5 ps
+``clk`` skew                     26.6 ps               57.2 ps
+Static drop, VDD and VSS         1.37% and 1.36%       1.27% and 1.96%
+Power on the workload, TT        79.59 mW              80.22 mW
+Routed wire length               460,285 um            503,105 um
+SLVT share (own check)           4.0%                  4.5%
+Idle ratio (own check)           4.5%                  4.6%
+Scan chains                      16 of 740 to 741      16 of 736 to 737
+Spare cells                      590 and 59 ties       none
+Candidate pairs per cycle        4.001                 4.001
+===============================  ====================  ====================
+
+1.4 Closed and open
+-------------------
+
+Closed: every check of the sign-off command passes for the derivative at
+the release bars (run compact-4): lock, rebuilt, placement, size, grid,
+structure, design, lvs, electrical, parasitics, slack, corners, equiv,
+crossings, constrained, exceptions, clocks, sdc, bench, coverage, power,
+macros, ir, rtl, routing, drc, gatesim, mutants, goals and record, with
+frozen, antenna, levels and faults not applicable. The project's own checks
+pass on its release build: latency and the trailer's timing on the patched
+RTL, the patched synthesis and the derivative's netlist, four-state reset,
+scan shift, shift timing, SLVT share, utilization, clock, idle ratio, the
+clone list, the views against the routed block, the pin plan and pin
+groups, the supply table, the floorplan and scan check and the spare check,
+each with its fault where it has one. Releases 1.1 and 1.2 passed again in
+the same run (final-14, eco-14) with their hand-off hashes. Eight further
+DRC draws on the derivative's GDS passed (run record, section 9). Review
+rows D1 to D5 have their tests and runs. Nothing stands in
+``signoff/pending``.
+
+Open: nothing for the release. The DRC deck has not seen 142 of the
+derivative's 352 windows (run record, section 9).
+
+1.5 Known weaknesses
+--------------------
+
+- The weaknesses of release 1.2 (section 2.5) stand, but for the ``clk``
+  skew and the hold margin, which the derivative improves.
+- Starting utilization is 67.4%, not the planned 70%, since the die was kept
+  at the area limit so that eight ground bumps fall whole on it.
+- The drop assumes the bump array taken from the derivative's own origin. A
+  top that slides the derivative 6.864 um north to meet release 1.2's
+  segment bus moves the bumps against it, and must run the drop analysis
+  again.
+- The two grid changes were judged together, not one at a time.
+- The spare flops join the chains, so the derivative's test patterns differ
+  from release 1.2's.
+- Nine DRC draws on the derivative's GDS checked 210 of its 352 windows;
+  of the 142 never checked, 116 lie half or more under an SRAM, and 19
+  signal pins and 5 spare cells of group 53 stand in them.
+- The design's own bench catches 29 of 30 mutants and 19 of 20 in control
+  logic, as in release 1.2; the survivors hold the bank and seed reader
+  root-gate enables at 1, which only power shows.
+- SRAM clock pins reach their clock 291.6 to 333.4 ps after the pin at SS,
+  up to 26 ps after the latest flop, as in the releases, whose SRAMs are
+  later still.
 
 2 Release 1.2
 =============

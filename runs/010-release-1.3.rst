@@ -188,7 +188,36 @@ the floorplan and scan check; and the spare check with its fault.
 8 Release run
 =============
 
-Not yet run at the time of writing.
+Runs final-14, eco-14 and compact-4 cloned commit 18ca5d8 into a new
+folder beside the project, linked its build folder to an empty one, and ran
+``make signoff SIGNOFF_FLAGS=--release`` with an empty HOME. The flow
+rebuilt all three levels from synthesis to GDS and views, ran the sign-off
+command at the release bars on each and every own check of each, and ended
+with exit 0 after 109 min:
+
+- ``chirchiq_ltl`` (release 1.1): SIGNOFF PASS, 29 passed.
+- ``chirchiq_ltl_eco`` (release 1.2): SIGNOFF PASS, 31 passed.
+- ``chirchiq_ltl_compact`` (release 1.3): SIGNOFF PASS, 30 passed, the
+  record compared within 2% (frozen, antenna, levels and faults not
+  applicable).
+
+Every hand-off file of the three levels came out with the sha256 of the
+release notes: release 1.1's GDS 1f4265b5c646, netlist 4b926b7ac8c0, SPEF
+03a1808e1298, LEF 68bce132c1db, models ab52934bbeb6 and 624d32f85e37, SDCs
+1c1e5ddf4ef9 and 3189fb2847ad; release 1.2's GDS 1b4226dfc13b, netlist
+505c7c927863, SPEF e551efb4b5a3, LEF 68bce132c1db, models 248d587a8269 and
+1ae406838eb6, SDCs 1c1e5ddf4ef9 and ef88161e5990; and the derivative's GDS
+e8c6064ca256, netlist bf203c678953, SPEF 67bdeccfa2ff, LEF eb3f40311286,
+models 6547d7a64af9 and 2f6e80338037, SDCs 55db1d00fcc7 and d325205cdad4,
+those of run compact-3's build. The main figures equal those of the record.
+The design's own bench caught 29 of 30 mutants and 19 of 20 in control
+logic on the derivative, as on release 1.2; the survivors are the bank and
+seed reader root-gate enables held at 1, which only power shows.
+
+An earlier release run of commit 46792c0 was stopped when release 1.1's
+hand-off files came out with other hashes: its tree stage's database had
+changed under the SRAM clock leaf rule of commit df4646e (section 5).
+Commit 18ca5d8 made the rule the derivative's setting.
 
 9 DRC draws
 ===========

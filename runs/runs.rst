@@ -42,6 +42,9 @@ compact-0   4       55,963  routed       +29.3  0    +7.2      0.10   128  -    
 compact-1   4       55,963  sign-off     +74.4  0    +10.1     0.10   0    21,626  ``010-release-1.3``
 compact-2   4       55,963  power, ir    -      -    -         0.10   0    -       ``010-release-1.3``
 compact-3   4       55,963  sign-off     +90.1  0    +8.3      0.10   0    21,545  ``010-release-1.3``
+final-14    4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``010-release-1.3``
+eco-14      4       55,963  release      +20.3  0    +5.5      -      0    -       ``010-release-1.3``
+compact-4   4       55,963  release      +90.1  0    +8.3      0.10   0    21,545  ``010-release-1.3``
 ==========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
