@@ -404,7 +404,7 @@ ci:
 	$(MAKE) check-outline-fault
 	$(MAKE) check-pin-plan PIN_PLAN_LEF=views/$(DESIGN_NAME).lef
 	$(MAKE) check-pin-plan-fault
-	signoff run signoff/$(DESIGN_NAME)_compact.toml --only lock --out $(BUILD)/signoff_ci_compact
+	signoff run signoff/$(DESIGN_NAME)_compact.toml --only lock,design --out $(BUILD)/signoff_ci_compact
 	$(MAKE) compact-ci-flow
 	$(MAKE) compact-bump-check-fault
 	$(COMPACT_CHECK_ENV) $(MAKE) check-pin-plan PIN_PLAN_LEF=views/compact/$(DESIGN_NAME).lef
