@@ -219,6 +219,16 @@ hand-off files came out with other hashes: its tree stage's database had
 changed under the SRAM clock leaf rule of commit df4646e (section 5).
 Commit 18ca5d8 made the rule the derivative's setting.
 
+CI (``.ci/run``, ``make ci``) on a clean clone of commit 554618e,
+outside the project's own folder, failed at the derivative's lone
+``--only lock`` run, which had nothing to judge there and so failed.
+Commit 78d4737 runs it with the design check, and CI then passed on a clean
+clone of 78d4737 with an empty HOME in 14 min, the derivative's lane
+included: flow through the stitch, floorplan and scan check, early sign-off
+(4 passed), supply table and its fault, the proof of the stitched netlist
+with spares and its fault, and the pin plan and pin groups on the committed
+abstract. The release's build and sign-off do not use that target.
+
 9 DRC draws
 ===========
 
