@@ -111,3 +111,9 @@ run_traced = $(1)/V$(2) $(3) > $(4) 2>&1
 # $(call rtl_registers,JSON,LOG)
 rtl_registers = $(SYNTH) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SYNTH_LIB_FILES)) --threads $(CHECK_THREADS) \
   --json $(1) -o $(basename $(1)).v $(RTL_FILES) > $(2) 2>&1
+
+# The change's patch module mapped onto the spare types alone, for area,
+# with every other cell of the library barred
+# $(call map_to_spares,MODULE,BARRED CELLS,NETLIST,LOG)
+map_to_spares = $(SYNTH) --top links_patch $(addprefix --lib ,$(SYNTH_LIB_FILES)) --threads $(THREADS) \
+  $$(sed 's/^/--dont-use /' $(2)) -o $(3) $(1) > $(4) 2>&1
