@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import gzip
 import heapq
 import json
@@ -14,6 +15,10 @@ import time
 from collections import Counter, defaultdict
 
 sys.setrecursionlimit(100000)
+
+# Registers left out of both netlists, such as unused spare flops, whose
+# outputs feed only the scan chains
+SKIPPED_REGISTERS = os.environ.get("ECO_SKIP_REGISTERS", "").split()
 
 # ============================================================================
 # Liberty
@@ -522,6 +527,8 @@ class Design:
         for name, (master, _connections) in netlist.instances.items():
             cell = cells.get(master)
             if cell is None or cell.kind in ("logic", "physical"):
+                continue
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in SKIPPED_REGISTERS):
                 continue
             inputs = netlist.inputs[name]
             outputs = netlist.outputs[name]
