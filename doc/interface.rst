@@ -274,6 +274,49 @@ linked half. Both events are internal, so the timing is checked at those
 points inside the block. Seed records keep the latency of section 4.3 with
 the trailer on or off.
 
+4.6 Links only
+--------------
+
+Release 1.4 can keep seed records without an accepted link off the link
+stream. The option is bit 1 of ``FORMAT`` (section 6), which is 0 after a
+core reset, and with it at 0 the link stream is exactly that of release
+1.3. It acts only together with the trailer: a frame is linked links-only
+exactly when the set that was active when it swapped into the linked half
+has bit 1 and bit 0 both at 1, by the rule that binds the trailer to the
+frame. Bit 1 alone has no effect.
+
+In a links-only frame a seed record with ``linked`` at 0 is not offered.
+Records with ``linked`` at 1 and the frame's trailer are offered as before,
+in seed order, with their fields and latency unchanged (18 cycles with the
+queue empty and ``link_ready`` at 1). The rule follows each record's own
+frame: records of a frame that wait in the queue while later frames swap
+in keep their frame's setting. A dropped record takes no place in the
+output queue and delays no later record; its issue credit is returned at
+once, so more records fit before backpressure stops issue. The rate at
+which seeds are linked is unchanged.
+
+The trailer of a links-only frame counts the frame's seeds, not its
+records, and has bit 26 at 1; every other trailer has bit 26 at 0. The
+bit is the frame's own, fixed when the frame swapped in, so a commit made
+while the frame's trailer waits for a free place does not change it:
+
+=======  ============  ==========================================================
+Bits     Field         Trailer
+=======  ============  ==========================================================
+47:36    count         number of seeds of the frame, 0 to 2048
+35:27    zero          0
+26       links only    1 in a links-only frame, else 0
+25:18    ``chi2``      255
+17       linked        0
+16       replaces      1
+15:0     frame         the frame's number
+=======  ============  ==========================================================
+
+A links-only frame therefore has no check of its records against the
+count: a record lost downstream cannot be found from the trailer. A frame
+whose seeds found no accepted link gives its trailer alone. A seed
+record's bit 26 is the low bit of its partner slot and marks nothing.
+
 5 Control port
 ==============
 
@@ -386,7 +429,8 @@ Address        Name            Access  Reset         Contents
 0x002          ``COMMIT``      RW      0             write bit 0 = 1 to commit; reads bit 0 pending
 0x004          ``CUT``         RW      0x000000FF    bits 7:0 cut (shadow)
 0x005          ``PREDICT``     RW      0x00400100    bits 9:0 ``cz``, bits 25:16 ``cphi`` (shadow)
-0x006          ``FORMAT``      RW      0             bit 0 trailer enable (shadow, release 1.2)
+0x006          ``FORMAT``      RW      0             bit 0 trailer enable (shadow, release 1.2),
+                                                     bit 1 links only (shadow, release 1.4)
 0x010+b        ``WEIGHT[b]``   RW      0x40404040    bits 7:0 ``w_phi``, 15:8 ``w_z``, 23:16 ``w_k``,
                                                      31:24 ``w_t`` of curvature bin b (shadow)
 0x020+b        ``COEF[b]``     RW      0             bits 7:0 ``a1``, 15:8 ``a2``, 23:16 ``a3``
@@ -432,12 +476,17 @@ they agree with the streams as follows:
 
 - ``FRAMES`` equals the number of markers accepted since the core reset.
 - ``SEGMENTS`` plus ``OVERFLOWS`` equals the number of segment beats accepted.
-- ``SEGMENTS`` equals the number of seed records on the link stream.
+- ``SEGMENTS`` equals the number of seed records on the link stream, when
+  every frame is linked with links only off (``FORMAT`` bit 1 or bit 0
+  active at 0). In general ``SEGMENTS`` equals the seed records on the
+  stream plus the records dropped in links-only frames (section 4.6).
 - ``LINKS`` equals the number of records with ``linked`` set, and
   ``REPLACED`` the number with both ``linked`` and ``replaces`` set. A
   trailer counts in neither.
 - With ``FORMAT`` bit 0 active for every frame, the number of trailers
-  equals ``FRAMES``.
+  equals ``FRAMES``, whatever bit 1 holds.
+- With ``FORMAT`` bits 1 and 0 active for every frame, the number of seed
+  records on the stream equals ``LINKS``.
 
 All four identities hold modulo 2^32.
 

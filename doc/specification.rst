@@ -900,3 +900,167 @@ check on each. CI runs the derivative's flow through the scan stitch, its
 early sign-off, its floorplan and scan check with its outline and pin plan,
 and the proof of its stitched netlist, spares included, against the patched
 RTL, which must fail on a copy with a spare's tie net on a live input.
+
+15 Links-only records
+=====================
+
+Most seed records carry no accepted link, and the fitter uses only accepted
+links and trailers, so the others take link-stream cycles and fitter input
+buffer for nothing. Release 1.4 adds an option that keeps them off the
+stream. It is made in metal alone on the compact derivative's routed layout
+(section 15.7), so ports, pins, outline, clocks, modes, budgets and the
+derivative's base layers are unchanged. With the option off the link stream
+is exactly that of release 1.3.
+
+15.1 Register
+-------------
+
+The links-only enable is bit 1 of ``FORMAT`` at 0x006, a shadow field with
+reset value 0 that follows the rules of section 10.2, like the trailer
+enable in bit 0. ``FORMAT`` reads back both shadow bits; bits 31:2 read 0.
+A core reset loads 0 into the shadow and the active copy of both bits.
+
+15.2 Which frames
+-----------------
+
+A frame is linked links-only exactly when the active set with which it
+swapped into the linked half has bit 1 and bit 0 both at 1. The decision is
+taken by ``frame_ctrl`` at the trailer's decision (section 13.2): at the
+edge after the swap, from the values that the active registers of both bits
+take at that edge, so a commit pending at the swap counts for the frame that
+swaps in, and a commit made at once (section 10.2) counts for the next
+frame to swap in. Bit 1 with bit 0 at 0 has no effect: every links-only
+frame closes with its trailer, and a frame whose seeds found no accepted
+link still shows on the stream. ``frame_ctrl`` holds the decision of the
+linked frame until the frame's next swap; it is written at every decision,
+whatever the frame's size.
+
+15.3 Records
+------------
+
+In a links-only frame, a seed record with ``linked`` at 0 is dropped: it is
+not offered on the link stream. Records with ``linked`` at 1, which include
+every record with ``replaces`` at 1, and the frame's trailer are offered as
+before, in seed order, with their fields unchanged.
+
+The drop follows each record's own frame, not the time at which it reaches
+the port. Under backpressure, records of frame N can still wait in the
+output queue when frames N+1, N+2 and later have swapped in, since an empty
+frame with the trailer off finishes without an issue credit. The decision
+is therefore kept for each frame parity: ``frame_ctrl`` writes the decision
+of a frame into the entry of its parity at the edge at which that parity is
+cleared for the frame (section 9.2: ``clear_next``), which is before the
+frame's first seed issues. The link stage reads the entry of bit 0 of the
+record's frame field. The older frame of the same parity has then retired
+its last seed; that seed's record enters the link stage register at the
+same edge as the write and so still reads the older entry, and the
+records of the new frame arrive at least 17 edges later. A frame whose
+clear is skipped, because its swap came before its parity could be cleared,
+issues no seed and so drops nothing; its trailer takes the frame's own
+decision (section 15.5).
+
+A dropped record is still loaded into the link stage's data register, but
+not as valid. It takes no place in the output queue, so it is never
+written into the queue, is never counted at the link stage and delays no
+later record. A kept record keeps the latency of section 9.4: 18 cycles
+from the partner-row read to the output register with the queue empty and
+``link_ready`` at 1, 17 to the link stage register.
+
+15.4 Issue credits
+------------------
+
+Every seed holds an issue credit from its issue. A kept record returns it
+when it leaves the port, as before. A dropped record returns it at the edge
+after the one at which it entered the link stage, which is the edge at
+which it would have entered the queue. The occupancy count then changes at
+each edge by the sum of:
+
+- +1 for its issue input, which is a seed's issue in that cycle or a
+  token's place one edge after the token's issue (section 13.2);
+- -1 for a pop, a record leaving the port in that cycle
+  (``link_valid`` and ``link_ready`` both 1);
+- -1 for a returned credit, a record dropped at the edge before.
+
+Every combination can meet in one cycle, and the count changes by +1, 0,
+-1 or -2. A seed's issue and a token's place never meet, since no seed
+issues in the cycle after a token's issue. A seed issues when the count
+before the edge is below 16, so a returned credit frees a place for a seed
+in the cycle after the return. The token's credit register (section 13.2)
+is loaded from the count plus that cycle's issue input, without the cycle's
+pop or returned credit, as before, so a returned credit is seen by a
+waiting token one cycle later, like a pop. The count never exceeds 16 and
+never falls below 0, since each credit is returned once: by its pop or by
+its drop, never both.
+
+The seed reader's schedule, the issue rule and the sustained rate of
+section 9.3 (at least 3.95 candidate pairs per cycle) are unchanged with
+the enable at 0 or 1. Dropped records shorten only the link stream: with
+``link_ready`` held at 1 the stream is busy for fewer cycles, and under
+backpressure more records fit before issue stops.
+
+15.5 Trailer
+------------
+
+The trailer's count stays the number of seeds of the frame, whether their
+records were offered or not. The trailer of a links-only frame has bit 26
+at 1, which bit 26 of any other trailer has at 0, so the fitter reads its
+count as seeds, not records:
+
+=========  ============  ====================================================
+Bits       Field         Trailer
+=========  ============  ====================================================
+47:36      count         seeds of the frame, 0 to 2048
+35:27      zero          0
+26         links only    1 for a links-only frame, else 0
+25:18      chi2          255
+17         linked        0
+16         replaces      1
+15:0       frame         the frame's number
+=========  ============  ====================================================
+
+The bit is the frame's own decision, taken at the trailer's decision and
+loaded into the token's register set at the token's issue, with the frame
+number and the count. A copy made later, while the frame's token waits for
+a credit, does not change it. The trailer's timing is that of section 13.3.
+A links-only frame has no check of its records against the count; a count
+of the records offered would need a counter of the frame's kept records at
+the link stage. A seed record's bit 26 is part of its partner slot and is
+not a mark.
+
+15.6 Counters, reset and clock gating
+-------------------------------------
+
+``SEGMENTS``, ``LINKS`` and ``REPLACED`` count as before: ``LINKS`` and
+``REPLACED`` count seed records at the link stage, and every linked record
+is offered, so with the enable at 1 for every frame the seed records on the
+stream number ``LINKS``. The identity between ``SEGMENTS`` and the seed
+records on the stream holds over frames linked without links only: in
+general, seed records offered plus seed records dropped equals
+``SEGMENTS``, and the seed records dropped are the records with ``linked``
+at 0 of links-only frames. With the trailer enabled for every frame the
+number of trailers equals ``FRAMES`` whatever bit 1 holds. A core reset
+discards every record and token in flight or queued, as before, and clears
+both parity entries, the linked frame's decision and the returned credit.
+
+The parity entries, the linked frame's decision and the active copy of bit
+1 are in ``frame_ctrl`` on the free clock. The returned credit is a
+register on the free clock beside the occupancy count, so it needs no
+root-gate enable; the trailer's bit is loaded with the token's fields on
+the queue clock. The shadow copy of bit 1 is loaded with the other shadow
+registers.
+
+15.7 Implementation
+-------------------
+
+Release 1.4 is level ``chirchiq_ltl_compact_eco``. The RTL and bench
+changes are a second pair of patches in ``links/``, applied after release
+1.2's to copies in the build folder; ``rtl/``, ``tb/``, ``constraints/``,
+``eco/``, ``compact/`` and the release flow scripts are unchanged. The
+twice-patched RTL is synthesized with the same script. The change is made
+on the derivative's routed database in metal alone: the logic that changes
+is mapped onto the spare types (NAND2, NOR2, inverter, buffer, AOI21, OAI21
+and the spare scan flop), each new gate and flop is assigned to an unused
+spare, spare flops take the clock that their register needs by a moved
+clock pin and keep their chain places, and the changed nets are rerouted on
+M1 to M7. No cell is added, removed, resized or moved, M8 and M9 do not
+change, and the LEF's pins equal release 1.3's.
