@@ -1,0 +1,187 @@
+# ============================================================================
+# links.mk    Release 1.4, links-only records as a metal-only ECO on the
+#             compact derivative
+# ============================================================================
+
+# The second RTL and bench patches are applied after release 1.2's to copies
+# in the build folder. The change is made on the derivative's routed
+# database in metal alone, on its spare cells. Releases 1.1, 1.2 and 1.3
+# stay as they are.
+
+LINKS_NAME      := $(DESIGN_NAME)_compact_eco
+LINKS_DIR       := $(BUILD)/links
+LINKS_SRC       := $(LINKS_DIR)/src
+LINKS_FLOW_DIR  := $(LINKS_DIR)/flow
+LINKS_LOG_DIR   := $(LINKS_DIR)/logs
+LINKS_REPORTS   := $(LINKS_FLOW_DIR)/reports
+LINKS_VIEWS_DIR := $(LINKS_DIR)/views
+LINKS_PATCHES   := eco/rtl.patch eco/tb.patch links/rtl.patch $(wildcard links/tb.patch)
+LINKS_RTL       := $(addprefix $(LINKS_SRC)/,$(call design_list,files))
+LINKS_SYNTH     := $(LINKS_DIR)/synth/$(DESIGN_NAME).v
+LINKS_START     := $(COMPACT_FLOW_DIR)/final
+
+.PHONY: links-src links-synth links-test links-cones
+
+# ============================================================================
+# Twice-patched sources
+# ============================================================================
+
+$(LINKS_DIR)/src.inputs: FORCE
+	$(call hash_inputs,$(LINKS_PATCHES) $(RTL_FILES) $(sort $(wildcard tb/*.sv)),)
+
+$(LINKS_SRC)/patched: $(LINKS_DIR)/src.inputs
+	@rm -rf $(LINKS_SRC) && mkdir -p $(LINKS_SRC)
+	@cp -r rtl tb $(LINKS_SRC)/
+	@for patch in $(LINKS_PATCHES); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(LINKS_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+links-src: $(LINKS_SRC)/patched
+
+# The twice-patched bench on the twice-patched RTL, in the simulator and then
+# in Verilator, and the planted faults of the change
+LINKS_TEST_VERILATOR ?= 1
+
+links-test: $(LINKS_SRC)/patched
+	@status=0; \
+	export BENCH_THREADS=$(SIM_THREADS) BENCH_DESIGN=links/design.json BENCH_CONFIG=signoff/$(LINKS_NAME).toml \
+	  BENCH_FAULTS=links/bench_faults.txt BENCH_OUT=$(LINKS_DIR)/bench; \
+	BENCH_SIMULATOR='$(BENCH_SIMULATOR)' BENCH_SIMULATOR_LINES='$(BENCH_SIMULATOR_LINES)' \
+	  bash tests/run_bench.sh || status=1; \
+	if [ -f links/bench_faults.txt ]; then \
+	  BENCH_SIMULATOR='$(BENCH_SIMULATOR)' BENCH_SIMULATOR_LINES='$(BENCH_SIMULATOR_LINES)' \
+	    bash tests/run_bench.sh --faults || status=1; \
+	fi; \
+	if [ "$(LINKS_TEST_VERILATOR)" = 1 ]; then bash tests/run_bench.sh || status=1; fi; \
+	exit $$status
+
+# ============================================================================
+# Synthesis of the twice-patched RTL
+# ============================================================================
+
+$(LINKS_DIR)/synth/synth.inputs: FORCE | $(LINKS_SRC)/patched
+	$(call hash_inputs,$(LINKS_RTL) $(SYNTH_SCRIPT) constraints/func.sdc constraints/common.sdc $(SYNTH_LIB_FILES),\
+	  "$(SYNTH_VERSION)" "$(DONT_USE_CELLS)")
+
+$(LINKS_SYNTH): private export SYNTH_DIR := $(LINKS_DIR)/synth
+$(LINKS_SYNTH): private export RTL_FILES := $(LINKS_RTL)
+$(LINKS_SYNTH): $(LINKS_DIR)/synth/synth.inputs
+	@mkdir -p $(LINKS_LOG_DIR)
+	@echo "== synthesis of the twice-patched RTL"
+	@rm -rf $(LINKS_DIR)/synth/stages
+	@$(call synthesize,$(LINKS_LOG_DIR)/synth.log) || { tail -30 $(LINKS_LOG_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]|PROOF-001' $(LINKS_LOG_DIR)/synth.log || true
+
+links-synth: $(LINKS_SYNTH)
+
+# ============================================================================
+# The changed logic
+# ============================================================================
+
+# The changed registers' cones of the new synthesis, matched against the
+# derivative's routed netlist by simulation
+$(LINKS_FLOW_DIR)/1_cones.inputs: FORCE | $(LINKS_SYNTH) $(LINKS_START).odb
+	$(call hash_inputs,flow/eco_cones.py $(LINKS_SYNTH) $(LINKS_START).v $(LIB_FILES),)
+
+$(LINKS_FLOW_DIR)/1_cones/plan.json: $(LINKS_FLOW_DIR)/1_cones.inputs
+	@mkdir -p $(dir $@) $(LINKS_LOG_DIR)
+	@echo "== links cones"
+	@ECO_SKIP_REGISTERS="spare_*" python3 flow/eco_cones.py --old $(LINKS_START).v --new $(LINKS_SYNTH) --out $(dir $@) \
+	  > $(LINKS_LOG_DIR)/1_cones.log 2>&1 || { tail -30 $(LINKS_LOG_DIR)/1_cones.log; exit 1; }
+	@grep -E '^eco:' $(LINKS_LOG_DIR)/1_cones.log
+
+links-cones: $(LINKS_FLOW_DIR)/1_cones/plan.json
+
+# The plan's gates as a module, mapped by synthesis onto the spare types alone
+LINKS_MAP_DIR := $(LINKS_FLOW_DIR)/2_map
+
+$(LINKS_MAP_DIR)/map.inputs: FORCE | $(LINKS_FLOW_DIR)/1_cones/plan.json
+	$(call hash_inputs,links/spare_map.py flow/eco_cones.py $(LINKS_FLOW_DIR)/1_cones/plan.json $(SYNTH_LIB_FILES),\
+	  "$(SYNTH_VERSION)")
+
+$(LINKS_MAP_DIR)/mapped.json: $(LINKS_MAP_DIR)/map.inputs
+	@mkdir -p $(LINKS_MAP_DIR) $(LINKS_LOG_DIR)
+	@echo "== links map"
+	@python3 links/spare_map.py --plan $(LINKS_FLOW_DIR)/1_cones/plan.json --liberty $(SYNTH_LIB_FILES) \
+	  --dont-use $(LINKS_MAP_DIR)/dont_use.txt --module $(LINKS_MAP_DIR)/patch.v
+	@$(call map_to_spares,$(LINKS_MAP_DIR)/patch.v,$(LINKS_MAP_DIR)/dont_use.txt,$(LINKS_MAP_DIR)/mapped.v,\
+	  $(LINKS_LOG_DIR)/2_map.log) || { tail -20 $(LINKS_LOG_DIR)/2_map.log; exit 1; }
+	@python3 links/spare_map.py --plan $(LINKS_FLOW_DIR)/1_cones/plan.json --liberty $(SYNTH_LIB_FILES) \
+	  --mapped $(LINKS_MAP_DIR)/mapped.v --out $@
+
+links-map: $(LINKS_MAP_DIR)/mapped.json
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+LINKS_SETTINGS := FAST_LIB_FILES="$(FAST_LIB_FILES)" CLOCK_TREE_BUILT=1 ECO_START=$(LINKS_FLOW_DIR)/0_start \
+                  REPORTS_DIR=$(LINKS_REPORTS)
+
+# Records of the start's nets and cells
+$(LINKS_FLOW_DIR)/0_start.inputs: FORCE | $(LINKS_START).odb
+	$(call hash_inputs,flow/eco_start.tcl flow/eco_nets.tcl $(FLOW_COMMON) $(LINKS_START).odb,$(FLOW_SETTINGS))
+
+$(LINKS_FLOW_DIR)/0_start.nets: $(LINKS_FLOW_DIR)/0_start.inputs
+	@mkdir -p $(LINKS_REPORTS) $(LINKS_LOG_DIR)
+	@echo "== links start records"
+	@INPUT_DB=$(LINKS_START).odb OUTPUT=$(LINKS_FLOW_DIR)/0_start $(LINKS_SETTINGS) \
+	  $(call route_script,flow/eco_start.tcl,$(LINKS_LOG_DIR)/0_start.log) \
+	  || { tail -30 $(LINKS_LOG_DIR)/0_start.log; exit 1; }
+	@grep -E '^eco:' $(LINKS_LOG_DIR)/0_start.log
+
+# The unused spares, the clock leaves and the pins of the change's nets,
+# and the assignment by distance
+$(LINKS_FLOW_DIR)/3_assign.inputs: FORCE | $(LINKS_MAP_DIR)/mapped.json $(LINKS_START).odb
+	$(call hash_inputs,links/spare_sites.tcl links/spare_assign.py $(FLOW_COMMON) $(LINKS_START).odb \
+	  $(LINKS_MAP_DIR)/mapped.json,$(FLOW_SETTINGS))
+
+$(LINKS_FLOW_DIR)/3_assign.tcl: $(LINKS_FLOW_DIR)/3_assign.inputs
+	@mkdir -p $(LINKS_REPORTS) $(LINKS_LOG_DIR)
+	@echo "== links assign"
+	@INPUT_DB=$(LINKS_START).odb LINKS_NETS=$(LINKS_MAP_DIR)/mapped.nets LINKS_SITES=$(LINKS_FLOW_DIR)/3_sites.json \
+	  $(LINKS_SETTINGS) $(call route_script,links/spare_sites.tcl,$(LINKS_LOG_DIR)/3_sites.log) \
+	  || { tail -30 $(LINKS_LOG_DIR)/3_sites.log; exit 1; }
+	@python3 links/spare_assign.py --mapped $(LINKS_MAP_DIR)/mapped.json --sites $(LINKS_FLOW_DIR)/3_sites.json \
+	  --out $@ --report $(LINKS_REPORTS)/spares_used.rpt
+
+links-assign: $(LINKS_FLOW_DIR)/3_assign.tcl
+
+# $(call links_stage,TARGET,CHECKPOINT,PREVIOUS,SCRIPT,MORE INPUTS)
+define links_stage
+$(LINKS_FLOW_DIR)/$(2).inputs: FORCE | $(3) $(5) $(LINKS_FLOW_DIR)/0_start.nets
+	$$(call hash_inputs,$(4) $(5) flow/eco_nets.tcl $(FLOW_COMMON) $(3) $(LINKS_FLOW_DIR)/0_start.nets,$(FLOW_SETTINGS))
+
+$(LINKS_FLOW_DIR)/$(2).odb: $(LINKS_FLOW_DIR)/$(2).inputs
+	@mkdir -p $(LINKS_REPORTS) $(LINKS_LOG_DIR)
+	@echo "== links $(1)"
+	@INPUT_DB=$(3) OUTPUT=$(LINKS_FLOW_DIR)/$(2) $(LINKS_SETTINGS) \
+	  $$(call route_script,$(4),$(LINKS_LOG_DIR)/$(2).log) || { tail -30 $(LINKS_LOG_DIR)/$(2).log; exit 1; }
+	@grep -E '^(eco|edit|route|repair|hold|antennas|fillers|links):' $(LINKS_LOG_DIR)/$(2).log || true
+
+links-$(1): $(LINKS_FLOW_DIR)/$(2).odb
+endef
+
+$(eval $(call links_stage,edit,4_edit,$(LINKS_START).odb,links/spare_edit.tcl,$(LINKS_FLOW_DIR)/3_assign.tcl))
+$(LINKS_FLOW_DIR)/4_edit.odb: private export LINKS_ASSIGNMENT := $(LINKS_FLOW_DIR)/3_assign.tcl
+$(eval $(call links_stage,route,5_route,$(LINKS_FLOW_DIR)/4_edit.odb,links/spare_route.tcl))
+$(eval $(call links_stage,final,final,$(LINKS_FLOW_DIR)/5_route.odb,flow/final.tcl,flow/netlist.tcl))
+
+# ============================================================================
+# Proof of the edited netlist
+# ============================================================================
+
+# The netlist with the change on the spares against the twice-patched RTL
+LINKS_EQUIV_NETLIST ?= $(LINKS_FLOW_DIR)/4_edit.v
+LINKS_EQUIV_LOG     ?= $(LINKS_LOG_DIR)/equiv.log
+
+.PHONY: links-equiv links-map links-assign
+
+links-equiv: private SYNTH_DIR := $(LINKS_DIR)/synth
+links-equiv: private RTL_FILES := $(LINKS_RTL)
+links-equiv: $(LINKS_FLOW_DIR)/4_edit.odb $(LINKS_SRC)/patched
+	@mkdir -p $(LINKS_LOG_DIR)
+	@echo "== equivalence of $(LINKS_EQUIV_NETLIST) and the twice-patched RTL"
+	@$(call prove_equal,$(abspath $(LINKS_EQUIV_NETLIST)),$(abspath $(LINKS_EQUIV_LOG))) \
+	  ; status=$$?; tail -1 $(abspath $(LINKS_EQUIV_LOG)); exit $$status
