@@ -147,6 +147,25 @@ proc draw_picture {} {
     }
   }
 
+  # Cells named in PICTURE_MARKED, one a line, get a white ring
+  set marked 0
+  if {[info exists ::env(PICTURE_MARKED)]} {
+    set channel [open $::env(PICTURE_MARKED)]
+    foreach name [split [string trim [read $channel]] "\n"] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "picture: no cell $name to mark"
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      add_label -position [list $x $y] -anchor center -size 9 -color white "\u25cb"
+      incr marked
+    }
+    close $channel
+    puts [format "picture: %-22s %6d cells marked" $::env(PICTURE_MARK_LABEL) $marked]
+  }
+
   # Legend
   set columns 3
   set column_width [expr {$die_width / $columns}]
@@ -158,9 +177,12 @@ proc draw_picture {} {
       -color [lindex $unit 2] "\u25a0 [lindex $unit 0]"
     incr index
   }
+  set note "A0 to A3 and B0 to B3: bin-store SRAMs of halves A and B.  C0, C1: claim SRAMs."
+  if {$marked} {
+    append note "  \u25cb $::env(PICTURE_MARK_LABEL)"
+  }
   add_label -position [list 1 [expr {-6 - ($index + $columns - 1) / $columns * 8}]] \
-    -anchor "left center" -size 10 -color white \
-    "A0 to A3 and B0 to B3: bin-store SRAMs of halves A and B.  C0, C1: claim SRAMs."
+    -anchor "left center" -size 10 -color white $note
 
   save_image -width 800 -area [list -2 -38 [expr {$die_width + 2}] [expr {$die_height + 2}]] \
     $::env(PICTURE)
