@@ -15,6 +15,13 @@
 #     scan_en through its buffers, and its scan input and output are wired,
 #     so it is on a chain;
 #   - each group's cells stand within 10 um of one another.
+# With SPARE_USES naming files of used spares (name, use, function, clock
+# root; one a line), those spares are checked as used instead:
+#   - each used gate has left its tie net and drives a net with a load;
+#   - each used flop has left its tie net, is clocked from a leaf of its
+#     root and is still on a chain;
+#   - every spare that has left its tie net is listed, and the list names
+#     no spare twice.
 # It prints a verdict for each item and exits 1 on any fault.
 
 source [file join [file dirname [info script]] .. .. flow netlist.tcl]
@@ -38,6 +45,46 @@ proc verdict {ok item detail {examples {}}} {
 set kinds {tie nand2_0 nand2_1 nor2_0 nor2_1 inv_0 inv_1 buf_0 aoi21_0 oai21_0 flop_0}
 set masters {
   tie TIELOx1 nand2 NAND2x1 nor2 NOR2x1 inv INVx2 buf BUFx2 aoi21 AOI21x1 oai21 OAI21x1 flop SDFHx1
+}
+
+array set use {}
+if {[info exists ::env(SPARE_USES)]} {
+  foreach file $::env(SPARE_USES) {
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+      if {[string trim $line] eq ""} {
+        continue
+      }
+      lassign $line name kind function root
+      if {[info exists use($name)]} {
+        lappend double_uses $name
+      }
+      set use($name) [list $kind $function $root]
+    }
+    close $channel
+  }
+}
+
+proc clock_root_of {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master] || [$inst findITerm A] eq "NULL"} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
 }
 
 set logic 0
@@ -86,6 +133,36 @@ verdict [expr {$share >= 0.8 && $share <= 1.2}] share [format "%d spares for %d 
 # Wiring
 # ============================================================================
 
+# A used spare has left its tie net on every input; a gate drives a net
+# that has a load, and a flop is clocked from a leaf of its root
+set used {}
+set used_count 0
+proc check_used {inst tie_net kind function root} {
+  global used used_count
+  incr used_count
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ni {SI SE CLK}} {
+      if {$net eq "NULL" || $net eq $tie_net} {
+        lappend used "$name/$pin is [expr {$net eq "NULL" ? "open" : "still tied"}]"
+      }
+    }
+    if {[$iterm isOutputSignal] && $kind ne "flop"} {
+      if {$net eq "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} {
+        lappend used "$name/$pin drives no load"
+      }
+    }
+  }
+  if {$kind eq "flop"} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [clock_root_of $clock] ne $root} {
+      lappend used "$name: clock [expr {$clock eq "NULL" ? "open" : [$clock getName]}] is not on $root"
+    }
+  }
+}
+
 set wiring {}
 set touch {}
 set clocks {}
@@ -125,6 +202,11 @@ foreach number [lsort -integer [array names group]] {
       lappend touch "$name: dont_touch [$inst isDoNotTouch]"
     }
     if {$kind eq "tie"} {
+      continue
+    }
+    if {[info exists use($name)]} {
+      lassign $use($name) use_kind function root
+      check_used $inst $tie_net $use_kind $function $root
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -171,6 +253,17 @@ foreach number [lsort -integer [array names group]] {
   }
 }
 verdict [expr {![llength $wiring]}] wiring "inputs on their group's tie net, gate outputs open" $wiring
+if {[info exists ::env(SPARE_USES)]} {
+  set listed [array size use]
+  if {[info exists double_uses]} {
+    lappend used "listed twice: [join $double_uses { }]"
+  }
+  if {$listed != $used_count} {
+    lappend used "$listed spares listed as used, $used_count found"
+  }
+  verdict [expr {![llength $used] && $used_count > 0}] used \
+    "$used_count used spares off their tie nets, driving loads, flops on their roots" $used
+}
 verdict [expr {![llength $touch]}] dont_touch "gates and ties dont_touch, flops free" $touch
 verdict [expr {![llength $clocks]}] clocks "every spare flop clocked from clk" $clocks
 verdict [expr {![llength $chains]}] chains "every spare flop on scan_en and wired into a chain" $chains
@@ -185,16 +278,32 @@ verdict [expr {![llength $places]}] places "each group within 10 um" $places
 if {[info exists ::env(SPARE_LIST)]} {
   set channel [open $::env(SPARE_LIST) w]
   puts $channel "# Spare cells of [file tail $::env(CHECKED_DB)], written by tests/checks/spare_check.tcl."
-  puts $channel "# Generated by make compact-spares-check; make compact-views-commit copies it into views/compact/."
-  puts $channel "# name, cell, x and y of the lower left corner in um, orientation, clock net of a flop"
+  if {[info exists ::env(SPARE_USES)]} {
+    puts $channel "# Generated by make links-spares-check; make links-views-commit copies it into views/links/."
+    puts $channel "# name, cell, x and y of the lower left corner in um, orientation, clock net of a flop,"
+    puts $channel "# the clock gate or port behind it, and the use: unused, gate and the net it drives,"
+    puts $channel "# flop and its register, or repair and what it mends"
+  } else {
+    puts $channel "# Generated by make compact-spares-check; make compact-views-commit copies it into views/compact/."
+    puts $channel "# name, cell, x and y of the lower left corner in um, orientation, clock net of a flop"
+  }
   foreach number [lsort -integer [array names group]] {
     foreach entry [lsort -index 0 $group($number)] {
       lassign $entry kind inst
       lassign [$inst getLocation] x y
       set clock [$inst findITerm CLK]
-      puts $channel [format "%-18s %-22s %9.3f %9.3f %-3s %s" [$inst getName] [[$inst getMaster] getName] \
+      set line [format "%-18s %-22s %9.3f %9.3f %-3s %s" [$inst getName] [[$inst getMaster] getName] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] \
         [expr {$clock eq "NULL" ? "" : [[$clock getNet] getName]}]]
+      if {[info exists ::env(SPARE_USES)]} {
+        set root [expr {$clock eq "NULL" ? "" : [clock_root_of [$clock getNet]]}]
+        set what [expr {[info exists use([$inst getName])] ? [lrange $use([$inst getName]) 0 1] : "unused"}]
+        if {$kind eq "tie"} {
+          set what tie
+        }
+        set line [format "%-60s %-34s %s" $line $root [join $what " "]]
+      }
+      puts $channel $line
     }
   }
   close $channel
