@@ -166,22 +166,121 @@ endef
 $(eval $(call links_stage,edit,4_edit,$(LINKS_START).odb,links/spare_edit.tcl,$(LINKS_FLOW_DIR)/3_assign.tcl))
 $(LINKS_FLOW_DIR)/4_edit.odb: private export LINKS_ASSIGNMENT := $(LINKS_FLOW_DIR)/3_assign.tcl
 $(eval $(call links_stage,route,5_route,$(LINKS_FLOW_DIR)/4_edit.odb,links/spare_route.tcl))
-$(eval $(call links_stage,final,final,$(LINKS_FLOW_DIR)/5_route.odb,flow/final.tcl,flow/netlist.tcl))
+$(eval $(call links_stage,repair,6_repair,$(LINKS_FLOW_DIR)/5_route.odb,links/spare_repair.tcl))
+$(eval $(call links_stage,final,final,$(LINKS_FLOW_DIR)/6_repair.odb,flow/final.tcl,flow/netlist.tcl))
 
 # ============================================================================
 # Proof of the edited netlist
 # ============================================================================
 
-# The netlist with the change on the spares against the twice-patched RTL
+# The netlist with the change on the spares against the twice-patched RTL.
+# The proof pairs registers by name, so it reads a copy in which each used
+# spare flop carries its register's name.
 LINKS_EQUIV_NETLIST ?= $(LINKS_FLOW_DIR)/4_edit.v
 LINKS_EQUIV_LOG     ?= $(LINKS_LOG_DIR)/equiv.log
+LINKS_EQUIV_DIR     := $(LINKS_DIR)/equiv
 
-.PHONY: links-equiv links-map links-assign
+.PHONY: links-equiv links-equiv-fault links-map links-assign
 
 links-equiv: private SYNTH_DIR := $(LINKS_DIR)/synth
 links-equiv: private RTL_FILES := $(LINKS_RTL)
 links-equiv: $(LINKS_FLOW_DIR)/4_edit.odb $(LINKS_SRC)/patched
-	@mkdir -p $(LINKS_LOG_DIR)
+	@mkdir -p $(LINKS_LOG_DIR) $(LINKS_EQUIV_DIR)
 	@echo "== equivalence of $(LINKS_EQUIV_NETLIST) and the twice-patched RTL"
-	@$(call prove_equal,$(abspath $(LINKS_EQUIV_NETLIST)),$(abspath $(LINKS_EQUIV_LOG))) \
+	@python3 links/equiv_names.py $(LINKS_FLOW_DIR)/3_assign.tcl $(LINKS_EQUIV_NETLIST) $(LINKS_EQUIV_DIR)/named.v
+	@$(call prove_equal,$(abspath $(LINKS_EQUIV_DIR)/named.v),$(abspath $(LINKS_EQUIV_LOG))) \
 	  ; status=$$?; tail -1 $(abspath $(LINKS_EQUIV_LOG)); exit $$status
+
+# A copy of the edited netlist with one used spare wired wrong: an input of
+# the gate that drives the occupancy count's first bit goes back to its
+# group's tie net. The proof must find the difference.
+links-equiv-fault: $(LINKS_FLOW_DIR)/4_edit.odb
+	@mkdir -p $(LINKS_EQUIV_DIR)
+	@python3 links/spare_fault.py $(LINKS_FLOW_DIR)/3_assign.tcl $(LINKS_FLOW_DIR)/4_edit.v \
+	  $(LINKS_EQUIV_DIR)/4_edit_fault.v
+	@! $(MAKE) --no-print-directory links-equiv LINKS_EQUIV_NETLIST=$(LINKS_EQUIV_DIR)/4_edit_fault.v \
+	  LINKS_EQUIV_LOG=$(LINKS_EQUIV_DIR)/equiv_fault.log
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(LINKS_EQUIV_DIR)/equiv_fault.log \
+	  || { echo "FAIL  the proof did not end on a difference"; exit 1; }
+	@echo "ok    the proof fails on the edited netlist with one spare wired wrong"
+
+# ============================================================================
+# GDS and views
+# ============================================================================
+
+$(LINKS_FLOW_DIR)/gds.inputs: FORCE | $(LINKS_FLOW_DIR)/final.odb
+	$(call hash_inputs,$(LINKS_FLOW_DIR)/final.def flow/gds.py $(CELL_GDS_FILES) $(KLAYOUT_TECH_FILE),"$(GDS_ALLOW_EMPTY)")
+
+$(LINKS_FLOW_DIR)/final.gds: $(LINKS_FLOW_DIR)/gds.inputs
+	@echo "== links gds"
+	@$(PYTHON_EXE) flow/gds.py $(DESIGN_NAME) $(LINKS_FLOW_DIR)/final.def $@ > $(LINKS_LOG_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LINKS_LOG_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(LINKS_LOG_DIR)/gds.log
+
+links-gds: $(LINKS_FLOW_DIR)/final.gds
+
+# The views keep the macro name chirchiq_ltl and release 1.3's pins.
+LINKS_VIEWS_COMMIT := VIEWS_COMMIT="make links-views-commit copies it into views/links/."
+
+links-views: $(LINKS_FLOW_DIR)/final.odb
+	$(LINKS_VIEWS_COMMIT) $(MAKE) views VIEW_LAYOUT=$(LINKS_FLOW_DIR)/final VIEWS_DIR=$(LINKS_VIEWS_DIR)
+
+links: links-gds links-views
+
+# Release 1.4's abstract and models are committed to views/links/, with the
+# renewed spare list
+links-views-commit: $(LINKS_FLOW_DIR)/final.odb
+	$(LINKS_VIEWS_COMMIT) $(MAKE) views VIEW_LAYOUT=$(LINKS_FLOW_DIR)/final VIEWS_DIR=$(LINKS_VIEWS_DIR)
+	$(MAKE) links-spares-check
+	@mkdir -p views/links
+	cp $(addprefix $(LINKS_VIEWS_DIR)/$(DESIGN_NAME),.lef _ss.lib _ff.lib) $(LINKS_CHECK_DIR)/spares.txt views/links/
+
+# The picture of release 1.4, drawn as the releases' with the used spares
+# marked, kept as a copy of 128 colours for the README
+LINKS_PICTURE      := runs/layout-1.4.png
+LINKS_PICTURE_FULL := $(LINKS_LOG_DIR)/picture_full.png
+
+.PHONY: links links-gds links-views links-views-commit links-picture
+
+links-picture: $(LINKS_FLOW_DIR)/final.odb
+	@mkdir -p $(LINKS_LOG_DIR)
+	@awk '/^set links_(gates|flops)/ {on = 1; next} /^}/ {on = 0} on {print $$1}' $(LINKS_FLOW_DIR)/3_assign.tcl \
+	  | tr -d '{}' > $(LINKS_LOG_DIR)/picture_marked.txt
+	@PICTURE_DEF=$(abspath $(LINKS_FLOW_DIR)/final.def) PICTURE=$(abspath $(LINKS_PICTURE_FULL)) \
+	  PICTURE_MARKED=$(abspath $(LINKS_LOG_DIR)/picture_marked.txt) PICTURE_MARK_LABEL="used spare" \
+	  $(call draw_script,flow/picture.tcl,$(LINKS_LOG_DIR)/picture.log) \
+	  || { tail -5 $(LINKS_LOG_DIR)/picture.log; exit 1; }
+	@grep '^picture:' $(LINKS_LOG_DIR)/picture.log
+	@$(IMAGE_CONVERT) $(LINKS_PICTURE_FULL) +dither -colors 128 PNG8:$(LINKS_PICTURE)
+	@echo "picture: $(LINKS_PICTURE), $$(stat -c %s $(LINKS_PICTURE)) bytes"
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+LINKS_CHECK_DIR := $(LINKS_DIR)/checks3
+LINKS_USES      := $(LINKS_FLOW_DIR)/4_edit.uses $(LINKS_FLOW_DIR)/6_repair.uses
+
+# The spare check renewed: every used spare with its use and clock, every
+# unused spare still whole and tied, the count of used spares that of the
+# mapped change and the repair, and the list for the release. It must fail
+# on the derivative's database, where none of the listed spares is used.
+.PHONY: links-spares-check links-spares-check-fault
+
+links-spares-check: $(LINKS_FLOW_DIR)/final.odb
+	@mkdir -p $(LINKS_CHECK_DIR)
+	@CHECKED_DB=$(LINKS_FLOW_DIR)/final.odb SPARE_LIST=$(LINKS_CHECK_DIR)/spares.txt SPARE_USES="$(LINKS_USES)" \
+	  $(call route_script,tests/checks/spare_check.tcl,$(LINKS_CHECK_DIR)/spares.log) \
+	  ; status=$$?; grep -E '^(ok|FAIL|      )' $(LINKS_CHECK_DIR)/spares.log; exit $$status
+	@expected=$$(($$(python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(len(d["gates"]) + len(d["flops"]))' \
+	  $(LINKS_MAP_DIR)/mapped.json) + $$(grep -c . $(LINKS_FLOW_DIR)/6_repair.uses || true))); \
+	  listed=$$(cat $(LINKS_USES) | grep -c .); \
+	  if [ $$expected -ne $$listed ]; then echo "FAIL  count          $$listed used spares, $$expected mapped and repaired"; exit 1; fi; \
+	  echo "ok    count          $$listed used spares: the mapped change's gates and flops and the repair's buffers"
+
+links-spares-check-fault: $(LINKS_FLOW_DIR)/final.odb
+	@mkdir -p $(LINKS_CHECK_DIR)
+	@! CHECKED_DB=$(COMPACT_FLOW_DIR)/final.odb SPARE_USES="$(LINKS_USES)" \
+	  $(call route_script,tests/checks/spare_check.tcl,$(LINKS_CHECK_DIR)/spares_fault.log)
+	@grep -q '^FAIL  used' $(LINKS_CHECK_DIR)/spares_fault.log
+	@echo "ok    the renewed spare check fails on the derivative's database, where the listed spares are unused"

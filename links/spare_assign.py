@@ -10,6 +10,10 @@ from collections import Counter, defaultdict
 # Spare flops take their new clock from a leaf of this root
 ROOT_OF_PORT = {"clk": "clk"}
 
+# A spare flop whose clock must move costs as much as this much more wire,
+# since the move loads a leaf and shifts the flop's chain neighbours in time
+CLOCK_MOVE_UM = 40.0
+
 
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
@@ -103,6 +107,19 @@ def main():
         if count > len(free[master]):
             sys.exit(f"spare_assign: {count} {master} needed, {len(free[master])} unused")
 
+    spare_at = {(spare["x"], spare["y"]): spare for spare in sites["spares"]}
+    spare_root = {leaf["net"]: leaf["root"] for leaf in sites["leaves"]}
+
+    def needed_root(node):
+        source = node["clock"]
+        return ROOT_OF_PORT.get(source["name"], source["name"]) if source["kind"] == "port" else source["name"]
+
+    def move_cost(node, spare):
+        if node["kind"] != "flop" or spare_root.get(spare["clock"], "") == needed_root(node):
+            return 0.0
+        return CLOCK_MOVE_UM
+
+
     # Greedy assignment, the nodes with the most fixed pins first
     def weight(node):
         return -sum(len(fixed.get(net, [])) > 0 for net in node["pins"].values())
@@ -112,7 +129,7 @@ def main():
     for node in sorted(nodes, key=lambda node: (weight(node), node["name"])):
         here = place[node["name"]]
         spare = min((spare for spare in free[node["master"]] if spare["name"] not in taken),
-                    key=lambda spare: distance((spare["x"], spare["y"]), here))
+                    key=lambda spare: distance((spare["x"], spare["y"]), here) + move_cost(node, spare))
         assigned[node["name"]] = spare
         taken.add(spare["name"])
         place[node["name"]] = (spare["x"], spare["y"])
@@ -120,6 +137,8 @@ def main():
     # Pair swaps and moves to free spares while the wire estimate falls
     def node_cost(node):
         total = 0.0
+        if node["kind"] == "flop":
+            total += move_cost(node, spare_at[place[node["name"]]])
         for net in set(node["pins"].values()):
             point = net_point(net, place[node["name"]], node["name"])
             if point is not None:
@@ -171,7 +190,9 @@ def main():
         candidates = leaves.get(root, [])
         if not candidates:
             sys.exit(f"spare_assign: no clock leaf of {root} for {node['register']}")
-        leaf = min(candidates, key=lambda leaf: distance((leaf["x"], leaf["y"]), (spare["x"], spare["y"])))
+        # A flop already on its root keeps its leaf
+        leaf = min(candidates, key=lambda leaf: (leaf["net"] != spare["clock"],
+                                                 distance((leaf["x"], leaf["y"]), (spare["x"], spare["y"]))))
         node["leaf"] = leaf
         node["old_leaf"] = spare["clock"]
         node["old_root"] = spare_leaf_root.get(spare["clock"], "")
@@ -199,7 +220,7 @@ def main():
             continue
         spare = assigned[node["name"]]
         lines.append(f"  {{{spare['name']} {{{node['register']}}} {{{net_name(node['pins']['D'])}}} "
-                     f"{{{node['leaf']['net']}}}}}")
+                     f"{{{node['leaf']['net']}}} {{{node['leaf']['root']}}}}}")
     lines.append("}")
     lines.append("")
     lines.append("set links_connections {")

@@ -19,6 +19,31 @@ proc net_of {name} {
   return $net
 }
 
+# An input port drives buffers alone, so a gate that reads the port is
+# joined to the output of the port's buffer.
+proc input_net_of {name} {
+  set net [net_of $name]
+  set port 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set port 1
+    }
+  }
+  if {!$port} {
+    return $net
+  }
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {[llength $buffers] != 1} {
+    error "edit: input port net $name drives [llength $buffers] buffers, not one"
+  }
+  return [lindex $buffers 0]
+}
+
 proc spare_of {name master} {
   global block
   set inst [$block findInst $name]
@@ -53,6 +78,7 @@ foreach net [$block getNets] {
 set gates_used 0
 set flops_used 0
 set touched {}
+set uses {}
 
 # ============================================================================
 # Gates
@@ -78,10 +104,16 @@ foreach entry $links_gates {
         lappend touched [$old getName]
         $iterm disconnect
       }
-      $iterm connect [net_of $net_name]
-      lappend touched $net_name
+      if {[$iterm isInputSignal]} {
+        set net [input_net_of $net_name]
+      } else {
+        set net [net_of $net_name]
+      }
+      $iterm connect $net
+      lappend touched [$net getName]
     }
   }
+  lappend uses [list $name gate [[[$inst findITerm Y] getNet] getName] -]
   incr gates_used
 }
 
@@ -109,6 +141,7 @@ foreach entry $links_flops {
   $clock disconnect
   $clock connect [net_of $leaf]
   lappend touched $data
+  lappend uses [list $name flop $register [lindex $entry 4]]
   incr flops_used
 }
 
@@ -183,6 +216,11 @@ foreach name $touched {
 check_placement
 puts [format "edit: %d spare gates and %d spare flops used, %d nets touched, %d old data nets left unread" \
   $gates_used $flops_used [llength $touched] $left_unread]
+set channel [open $::env(OUTPUT).uses w]
+foreach use $uses {
+  puts $channel $use
+}
+close $channel
 set channel [open $::env(OUTPUT).touched w]
 puts $channel [join $touched \n]
 close $channel

@@ -189,3 +189,42 @@ built     = "build/links/views/chirchiq_ltl.lef"
 [[rebuilt]]
 committed = "views/links/chirchiq_ltl_*.lib"
 built     = "build/links/views/chirchiq_ltl_*.lib"
+
+# ============================================================================
+# Frozen layout
+# ============================================================================
+
+# The ECO starts from the derivative's routed layout and changes metal alone:
+# every cell, fill included, keeps its master and place, and ports, pins,
+# their order and the outline stay. No exception is listed.
+[frozen]
+start  = "build/compact/flow/final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "a metal-only change on the derivative's spare cells"
+
+# ============================================================================
+# ECO size
+# ============================================================================
+
+# No cell may be added, removed or resized: the change is made on spares.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# Set from the mapped change before its routed database was first read by
+# sign-off. The edit stage changes the pins of 171 nets: 79 new nets between
+# spares, 57 nets of the start that the change reads, drives anew or leaves
+# unread, the outputs of the 7 used spare flops, the 16 tie nets that give up
+# a used spare and the 12 clock leaves that a spare flop leaves or joins. The
+# rest allows for neighbours whose wires the detailed router moves.
+[[goal]]
+figure = "nets_rerouted"
+max    = 260
