@@ -77,12 +77,14 @@ SDC_FILES := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc con
 
 # A stage runs again only when the content of its inputs changes. Its .inputs
 # file holds their hashes and settings, and is rewritten only when these
-# differ, so its date moves only then.
+# differ, so its date moves only then. The scratch copy has the shell's
+# process number in its name, so that two make runs in one build folder do
+# not take each other's copy.
 # $(call hash_inputs,FILES,SETTINGS)
 define hash_inputs
 @mkdir -p $(dir $@)
-@{ sha256sum $(1) && printf '%s\n' $(2); } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ sha256sum $(1) && printf '%s\n' $(2); } > $@.new.$$$$ \
+  && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 FORCE:
@@ -378,6 +380,7 @@ signoff: gds views
 	$(MAKE) check-views || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) compact-signoff || status=1; \
+	$(MAKE) links-signoff || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -393,7 +396,11 @@ signoff: gds views
 # table and the proof of its stitched netlist, spares included, against the
 # patched RTL; its committed abstract is checked against its pin plan and
 # against release 1.2's pin groups. Its function checks are the ECO level's,
-# since it has the same RTL and bench.
+# since it has the same RTL and bench. Release 1.4 runs its lock, design and
+# bench checks and its bench faults on the twice-patched RTL, maps its change
+# onto the spares of the derivative's stitched database and proves the
+# result, and checks its committed abstract's pins against release 1.3's. Its
+# mutants and coverage are left to make signoff.
 ci:
 	$(MAKE) test
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
@@ -409,6 +416,12 @@ ci:
 	$(MAKE) compact-bump-check-fault
 	$(COMPACT_CHECK_ENV) $(MAKE) check-pin-plan PIN_PLAN_LEF=views/compact/$(DESIGN_NAME).lef
 	$(MAKE) compact-pin-groups compact-pin-groups-fault COMPACT_LEF=views/compact/$(DESIGN_NAME).lef
+	signoff run signoff/$(DESIGN_NAME)_compact_eco.toml --only lock,design,bench --out $(BUILD)/signoff_ci_links
+	$(MAKE) links-test LINKS_TEST_VERILATOR=0
+	$(MAKE) links-ci-flow
+	$(COMPACT_CHECK_ENV) $(MAKE) check-pin-plan PIN_PLAN_LEF=views/links/$(DESIGN_NAME).lef
+	$(MAKE) compact-pin-groups COMPACT_LEF=views/links/$(DESIGN_NAME).lef
+	python3 tests/checks/lef_pins.py views/compact/$(DESIGN_NAME).lef views/links/$(DESIGN_NAME).lef
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(BUILD)/equiv $(BUILD)/signoff_early
