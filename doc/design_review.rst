@@ -10,7 +10,9 @@ T1 to T5 come from a review of the release 1.2 trailer change that worked
 cases through its plan before its RTL was written. Rows D1 to D5 come from
 a review of the plan of the release 1.3 compact derivative (specification,
 section 14), given the requirements, the plan and the released
-implementation, before its layout was made.
+implementation, before its layout was made. Rows L1 to L4 come from a review
+of the plan of the release 1.4 links-only change (specification, section
+15) on the same terms; L3 and L4 are risks that ask for a figure.
 
 1 Findings
 ==========
@@ -91,53 +93,71 @@ C6    The recorded sign-off figures mixed two runs.   low     None needed       
                                                                                                     one whole run (note 11)
 C7    The DRC deck ran on 82 of 408 windows, and no   medium  None needed                           further draws (note 11)
       other window was ever checked.
-T1    Between spills every root gate is off. An      high    ``frame_ctrl``, on the free clock,    ``trailer``, trailer
+T1    Between spills every root gate is off. An       high    ``frame_ctrl``, on the free clock,    ``trailer``, trailer
       empty frame swaps in for one cycle, the seed            holds a trailer-owed flag from the    latency check on the RTL
       reader's gate was closed, and a token loaded            decision until the token issues, and  and both ECO netlists
       at that edge is lost or takes the previous              the queue's root gate counts the
       frame's number.                                         flag and the token (13.2, 13.4)
-T2    ``link_ready`` at 0, frame 0 takes all 16      high    A frame finishes only once its token  ``trailer``, half
+T2    ``link_ready`` at 0, frame 0 takes all 16       high    A frame finishes only once its token  ``trailer``, half
       credits, frames 1 and 2 are markers alone and           has issued with a free credit, so at  ownership model
       swap in anyway, so 19 records meet a 16-entry           most one token waits (13.2)
       queue or a seed of frame 3 overtakes.
-T3    ``FORMAT`` is committed while frame 7 is       medium  The decision is taken one edge after  ``trailer``, ``control``
+T3    ``FORMAT`` is committed while frame 7 is        medium  The decision is taken one edge after  ``trailer``, ``control``
       linked and frame 8, a marker alone, swaps in.           the swap, from the enable that the
       The copy lands one edge later, so frame 8               copy leaves in the active table
       loses its trailer, or keeps one that it must            (13.2)
       not have.
-T4    A token counted as a seed in flight is never   medium  The token takes its credit on an      ``trailer``, gate-level
+T4    A token counted as a seed in flight is never    medium  The token takes its credit on an      ``trailer``, gate-level
       retired, so the next frame of that parity               input of its own, and the in-flight   runs of the patched bench
       never clears and ``seg_ready`` stays 0.                 counts stay for seeds (13.2)
-T5    The ECO's own targets lay in the project's     medium  Numeric maximum goals on cells        ECO sign-off: goals and
+T5    The ECO's own targets lay in the project's      medium  Numeric maximum goals on cells        ECO sign-off: goals and
       file without numbers, so a much larger ECO              added and removed and nets rerouted,  frozen items
       could pass, and a goal on moved cells                   each with its reason, in the ECO's
       repeated frozen placement.                              configuration; moved cells left to
                                                               frozen placement (runs record of the
                                                               ECO)
-D1    A spare scan flop with its clock pin on a tie  high    A spare flop is an ordinary scan      compact stitch and
+D1    A spare scan flop with its clock pin on a tie   high    A spare flop is an ordinary scan      compact stitch and
       net: the stitch finds no clock for it and               flop with its data input tied,        floorplan and scan
       stops, and the constraint check reports an              clocked from the nearest core flop's  check, ``check-scan``
       unclocked register pin. Added after the                 clock net and stitched before the     on the final netlist,
       stitch, it is on no chain.                              chains are balanced (14.5)            spare check, sign-off
                                                                                                     ``constrained``
-D2    Release 1.2's 67 segment pins reach y =        high    Each group keeps edge, order and      pin plan check and pin
+D2    Release 1.2's 67 segment pins reach y =         high    Each group keeps edge, order and      pin plan check and pin
       155.05 um, above a die of at most 149.6 um, so          pitch and moves by whole tracks only  group check on the
       pins fall off, and if pitches and offsets               as far as the smaller die needs; the  derivative's abstract,
       follow the edge the sorter no longer meets              integration notes give each group's   sign-off port budgets
       the bus.                                                first pin (14.2)
-D3    VDD keeps 12 of 15 bumps and VSS 8 whole       medium  A grid of its own with wider M8 and   sign-off ``ir``, the run
+D3    VDD keeps 12 of 15 bumps and VSS 8 whole        medium  A grid of its own with wider M8 and   sign-off ``ir``, the run
       ones: the same power on about 77% of the area           M9 straps (14.3), aimed at 2.0% per   record's table of drop
       raises the ground drop from 13.7 to about               rail; integration notes give each     per rail
       17.8 mV (2.5%) on release 1.2's grid, and the           rail's drop and the top's remainder
       top's remainder falls from 7.1 to 3.2 mV.
-D4    Release 1.1's gated flops alone reach their    low     The tree builder's skew bound holds   sign-off ``clocks``, the
+D4    Release 1.1's gated flops alone reach their     low     The tree builder's skew bound holds   sign-off ``clocks``, the
       clock over 37.3 ps, so balancing the ungated            the ungated branch and the gated      run record's skew table
       branch alone cannot reach 28 ps of skew.                leaves together, aimed at 40 ps or    by branch
                                                               less (14.4)
-D5    No landing check proves the netlist that       low     CI proves the stitched netlist,       ``make compact-equiv``
+D5    No landing check proves the netlist that        low     CI proves the stitched netlist,       ``make compact-equiv``
       carries the spares, so a tie cell wired onto            spares included, equal to the         in CI, seen to fail on
       a live net would show only in a whole                   patched RTL (14.6)                    a copy with a spare's
       sign-off.                                                                                     tie net on a live input
+L1    A links-only frame's trailer counts seeds, not  medium  Links only acts only with the         ``links`` runs: bit 1
+      records, so a record lost downstream cannot be          trailer enable; a links-only frame's  alone, both bits, frames
+      found; with the trailer off, a frame without            trailer has bit 26 at 1, the frame's  without links, a commit at
+      links gives nothing with its number.                    own decision, and the interface       once while a token waits
+                                                              states that such a frame has no
+                                                              record check (15.2, 15.5)
+L2    Sign-off has no figure for spares used, so a    low     Goals on cells added, removed and     sign-off ``goals`` and
+      goal on it cannot be judged and the level               resized at 0 and on nets rerouted;    ``frozen``, the spare
+      never passes.                                           the own spare check counts the used   check's count
+                                                              spares (15.7)
+L3    Spare flops near the link stage are few and on  risk    The mapping reports each used         the run record's table of
+      the wrong clocks.                                       spare's distance and clock move, and  spares, distances and
+                                                              prefers flops already on their        clock moves; setup at SS
+                                                              register's clock root
+L4    Moved clock pins load their new leaves and can  risk    The hold of every endpoint on a leaf  the run record's table of
+      take the last hold margin.                              that gains or loses a pin is read     those leaves; sign-off
+                                                              before and after, and misses are      hold at FF
+                                                              repaired on spare buffers
 ====  ==============================================  ======  ====================================  ==========================
 
 2 Notes

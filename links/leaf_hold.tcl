@@ -16,18 +16,44 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(OUTPUT).spef
 }
 
-# The leaves: each used spare flop's leaf in this database and the leaf
-# that its assignment names
-set leaves {}
-foreach entry $links_flops {
-  lassign $entry name register data leaf
-  set inst [$block findInst $name]
-  lappend leaves [[[$inst findITerm CLK] getNet] getName] $leaf
+# The leaves: each used spare flop's leaf in the start database and the
+# leaf that its assignment names. The run on the start writes them for the
+# run on the ECO.
+if {[info exists ::env(LINKS_LEAVES)]} {
+  set channel [open $::env(LINKS_LEAVES)]
+  set leaves [split [string trim [read $channel]] "\n"]
+  close $channel
+} else {
+  set leaves {}
+  foreach entry $links_flops {
+    lassign $entry name register data leaf
+    set inst [$block findInst $name]
+    lappend leaves [[[$inst findITerm CLK] getNet] getName] $leaf
+  }
+  set leaves [lsort -unique $leaves]
+  set channel [open $::env(OUTPUT).leaves w]
+  puts $channel [join $leaves "\n"]
+  close $channel
 }
-set leaves [lsort -unique $leaves]
+
+# The worst slack into a flop's data and scan inputs, or "-" where neither
+# is timed, as on an unused spare's tied data input
+proc worst_into {inst delay corner} {
+  set worst ""
+  foreach pin {D SI} {
+    set paths [find_timing_paths -to [get_pins [$inst getName]/$pin] -path_delay $delay -corner $corner]
+    if {[llength $paths]} {
+      set slack [get_property [lindex $paths 0] slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
+}
 
 set channel [open $::env(OUTPUT).rpt w]
-puts $channel "# leaf, flop, hold slack at fast, setup slack at slow (ps)"
+puts $channel "# leaf, flop, worst hold slack at fast and setup slack at slow into D and SI (ps)"
 foreach leaf $leaves {
   set net [$block findNet $leaf]
   foreach iterm [$net getITerms] {
@@ -38,10 +64,9 @@ foreach leaf $leaves {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
       continue
     }
-    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && name == D"]
-    set hold  [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0] slack]
-    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
-    puts $channel [format "%-44s %-44s %8.1f %8.1f" $leaf [$inst getName] $hold $setup]
+    set hold  [worst_into $inst min fast]
+    set setup [worst_into $inst max slow]
+    puts $channel [format "%-44s %-44s %8s %8s" $leaf [$inst getName] $hold $setup]
   }
 }
 close $channel

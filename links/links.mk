@@ -11,14 +11,14 @@
 LINKS_NAME      := $(DESIGN_NAME)_compact_eco
 LINKS_DIR       := $(BUILD)/links
 LINKS_SRC       := $(LINKS_DIR)/src
-LINKS_FLOW_DIR  := $(LINKS_DIR)/flow
-LINKS_LOG_DIR   := $(LINKS_DIR)/logs
+LINKS_FLOW_DIR  ?= $(LINKS_DIR)/flow
+LINKS_LOG_DIR   := $(LINKS_FLOW_DIR)/logs
 LINKS_REPORTS   := $(LINKS_FLOW_DIR)/reports
 LINKS_VIEWS_DIR := $(LINKS_DIR)/views
 LINKS_PATCHES   := eco/rtl.patch eco/tb.patch links/rtl.patch $(wildcard links/tb.patch)
 LINKS_RTL       := $(addprefix $(LINKS_SRC)/,$(call design_list,files))
 LINKS_SYNTH     := $(LINKS_DIR)/synth/$(DESIGN_NAME).v
-LINKS_START     := $(COMPACT_FLOW_DIR)/final
+LINKS_START     ?= $(COMPACT_FLOW_DIR)/final
 
 .PHONY: links-src links-synth links-test links-cones
 
@@ -80,14 +80,17 @@ links-synth: $(LINKS_SYNTH)
 # ============================================================================
 
 # The changed registers' cones of the new synthesis, matched against the
-# derivative's routed netlist by simulation
+# derivative's netlist by simulation. Before the output buffers are placed,
+# the scan outputs are joined to their last flops by assignments, which the
+# plan does not read and does not need, since it compares no scan output.
 $(LINKS_FLOW_DIR)/1_cones.inputs: FORCE | $(LINKS_SYNTH) $(LINKS_START).odb
 	$(call hash_inputs,flow/eco_cones.py $(LINKS_SYNTH) $(LINKS_START).v $(LIB_FILES),)
 
 $(LINKS_FLOW_DIR)/1_cones/plan.json: $(LINKS_FLOW_DIR)/1_cones.inputs
 	@mkdir -p $(dir $@) $(LINKS_LOG_DIR)
 	@echo "== links cones"
-	@ECO_SKIP_REGISTERS="spare_*" python3 flow/eco_cones.py --old $(LINKS_START).v --new $(LINKS_SYNTH) --out $(dir $@) \
+	@sed '/^ *assign scan_out\[[0-9]*\] = /d' $(LINKS_START).v > $(dir $@)start.v
+	@ECO_SKIP_REGISTERS="spare_*" python3 flow/eco_cones.py --old $(dir $@)start.v --new $(LINKS_SYNTH) --out $(dir $@) \
 	  > $(LINKS_LOG_DIR)/1_cones.log 2>&1 || { tail -30 $(LINKS_LOG_DIR)/1_cones.log; exit 1; }
 	@grep -E '^eco:' $(LINKS_LOG_DIR)/1_cones.log
 
@@ -178,7 +181,7 @@ $(eval $(call links_stage,final,final,$(LINKS_FLOW_DIR)/6_repair.odb,flow/final.
 # spare flop carries its register's name.
 LINKS_EQUIV_NETLIST ?= $(LINKS_FLOW_DIR)/4_edit.v
 LINKS_EQUIV_LOG     ?= $(LINKS_LOG_DIR)/equiv.log
-LINKS_EQUIV_DIR     := $(LINKS_DIR)/equiv
+LINKS_EQUIV_DIR     := $(LINKS_FLOW_DIR)/equiv
 
 .PHONY: links-equiv links-equiv-fault links-map links-assign
 
@@ -284,3 +287,41 @@ links-spares-check-fault: $(LINKS_FLOW_DIR)/final.odb
 	  $(call route_script,tests/checks/spare_check.tcl,$(LINKS_CHECK_DIR)/spares_fault.log)
 	@grep -q '^FAIL  used' $(LINKS_CHECK_DIR)/spares_fault.log
 	@echo "ok    the renewed spare check fails on the derivative's database, where the listed spares are unused"
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The mapping onto the spares of the derivative's stitched database, which
+# CI builds, with the proof of the edited netlist and its fault. The stages
+# run in a folder of their own.
+.PHONY: links-ci-flow
+
+links-ci-flow:
+	LINKS_GLOBAL_START=1 $(MAKE) links-equiv links-equiv-fault LINKS_FLOW_DIR=$(LINKS_DIR)/ci_flow \
+	  LINKS_START=$(COMPACT_FLOW_DIR)/6_stitch
+
+
+# ============================================================================
+# Records
+# ============================================================================
+
+# Hold at FF and setup at SS of every flop on a clock leaf that a spare flop
+# leaves or joins, on the derivative's layout and on release 1.4's
+.PHONY: links-leaf-hold
+
+links-leaf-hold: $(LINKS_FLOW_DIR)/final.odb
+	@mkdir -p $(LINKS_REPORTS) $(LINKS_LOG_DIR)
+	@for stage in start final; do \
+	  db=$(LINKS_START).odb; leaves=; \
+	  [ $$stage = final ] && db=$(LINKS_FLOW_DIR)/final.odb && leaves=LINKS_LEAVES=$(LINKS_REPORTS)/leaf_hold_start.leaves; \
+	  env $$leaves INPUT_DB=$$db OUTPUT=$(LINKS_REPORTS)/leaf_hold_$$stage LINKS_ASSIGNMENT=$(LINKS_FLOW_DIR)/3_assign.tcl \
+	    $(LINKS_SETTINGS) $(call route_script,links/leaf_hold.tcl,$(LINKS_LOG_DIR)/leaf_hold_$$stage.log) \
+	    || { tail -5 $(LINKS_LOG_DIR)/leaf_hold_$$stage.log; exit 1; }; \
+	  grep '^links:' $(LINKS_LOG_DIR)/leaf_hold_$$stage.log; \
+	done
+	@join -a 1 -a 2 -e - -o 0,1.2,2.2,1.3,2.3 -1 1 -2 1 \
+	  <(awk '!/^#/ {print $$1"|"$$2, $$3, $$4}' $(LINKS_REPORTS)/leaf_hold_start.rpt | sort) \
+	  <(awk '!/^#/ {print $$1"|"$$2, $$3, $$4}' $(LINKS_REPORTS)/leaf_hold_final.rpt | sort) \
+	  > $(LINKS_REPORTS)/leaf_hold.txt
+	@echo "links: $$(wc -l < $(LINKS_REPORTS)/leaf_hold.txt) flops on moved leaves in $(LINKS_REPORTS)/leaf_hold.txt"

@@ -20,7 +20,8 @@ proc net_of {name} {
 }
 
 # An input port drives buffers alone, so a gate that reads the port is
-# joined to the output of the port's buffer.
+# joined to the output of the port's buffer. Before the port buffers are
+# placed, as at the scan stitch, the gate joins the port's net.
 proc input_net_of {name} {
   set net [net_of $name]
   set port 0
@@ -38,7 +39,10 @@ proc input_net_of {name} {
       lappend buffers [[[$iterm getInst] findITerm Y] getNet]
     }
   }
-  if {[llength $buffers] != 1} {
+  if {![llength $buffers]} {
+    return $net
+  }
+  if {[llength $buffers] > 1} {
     error "edit: input port net $name drives [llength $buffers] buffers, not one"
   }
   return [lindex $buffers 0]
@@ -213,7 +217,11 @@ foreach name $touched {
   }
 }
 
-check_placement
+# The stitched database of the CI lane is placed globally only, so its
+# placement is checked where the start is a legal layout.
+if {![info exists ::env(LINKS_GLOBAL_START)]} {
+  check_placement
+}
 puts [format "edit: %d spare gates and %d spare flops used, %d nets touched, %d old data nets left unread" \
   $gates_used $flops_used [llength $touched] $left_unread]
 set channel [open $::env(OUTPUT).uses w]
