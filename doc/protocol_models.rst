@@ -133,7 +133,9 @@ frame numbers                         4, kept modulo 4
 output queue                          2 places, 16 in the design
 lanes                                 5 places for seeds and the token in flight
 core resets                           1 a run, at any point
-``FORMAT`` commits                    any number, at any swap or idle state
+``FORMAT`` commits                    any number, at any swap or idle state, each
+                                      bit on its own
+accepted links                        either outcome for every seed
 ====================================  ==================================================
 
 The trailer part leaves out the cycle timing of the token and the credits,
@@ -145,6 +147,22 @@ earliest. The model counts the place at the issue. It also leaves out the
 root clock gates and their enables, the trailer's count and fixed fields
 (the count is compared at the issue), the counters, shadow writes that are
 never committed, and the wrap of frame numbers at 2^16.
+
+**Release 1.4 links only.** The model also holds the active links-only
+enable, committed like the trailer enable at a swap or at once, the linked
+frame's links-only decision taken at the swap with the trailer's, and the
+decision's entry for each frame parity, which the clear of that parity
+writes. Each seed and token in flight carries its frame's decision as the
+specification defines it. At the link stage a seed of a links-only frame is
+kept or dropped, either way, since whether its link was accepted is data
+the model leaves out. A dropped record takes no queue place and leaves a
+returned credit, which a later step takes off the occupancy count, so a
+return can fall before, between or after pops. The link stage checks that
+each record reads its own frame's decision from the parity entry and that
+each trailer carries its own frame's decision, and the count still fails on
+overflow and on a credit returned that was never taken. ``make
+links-model-fault`` writes the entry at the swap instead of at the clear,
+and the model must then find a record that reads a later frame's decision.
 
 13.2 Claim pipeline model
 -------------------------

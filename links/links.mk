@@ -325,3 +325,128 @@ links-leaf-hold: $(LINKS_FLOW_DIR)/final.odb
 	  <(awk '!/^#/ {print $$1"|"$$2, $$3, $$4}' $(LINKS_REPORTS)/leaf_hold_final.rpt | sort) \
 	  > $(LINKS_REPORTS)/leaf_hold.txt
 	@echo "links: $$(wc -l < $(LINKS_REPORTS)/leaf_hold.txt) flops on moved leaves in $(LINKS_REPORTS)/leaf_hold.txt"
+
+# The new abstract's pin groups against release 1.2's, as for the
+# derivative, and its pins against release 1.3's committed abstract. Both
+# must fail against release 1.0's abstract.
+LINKS_LEF := $(LINKS_VIEWS_DIR)/$(DESIGN_NAME).lef
+
+.PHONY: links-pin-groups links-pin-groups-fault links-pins links-pins-fault
+
+links-pin-groups: $(LINKS_LEF)
+	@python3 tests/checks/pin_groups.py views/$(DESIGN_NAME).lef $(LINKS_LEF)
+
+links-pin-groups-fault: $(LINKS_LEF)
+	@mkdir -p $(LINKS_CHECK_DIR)
+	@! python3 tests/checks/pin_groups.py tests/cases/release_1_0.lef $(LINKS_LEF) > $(LINKS_CHECK_DIR)/pin_groups_fault.txt
+	@grep -q '^FAIL  config' $(LINKS_CHECK_DIR)/pin_groups_fault.txt
+	@echo "ok    the pin group check fails against the release 1.0 abstract"
+
+links-pins: $(LINKS_LEF)
+	@python3 tests/checks/lef_pins.py views/compact/$(DESIGN_NAME).lef $(LINKS_LEF)
+
+links-pins-fault: $(LINKS_LEF)
+	@mkdir -p $(LINKS_CHECK_DIR)
+	@! python3 tests/checks/lef_pins.py tests/cases/release_1_0.lef $(LINKS_LEF) > $(LINKS_CHECK_DIR)/pins_fault.txt
+	@grep -q '^FAIL  [0-9]* pins differ' $(LINKS_CHECK_DIR)/pins_fault.txt
+	@echo "ok    the pin comparison fails against the release 1.0 abstract"
+
+# The trailer check with +links on the twice-patched RTL, its synthesis and
+# the final netlist: every kept record at 17 and 18 cycles, no dropped one
+# at the port, the trailers marked and on time, with FORMAT at 0 to 3
+LINKS_TRAILER := TRAILER_RTL_FILES="$(LINKS_RTL)" TRAILER_ARGS=+links
+
+.PHONY: links-check links-check-fault
+
+links-check: $(LINKS_SRC)/patched $(LINKS_SYNTH) $(LINKS_FLOW_DIR)/final.odb
+	@status=0; \
+	$(MAKE) check-trailer-rtl check-trailer-eco $(LINKS_TRAILER) ECO_NETLIST=$(LINKS_SYNTH) \
+	  CHECK_DIR=$(LINKS_DIR)/checks || status=1; \
+	$(MAKE) check-trailer-eco $(LINKS_TRAILER) ECO_NETLIST=$(LINKS_FLOW_DIR)/final.v \
+	  CHECK_DIR=$(LINKS_DIR)/checks_final || status=1; \
+	exit $$status
+
+# $(call links_fault,NAME,EDIT OF link_output.sv,MESSAGE,DESCRIPTION): the
+# check on a copy of the twice-patched RTL with one edit, which must fail
+# with the message
+define links_fault
+@folder=$(LINKS_CHECK_DIR)/fault_$(1); \
+$(call check_prepare,rtl,$$folder) && \
+mkdir -p $$folder/rtl && cp $(LINKS_RTL) $$folder/rtl/ && \
+sed -i '$(2)' $$folder/rtl/link_output.sv && \
+! cmp -s $$folder/rtl/link_output.sv $(LINKS_SRC)/rtl/link_output.sv && \
+printf '%s\n' $(CHECK_RTL_MODELS) $(addprefix $$folder/rtl/,$(notdir $(LINKS_RTL))) $(TRAILER_SOURCES) \
+  > $$folder/files.f && \
+$(call trailer_tap,rtl,$$folder) && \
+! ( $(call check_run,$$folder,trailer_check,+links,$(TRAILER_REPORT)) ) && \
+grep -qE '^TRAILER ERROR.*$(3)' $$folder/run.log && \
+echo "ok    the links check fails on $(4)"
+endef
+
+# Three copies: the drop reads the linked frame's decision in place of the
+# entry of the record's own frame, a dropped record still enters the queue,
+# and the trailer of a links-only frame is not marked
+links-check-fault: RTL_FILES := $(LINKS_RTL)
+links-check-fault: $(LINKS_SRC)/patched
+	$(call links_fault,frame,s/(record_data\[0\] ? links_odd : links_even)/links_frame/,dropped seed [0-9a-f]+ of frame [0-9]+ reached the port,a drop that follows the linked frame)
+	$(call links_fault,queue,s/(record_valid && !record_drop) || token_arrive/record_valid || token_arrive/,dropped seed [0-9a-f]+ of frame [0-9]+ reached the port,a dropped record that enters the queue)
+	$(call links_fault,mark,s/trailer_links <= links_frame;/trailer_links <= 1'\''b0;/,expected the trailer of frame,an unmarked links-only trailer)
+
+# ============================================================================
+# Own checks of the level
+# ============================================================================
+
+# The project's own checks on release 1.4's netlists and database, with the
+# twice-patched RTL and bench. The ECO leaves every chain as the derivative
+# stitched it, so the scan check reads the derivative's stitch report, and
+# utilization is judged from the derivative's stages to the new final. The
+# idle ratio is measured with both FORMAT enables set.
+LINKS_UTIL_FROM := $(shell realpath -m --relative-to=$(LINKS_FLOW_DIR) $(COMPACT_FLOW_DIR))
+
+LINKS_CHECK_SETTINGS := CHECKED_FLOW=$(LINKS_FLOW_DIR) CHECKED_DESIGN=links/design.json CHECKED_SYNTH=$(LINKS_SYNTH) \
+                        CHECK_DIR=$(LINKS_DIR)/checks LAYOUT_CHECK_DIR=$(LINKS_DIR)/checks2 \
+                        REPORTS_DIR=$(COMPACT_REPORTS) CLONE_STAGE=4_edit \
+                        UTIL_STAGES="$(addprefix $(LINKS_UTIL_FROM)/,4_scan 5_gplace 7_place) final" \
+                        UTIL_TARGET=67.4 IDLE_FORMAT=3 VIEW_LAYOUT=$(LINKS_FLOW_DIR)/final VIEWS_DIR=$(LINKS_VIEWS_DIR)
+
+.PHONY: links-checks links-signoff
+
+links-checks: $(LINKS_SRC)/patched $(LINKS_SYNTH) $(LINKS_FLOW_DIR)/final.odb
+	@status=0; \
+	$(MAKE) -k checks layout-checks $(LINKS_CHECK_SETTINGS) RTL_FILES="$(LINKS_RTL)" || status=1; \
+	$(COMPACT_CHECK_ENV) $(MAKE) -k check-views check-pin-plan $(LINKS_CHECK_SETTINGS) || status=1; \
+	$(MAKE) -k links-check links-check-fault || status=1; \
+	$(MAKE) -k links-pin-groups links-pin-groups-fault links-pins links-pins-fault \
+	  links-spares-check links-spares-check-fault || status=1; \
+	exit $$status
+
+links-signoff: links-gds links-views
+	@status=0; \
+	signoff run signoff/$(LINKS_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LINKS_NAME) \
+	  || status=1; \
+	$(MAKE) links-checks || status=1; \
+	exit $$status
+
+# The half ownership model with the links-only decision written into its
+# parity's entry at the swap, before the older frame of that parity has left
+# the link stage. The model must find a record that reads the later frame's
+# decision.
+LINKS_MODEL_FAULT := $(LINKS_DIR)/model_fault
+
+.PHONY: links-model-fault
+
+links-model-fault:
+	@mkdir -p $(LINKS_MODEL_FAULT)
+	@sed -e '/ctrl.links_table\[parity(ctrl.clear_frame)\] := ctrl.links_frame;/d' \
+	  -e 's/^    ctrl.links_frame   := format_on & links_on;/&\n    ctrl.links_table[parity(ctrl.linked_frame)] := ctrl.links_frame;/' \
+	  models/half_ownership.m > $(LINKS_MODEL_FAULT)/half_ownership.m
+	@[ $$(grep -c 'links_table\[parity(ctrl.linked_frame)\]' $(LINKS_MODEL_FAULT)/half_ownership.m) = 1 ] \
+	  && ! grep -q 'links_table\[parity(ctrl.clear_frame)\]' $(LINKS_MODEL_FAULT)/half_ownership.m \
+	  || { echo "FAIL  the fault was not planted"; exit 1; }
+	@$(MAKE) --no-print-directory $(LINKS_MODEL_FAULT)/half_ownership MODEL_SRC=$(LINKS_MODEL_FAULT) \
+	  MODEL_OUT=$(LINKS_MODEL_FAULT) > $(LINKS_MODEL_FAULT)/build.log 2>&1 \
+	  || { tail -5 $(LINKS_MODEL_FAULT)/build.log; exit 1; }
+	@! timeout $(MODEL_TIMEOUT) $(LINKS_MODEL_FAULT)/half_ownership > $(LINKS_MODEL_FAULT)/run.log 2>&1
+	@grep -q "record read another frame's links-only decision" $(LINKS_MODEL_FAULT)/run.log \
+	  || { echo "FAIL  the model did not find the early write"; exit 1; }
+	@echo "ok    the model fails with the links-only decision written at the swap"

@@ -78,6 +78,8 @@ type
     reader_done       : boolean;
     trailer_owed      : boolean;
     frame_seeds       : segment_t;
+    links_frame       : boolean;
+    links_table       : array [parity_t] of boolean;
   end;
 
   reader_state_t : enum { WAITING, PARTNER, NEIGHBOR };
@@ -96,6 +98,7 @@ type
     kind      : flight_kind_t;
     frame     : frame_t;
     parity    : parity_t;
+    links     : boolean;
   end;
 
   claim_t     : record
@@ -108,6 +111,8 @@ type
     occupancy     : credit_t;
     queued        : place_t;
     trailer_frame : frame_t;
+    trailer_links : boolean;
+    returning     : place_t;
   end;
 
   -- the linked frame as the specification defines it
@@ -119,6 +124,7 @@ type
     issued         : segment_t;
     trailer        : boolean;
     trailer_issued : boolean;
+    links          : boolean;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -139,8 +145,9 @@ var
   claim       : claim_t;
   link        : link_t;
 
-  -- active trailer enable of FORMAT
+  -- active trailer and links-only enables of FORMAT
   format_on   : boolean;
+  links_on    : boolean;
 
   -- bin store halves, as the checks see them
   counts      : array [half_t] of segment_t;
@@ -261,6 +268,10 @@ begin
   ctrl.reader_done       := false;
   ctrl.trailer_owed      := false;
   ctrl.frame_seeds       := 0;
+  ctrl.links_frame       := false;
+  for p: parity_t do
+    ctrl.links_table[p] := false;
+  endfor;
 
   reader.state := WAITING;
   undefine reader.half;
@@ -280,9 +291,12 @@ begin
   -- tokens and records in flight or queued are discarded
   link.occupancy := 0;
   link.queued    := 0;
+  link.returning := 0;
   undefine link.trailer_frame;
+  undefine link.trailer_links;
 
   format_on := false;
+  links_on  := false;
 
   -- the bin store itself is not reset, only its counts
   for h: half_t do
@@ -299,6 +313,7 @@ begin
   undefine last_linked;
   expect.valid := false;
   undefine expect.committed;
+  undefine expect.links;
   undefine expect.frame;
   undefine expect.seeds;
   undefine expect.issued;
@@ -431,7 +446,7 @@ end;
 -- Only a swap or a copy at once reads the pending bit, so a commit is
 -- modelled in the step that takes it. A commit with the swap toggles the
 -- enable.
-ruleset commit: boolean do
+ruleset commit: boolean; links_commit: boolean do
   rule "swap"
     ctrl.closed & ctrl.link_state = IDLE
   ==>
@@ -452,6 +467,7 @@ ruleset commit: boolean do
     expect.issued         := 0;
     expect.trailer        := commit ? !format_on : format_on;
     expect.trailer_issued := false;
+    expect.links          := expect.trailer & (links_commit ? !links_on : links_on);
     if counts[loaded] = 0 then
       expect.committed := commit;
     else
@@ -477,7 +493,11 @@ ruleset commit: boolean do
     if commit then
       format_on := !format_on;
     endif;
+    if links_commit then
+      links_on := !links_on;
+    endif;
     ctrl.trailer_owed  := format_on;
+    ctrl.links_frame   := format_on & links_on;
     ctrl.reader_done   := false;
     ctrl.frame_seeds   := 0;
 
@@ -496,6 +516,8 @@ rule "clear valid flops"
 ==>
 begin
   send(ctrl_to_claim, CLEAR_VALID, 1 - ctrl.load_half, ctrl.clear_frame);
+  -- the link stage reads each record's links-only decision by its parity
+  ctrl.links_table[parity(ctrl.clear_frame)] := ctrl.links_frame;
   ctrl.clear_pending     := false;
   ctrl.clear_outstanding := true;
   if ctrl.link_state = WAIT_COUNT then
@@ -598,10 +620,12 @@ begin
   endif;
   claim.lane[claim.used].kind  := TRAILER;
   claim.lane[claim.used].frame := expect.frame;
+  claim.lane[claim.used].links := expect.links;
   undefine claim.lane[claim.used].parity;
   claim.used := claim.used + 1;
   link.occupancy     := link.occupancy + 1;
   link.trailer_frame := ctrl.linked_frame;
+  link.trailer_links := ctrl.links_frame;
   expect.trailer_issued := true;
   ctrl.trailer_owed     := false;
 end;
@@ -618,6 +642,7 @@ begin
   endif;
   expect.valid := false;
   undefine expect.committed;
+  undefine expect.links;
   undefine expect.frame;
   undefine expect.seeds;
   undefine expect.issued;
@@ -700,6 +725,7 @@ begin
   claim.lane[claim.used].kind   := SEED;
   claim.lane[claim.used].frame  := reader.frame;
   claim.lane[claim.used].parity := parity(reader.frame);
+  claim.lane[claim.used].links  := expect.links;
   claim.used := claim.used + 1;
   ctrl.in_flight[parity(reader.frame)] := ctrl.in_flight[parity(reader.frame)] + 1;
   link.occupancy   := link.occupancy + 1;
@@ -736,41 +762,70 @@ end;
 -- Seeds and tokens take the same number of edges from issue to the link
 -- stage, so they reach it in issue order, and no record is held back on
 -- its way there, full queue or not.
-rule "claim and link stage"
-  claim.used > 0
+-- A seed record without an accepted link is dropped in a links-only frame:
+-- it takes no queue place, and its credit returns at a later step.
+ruleset linked: boolean do
+  rule "claim and link stage"
+    claim.used > 0
+  ==>
+  var
+    head : flight_t;
+    drop : boolean;
+  begin
+    head := claim.lane[0];
+    drop := false;
+    if head.kind = SEED then
+      if isundefined(claim.epoch[head.parity]) then
+        error "claim of a frame whose valid flops were never cleared";
+      elsif claim.epoch[head.parity] != head.frame then
+        error "claim read valid flops that belong to another frame";
+      endif;
+      if ctrl.links_table[head.parity] != head.links then
+        error "record read another frame's links-only decision";
+      endif;
+      ctrl.in_flight[head.parity] := ctrl.in_flight[head.parity] - 1;
+      drop := head.links & !linked;
+    else
+      if isundefined(link.trailer_frame) then
+        error "trailer without a frame number";
+      elsif link.trailer_frame != head.frame then
+        error "trailer carries the number of another frame";
+      endif;
+      if link.trailer_links != head.links then
+        error "trailer marked with another frame's links-only decision";
+      endif;
+      undefine link.trailer_frame;
+      undefine link.trailer_links;
+    endif;
+
+    if drop then
+      link.returning := link.returning + 1;
+    else
+      if link.queued = QUEUE_DEPTH then
+        error "output queue overflow";
+      endif;
+      link.queued := link.queued + 1;
+    endif;
+
+    for i: lane_t do
+      if i < PIPE_DEPTH - 1 then
+        claim.lane[i] := claim.lane[i + 1];
+      endif;
+    endfor;
+    undefine claim.lane[PIPE_DEPTH - 1];
+    claim.used := claim.used - 1;
+  end;
+endruleset;
+
+rule "dropped record's credit returned"
+  link.returning > 0
 ==>
-var
-  head : flight_t;
 begin
-  head := claim.lane[0];
-  if head.kind = SEED then
-    if isundefined(claim.epoch[head.parity]) then
-      error "claim of a frame whose valid flops were never cleared";
-    elsif claim.epoch[head.parity] != head.frame then
-      error "claim read valid flops that belong to another frame";
-    endif;
-    ctrl.in_flight[head.parity] := ctrl.in_flight[head.parity] - 1;
-  else
-    if isundefined(link.trailer_frame) then
-      error "trailer without a frame number";
-    elsif link.trailer_frame != head.frame then
-      error "trailer carries the number of another frame";
-    endif;
-    undefine link.trailer_frame;
+  if link.occupancy = 0 then
+    error "credit returned that was never taken";
   endif;
-
-  if link.queued = QUEUE_DEPTH then
-    error "output queue overflow";
-  endif;
-  link.queued := link.queued + 1;
-
-  for i: lane_t do
-    if i < PIPE_DEPTH - 1 then
-      claim.lane[i] := claim.lane[i + 1];
-    endif;
-  endfor;
-  undefine claim.lane[PIPE_DEPTH - 1];
-  claim.used := claim.used - 1;
+  link.returning := link.returning - 1;
+  link.occupancy := link.occupancy - 1;
 end;
 
 rule "claim table receive"
@@ -821,6 +876,13 @@ rule "FORMAT commit copied at once"
 ==>
 begin
   format_on := !format_on;
+end;
+
+rule "links-only commit copied at once"
+  ctrl.link_state = IDLE & ctrl.in_flight[0] = 0 & ctrl.in_flight[1] = 0
+==>
+begin
+  links_on := !links_on;
 end;
 
 -- ============================================================================
@@ -899,3 +961,13 @@ cover "commit at an empty frame's swap turns the trailer off"
 
 cover "trailer tokens discarded by a core reset"
   resets_left > 0 & token_in_flight() & link.queued > 0;
+
+cover "dropped record's credit returned while a record waits to be taken"
+  link.returning > 0 & link.queued > 0;
+
+cover "records of an earlier frame queued while a later frame is linked"
+  link.queued > 0 & expect.valid & ctrl.links_table[0] != ctrl.links_table[1];
+
+cover "links-only trailer token waits for a credit"
+  ctrl.trailer_owed & ctrl.reader_done & ctrl.links_frame & link.occupancy = QUEUE_DEPTH;
+

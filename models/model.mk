@@ -4,8 +4,8 @@
 
 MODEL_SRC     ?= models
 MODEL_OUT     ?= build/model
-MODEL_THREADS ?= 2
-MODEL_TIMEOUT ?= 300
+MODEL_THREADS ?= 4
+MODEL_TIMEOUT ?= 1200
 
 MODEL_NAMES     := $(basename $(notdir $(wildcard $(MODEL_SRC)/*.m)))
 MODEL_VERIFIERS := $(addprefix $(MODEL_OUT)/,$(MODEL_NAMES))
