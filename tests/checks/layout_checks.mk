@@ -110,6 +110,8 @@ check-clock-util-fault:
 # ============================================================================
 
 IDLE_LIMIT      ?= 15
+IDLE_FORMAT     ?=
+IDLE_ARGS       := $(if $(IDLE_FORMAT),+format=$(IDLE_FORMAT))
 IDLE_DIR        := $(LAYOUT_CHECK_DIR)/idle
 IDLE_CELLS      := $(LAYOUT_CHECK_DIR)/cells/asap7_cells.v
 IDLE_CELL_FILES := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
@@ -129,13 +131,13 @@ $(IDLE_CELLS): $(IDLE_CELL_FILES) $(LAYOUT_CHECK_SRC)/cell_models.awk
 # bench's FIGURE RUN_start_ns and RUN_end_ns lines, and a second run writes
 # the activity of that window.
 define activity
-$(call run_traced,$(1)/obj,power_window,+test=$(2),$(1)/$(2).log); \
+$(call run_traced,$(1)/obj,power_window,+test=$(2)$(if $(IDLE_ARGS), $(IDLE_ARGS)),$(1)/$(2).log); \
 grep -q '^BENCH PASS' $(1)/$(2).log || { tail -5 $(1)/$(2).log; echo "FAIL  +test=$(2) on the final netlist"; exit 1; }; \
 from=$$(awk '$$2 == "$(2)_start_ns" { print $$3 }' $(1)/$(2).log); \
 to=$$(awk '$$2 == "$(2)_end_ns" { print $$3 }' $(1)/$(2).log); \
 [ -n "$$from" ] && [ -n "$$to" ] || { echo "FAIL  +test=$(2) gave no window"; exit 1; }; \
 echo "$(2): window $$from to $$to ns"; \
-$(call run_traced,$(1)/obj,power_window,+test=$(2) +window_from_ns=$$from +window_to_ns=$$to \
+$(call run_traced,$(1)/obj,power_window,+test=$(2)$(if $(IDLE_ARGS), $(IDLE_ARGS)) +window_from_ns=$$from +window_to_ns=$$to \
   +activity=$(1)/$(2).raw.saif,$(1)/$(2).window.log); \
 grep -q '^activity from' $(1)/$(2).window.log && [ -s $(1)/$(2).raw.saif ] \
   || { tail -5 $(1)/$(2).window.log; echo "FAIL  no activity of +test=$(2)"; exit 1; }; \
@@ -151,13 +153,18 @@ LIB_FILES="$(POWER_LIB_FILES)" INPUT_DB=$(IDLE_DIR)/design/final.odb SDC_FILE=co
 status=$$?; $(call layout_report,$$status,$(2),$(3)); exit $$status
 endef
 
-# The simulations are kept for a netlist of the same content.
+# The simulations are kept for a netlist of the same content. IDLE_FORMAT
+# asks the testbench to run both tests with that FORMAT, and the workload's
+# link stream must show it.
+format_seen = grep -q '^format: [1-9][0-9]* trailers, 0 records that FORMAT $(IDLE_FORMAT) forbids' $(1)/workload.log \
+  || { grep '^format:' $(1)/workload.log; echo "FAIL  the workload's link stream does not show FORMAT $(IDLE_FORMAT)"; exit 1; }
+
 check-idle: $(IDLE_CELLS)
 	@rm -rf $(IDLE_DIR)/design; \
 	$(call layout_copy,$(IDLE_DIR)/design,$(CHECKED_FLOW)/final.v $(CHECKED_FLOW)/final.odb) || exit 1; \
 	age=$$(( $$(stat -c %Y $(IDLE_DIR)/design/final.v) - $$(stat -c %Y $(IDLE_DIR)/design/final.odb) )); \
 	[ $$age -ge 0 ] && [ $$age -le 600 ] || { echo "FAIL  final.v and final.odb are from different runs"; exit 1; }; \
-	netlist=$$(sha256sum $(IDLE_DIR)/design/final.v | cut -d' ' -f1); \
+	netlist="$$(sha256sum $(IDLE_DIR)/design/final.v | cut -d' ' -f1)$(if $(IDLE_FORMAT), format $(IDLE_FORMAT))"; \
 	activity=$(IDLE_DIR)/activity; \
 	if [ "$$(cat $$activity/netlist.sha 2>/dev/null)" != "$$netlist" ]; then \
 	  rm -rf $$activity; mkdir -p $$activity; \
@@ -169,7 +176,8 @@ check-idle: $(IDLE_CELLS)
 	  ( $(call activity,$$activity,idle) ) & idle=$$!; \
 	  wait $$workload; first=$$?; wait $$idle; second=$$?; \
 	  [ $$first -eq 0 ] && [ $$second -eq 0 ] || exit 1; \
-	  echo $$netlist > $$activity/netlist.sha; \
+	  $(if $(IDLE_FORMAT),$(call format_seen,$$activity);) \
+	  echo "$$netlist" > $$activity/netlist.sha; \
 	fi; \
 	$(call idle_power,$$activity,$(IDLE_DIR)/power.rpt,$(IDLE_DIR)/power.log)
 

@@ -27,4 +27,29 @@ module power_window;
     end
   end
 
+  // A FORMAT asked of the testbench is seen on the link stream. Every
+  // trailer carries bit 26 of a links-only frame exactly when both enables
+  // are set, and a links-only frame offers no seed record without a link.
+  int format    = -1;
+  int trailers  = 0;
+  int forbidden = 0;
+
+  initial
+    void'($value$plusargs("format=%d", format));
+
+  always @(posedge bench.clk) begin
+    if (format >= 0 && bench.link_valid === 1'b1 && bench.link_ready === 1'b1) begin
+      if (bench.link_data[17:16] === 2'b01) begin
+        trailers++;
+        forbidden += int'(bench.link_data[26] !== (format[1:0] == 2'b11));
+      end else if (format[1:0] == 2'b11 && bench.link_data[17] !== 1'b1) begin
+        forbidden++;
+      end
+    end
+  end
+
+  final
+    if (format >= 0)
+      $display("format: %0d trailers, %0d records that FORMAT %0d forbids", trailers, forbidden, format);
+
 endmodule

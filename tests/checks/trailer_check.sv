@@ -75,6 +75,7 @@ module trailer_check;
   localparam int TOKEN_EDGES    = 17;
 
   bit stalls = 1'b0;
+  bit links  = 1'b0;
   int errors = 0;
 
   task automatic fail(input string message);
@@ -93,6 +94,7 @@ module trailer_check;
     int  seeds;
     bit  trailer;
     bit  after_idle;
+    bit  links_only;
   } plan_t;
 
   typedef struct {
@@ -108,8 +110,14 @@ module trailer_check;
   frame_t  words   [$];
   int      occupied = 0;
 
-  function automatic logic [47:0] trailer_word(input int count, input int number);
-    return {12'(count), 10'd0, 8'd255, 1'b0, 1'b1, 16'(number)};
+  // Links only: each seed's record as first seen at the port, the seeds
+  // whose records are dropped, and those seeds by frame and seed number
+  logic [47:0] seed_data    [int];
+  bit          dropped      [$];
+  int          dropped_seed [int];
+
+  function automatic logic [47:0] trailer_word(input int count, input int number, input bit marked = 1'b0);
+    return {12'(count), 9'd0, marked, 8'd255, 1'b0, 1'b1, 16'(number)};
   endfunction
 
   // Seeds leave in bin order after the frame's swap, the trailer after them
@@ -122,12 +130,14 @@ module trailer_check;
     plan.seeds      = seeds.size() - plan.first;
     plan.trailer    = trailer;
     plan.after_idle = 1'b0;
+    plan.links_only = 1'b0;
     for (int index = plan.first; index < seeds.size(); index++) begin
       entry.trailer = 1'b0;
       entry.seed    = index;
       entry.frame   = plan.number;
       entry.data    = 'x;
       records.push_back(entry);
+      dropped.push_back(1'b0);
     end
     if (trailer) begin
       entry.trailer = 1'b1;
@@ -138,6 +148,51 @@ module trailer_check;
     end
     plans.push_back(plan);
     words.push_back(frame);
+  endfunction
+
+  // The words of an earlier frame sent again. Every record must equal the
+  // one first seen but for the frame number. In a links-only frame the
+  // records that were first seen with linked at 0 are dropped.
+  function automatic void plan_again(input int reference, input bit trailer, input bit links_only);
+    plan_t   plan;
+    record_t entry;
+    plan.number     = plans.size();
+    plan.first      = seeds.size();
+    occupied       += add_seeds(plan.number, words[reference], seeds);
+    plan.seeds      = seeds.size() - plan.first;
+    plan.trailer    = trailer;
+    plan.after_idle = 1'b0;
+    plan.links_only = links_only;
+    if (plan.seeds != plans[reference].seeds)
+      $fatal(1, "TRAILER FAIL: frame %0d gives %0d seeds, frame %0d gave %0d", plan.number, plan.seeds, reference,
+             plans[reference].seeds);
+    for (int index = plan.first; index < seeds.size(); index++) begin
+      int first_seen;
+      first_seen = plans[reference].first + index - plan.first;
+      if (!seed_data.exists(first_seen))
+        $fatal(1, "TRAILER FAIL: no record of seed %0d of frame %0d seen before frame %0d", first_seen - plans[reference].first,
+               reference, plan.number);
+      if (links_only && seed_data[first_seen][17] == 1'b0) begin
+        dropped.push_back(1'b1);
+        dropped_seed[plan.number * 2048 + int'(seeds[index].id)] = index;
+      end else begin
+        entry.trailer = 1'b0;
+        entry.seed    = index;
+        entry.frame   = plan.number;
+        entry.data    = {seed_data[first_seen][47:16], 16'(plan.number)};
+        records.push_back(entry);
+        dropped.push_back(1'b0);
+      end
+    end
+    if (trailer) begin
+      entry.trailer = 1'b1;
+      entry.seed    = -1;
+      entry.frame   = plan.number;
+      entry.data    = trailer_word(plan.seeds, plan.number, links_only);
+      records.push_back(entry);
+    end
+    plans.push_back(plan);
+    words.push_back(words[reference]);
   endfunction
 
   // ==========================================================================
@@ -201,10 +256,10 @@ module trailer_check;
   endtask
 
   // With no frame linked and no seed in flight the copy is made at once
-  task automatic set_format(input bit enable);
+  task automatic set_format(input logic [1:0] enable);
     logic [31:0] value;
     int          polls;
-    cfg_access(1'b1, ADDRESS_FORMAT, {31'd0, enable}, value);
+    cfg_access(1'b1, ADDRESS_FORMAT, {30'd0, enable}, value);
     cfg_access(1'b1, ADDRESS_COMMIT, 32'd1, value);
     polls = 0;
     do begin
@@ -214,9 +269,19 @@ module trailer_check;
     if (value[0] !== 1'b0)
       fail($sformatf("the commit of FORMAT %0d stays pending on an idle block", enable));
     cfg_access(1'b0, ADDRESS_FORMAT, 32'd0, value);
-    if (value !== {31'd0, enable})
+    if (value !== {30'd0, enable})
       fail($sformatf("FORMAT reads %08h after writing %0d", value, enable));
     $display("trailer: FORMAT %0d committed", enable);
+  endtask
+
+  // A commit made while a frame is linked counts for the next frame to
+  // swap in, so the caller sends that frame only after this returns
+  task automatic commit_format(input logic [1:0] enable);
+    logic [31:0] value;
+    cfg_access(1'b1, ADDRESS_FORMAT, {30'd0, enable}, value);
+    cfg_access(1'b1, ADDRESS_COMMIT, 32'd1, value);
+    repeat (20) @(posedge clk);
+    $display("trailer: FORMAT %0d committed for frame %0d", enable, sent);
   endtask
 
   // ==========================================================================
@@ -287,25 +352,35 @@ module trailer_check;
   logic        parity_before = 1'b0;
   bit          gates_closed = 1'b0;
   int          closed_run = 0;
+  int          release_edge [$];
+  int          read_at_transfer = 0;
+  int          reads_max = 0;
+  int          kept = 0;
+  int          marked = 0;
+  int          after_drop = 0;
 
   // Latency ranges by kind: seeds with the trailer off and on, trailers of
-  // frames with seeds and of empty frames, each after an idle gap too
+  // frames with seeds and of empty frames, each after an idle gap too, and
+  // the kept seeds and trailers of links-only frames
   typedef enum int {
-    SEEDS_OFF, SEEDS_ON, FULL_FRAMES, EMPTY_FRAMES, FULL_AFTER_IDLE, EMPTY_AFTER_IDLE
+    SEEDS_OFF, SEEDS_ON, FULL_FRAMES, EMPTY_FRAMES, FULL_AFTER_IDLE, EMPTY_AFTER_IDLE,
+    SEEDS_KEPT, LINKS_FULL, LINKS_EMPTY
   } kind_t;
 
-  int stage_min  [6] = '{default: 1 << 30};
-  int stage_max  [6] = '{default: -1};
-  int output_min [6] = '{default: 1 << 30};
-  int output_max [6] = '{default: -1};
-  int measured   [6] = '{default: 0};
+  localparam int KINDS = 9;
+
+  int stage_min  [KINDS] = '{default: 1 << 30};
+  int stage_max  [KINDS] = '{default: -1};
+  int output_min [KINDS] = '{default: 1 << 30};
+  int output_max [KINDS] = '{default: -1};
+  int measured   [KINDS] = '{default: 0};
 
   trailer_tap u_tap ();
 
   always @(posedge clk)
     cycle++;
 
-  function automatic void note(ref int low [6], ref int high [6], input kind_t kind, input int value);
+  function automatic void note(ref int low [KINDS], ref int high [KINDS], input kind_t kind, input int value);
     low[kind]  = (value < low[kind]) ? value : low[kind];
     high[kind] = (value > high[kind]) ? value : high[kind];
   endfunction
@@ -319,10 +394,12 @@ module trailer_check;
 
   // Places held after an edge. Every seed and token holds a place from its
   // issue edge until its transfer, which frees it at that edge or, with
-  // late set, one edge later.
+  // late set, one edge later. A dropped seed's credit returns like a
+  // transfer, at the edge after its record would have entered the link
+  // stage.
   function automatic int occupancy_after(input int edge_number, input bit late);
     return count_up_to(capture_edge, edge_number) + count_up_to(issue_edge, edge_number)
-         - count_up_to(transfer_edge, edge_number - int'(late));
+         - count_up_to(transfer_edge, edge_number - int'(late)) - count_up_to(release_edge, edge_number - int'(late));
   endfunction
 
   // Reference edge of a trailer, or -1 while it is not yet seen
@@ -333,10 +410,14 @@ module trailer_check;
   endfunction
 
   function automatic kind_t seed_kind(input record_t entry);
+    if (plans[entry.frame].links_only)
+      return SEEDS_KEPT;
     return plans[entry.frame].trailer ? SEEDS_ON : SEEDS_OFF;
   endfunction
 
   function automatic kind_t kind_of(input plan_t plan);
+    if (plan.links_only)
+      return (plan.seeds > 0) ? LINKS_FULL : LINKS_EMPTY;
     if (plan.seeds > 0)
       return plan.after_idle ? FULL_AFTER_IDLE : FULL_FRAMES;
     return plan.after_idle ? EMPTY_AFTER_IDLE : EMPTY_FRAMES;
@@ -424,6 +505,27 @@ module trailer_check;
     previous_trailer_stage = cycle;
   endtask
 
+  // A seed record where another was expected: a dropped record that
+  // reached the port, or a kept one that never did
+  function automatic void links_mismatch(input record_t entry);
+    int key;
+    key = int'(link_data[15:0]) * 2048 + int'(link_data[47:37]);
+    if (link_data[17:16] !== 2'b01 && dropped_seed.exists(key))
+      fail($sformatf("dropped seed %03x of frame %0d reached the port", link_data[47:37], link_data[15:0]));
+    else
+      fail($sformatf("%s, a kept record, never reached the port", name_of(entry)));
+  endfunction
+
+  // Marked trailers, and those timed after a dropped last seed
+  function automatic void links_trailer(input record_t entry);
+    plan_t plan;
+    plan = plans[entry.frame];
+    if (!plan.links_only)
+      return;
+    marked++;
+    after_drop += int'(plan.seeds > 0 && dropped[plan.first + plan.seeds - 1] && !held[received]);
+  endfunction
+
   always @(negedge clk) begin
     if (rst_n) begin
       logic       half;
@@ -450,6 +552,8 @@ module trailer_check;
         if (reading_address[2] == partner_of(seed.id[10:3])
             && reading_address[0] == neighbor_of(seed.id[10:3], seed.side)) begin
           capture_edge.push_back(cycle - 1);
+          if (dropped[matched])
+            release_edge.push_back(cycle - 1 + SEED_STAGE + 1);
           matched++;
         end
       end
@@ -480,6 +584,7 @@ module trailer_check;
         taken++;
         take_edge = cycle;
         transfer_edge.push_back(cycle);
+        read_at_transfer = matched;
       end else if (valid_before && link_data !== data_before) begin
         fail($sformatf("record %0d changed from %012x to %012x while link_ready was 0", received - 1, data_before,
                        link_data));
@@ -534,9 +639,19 @@ module trailer_check;
             if (link_data !== entry.data)
               fail($sformatf("record %0d: %012x, expected the %s, %012x", received, link_data, name_of(entry),
                              entry.data));
+            if (links)
+              links_trailer(entry);
           end else if (link_data[47:37] !== seeds[entry.seed].id || link_data[15:0] !== seeds[entry.seed].frame
                        || link_data[17:16] === 2'b01) begin
             fail($sformatf("record %0d: %012x, expected %s", received, link_data, name_of(entry)));
+            if (links)
+              links_mismatch(entry);
+          end else if (!$isunknown(entry.data) && link_data !== entry.data) begin
+            fail($sformatf("record %0d: %012x, expected %012x for %s, as first seen", received, link_data,
+                           entry.data, name_of(entry)));
+          end else begin
+            seed_data[entry.seed] = link_data;
+            kept += int'(plans[entry.frame].links_only);
           end
           due = stage_edge[received] + 1;
           if (received > 0 && take_edge > due) begin
@@ -567,9 +682,11 @@ module trailer_check;
 
       // Queue and issue credits. Seeds and tokens from issue to transfer
       // never exceed the queue, and a full queue stops issue.
-      if (matched + issue_edge.size() - taken > QUEUE_DEPTH)
+      if (matched + issue_edge.size() - taken - count_up_to(release_edge, cycle) > QUEUE_DEPTH)
         fail($sformatf("%0d records between issue and transfer, more than the queue holds",
-                       matched + issue_edge.size() - taken));
+                       matched + issue_edge.size() - taken - count_up_to(release_edge, cycle)));
+      if (matched - read_at_transfer > reads_max)
+        reads_max = matched - read_at_transfer;
       if (staged - taken > queue_max)
         queue_max = staged - taken;
       if (staged - taken == QUEUE_DEPTH) begin
@@ -629,13 +746,28 @@ module trailer_check;
     @(negedge clk);
   endtask
 
-  initial begin
+  // The design's own assertions hold once the reset has acted
+  task automatic start();
+    $assertoff(0, dut);
+
+    #60;
+    if (sram_pins::probes != 8)
+      $fatal(1, "TRAILER FAIL: %0d bin-store SRAMs found, expected 8", sram_pins::probes);
+    rst_n     = 1'b1;
+    cfg_rst_n = 1'b1;
+    $asserton(0, dut);
+    repeat (20) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Trailer enable alone
+  // ==========================================================================
+
+  task automatic trailer_sequence();
     frame_t empty;
     int     first_pause;
     int     first_idle;
     int     first_full;
-
-    stalls = $test$plusargs("stalls");
 
     // Trailer off, with short and empty frames among long ones
     plan_frame(build_frame(30, 20, 0), 1'b0);
@@ -685,16 +817,7 @@ module trailer_check;
     plan_frame(empty, 1'b0);
     plan_frame(build_frame(0, 1, 0), 1'b0);
 
-    // The design's own assertions hold once the reset has acted
-    $assertoff(0, dut);
-
-    #60;
-    if (sram_pins::probes != 8)
-      $fatal(1, "TRAILER FAIL: %0d bin-store SRAMs found, expected 8", sram_pins::probes);
-    rst_n     = 1'b1;
-    cfg_rst_n = 1'b1;
-    $asserton(0, dut);
-    repeat (20) @(posedge clk);
+    start();
 
     send_planned(6);
     drain("trailer off");
@@ -724,6 +847,175 @@ module trailer_check;
     set_format(1'b0);
     send_planned(plans.size() - sent);
     drain("trailer off again");
+  endtask
+
+  // ==========================================================================
+  // Links only
+  // ==========================================================================
+
+  frame_t blank;
+  int     blank_frame;
+  int     mixed;
+  int     single;
+  int     crowded;
+  int     moderate;
+  int     unlinked;
+  int     paired;
+  int     few;
+  int     long_frame;
+
+  function automatic int first_sight(input frame_t frame);
+    plan_frame(frame, 1'b0);
+    return plans.size() - 1;
+  endfunction
+
+  function automatic void plan_format(input int reference, input logic [1:0] format);
+    plan_again(reference, format[0], format == 2'b11);
+  endfunction
+
+  // The setting changes while the last records of a long frame are in
+  // flight. The empty frame between gives the short frame after it the long
+  // frame's parity, whose entry is then written close behind the long
+  // frame's last record.
+  task automatic change_behind(input logic [1:0] old_format, input logic [1:0] new_format);
+    set_format(old_format);
+    plan_format(long_frame, old_format);
+    plan_format(blank_frame, new_format);
+    plan_format(few, new_format);
+    send_planned(1);
+    wait (swap_edge.size() >= sent);
+    commit_format(new_format);
+    send_planned(2);
+    drain("setting changed behind a long frame", 0);
+  endtask
+
+  function automatic int linked_in(input int reference);
+    int count = 0;
+    for (int index = 0; index < plans[reference].seeds; index++)
+      count += int'(seed_data[plans[reference].first + index][17]);
+    return count;
+  endfunction
+
+  task automatic links_sequence();
+    int linked;
+    int full;
+    int most;
+    int candidates [$];
+
+    // Every frame seen first with both enables off
+    mixed       = first_sight(build_frame(30, 20, 0));
+    blank_frame = first_sight(blank);
+    single      = first_sight(build_frame(0, 1, 0));
+    crowded     = first_sight(build_frame(10, 5, 11));
+    moderate      = first_sight(build_frame(20, 10, 0));
+    unlinked    = first_sight(build_frame(0, 12, 0));
+    paired      = first_sight(build_frame(8, 0, 0));
+    few         = first_sight(build_frame(1, 1, 0));
+    long_frame  = first_sight(build_frame(40, 30, 0));
+
+    candidates = '{paired, few, single, crowded, moderate, mixed};
+
+    start();
+
+    send_planned(plans.size());
+    drain("first sight");
+
+    // Links only without the trailer has no effect
+    set_format(2'b10);
+    plan_format(mixed, 2'b10);
+    plan_format(blank_frame, 2'b10);
+    plan_format(crowded, 2'b10);
+    send_planned(3);
+    drain("links only alone");
+
+    // Trailer alone, and an empty frame once the port is idle
+    set_format(2'b01);
+    plan_format(moderate, 2'b01);
+    plan_format(single, 2'b01);
+    plan_format(blank_frame, 2'b01);
+    send_planned(2);
+    drain("trailer alone", 0);
+    send_planned(1);
+    drain("trailer alone", 0);
+
+    // Both, frames back to back
+    set_format(2'b11);
+    plan_format(mixed, 2'b11);
+    plan_format(blank_frame, 2'b11);
+    plan_format(single, 2'b11);
+    plan_format(unlinked, 2'b11);
+    plan_format(blank_frame, 2'b11);
+    plan_format(moderate, 2'b11);
+    plan_format(crowded, 2'b11);
+    plan_format(paired, 2'b11);
+    plan_format(long_frame, 2'b11);
+    send_planned(9);
+    drain("links only", 0);
+
+    // Both, each frame once the one before has left the port, and after an
+    // idle gap
+    plan_format(single, 2'b11);
+    plan_format(blank_frame, 2'b11);
+    plan_format(unlinked, 2'b11);
+    repeat (3) begin
+      send_planned(1);
+      drain("links only, one frame at a time", 0);
+    end
+    plan_format(unlinked, 2'b11);
+    plan_format(blank_frame, 2'b11);
+    repeat (2) begin
+      idle_gap();
+      send_planned(1);
+      drain("links only after an idle gap");
+    end
+
+    // With stalls and link_ready held at 0, a links-only frame of fewer
+    // than 16 kept records and enough empty frames behind it that the last
+    // two trailers wait for credits
+    if (stalls) begin
+      full = -1;
+      most = 0;
+      foreach (candidates[index]) begin
+        linked = linked_in(candidates[index]);
+        if (linked < QUEUE_DEPTH && linked > most && linked < plans[candidates[index]].seeds) begin
+          full = candidates[index];
+          most = linked;
+        end
+      end
+      if (full < 0)
+        $fatal(1, "TRAILER FAIL: no frame has from 1 to 15 linked seeds and a dropped one");
+      plan_format(full, 2'b11);
+      repeat (QUEUE_DEPTH - most + 1)
+        plan_format(blank_frame, 2'b11);
+      ready_hold = 1'b1;
+      fork
+        send_planned(QUEUE_DEPTH - most + 2);
+        begin
+          repeat (800) @(posedge clk);
+          ready_hold = 1'b0;
+        end
+      join
+      drain("links only, full queue");
+    end
+
+    change_behind(2'b11, 2'b10);
+    change_behind(2'b11, 2'b01);
+    change_behind(2'b01, 2'b11);
+
+    set_format(2'b00);
+    plan_format(mixed, 2'b00);
+    send_planned(1);
+    drain("both off again");
+  endtask
+
+  initial begin
+    stalls = $test$plusargs("stalls");
+    links  = $test$plusargs("links");
+
+    if (links)
+      links_sequence();
+    else
+      trailer_sequence();
 
     if (matched != seeds.size())
       fail($sformatf("%0d partner-row reads identified, expected %0d", matched, seeds.size()));
@@ -745,6 +1037,8 @@ module trailer_check;
     foreach (measured[kind]) begin
       kind_t which;
       which = kind_t'(kind);
+      if (!links && kind >= SEEDS_KEPT)
+        break;
       if (stage_max[kind] < 0)
         $display("latency %-16s not measured", which.name());
       else
@@ -756,13 +1050,31 @@ module trailer_check;
     $display("queue: %0d trailers held by a full queue, %0d of them a cycle after the freeing transfer, %0d by the trailer ahead",
              held_by_credit, freed_late, held_by_token);
 
+    if (links) begin
+      $display("links: %0d records kept and %0d dropped in links-only frames, %0d marked trailers, %0d after a dropped last seed",
+               kept, dropped.sum() with (int'(item)), marked, after_drop);
+      $display("links: at most %0d partner-row reads between two transfers", reads_max);
+    end
+
     // Every figure must have been measured, or the run proves nothing
     if (measured[SEEDS_OFF] == 0 || measured[SEEDS_ON] == 0)
       fail("no seed latency measured with the trailer off or with it on");
+    if (links) begin
+      if (measured[SEEDS_KEPT] == 0 || kept == 0 || dropped.sum() with (int'(item)) == 0)
+        fail("no kept record measured or none dropped in links-only frames");
+      // Without returned credits at most 16 seeds, and two more whose reads
+      // trail their issue, can be read between two transfers
+      if (stalls && reads_max <= QUEUE_DEPTH + 2)
+        fail($sformatf("no seed issued on a returned credit, at most %0d reads between two transfers", reads_max));
+      if (!stalls && after_drop == 0)
+        fail("no trailer measured after a dropped last seed");
+    end
     if (!stalls) begin
-      for (int kind = FULL_FRAMES; kind <= EMPTY_AFTER_IDLE; kind++) begin
+      for (int kind = FULL_FRAMES; kind <= (links ? LINKS_EMPTY : EMPTY_AFTER_IDLE); kind++) begin
         kind_t which;
         which = kind_t'(kind);
+        if (links && (kind == FULL_AFTER_IDLE || kind == EMPTY_AFTER_IDLE || kind == SEEDS_KEPT))
+          continue;
         if (measured[kind] == 0)
           fail($sformatf("no trailer latency measured for %s", which.name()));
       end
