@@ -247,8 +247,7 @@ LINKS_PICTURE_FULL := $(LINKS_LOG_DIR)/picture_full.png
 
 links-picture: $(LINKS_FLOW_DIR)/final.odb
 	@mkdir -p $(LINKS_LOG_DIR)
-	@awk '/^set links_(gates|flops)/ {on = 1; next} /^}/ {on = 0} on {print $$1}' $(LINKS_FLOW_DIR)/3_assign.tcl \
-	  | tr -d '{}' > $(LINKS_LOG_DIR)/picture_marked.txt
+	@awk '{print $$1}' $(LINKS_USES) > $(LINKS_LOG_DIR)/picture_marked.txt
 	@PICTURE_DEF=$(abspath $(LINKS_FLOW_DIR)/final.def) PICTURE=$(abspath $(LINKS_PICTURE_FULL)) \
 	  PICTURE_MARKED=$(abspath $(LINKS_LOG_DIR)/picture_marked.txt) PICTURE_MARK_LABEL="used spare" \
 	  $(call draw_script,flow/picture.tcl,$(LINKS_LOG_DIR)/picture.log) \
@@ -450,3 +449,24 @@ links-model-fault:
 	@grep -q "record read another frame's links-only decision" $(LINKS_MODEL_FAULT)/run.log \
 	  || { echo "FAIL  the model did not find the early write"; exit 1; }
 	@echo "ok    the model fails with the links-only decision written at the swap"
+
+# Further draws of the sign-off DRC on the 1.4 GDS, each with its own seed
+# and folder, and the windows that they and the whole run cover together,
+# on the derivative's grid
+LINKS_DRC_THREADS ?= $(THREADS)
+LINKS_DRC_FOLDERS := $(BUILD)/signoff/$(LINKS_NAME) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff_links_drc_s$(seed))
+
+.PHONY: links-drc-draws links-drc-windows
+
+links-drc-draws: $(LINKS_FLOW_DIR)/final.gds
+	@mkdir -p $(LINKS_LOG_DIR)
+	@for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$(LINKS_NAME).toml --only drc --seed $$seed -j $(LINKS_DRC_THREADS) \
+	    --out $(BUILD)/signoff_links_drc_s$$seed > $(LINKS_LOG_DIR)/drc_s$$seed.log 2>&1; \
+	  tail -1 $(LINKS_LOG_DIR)/drc_s$$seed.log; \
+	done
+	$(MAKE) links-drc-windows
+
+links-drc-windows:
+	$(MAKE) drc-windows CHECKED_FLOW=$(LINKS_FLOW_DIR) DRC_FOLDERS="$(LINKS_DRC_FOLDERS)" \
+	  DRC_GRID_OPTION="--grid $(COMPACT_DRC_GRID)"
