@@ -237,12 +237,16 @@ def main():
         handle.write("\n".join(lines) + "\n")
 
     # Report
-    report.append("# Used spares: node, function, spare, place in um, wire estimate in um to the pins it joins")
+    report.append("# Used spares: spare, cell, place in um, wire estimate in um to the pins it joins, function")
     total = 0.0
+    longest = 0.0
     for node in sorted(nodes, key=lambda node: assigned[node["name"]]["name"]):
         spare = assigned[node["name"]]
         cost = node_cost(node)
+        if node["kind"] == "flop":
+            cost -= move_cost(node, spare)
         total += cost
+        longest = max(longest, cost)
         function = node.get("register", ",".join(f"{pin}={net_name(net)}" for pin, net in sorted(node["pins"].items())))
         report.append(f"{spare['name']:18s} {node['master']:22s} {spare['x']:8.2f} {spare['y']:8.2f} "
                       f"{cost:7.1f}  {function}")
@@ -264,7 +268,7 @@ def main():
         report.append(f"{master:22s} {used.get(master, 0):4d} {len(free[master]) - used.get(master, 0):4d}")
     report.append("")
     report.append(f"assign: {len(nodes)} spares used, wire estimate {total:.0f} um in all, "
-                  f"longest {max(node_cost(node) for node in nodes):.0f} um")
+                  f"longest {longest:.0f} um")
     with open(options.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
     print(report[-1])
