@@ -578,3 +578,54 @@ Target                          Fails when                           Fault case
 with the derivative's outline, channel and pin plan. ``make
 compact-drc-draws`` and ``compact-drc-windows`` are the draws of section 14 on
 the derivative's GDS.
+
+16 Links-only level
+===================
+
+The checks above run on release 1.4's build with ``make links-checks``, on
+the twice-patched RTL and bench, its synthesis and the level's netlists and
+database (``build/links``), with the derivative's outline, pin plan and
+utilization target; the idle check runs the workload and the idle test with
+``FORMAT`` at 3 and requires the workload's stream to show it. Five more
+hold what only this level has. Each is seen to fail on the fault case
+named.
+
+==============================  ===================================  ===================================
+Target                          Fails when                           Fault case
+==============================  ===================================  ===================================
+``links-check``                 on the twice-patched RTL, synthesis  ``links-check-fault``: copies in
+                                or final netlist, with and without   which the drop follows the linked
+                                stalls, a kept record takes other    frame, a dropped record enters the
+                                than 17 cycles to the link stage or  queue, or the trailer's bit 26 is
+                                18 to the output register, a         held at 0
+                                trailer other than 19 and 20, a
+                                dropped record reaches the port, a
+                                kept one is lost, or a trailer's
+                                bit 26 is not its frame's decision
+``links-spares-check``          a used spare is still tied, drives   ``links-spares-check-fault``: the
+                                no load, or a used flop is not on a  derivative's database, where the
+                                leaf of its register's clock root;   listed spares are unused
+                                an unused spare is not whole and
+                                tied; or the count of used spares
+                                is not that of the mapped change
+                                and the repair
+``links-pins``                  a pin of the level's abstract is     ``links-pins-fault``: against
+                                not release 1.3's, shape for shape   release 1.0's abstract
+``links-pin-groups``            as ``compact-pin-groups``, on the    ``links-pin-groups-fault``
+                                level's abstract
+``links-equiv``                 the edited netlist, the change on    ``links-equiv-fault``: a copy in
+                                the spares, is not proved equal to   which the spare that drives the
+                                the twice-patched RTL                occupancy count's first bit has
+                                                                     an input back on its tie net
+==============================  ===================================  ===================================
+
+``links-equiv`` proves a copy of the netlist in which the seven used spare
+flops carry their registers' names, because the proof pairs registers by
+name; the copy differs in those instance names alone. CI runs it with its
+fault on the mapping of the change onto the derivative's stitched database
+(``make links-ci-flow``). ``make links-model-fault`` is the fault case of
+the links-only part of the half ownership model (protocol models, section
+13.1). ``make links-leaf-hold`` lists hold and
+setup of every flop on a clock leaf that a spare flop leaves or joins, on
+the derivative's layout and on this one, and ``make links-drc-draws`` and
+``links-drc-windows`` are the draws of section 14 on the level's GDS.

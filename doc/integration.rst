@@ -412,3 +412,64 @@ of the derivative differs from release 1.2's.
 Power in the workload is 79.59 mW at TT by sign-off, of which the SRAMs'
 estimate is 59.79 mW; the standard cells take 23.27 mW in the workload and
 1.05 mW idle by the own check, an idle ratio of 4.5%.
+
+14 Links-only records (release 1.4)
+===================================
+
+14.1 Which block
+----------------
+
+Release 1.4 adds the links-only option (specification, section 15) to the
+compact derivative, signed off as the level ``chirchiq_ltl_compact_eco``.
+It is the derivative's layout changed in metal alone: every cell, its
+master and its place, fill included, is release 1.3's, and so are the
+outline, the pins, the bump alignment and the grid's M8 and M9. A top that
+was placed with release 1.3 takes release 1.4 in its place without any
+change to its floorplan. The macro name stays ``chirchiq_ltl``, and a top
+still uses one of the released block, release 1.3 and release 1.4, never
+two. The LEF, timing models and spare list of release 1.4 are in
+``views/links/``; the LEF's 235 pins equal those of ``views/compact/``
+shape for shape, and only its obstructions on M1 to M7 differ.
+
+14.2 Links only
+---------------
+
+``FORMAT`` bit 1 enables links only and acts only together with bit 0, the
+trailer enable (interface, section 4.6). With bit 1 at 0 the block behaves
+exactly as release 1.3. In a links-only frame the seed records without an
+accepted link are not offered, the frame still closes with its trailer, and
+the trailer counts the frame's seeds and has bit 26 at 1. A fitter that
+reads links-only frames must therefore not check its records against the
+trailer's count. The counter identities with the option on are those of
+the interface, section 6.3. On the sustained workload the option keeps the
+link stream busy for fewer cycles; the rate at which seeds are linked, the
+latency of kept records and the backpressure rules are unchanged.
+
+14.3 Timing, supply and scan
+----------------------------
+
+Five spare flops moved their clock pins to leaves of the free ``clk``
+branch, so the clock tree differs from release 1.3's in those pins and
+their wires. The figures below are from sign-off run links-1 of the
+release 1.4 layout, beside release 1.3's run compact-3.
+
+===========================  ==============  ==============
+Figure                       Release 1.4     Release 1.3
+===========================  ==============  ==============
+``clk`` arrival, SS          271.4 ps        271.3 ps
+``clk`` arrival, TT          198.1 ps        198.0 ps
+``clk`` arrival, FF          156.4 ps        156.4 ps
+``clk`` skew at ports, SS    18.4 ps         13.6 ps
+``clk`` skew                 32.6 ps         26.6 ps
+Setup, ``func``, SS          +80.7 ps        +90.1 ps
+Hold, both modes, FF         +6.8 ps         +8.3 ps
+Static drop, VDD and VSS     1.37%, 1.36%    1.37%, 1.36%
+===========================  ==============  ==============
+
+The top balances its registers to the ``clk`` pin plus these arrivals as
+for release 1.3. The worst setup path now ends at the occupancy count of
+the issue credits, from ``link_ready`` through the spare gates of the
+returned credit. The 16 chains keep their 740 or 741 flops in the same
+order: a used spare flop stays in its chain place. A pattern set of release
+1.3 must nevertheless be generated again, since 93 spares now carry logic
+and 7 spare flops hold state of the function.
