@@ -197,9 +197,13 @@ built     = "build/links/views/chirchiq_ltl_*.lib"
 # The ECO starts from the derivative's routed layout and changes metal alone:
 # every cell, fill included, keeps its master and place, and ports, pins,
 # their order and the outline stay. No exception is listed.
+# The changed nets are routed on M2 to M7, so the wires and vias of M8 and
+# M9, the grid's top layers, and the V7 vias that join them to M7 are
+# kept too.
 [frozen]
 start  = "build/compact/flow/final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "a metal-only change on the derivative's spare cells"
 
 # ============================================================================
