@@ -1,0 +1,186 @@
+=====================================
+Release 1.4: links-only records
+=====================================
+
+1 Runs
+======
+
+The links-only option (specification, section 15) was made on the compact
+derivative's routed database in metal alone and signed off as
+``chirchiq_ltl_compact_eco``. Each ECO run below went from the cone plan to
+GDS and views in under two minutes on eight threads.
+
+=============  =====================================================  ===========================================
+Run            What ran                                               Outcome
+=============  =====================================================  ===========================================
+links-0        cone plan, mapping, assignment by distance alone,      setup +86.7 ps SS; hold -9.7 ps FF at a
+               edit and route; ``--only slack,electrical``            moved spare flop's scan input; slew 16.7
+                                                                      ps over at two spare inputs on a loaded
+                                                                      net; ``link_ready`` read without its
+                                                                      port buffer
+links-0b       assignment that prefers spare flops on their           slack, electrical and frozen pass: setup
+               register's clock root, port buffer rule, repair on     +80.7 ps SS, hold +6.8 ps FF, 181 nets
+               spare buffers; ``--only slack,electrical,frozen,       rerouted, no cell added, removed or
+               goals``                                                resized
+links-1        whole sign-off of the same layout, release 1.2's       26 passed; bench, coverage, mutants and
+               bench                                                  gatesim failed on the control test's
+                                                                      FORMAT read-back (bit 1 now reads back),
+                                                                      and the record had no row
+=============  =====================================================  ===========================================
+
+The proof of the edited netlist against the twice-patched RTL ended
+INCONCLUSIVE (exit 2) at first, with seven registers of the RTL without a
+partner, since the used spare flops keep their spare names. A second
+attempt that held both resets for six cycles ran 11 minutes without an
+answer and was stopped. The proof of a copy in which the seven carry their
+registers' names passed in 20 s (``make links-equiv``, section 6).
+
+2 Change
+========
+
+The RTL change adds seven registers and changes the next state of nine:
+
+=================================  ======================================  ====================
+Register                           Function                                Clock
+=================================  ======================================  ====================
+``u_cfg_regs.shadow_links_only``   ``FORMAT`` bit 1, shadow                shadow gate
+``u_frame_ctrl.links_active``      ``FORMAT`` bit 1, active                ``clk``
+``u_frame_ctrl.links_frame``       the linked frame's decision             ``clk``
+``u_frame_ctrl.links_even``,       the decision of each parity, written    ``clk``
+``u_frame_ctrl.links_odd``         at the parity's clear
+``u_link_output.stage_drop``       the returned credit                     ``clk``
+``u_link_output.trailer_links``    trailer bit 26, loaded with the token   queue gate
+=================================  ======================================  ====================
+
+The link stage's valid register, the five bits of the occupancy count,
+bit 26 of the link stage data and bit 1 of the read data take new next
+states. The cone stage (``flow/eco_cones.py``, with the unused spare flops
+left out) found 22 sinks changed or added and matched the rest of the new
+synthesis against the derivative's netlist by simulation: 58 gates of the
+new synthesis, 7 flops, 3 nets driven anew and 2 sinks reconnected. A plan
+cell whose outputs the change leaves unread stays in place, since no cell
+may be removed; 15 such cells and 2 data nets are left unread.
+
+3 Mapping and assignment
+========================
+
+Synthesis mapped the plan's 58 gates, written as a module by
+``links/spare_map.py``, onto the spare types alone. The repair stage added
+4 spare buffers. The spares used and left are given below.
+
+==============  ============  ======  ====  ====================================
+Spare type      Mapped        Repair  Left  Wire estimate, mean and longest (um)
+==============  ============  ======  ====  ====================================
+NAND2x1         21                    97    32.6, 70.8
+NOR2x1          15                    103   40.6, 74.0
+INVx2           22                    96    21.9, 68.8
+BUFx2           0             4       55    (repair, 0.3 to 5.7 from the pin)
+AOI21x1         14                    45    81.6, 174.7
+OAI21x1         10                    49    45.7, 82.0
+SDFHx1          7                     52    20.4, 35.9
+==============  ============  ======  ====  ====================================
+
+The used spares stand in 16 of the 59 groups, most of them in the east
+half near the link output and the control registers. The assignment places
+each gate at the median of the nearest points of the nets it joins, takes
+the nearest unused spare of its type, and then moves gates to other free
+spares while the wire estimate falls; the estimate is 3,518 um for the 89
+mapped spares, median 34.3 um. The longest, 175 um, is
+``spare_53_aoi21_0`` at the east edge, which reads a net of frame control. ``build/links/flow/reports/spares_used.rpt`` lists each used
+spare with its place, estimate and function.
+
+4 Clock moves
+=============
+
+Every spare flop hung on a leaf of a gated branch, and five of the seven
+registers need the free ``clk`` branch, so five clock pins moved (L3). A
+spare flop already on its register's clock root costs the assignment 40 um
+less, so the shadow bit and the trailer bit took flops on their own roots
+and keep their leaves.
+
+===================  =====================  ===================  ======================  ========
+Spare                Register               Old leaf's root      New leaf                Distance
+===================  =====================  ===================  ======================  ========
+``spare_51_flop_0``  ``shadow_links_only``  shadow gate          not moved               4.0
+``spare_27_flop_0``  ``trailer_links``      queue gate           not moved               1.4
+``spare_30_flop_0``  ``links_active``       lane 0 stage 9 gate  ``clknet_leaf_30_clk``  20.0
+``spare_25_flop_0``  ``links_even``         queue entry 2 gate   ``clknet_leaf_26_clk``  16.1
+``spare_28_flop_0``  ``links_frame``        queue gate           ``clknet_leaf_24_clk``  2.9
+``spare_26_flop_0``  ``links_odd``          queue entry 4 gate   ``clknet_leaf_24_clk``  33.2
+``spare_52_flop_0``  ``stage_drop``         seed reader gate     ``clknet_leaf_24_clk``  15.3
+===================  =====================  ===================  ======================  ========
+
+The distance is from the flop to the centre of its leaf's sinks, in um.
+Sign-off's ``clk`` skew rose from 26.6 to 32.6 ps and the worst clock slew
+to 35.6 ps at ``spare_26_flop_0``, within the 40 ps aim and the 60 ps
+limit.
+
+5 Hold on moved leaves
+======================
+
+``make links-leaf-hold`` reads hold at FF and setup at SS of the 143 flops
+on the 10 leaves that a spare flop leaves or joins, on the derivative's
+layout and on release 1.4's (L4). The worst entries after the change:
+
+==========================  =================================  ==========  =========
+Leaf                        Flop                               Before, ps  After, ps
+==========================  =================================  ==========  =========
+lane 0 stage 9 gate's leaf  ``g_lane[0].u_lane.out_chi2[3]``   +12.7       +6.5
+``clknet_leaf_24_clk``      ``u_frame_ctrl.loading_frame[6]``  +13.3       +7.3
+``clknet_leaf_24_clk``      ``u_frame_ctrl.linked_frame[6]``   +13.4       +7.4
+``clknet_leaf_12__0073_``   ``u_link_output.spare_data[13]``   +10.9       +10.9
+==========================  =================================  ==========  =========
+
+The losses come from the scan inputs: a moved spare flop launches or
+captures its chain neighbours' shift data from another branch, and a leaf
+that gains three clock pins reaches its other flops later. Before the
+repair two scan inputs fell under the margin, ``spare_26_flop_0/SI`` at
+-8.9 ps and ``spare_25_flop_0/SI`` at +4.4 ps in the flow's timing; the
+repair put two spare buffers in front of the first and one in front of the
+second. A third spare buffer takes the two spare NOR2 inputs off the net
+that ``rebuffer2397`` drives, whose slew they had put 16.7 ps over its
+limit. Sign-off's worst hold at FF is +6.8 ps, on the scan input of
+``u_frame_ctrl.loading_frame[6]``.
+
+6 Routing, proof and frozen figures
+===================================
+
+The edit stage changed the pins of 171 nets and the repair of 11 more;
+both stages rerouted only those nets, on M2 to M7, with no router
+violation. Sign-off's frozen check counts 181 nets rerouted, within the goal
+of 260 set before sign-off first read the routed layout, and no cell added,
+removed, resized or moved; base layers, ports, pins, pin order and outline
+and the wires and vias of V7 to M9 have no change.
+
+``make links-equiv`` proved the edited netlist equal to the twice-patched
+RTL in 20 s with every register free, on a copy in which the seven used
+spare flops carry their registers' names, and ``make links-equiv-fault``
+found a difference on a copy in which the spare NOR2 that drives the
+occupancy count's first bit has an input back on its tie net. In CI the
+same mapping on the derivative's stitched database (85 gates, 7 flops) is
+proved and its fault found in under two minutes. Sign-off's ``equiv``
+proved the final netlist's 11,850 registers against the twice-patched
+synthesis, and ``rtl`` 11,151 of them against the RTL, the rest on 64
+random runs.
+
+7 Timing by mode and corner
+===========================
+
+Worst slack in ps, from sign-off run links-1 and the ``--only slack`` run
+of the release 1.3 layout built here (equal to run compact-3):
+
+=====  ======  ================  ================  ================  ================
+Mode   Corner  Setup, 1.3        Setup, 1.4        Hold, 1.3         Hold, 1.4
+=====  ======  ================  ================  ================  ================
+func   SS      +90.1             +80.7             +20.6             +16.9
+func   TT      +194.3            +191.6            +15.9             +11.1
+func   FF      +250.0            +247.0            +8.3              +6.8
+shift  SS      +4,653.5          +4,653.5          +20.6             +16.9
+shift  TT      +4,747.6          +4,747.6          +15.9             +11.1
+shift  FF      +4,798.8          +4,798.8          +8.3              +6.8
+=====  ======  ================  ================  ================  ================
+
+The worst setup path runs from ``link_ready`` through the spare gates of
+the returned credit to the occupancy count's bit 4, a path that the
+derivative did not have. Uncertainty, derates and port budgets are those of
+release 1.3.
