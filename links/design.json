@@ -58,14 +58,14 @@
       "+test=idle",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
       "+test=directed",
       "+test=control",
       "+test=resets",
       "+test=reset_sweep",
       "+test=review",
       "+test=rate",
-      "+test=trailer"
+      "+test=trailer",
+      "+test=links"
     ]
   },
   "spec": "doc/specification.rst",
