@@ -456,8 +456,10 @@ shadow and an active copy. The rules are:
 - Writing ``COMMIT`` with bit 0 at 1 marks the shadow as committed. Bit 0 of
   ``COMMIT`` and bit 0 of ``STATUS`` then read 1.
 - A committed shadow is copied whole into the active table at the next swap,
-  or at once if no seed is pending or in flight. The pending bit reads 0 after
-  the copy.
+  or at once if no frame is being linked (``STATUS`` bit 1 at 0) and no seed
+  is in flight. A frame is being linked until it finishes, which with the
+  trailer on includes the wait of its trailer for a queue place. The
+  pending bit reads 0 after the copy.
 - Every frame is linked with one complete set, the one that is active when the
   frame swaps into the linked half. When a commit is pending at a swap, the
   frame that swaps in is the first to use the new set. When the copy is made

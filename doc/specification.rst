@@ -498,8 +498,10 @@ The cut, the prediction constants, the weights and the coefficients are
 written into a shadow table, and writes are acknowledged at once. Writing 1 to
 ``COMMIT`` marks the shadow as committed, and writing 0 has no effect. A
 committed shadow is copied into the active table in the first cycle in which
-it is pending and either a swap takes place or no seed is pending or in
-flight. A frame that swaps in during the cycle of the copy gets the new set.
+it is pending and either a swap takes place or no frame is being linked and
+no seed is in flight. A frame is being linked from its swap until it
+finishes, so with the trailer on an empty frame whose trailer waits for an
+issue credit still holds a commit pending until the next swap. A frame that swaps in during the cycle of the copy gets the new set.
 Every frame is therefore linked with one complete set of values, the set that
 was active when it swapped into the linked half. The seed register captures
 the cut, ``cz``, ``cphi`` and the seed's weights and coefficients when the seed
@@ -928,8 +930,8 @@ swapped into the linked half has bit 1 and bit 0 both at 1. The decision is
 taken by ``frame_ctrl`` at the trailer's decision (section 13.2): at the
 edge after the swap, from the values that the active registers of both bits
 take at that edge, so a commit pending at the swap counts for the frame that
-swaps in, and a commit made at once (section 10.2) counts for the next
-frame to swap in. Bit 1 with bit 0 at 0 has no effect: every links-only
+swaps in, and a commit copied while no frame is linked (section 10.2)
+counts for the next frame to swap in. Bit 1 with bit 0 at 0 has no effect: every links-only
 frame closes with its trailer, and a frame whose seeds found no accepted
 link still shows on the stream. ``frame_ctrl`` holds the decision of the
 linked frame until the frame's next swap; it is written at every decision,
@@ -984,8 +986,8 @@ each edge by the sum of:
 Every combination can meet in one cycle, and the count changes by +1, 0,
 -1 or -2. A seed's issue and a token's place never meet, since no seed
 issues in the cycle after a token's issue. A seed issues when the count
-before the edge is below 16, so a returned credit frees a place for a seed
-in the cycle after the return. The token's credit register (section 13.2)
+before the edge is below 16, so a returned credit frees a place for a
+seed exactly as a pop at the same edge does. The token's credit register (section 13.2)
 is loaded from the count plus that cycle's issue input, without the cycle's
 pop or returned credit, as before, so a returned credit is seen by a
 waiting token one cycle later, like a pop. The count never exceeds 16 and
@@ -994,9 +996,12 @@ its drop, never both.
 
 The seed reader's schedule, the issue rule and the sustained rate of
 section 9.3 (at least 3.95 candidate pairs per cycle) are unchanged with
-the enable at 0 or 1. Dropped records shorten only the link stream: with
-``link_ready`` held at 1 the stream is busy for fewer cycles, and under
-backpressure more records fit before issue stops.
+the enable at 0 or 1. With links only, the first or last seed record of a
+run may be dropped; the rate's ``T`` then counts from and to the cycles at
+which those records would have entered the output register, which the
+unchanged schedule fixes. Dropped records shorten only the link stream:
+with ``link_ready`` held at 1 the stream is busy for fewer cycles, and
+under backpressure more records fit before issue stops.
 
 15.5 Trailer
 ------------
@@ -1020,8 +1025,11 @@ Bits       Field         Trailer
 
 The bit is the frame's own decision, taken at the trailer's decision and
 loaded into the token's register set at the token's issue, with the frame
-number and the count. A copy made later, while the frame's token waits for
-a credit, does not change it. The trailer's timing is that of section 13.3.
+number and the count. No copy reaches the active set while the frame's
+token waits for a credit, since the frame is still being linked (section
+10.2), and a commit written during that wait stays pending for the next
+swap; the decision is held from the swap all the same, so that the bit does
+not depend on that rule. The trailer's timing is that of section 13.3.
 A links-only frame has no check of its records against the count; a count
 of the records offered would need a counter of the frame's kept records at
 the link stage. A seed record's bit 26 is part of its partner slot and is
