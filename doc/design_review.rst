@@ -142,9 +142,9 @@ D5    No landing check proves the netlist that        low     CI proves the stit
       sign-off.                                                                                     tie net on a live input
 L1    A links-only frame's trailer counts seeds, not  medium  Links only acts only with the         ``links`` runs: bit 1
       records, so a record lost downstream cannot be          trailer enable; a links-only frame's  alone, both bits, frames
-      found; with the trailer off, a frame without            trailer has bit 26 at 1, the frame's  without links, a commit at
-      links gives nothing with its number.                    own decision, and the interface       once while a token waits
-                                                              states that such a frame has no
+      found; with the trailer off, a frame without            trailer has bit 26 at 1, the frame's  without links, a commit
+      links gives nothing with its number.                    own decision, and the interface       written while a token
+                                                              states that such a frame has no       waits (note 12)
                                                               record check (15.2, 15.5)
 L2    Sign-off has no figure for spares used, so a    low     Goals on cells added, removed and     sign-off ``goals`` and
       goal on it cannot be judged and the level               resized at 0 and on nets rerouted;    ``frozen``, the spare
@@ -223,3 +223,13 @@ L4    Moved clock pins load their new leaves and can  risk    The hold of every 
     held at 0, is caught by a run of 65,537 empty frames.
 11. The sign-off record and the DRC draws are given in the closure run's
     record under ``runs/``.
+12. The plan asked for a commit made at once while an empty frame's token
+    waits for a credit. No such copy is made: the frame is still being
+    linked while its token waits, and a commit is copied at once only while
+    no frame is linked (specification, section 10.2), so a commit written
+    during the wait stays pending until the next swap. The bench writes the
+    commit during the wait and checks that the trailer keeps its frame's
+    bit 26 and that the next frame takes the new set; a planted fault that
+    takes bit 26 from the active set at the token's issue is therefore not
+    caught, since it behaves alike.
+
