@@ -467,6 +467,13 @@ links-drc-draws: $(LINKS_FLOW_DIR)/final.gds
 	done
 	$(MAKE) links-drc-windows
 
+# The windows report is kept, and the used spares and rerouted nets that
+# stand in a window never checked are listed from it.
 links-drc-windows:
-	$(MAKE) drc-windows CHECKED_FLOW=$(LINKS_FLOW_DIR) DRC_FOLDERS="$(LINKS_DRC_FOLDERS)" \
-	  DRC_GRID_OPTION="--grid $(COMPACT_DRC_GRID)"
+	@mkdir -p $(LINKS_REPORTS)
+	@$(MAKE) --no-print-directory drc-windows CHECKED_FLOW=$(LINKS_FLOW_DIR) DRC_FOLDERS="$(LINKS_DRC_FOLDERS)" \
+	  DRC_GRID_OPTION="--grid $(COMPACT_DRC_GRID)" | tee $(LINKS_REPORTS)/drc_windows.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+	@cat $(LINKS_USES) > $(LINKS_REPORTS)/drc_uses.in
+	@python3 links/window_uses.py $(LINKS_REPORTS)/drc_windows.txt $(LINKS_FLOW_DIR)/final.def \
+	  $(LINKS_REPORTS)/drc_uses.in $(LINKS_FLOW_DIR)/6_repair.changed | tee $(LINKS_REPORTS)/drc_uses.txt
