@@ -35,6 +35,24 @@ chirchiq_ltl_compact,setup_slack_ns,0.090076
 chirchiq_ltl_compact,synth_cells,55963
 chirchiq_ltl_compact,timed_endpoints,50116
 chirchiq_ltl_compact,wire_length_um,460285
+chirchiq_ltl_compact_eco,bench_idle_end_ns,29443.8
+chirchiq_ltl_compact_eco,bench_idle_start_ns,528.2
+chirchiq_ltl_compact_eco,bench_pairs_per_cycle,4.001
+chirchiq_ltl_compact_eco,bench_workload_end_ns,27719.1
+chirchiq_ltl_compact_eco,bench_workload_start_ns,3408.2
+chirchiq_ltl_compact_eco,cell_area_um2,9746.96
+chirchiq_ltl_compact_eco,core_area_um2,30481.2
+chirchiq_ltl_compact_eco,die_area_um2,31251.2
+chirchiq_ltl_compact_eco,excepted_endpoints,4016
+chirchiq_ltl_compact_eco,exceptions,12
+chirchiq_ltl_compact_eco,hold_slack_ns,0.006792
+chirchiq_ltl_compact_eco,max_delays_ns,10.943
+chirchiq_ltl_compact_eco,period_ns,0.943
+chirchiq_ltl_compact_eco,power_mw,79.6138
+chirchiq_ltl_compact_eco,setup_slack_ns,0.080704
+chirchiq_ltl_compact_eco,synth_cells,55951
+chirchiq_ltl_compact_eco,timed_endpoints,50130
+chirchiq_ltl_compact_eco,wire_length_um,463271
 chirchiq_ltl_eco,bench_idle_end_ns,29443.8
 chirchiq_ltl_eco,bench_idle_start_ns,528.2
 chirchiq_ltl_eco,bench_pairs_per_cycle,4.001
