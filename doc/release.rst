@@ -2,10 +2,135 @@
 Chirchiq-LTL release notes
 ============================
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 What changed
+----------------
+
+Release 1.4 adds the links-only option (specification, section 15): bit 1
+of ``FORMAT`` keeps seed records without an accepted link off the link
+stream in frames whose set also enables the trailer, and such a frame's
+trailer counts its seeds and has bit 26 at 1. The option is made on the
+compact derivative's routed layout in metal alone and signed off as the
+level ``chirchiq_ltl_compact_eco``. Releases 1.1, 1.2 and 1.3 are
+unchanged, and ``make signoff`` builds and signs off all four levels. The
+level's record run links-2 ended in SIGNOFF PASS, 30 passed.
+The release run from a clean checkout of all four levels is given in
+section 1.4.
+
+For the top level:
+
+- Function with bit 1 at 0, ports, clocks, modes, resets, latency and rate
+  are release 1.3's. With the option on, a links-only frame's records
+  cannot be checked against its trailer's count (interface, section 4.6).
+- The outline, the pins, the bump alignment, the cells and their places and
+  the M8 and M9 grid are release 1.3's; the LEF's 235 pins equal release
+  1.3's shape for shape. A top placed with release 1.3 takes release 1.4 in
+  its place. The macro name stays ``chirchiq_ltl``.
+- 93 of the 590 spares are used: 82 gates and 7 flops carry the change and
+  4 buffers repair hold and slew. ``views/links/spares.txt`` gives every
+  spare's use and each spare flop's clock gate or port.
+- The clock tree differs in five moved spare flop clock pins: ``clk`` skew
+  32.6 ps, hold at FF +6.8 ps (integration notes, section 14.3).
+
+1.2 Hand-off files
+------------------
+
+The LEF, the timing models and the spare list are committed under
+``views/links/``, built from the level's database by ``make links-views``
+into ``build/links/views`` and copied by ``make links-views-commit``. The
+hashes are those of the build of run links-2.
+
+==========================  ==========================================================================
+File                        SHA-256
+==========================  ==========================================================================
+``chirchiq_ltl.gds``        ``11b8a04f234db1b141654a1c4f7c445559b9a1197ba2b8992449f442ac140f6d``
+``chirchiq_ltl.v``          ``5fce5900465a17fa2fe74ff49ed9c064929ba98b41c40c875f6d46c798501a49``
+``chirchiq_ltl.spef``       ``58a6d5427ef38f9c7a5be64c7ca620e05da210aec553551bf7db114b81f1e5ad``
+``chirchiq_ltl.lef``        ``8a3bb4203034c9b43fe1d626303a39fcc7f828ce734232993c69ac5755803424``
+``chirchiq_ltl_ss.lib``     ``705b6b7aeee99d1a9bfed6f384d1edbd3456b5a22e62f38e47ea512ee5552211``
+``chirchiq_ltl_ff.lib``     ``0492ef4de3de0b0fb43346794092ebb09c177ac5de543097d1b54b7ae1e46e87``
+``chirchiq_ltl_func.sdc``   ``55db1d00fcc71162deccdeb099e0fea433d5ee91a2d497a71c36864341032b41``
+``chirchiq_ltl_shift.sdc``  ``d325205cdad4f3c19b255cef2179f26825b29a071335734270dcfaa03db2655f``
+==========================  ==========================================================================
+
+The SDCs are release 1.3's, since constraints, uncertainty, derates and
+port budgets are unchanged.
+
+1.3 Results
+-----------
+
+The main figures are given below, from run links-2 and the own checks of
+its build, with release 1.3's from run compact-3. The run record "Release
+1.4: links-only records" gives the decisions behind them.
+
+===============================  ====================  ====================
+Figure                           Release 1.4           Release 1.3
+===============================  ====================  ====================
+Setup slack, func, SS            +80.7 ps              +90.1 ps
+Setup slack, shift, SS           +4.65 ns              +4.65 ns
+Hold slack, both modes, FF       +6.8 ps               +8.3 ps
+``clk`` skew                     32.6 ps               26.6 ps
+Static drop, VDD and VSS         1.37% and 1.36%       1.37% and 1.36%
+Power on the workload, TT        79.61 mW              79.59 mW
+Routed wire length               463,271 um            460,285 um
+Cells added, removed, resized    0, 0, 0               (new base)
+Nets rerouted                    181                   (new base)
+Spares used                      93 of 590             none
+Candidate pairs per cycle        4.001, links only     4.001
+                                 off and on
+Link-stream cycles, workload,    5,653 and 2,226       5,653
+FORMAT 1 and 3 (Verilator)
+===============================  ====================  ====================
+
+1.4 Closed and open
+-------------------
+
+Closed: every check of the sign-off command passes for the level in run
+links-2: lock, rebuilt, placement, grid, size, structure, design, frozen,
+lvs, parasitics, electrical, slack, corners, crossings, macros,
+constrained, exceptions, clocks, sdc, coverage, equiv, routing, power,
+bench, gatesim, ir, drc, mutants, rtl and goals, with antenna, levels and
+faults not applicable and the record written. The project's own checks
+pass on its build (run record, section 10), eight further DRC draws pass
+(section 11), and review rows L1 to L4 have their tests and runs. Nothing
+stands in ``signoff/pending``.
+
+Open: the clean-checkout release run of all four levels (``--release``)
+is not yet recorded.
+
+1.5 Known weaknesses
+--------------------
+
+- The weaknesses of release 1.3 (section 2.5) stand, but that its spare
+  flops hang on gated leaves alone: five now hang on the free branch.
+- A links-only frame's records cannot be checked against its trailer's
+  count; the fitter sees a lost record only by other means.
+- The used spares stand far from some of the pins they join (median wire
+  estimate 34 um, longest 175 um), and the worst setup path now runs
+  through them, at +80.7 ps against +90.1 ps.
+- Hold at FF keeps +6.8 ps, against +8.3 ps in release 1.3; the moved clock
+  pins took the margin of chain neighbours, which three spare buffers
+  restore.
+- The plan's case of a commit copied at once while an empty frame's token
+  waits for a credit cannot arise in the design, so the bench tests a commit
+  written during that wait, and a fault that takes bit 26 from the active
+  set at the token's issue is not caught (design review, note 12).
+- Nine DRC draws checked 210 of the 352 windows, as on release 1.3; 3
+  used spares and 9 rerouted nets stand in a window never checked, beside
+  the link ports (run record, section 11).
+- The bench catches the mutants of the changed logic at the default draw
+  and at seed 2; at seed 3, 25 of 30 are caught, the five survivors outside
+  the changed logic.
+- 15 cells of the derivative that the change leaves unread stay in place,
+  with two data nets, since no cell may be removed; they draw leakage and
+  the load of their inputs.
+
+2 Release 1.3
+=============
+
+2.1 What changed
 ----------------
 
 Release 1.3 adds the compact derivative, the level ``chirchiq_ltl_compact``
@@ -37,7 +162,7 @@ For the top level:
   area for a later fix in metal. ``views/compact/spares.txt`` lists every
   spare cell with its place.
 
-1.2 Hand-off files
+2.2 Hand-off files
 ------------------
 
 The LEF, the timing models and the spare list are committed under
@@ -59,7 +184,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``d325205cdad4f3c19b255cef2179f26825b29a071335734270dcfaa03db2655f``
 ==========================  ==========================================================================
 
-1.3 Results
+2.3 Results
 -----------
 
 The main figures are given below, from run compact-3 and the own checks of
@@ -88,7 +213,7 @@ Spare cells                      590 and 59 ties       none
 Candidate pairs per cycle        4.001                 4.001
 ===============================  ====================  ====================
 
-1.4 Closed and open
+2.4 Closed and open
 -------------------
 
 Closed: every check of the sign-off command passes for the derivative at
@@ -111,10 +236,10 @@ rows D1 to D5 have their tests and runs. Nothing stands in
 Open: nothing for the release. The DRC deck has not seen 142 of the
 derivative's 352 windows (run record, section 9).
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
-- The weaknesses of release 1.2 (section 2.5) stand, but for the ``clk``
+- The weaknesses of release 1.2 (section 3.5) stand, but for the ``clk``
   skew and the hold margin, which the derivative improves.
 - Starting utilization is 67.4%, not the planned 70%, since the die was kept
   at the area limit so that eight ground bumps fall whole on it.
@@ -135,10 +260,10 @@ derivative's 352 windows (run record, section 9).
   up to 26 ps after the latest flop, as in the releases, whose SRAMs are
   later still.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 Release 1.2 adds an optional trailer record that closes every frame on the
@@ -172,7 +297,7 @@ For the top level:
   obstructions do not change. The GDS, netlist, SPEF and timing models are
   new.
 
-2.2 Hand-off files
+3.2 Hand-off files
 ------------------
 
 The LEF and the timing models are committed under ``views/``, built from the
@@ -193,7 +318,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``ef88161e5990d0c0ff80bdc9c56f92483cc6ad2825fab2e6824358212392b2b2``
 ==========================  ==========================================================================
 
-2.3 Results
+3.3 Results
 -----------
 
 The main figures are given below, from run eco-10 and the own checks of its
@@ -218,7 +343,7 @@ Mutants caught, release bars     29 of 30, 19 of 20 in control
 DRC draws, union of windows      243 of 408, no violation
 ===============================  ===============================
 
-2.4 Closed and open
+3.4 Closed and open
 -------------------
 
 Closed: every check of the sign-off command passes for both levels at the
@@ -238,12 +363,12 @@ ECO", section 9). Hold at FF keeps at least +5 ps. Nothing stands in
 ``signoff/pending``.
 
 Open: nothing for the release. The DRC deck has not seen 165 of the 408
-windows, the same as in release 1.1 (section 3.5).
+windows, the same as in release 1.1 (section 4.5).
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
-- The weaknesses of release 1.1 (section 3.5) stand: typical-only SRAM
+- The weaknesses of release 1.1 (section 4.5) stand: typical-only SRAM
   views, DRC on a draw of windows, capture not a mode, the views' 15 ps
   tolerance, the bump pattern of the static drop.
 - Nine DRC draws on the 1.2 GDS checked 243 of the 408 windows; the 165
@@ -262,10 +387,10 @@ windows, the same as in release 1.1 (section 3.5).
   eco-10 equal to the patched synthesis and to the patched RTL.
 
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 Release 1.1 of Chirchiq-LTL is the flat ASAP7 hard macro of commit 2eb34dc.
@@ -307,7 +432,7 @@ register are merged onto it: 285 registers fewer, none called for by a
 placed path of release 1.0 (``doc/clones.rst``, section 2). The routed
 netlist was proved equal to the RTL.
 
-3.2 Hand-off files
+4.2 Hand-off files
 ------------------
 
 The LEF and the timing models were committed under ``views/``, and the
@@ -327,7 +452,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``3189fb2847ad87289df1f83d71d303ae872c68c7c455401b72965eba329bd066``
 ==========================  ==========================================================================
 
-3.3 Results
+4.3 Results
 -----------
 
 The main figures of the release are given below, from run final-9 and the
@@ -353,7 +478,7 @@ SLVT share (own check)           4.5%
 Mutants caught, release bars     29 of 30, 19 of 20 in control
 ===============================  ===============================
 
-3.4 Closed
+4.4 Closed
 ----------
 
 Every check of the sign-off command passes at the release bars, and the
@@ -365,7 +490,7 @@ against the routed block, the abstract's pins against the pin plan among
 them. Hold at FF keeps at least +5 ps for the top's flat timing. Nothing
 stands in ``signoff/pending``.
 
-3.5 Known weaknesses
+4.5 Known weaknesses
 --------------------
 
 - The SRAM timing and power views are typical only, so every figure that
@@ -391,10 +516,10 @@ stands in ``signoff/pending``.
 - The ``clk`` skew that sign-off reports rose from 28.2 to 55.8 ps; the port
   registers stay within 19.8 ps of the mean arrival at SS.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of Chirchiq-LTL is the flat ASAP7 hard macro of commit 113413c.
@@ -414,7 +539,7 @@ The build reproduced the layout of run final-6 file for file: the routed
 netlist, the SPEF, the GDS, the LEF and both timing models have the hashes
 of that run's build.
 
-4.2 Hand-off files
+5.2 Hand-off files
 ------------------
 
 The files for the filter ASIC's top level are listed below. The LEF and the
@@ -438,7 +563,7 @@ File                        SHA-256
 The integration notes give the outline, pins, layers, supply, clocks, resets,
 scan protocol, latency, power and the organisation of the timing models.
 
-4.3 Results
+5.3 Results
 -----------
 
 The release run's main figures are given below. They equal those of run
@@ -464,7 +589,7 @@ SLVT share (own check)           7.6%
 Mutants caught, release bars     29 of 30, 19 of 20 in control
 ===============================  ===============================
 
-4.4 Closed
+5.4 Closed
 ----------
 
 Every check of the sign-off command passes at the release bars, and the
@@ -475,7 +600,7 @@ utilization and clock, idle power, the clone list, and the views against the
 routed block. The routed netlist, copies included, is proved equal to the
 RTL. Nothing stands in ``signoff/pending``.
 
-4.5 Known weaknesses
+5.5 Known weaknesses
 --------------------
 
 - The SRAM timing and power views are typical only, so every figure that

@@ -26,6 +26,8 @@ links-1        whole sign-off of the same layout, release 1.2's       26 passed;
                bench                                                  gatesim failed on the control test's
                                                                       FORMAT read-back (bit 1 now reads back),
                                                                       and the record had no row
+links-2        whole sign-off of the same layout with the             SIGNOFF PASS, 30 passed; record written
+               twice-patched bench, ``--record``
 =============  =====================================================  ===========================================
 
 The proof of the edited netlist against the twice-patched RTL ended
@@ -184,3 +186,73 @@ The worst setup path runs from ``link_ready`` through the spare gates of
 the returned credit to the occupancy count's bit 4, a path that the
 derivative did not have. Uncertainty, derates and port budgets are those of
 release 1.3.
+
+8 Record run
+============
+
+Run links-2 signed off the layout of runs links-0b and links-1 with the
+twice-patched bench and ended in SIGNOFF PASS: 30
+checks passed and antenna, levels, faults and the record itself were not
+applicable; 18 figures were written to ``runs/signoff.csv``. Its figures
+equal those of run links-1 where both measured them. The bench caught 30 of
+30 mutants and 20 of 20 in control logic, with 2 more proved equivalent;
+coverage reached 99.5% of lines and 99.0% of branches. ``equiv`` proved
+11,850 registers against the twice-patched synthesis, and ``rtl`` 11,151
+against the RTL with the rest on 64 random runs. Power on the workload is
+79.61 mW at TT; the sign-off workload runs with ``FORMAT`` at 1, as
+release 1.3's does.
+
+The bench files that the run read were copied into the build folder while
+the ``+format`` setting of the workload and idle tests was being added, so
+they hold part of that change on top of commit 7dfdd80's bench. The default
+runs print the same figures without the setting, before and after it, in
+both simulators, so the record stands; the release run (section 12) signs
+off the committed bench.
+
+9 Link stream on the workload
+=============================
+
+With ``+format`` the workload prints the cycles in which ``link_valid`` is
+1 within its measured window. In Verilator, as sign-off runs it, the
+sustained workload keeps the stream busy for 5,653 cycles with ``FORMAT``
+at 1 (5,639 records and 14 trailers) and 2,226 at 3 (2,212 records and 14
+marked trailers, 3,427 seed records dropped): 3,427 cycles, 60.6%, saved.
+The rate stays 4.001 candidate pairs per cycle in both.
+
+10 Own checks and models
+========================
+
+``make links-checks`` passed on the build of links-2 with the final bench
+(5 min on four threads): latency 18 cycles for every kept seed and 17 to the
+link stage on the twice-patched RTL, its synthesis and the final netlist,
+with and without stalls; the links-only mode of the trailer check on the
+same three, every kept record 17 and 18 cycles, every trailer 19 and 20,
+379 records kept and 226 dropped in links-only frames, with its three
+faults; four-state reset; scan shift with either clock ahead; shift timing
+through the two lockup latches; SLVT 4.0%; utilization 67.9% at the scan
+stage; the clock check; idle ratio 4.6% with ``FORMAT`` at 3, the workload's
+stream showing it; the clone list; the views against the routed block (SS
+model -0.18 to +10.80 ps, FF -0.14 to +5.90 ps of the block); the pin plan,
+the pin groups and the pins against release 1.3's abstract with their
+faults; and the renewed spare check, 93 used spares, with its fault.
+
+``make model`` passed: the claim pipeline model with 267,441 states, and
+the half ownership model with the links-only decision and the returned
+credit with 146,473,678 states in 579 s on four threads, no invariant
+broken and every cover point reached. ``make links-model-fault`` found a
+record reading a later frame's decision when the parity entry is written at
+the swap.
+
+11 DRC draws
+============
+
+Eight further draws of sign-off's DRC (seeds 2 to 9) on the release 1.4 GDS
+passed with no violation. With the whole run's draw they checked 210 of the
+352 windows, the same windows as on release 1.3's GDS, since the draw
+follows the seed and the die. Of the 142 never checked, 116 lie half or
+more under an SRAM, and 19 of the 233 signal pins stand in them.
+``links/window_uses.py`` finds 3 used spares (``spare_53_inv_0``,
+``spare_53_nand2_0``, ``spare_53_nand2_1``) and 9 rerouted nets in one of
+them, the window at column 21, row 13 (199.8 to 209.3 um, 121.3 to 130.7
+um), beside the link ports.
+

@@ -45,6 +45,10 @@ compact-3   4       55,963  sign-off     +90.1  0    +8.3      0.10   0    21,54
 final-14    4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``010-release-1.3``
 eco-14      4       55,963  release      +20.3  0    +5.5      -      0    -       ``010-release-1.3``
 compact-4   4       55,963  release      +90.1  0    +8.3      0.10   0    21,545  ``010-release-1.3``
+links-0     4       55,951  sign-off     +86.7  0    -9.7      0.10   0    21,545  ``011-release-1.4``
+links-0b    4       55,951  sign-off     +80.7  0    +6.8      0.10   0    21,545  ``011-release-1.4``
+links-1     4       55,951  sign-off     +80.7  0    +6.8      0.10   0    21,545  ``011-release-1.4``
+links-2     4       55,951  sign-off     +80.7  0    +6.8      0.10   0    21,545  ``011-release-1.4``
 ==========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
@@ -53,7 +57,10 @@ and FF corners on extracted parasitics, and the kit's DRC deck found no
 violation beyond the rules that stock blocks break. The final-2 and
 compact-0 rows give the flow's own extracted slacks, taken in one session
 with both corners. The compact rows count the cells of the ECO level's
-synthesis, from which the derivative is laid out.
+synthesis, from which the derivative is laid out, and the links rows that
+of the twice-patched RTL; their area is the derivative's, since the ECO
+adds no cell. Runs links-0 and links-0b ran sign-off's timing, electrical,
+frozen and goal checks alone.
 
 Run pins-1 was built in a scratch worktree to compare pin placements, and
 only its routed wire length and the flow's setup estimate at SS were kept
