@@ -93,7 +93,7 @@ lvs, parasitics, electrical, slack, corners, crossings, macros,
 constrained, exceptions, clocks, sdc, coverage, equiv, routing, power,
 bench, gatesim, ir, drc, mutants, rtl and goals, with antenna, levels and
 faults not applicable and the record written. The project's own checks
-pass on its build (run record, section 10), eight further DRC draws pass
+pass on its build (run record, section 10), ten further DRC draws pass
 (section 11), and review rows L1 to L4 have their tests and runs. Nothing
 stands in ``signoff/pending``.
 
@@ -117,9 +117,9 @@ is not yet recorded.
   waits for a credit cannot arise in the design, so the bench tests a commit
   written during that wait, and a fault that takes bit 26 from the active
   set at the token's issue is not caught (design review, note 12).
-- Nine DRC draws checked 210 of the 352 windows, as on release 1.3; 3
-  used spares and 9 rerouted nets stand in a window never checked, beside
-  the link ports (run record, section 11).
+- Eleven DRC draws checked 217 of the 352 windows; 135 were never checked,
+  114 of them half or more under an SRAM. No used spare or rerouted net
+  stands in them (run record, section 11).
 - The bench catches the mutants of the changed logic at the default draw
   and at seed 2; at seed 3, 25 of 30 are caught, the five survivors outside
   the changed logic.

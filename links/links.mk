@@ -452,15 +452,17 @@ links-model-fault:
 
 # Further draws of the sign-off DRC on the 1.4 GDS, each with its own seed
 # and folder, and the windows that they and the whole run cover together,
-# on the derivative's grid
+# on the derivative's grid. Seeds 10 and 11 are drawn too, because the
+# first nine leave three used spares in a window never checked.
 LINKS_DRC_THREADS ?= $(THREADS)
-LINKS_DRC_FOLDERS := $(BUILD)/signoff/$(LINKS_NAME) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff_links_drc_s$(seed))
+LINKS_DRC_SEEDS   ?= $(DRC_SEEDS) 10 11
+LINKS_DRC_FOLDERS := $(BUILD)/signoff/$(LINKS_NAME) $(foreach seed,$(LINKS_DRC_SEEDS),$(BUILD)/signoff_links_drc_s$(seed))
 
 .PHONY: links-drc-draws links-drc-windows
 
 links-drc-draws: $(LINKS_FLOW_DIR)/final.gds
 	@mkdir -p $(LINKS_LOG_DIR)
-	@for seed in $(DRC_SEEDS); do \
+	@for seed in $(LINKS_DRC_SEEDS); do \
 	  signoff run signoff/$(LINKS_NAME).toml --only drc --seed $$seed -j $(LINKS_DRC_THREADS) \
 	    --out $(BUILD)/signoff_links_drc_s$$seed > $(LINKS_LOG_DIR)/drc_s$$seed.log 2>&1; \
 	  tail -1 $(LINKS_LOG_DIR)/drc_s$$seed.log; \

@@ -249,10 +249,12 @@ the swap.
 Eight further draws of sign-off's DRC (seeds 2 to 9) on the release 1.4 GDS
 passed with no violation. With the whole run's draw they checked 210 of the
 352 windows, the same windows as on release 1.3's GDS, since the draw
-follows the seed and the die. Of the 142 never checked, 116 lie half or
-more under an SRAM, and 19 of the 233 signal pins stand in them.
-``links/window_uses.py`` finds 3 used spares (``spare_53_inv_0``,
-``spare_53_nand2_0``, ``spare_53_nand2_1``) and 9 rerouted nets in one of
-them, the window at column 21, row 13 (199.8 to 209.3 um, 121.3 to 130.7
-um), beside the link ports.
-
+follows the seed and the die. ``links/window_uses.py`` found 3 used spares
+(``spare_53_inv_0``, ``spare_53_nand2_0``, ``spare_53_nand2_1``) and 9
+rerouted nets in one of the 142 never checked, the window at column 21,
+row 13 (199.8 to 209.3 um, 121.3 to 130.7 um), beside the link ports. Two
+more draws (seeds 10 and 11, now part of ``make links-drc-draws``) passed
+and checked that window among 7 new ones: the union is 217 of 352 windows,
+and no used spare or rerouted net stands in any of the 135 never checked.
+Of those, 114 lie half or more under an SRAM, and 14 of the 233 signal pins
+stand in them. Draws with seeds 12 and 13 were started and stopped unread.
