@@ -416,8 +416,8 @@ ci:
 	$(MAKE) compact-bump-check-fault
 	$(COMPACT_CHECK_ENV) $(MAKE) check-pin-plan PIN_PLAN_LEF=views/compact/$(DESIGN_NAME).lef
 	$(MAKE) compact-pin-groups compact-pin-groups-fault COMPACT_LEF=views/compact/$(DESIGN_NAME).lef
-	signoff run signoff/$(DESIGN_NAME)_compact_eco.toml --only lock,design,bench --out $(BUILD)/signoff_ci_links
 	$(MAKE) links-test LINKS_TEST_VERILATOR=0
+	signoff run signoff/$(DESIGN_NAME)_compact_eco.toml --only lock,design,bench --out $(BUILD)/signoff_ci_links
 	$(MAKE) links-ci-flow
 	$(COMPACT_CHECK_ENV) $(MAKE) check-pin-plan PIN_PLAN_LEF=views/links/$(DESIGN_NAME).lef
 	$(MAKE) compact-pin-groups COMPACT_LEF=views/links/$(DESIGN_NAME).lef
