@@ -97,8 +97,11 @@ pass on its build (run record, section 10), ten further DRC draws pass
 (section 11), and review rows L1 to L4 have their tests and runs. Nothing
 stands in ``signoff/pending``.
 
-Open: the clean-checkout release run of all four levels (``--release``)
-is not yet recorded.
+Open: the clean-checkout release run (run record, section 12) signed off
+releases 1.1 to 1.3 again and rebuilt every hand-off file of the four
+levels with the hashes above, but was ended before release 1.4's sign-off
+at the release bars and its own checks finished; that sign-off is still
+to be run.
 
 1.5 Known weaknesses
 --------------------

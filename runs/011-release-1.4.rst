@@ -258,3 +258,34 @@ and checked that window among 7 new ones: the union is 217 of 352 windows,
 and no used spare or rerouted net stands in any of the 135 never checked.
 Of those, 114 lie half or more under an SRAM, and 14 of the 233 signal pins
 stand in them. Draws with seeds 12 and 13 were started and stopped unread.
+
+12 Release run
+==============
+
+Runs final-15, eco-15, compact-5 and links-3 cloned commit e0041c6 into a
+new folder beside the project, linked its build folder to an empty one, and
+ran ``make signoff SIGNOFF_FLAGS=--release`` with an empty HOME. The flow
+rebuilt the levels from synthesis to GDS and views and ran the sign-off
+command at the release bars:
+
+- ``chirchiq_ltl`` (release 1.1): SIGNOFF PASS, 29 passed.
+- ``chirchiq_ltl_eco`` (release 1.2): SIGNOFF PASS, 31 passed.
+- ``chirchiq_ltl_compact`` (release 1.3): SIGNOFF PASS, 30 passed.
+- ``chirchiq_ltl_compact_eco`` (release 1.4): its sign-off at the release
+  bars had passed every check that it had reached when the run was ended
+  for lack of time, and its own checks had not run; the level is not yet
+  signed off at the release bars.
+
+Every hand-off file of the four levels came out with the sha256 of the
+release notes, the 24 of releases 1.1 to 1.3 and the 8 of release 1.4,
+since the views are built ahead of the sign-off. The own checks of
+releases 1.1 to 1.3 ran in the same run.
+
+13 CI
+=====
+
+A first CI run on a clean clone of f101e8e (outside the project's folder,
+empty HOME) failed: its release 1.4 sign-off lane ran before any target had
+made the twice-patched sources. With the bench target moved ahead of it
+(a52d2fe), CI passed on a clean clone in 25 min, the proof of the mapping on
+the stitched database and its fault included.
