@@ -729,7 +729,10 @@ repeated here. ``seg_ready`` and ``link_valid`` fall by the fourth ``clk``
 edge after ``rst_n`` falls, and ``seg_ready`` rises at the fifth or sixth
 ``clk`` edge after ``rst_n`` rises. ``cfg_ack`` is forced to 0 by the fourth
 ``cfg_clk`` edge after either reset falls, and a request is taken from the
-fifth ``cfg_clk`` edge after the reset rises. Without a reset, ``cfg_ack``
+fifth ``cfg_clk`` edge after the reset rises. Since ``cfg_ack`` follows
+three edges after the edge that takes a request (section 5.1), it rises at
+the eighth ``cfg_clk`` edge after either reset rises at the earliest, for a
+request held over the reset or raised after it. Without a reset, ``cfg_ack``
 follows each change of ``cfg_req`` at the edge given in section 5.1. After a
 beat filed into slot 4 to 7,
 ``seg_ready`` is 0 for one cycle within the next three, unless the sorter

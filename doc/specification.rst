@@ -139,7 +139,9 @@ first request taken after either reset rises   from the 5th ``cfg_clk`` edge
 =============================================  ==============================
 
 A beat or a request offered in the first cycle after a reset ends waits, and
-is taken once the port is ready. A control reset alone leaves the core state,
+is taken once the port is ready. Since ``cfg_ack`` rises at the third edge
+after the edge that takes a request (section 10.1), it rises at the 8th
+``cfg_clk`` edge after either reset rises at the earliest. A control reset alone leaves the core state,
 the registers and the links unchanged.
 
 3.3 Scan
