@@ -155,15 +155,17 @@ endef
 
 # The simulations are kept for a netlist of the same content. IDLE_FORMAT
 # asks the testbench to run both tests with that FORMAT, and the workload's
-# link stream must show it.
+# link stream must show it. final.v and final.odb must come from one run of
+# the final stage: their own dates are compared, since a copy carries the
+# time at which it was made.
 format_seen = grep -q '^format: [1-9][0-9]* trailers, 0 records that FORMAT $(IDLE_FORMAT) forbids' $(1)/workload.log \
   || { grep '^format:' $(1)/workload.log; echo "FAIL  the workload's link stream does not show FORMAT $(IDLE_FORMAT)"; exit 1; }
 
 check-idle: $(IDLE_CELLS)
 	@rm -rf $(IDLE_DIR)/design; \
 	$(call layout_copy,$(IDLE_DIR)/design,$(CHECKED_FLOW)/final.v $(CHECKED_FLOW)/final.odb) || exit 1; \
-	age=$$(( $$(stat -c %Y $(IDLE_DIR)/design/final.v) - $$(stat -c %Y $(IDLE_DIR)/design/final.odb) )); \
-	[ $$age -ge 0 ] && [ $$age -le 600 ] || { echo "FAIL  final.v and final.odb are from different runs"; exit 1; }; \
+	age=$$(( $$(stat -c %Y $(CHECKED_FLOW)/final.v) - $$(stat -c %Y $(CHECKED_FLOW)/final.odb) )); \
+	[ $${age#-} -le 600 ] || { echo "FAIL  final.v and final.odb are from different runs"; exit 1; }; \
 	netlist="$$(sha256sum $(IDLE_DIR)/design/final.v | cut -d' ' -f1)$(if $(IDLE_FORMAT), format $(IDLE_FORMAT))"; \
 	activity=$(IDLE_DIR)/activity; \
 	if [ "$$(cat $$activity/netlist.sha 2>/dev/null)" != "$$netlist" ]; then \
