@@ -16,8 +16,10 @@ compact derivative's routed layout in metal alone and signed off as the
 level ``chirchiq_ltl_compact_eco``. Releases 1.1, 1.2 and 1.3 are
 unchanged, and ``make signoff`` builds and signs off all four levels. The
 level's record run links-2 ended in SIGNOFF PASS, 30 passed.
-The release run from a clean checkout of all four levels is given in
-section 1.4.
+Release 1.4 is commit a330e9b; the release runs from a clean checkout are
+given in section 1.4. After the record run the twice-patched bench gained
+two checks (run record "Release 1.4: links-only records", section 14),
+which change no built file.
 
 For the top level:
 
@@ -97,11 +99,21 @@ pass on its build (run record, section 10), ten further DRC draws pass
 (section 11), and review rows L1 to L4 have their tests and runs. Nothing
 stands in ``signoff/pending``.
 
-Open: the clean-checkout release run (run record, section 12) signed off
-releases 1.1 to 1.3 again and rebuilt every hand-off file of the four
-levels with the hashes above, but was ended before release 1.4's sign-off
-at the release bars and its own checks finished; that sign-off is still
-to be run.
+Release runs (run record, section 12): from a clean checkout of commit
+31cb042 with an empty build folder and HOME, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt all four levels and ended in SIGNOFF PASS
+at the release bars for each (``chirchiq_ltl`` 29 passed,
+``chirchiq_ltl_eco`` 31, ``chirchiq_ltl_compact`` 30,
+``chirchiq_ltl_compact_eco`` 31; runs final-16, eco-16, compact-6 and
+links-4), with all 32 hand-off files of releases 1.1 to 1.4 equal to these
+notes, and every own check passing but the derivative's idle check, which
+compared the dates of its own file copies. With that check mended and the
+bench's two new checks (commit a330e9b), the same build passed the
+derivative's own checks and release 1.4's sign-off at the release bars
+again, with its own checks (run links-5, SIGNOFF PASS, 31 passed).
+
+Open: nothing for the release. The review draw of mutants at seed 3
+leaves two survivors that no port shows (section 1.5).
 
 1.5 Known weaknesses
 --------------------
@@ -123,9 +135,14 @@ to be run.
 - Eleven DRC draws checked 217 of the 352 windows; 135 were never checked,
   114 of them half or more under an SRAM. No used spare or rerouted net
   stands in them (run record, section 11).
-- The bench catches the mutants of the changed logic at the default draw
-  and at seed 2; at seed 3, 25 of 30 are caught, the five survivors outside
-  the changed logic.
+- The bench catches every mutant at the default draw and at seed 2. At
+  seed 3, a review draw, it catches 28 of 30 (26, 86.7%, by the design's own
+  runs); the two survivors, a frame-number bit inverted between its load
+  and its use and the claim SRAM's read enable inverted, change no port,
+  since seeds are issued at least four cycles apart (run record, section
+  14). The benches of releases 1.1 to 1.3 stay as released and catch 25,
+  24 and 24 of their 30 mutants at that seed, below the 85% bar; two of
+  their survivors are of the kinds that release 1.4's new checks catch.
 - 15 cells of the derivative that the change leaves unread stay in place,
   with two data nets, since no cell may be removed; they draw leakage and
   the load of their inputs.

@@ -281,6 +281,54 @@ release notes, the 24 of releases 1.1 to 1.3 and the 8 of release 1.4,
 since the views are built ahead of the sign-off. The own checks of
 releases 1.1 to 1.3 ran in the same run.
 
+Runs final-16, eco-16, compact-6 and links-4 did the same from a new clone
+of commit 31cb042, whose built files equal e0041c6's (empty build folder
+and HOME, 2 h 49 min on eight threads, with function-check runs beside it
+for part of the time):
+
+- ``chirchiq_ltl``: SIGNOFF PASS, 29 passed; setup +46.7 ps SS, hold
+  +10.1 ps FF.
+- ``chirchiq_ltl_eco``: SIGNOFF PASS, 31 passed; setup +20.3 ps, hold
+  +5.5 ps.
+- ``chirchiq_ltl_compact``: SIGNOFF PASS, 30 passed; setup +90.1 ps, hold
+  +8.3 ps.
+- ``chirchiq_ltl_compact_eco``: SIGNOFF PASS, 31 passed (the record check
+  compared its 20 figures with run links-2's row); setup +80.7 ps, hold
+  +6.8 ps, 79.61 mW; its own checks passed, idle ratio 4.6% with
+  ``FORMAT`` at 3 and 93 used spares counted.
+
+All 32 hand-off files came out with the sha256 of the release notes. The
+own checks of releases 1.1, 1.2 and 1.4 passed. One own check of release
+1.3 failed: the idle check refused the derivative's ``final.v`` and
+``final.odb`` as "from different runs", although the flow wrote them 0.3 s
+apart, because it compared the dates of its own copies and the copy of the
+138 MB database ended a second after the netlist's. The check now compares
+the originals' dates within 600 s either way, as the scan timing check
+does, and still fails on a netlist dated 700 s before its database
+(commit a330e9b).
+
+In the same clone and build, updated to commit a330e9b (the bench checks of
+section 14 and the idle check's dates, nothing that the flow reads), the
+derivative's own checks ran again (``make compact-checks``) and release
+1.4's sign-off ran again at the release bars with its own checks (``make
+links-signoff SIGNOFF_FLAGS=--release``, run links-5):
+both exited 0. The derivative's checks passed, its idle ratio 4.5% as in
+release 1.3. Run links-5 ended in SIGNOFF PASS, 31 passed, with the new
+bench's 12 runs and the root-gate bench's 2 passing, the design's own
+bench catching 29 of 30 mutants of the default draw and 19 of 20 in
+control logic, as release 1.3's does (the survivors hold the bank and seed
+reader root-gate enables at 1), and the record check equal to run
+links-2's row; its own checks passed as in run links-4, and the 32
+hand-off files still carry the hashes of the release notes. The end of
+run links-5's sign-off output::
+
+    PASS  mutants      2 of 2 items passed, 1712 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS chirchiq_ltl_compact_eco: 31 passed; not applicable: antenna, levels, faults
+
 13 CI
 =====
 
@@ -289,3 +337,81 @@ empty HOME) failed: its release 1.4 sign-off lane ran before any target had
 made the twice-patched sources. With the bench target moved ahead of it
 (a52d2fe), CI passed on a clean clone in 25 min, the proof of the mapping on
 the stitched database and its fault included.
+
+14 Mutants at other draws and two more bench checks
+===================================================
+
+A review draw of sign-off's mutants (``--only mutants --seed 3``, run
+links-mut3) on the twice-patched RTL with the bench of the record run
+caught 26 of 30 mutants, 24 of them (80.0%) by the design's own bench, which
+is below the 85% that binds at a release, and 20 of 20 in control logic.
+Each survivor and each mutant caught only by the root-gate bench was run
+through all twelve runs of the design's own bench on the mutated netlist:
+
+====  =============================================  ===========================================
+No.   Mutant                                         Finding
+====  =============================================  ===========================================
+0     ``!token_issue`` stuck at 0 in                 the owed flag stays 1 after the token
+      ``trailer_owed_next``                          until the next decision overwrites it;
+                                                     none of the twelve runs shows it at a
+                                                     port, the root-gate bench shows it
+7     bit 7 of ``read_frame``'s load mux inverted    the bit toggles at each edge without a load
+                                                     and is read two edges after the load, so
+                                                     it reaches ``compare_frame`` unchanged, as
+                                                     seeds are at least four cycles apart: no
+                                                     port can show it
+10    chi-square bit 7 of one lane held at 1 in      a lane's better candidate below 128 in a
+      the comparison with the running best           later group loses to a first-group one
+                                                     below 128; no run made that case
+11    a lane clock gate's test enable inverted       the gate stays open in ``func``; none of
+                                                     the twelve runs shows it at a port, the
+                                                     root-gate bench shows it
+13    first stage of the core reset's synchronizer   the control side leaves the core reset one
+      in ``cfg_clk`` never reset                     ``cfg_clk`` edge early; the bench judged
+                                                     ``cfg_ack`` only up to edge 5
+15    the claim SRAM's read enable inverted          the word is read at the edge before its
+                                                     read and held; the last write to it lands
+                                                     at least one edge ahead, so the data are
+                                                     equal: no port can show it (extra reads)
+====  =============================================  ===========================================
+
+Two checks were added to the twice-patched bench, each from the
+specification:
+
+- Every rise of ``cfg_ack`` comes at the 8th ``cfg_clk`` edge after either
+  reset rises or later (specification, section 3.2 with section 10.1: a
+  request is taken from edge 5, and ``cfg_ack`` follows three edges after the
+  edge that takes it). The runs' existing requests in the first cycle after
+  a reset exercise it.
+- The review run's "later best" frames: 16 seeds whose partner and neighbor
+  rows are filled in arrival order so that the lowest chi-square, below 100,
+  stands in slot 4 to 7 of the partner row or in the neighbor row, in each
+  lane four times, behind a first-group candidate below 128; the bench
+  requires that its model picks the planned winner in every frame built.
+
+With them, ``make links-test`` passed in both simulators, and its planted
+faults grew to 18, every one caught: the core reset's control-side
+synchronizer with an unreset first stage (``cfg_ack`` at edge 7) and one
+lane's chi-square bit 7 held at 1 in the running best (a wrong winner in a
+"later best" frame). Sign-off's function checks on the new bench
+(``--only bench,coverage,mutants``, 5 threads):
+
+==========  =======  ===================  ===================  ============================
+Run         Draw     Mutants, all         Control              Coverage, lines and branches
+==========  =======  ===================  ===================  ============================
+links-fn-0  default  30 of 30, own 96.7%  20 of 20, own 95.0%  99.5%, 99.0%
+links-fn-2  seed 2   30 of 30, own 100%   20 of 20, own 100%   99.5%, 99.0%
+links-fn-3  seed 3   28 of 30, own 86.7%  20 of 20, own 100%   99.5%, 99.0%
+==========  =======  ===================  ===================  ============================
+
+At seed 3 mutants 10 and 13 are now caught, and 7 and 15 survive, as the
+table above explains; the bench passed its 16 items in each run.
+
+The same review draw on the three earlier levels, whose benches stay as
+released, fails the 85% bar (``--only mutants --seed 3``, 4 threads):
+``chirchiq_ltl`` (run final-mut3) catches 25 of 30, 83.3%, with survivors
+6, 10, 11, 13 and 15 of its own draw; ``chirchiq_ltl_eco`` and
+``chirchiq_ltl_compact`` (runs eco-mut3 and compact-mut3, one RTL and
+bench) catch 24 of 30, 80.0%, with survivors 0, 7, 10, 11, 13 and 15, the
+mutants of the table above. Control logic reaches 100% on all three. The
+default draw, which the releases signed off, catches 30 of 30 on each.

@@ -49,6 +49,11 @@ links-0     4       55,951  sign-off     +86.7  0    -9.7      0.10   0    21,54
 links-0b    4       55,951  sign-off     +80.7  0    +6.8      0.10   0    21,545  ``011-release-1.4``
 links-1     4       55,951  sign-off     +80.7  0    +6.8      0.10   0    21,545  ``011-release-1.4``
 links-2     4       55,951  sign-off     +80.7  0    +6.8      0.10   0    21,545  ``011-release-1.4``
+final-16    4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``011-release-1.4``
+eco-16      4       55,963  release      +20.3  0    +5.5      -      0    -       ``011-release-1.4``
+compact-6   4       55,963  release      +90.1  0    +8.3      0.10   0    21,545  ``011-release-1.4``
+links-4     4       55,951  release      +80.7  0    +6.8      0.10   0    21,545  ``011-release-1.4``
+links-5     4       55,951  release      +80.7  0    +6.8      0.10   0    21,545  ``011-release-1.4``
 ==========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
