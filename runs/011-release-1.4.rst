@@ -338,6 +338,10 @@ made the twice-patched sources. With the bench target moved ahead of it
 (a52d2fe), CI passed on a clean clone in 25 min, the proof of the mapping on
 the stitched database and its fault included.
 
+With the bench's two new checks and their planted faults, CI passed again
+on a clean clone of fda0bf5 (empty HOME) in 22 min, both new faults caught
+in the simulator.
+
 14 Mutants at other draws and two more bench checks
 ===================================================
 
