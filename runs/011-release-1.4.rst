@@ -417,5 +417,8 @@ released, fails the 85% bar (``--only mutants --seed 3``, 4 threads):
 6, 10, 11, 13 and 15 of its own draw; ``chirchiq_ltl_eco`` and
 ``chirchiq_ltl_compact`` (runs eco-mut3 and compact-mut3, one RTL and
 bench) catch 24 of 30, 80.0%, with survivors 0, 7, 10, 11, 13 and 15, the
-mutants of the table above. Control logic reaches 100% on all three. The
-default draw, which the releases signed off, catches 30 of 30 on each.
+mutants of the table above. Control logic reaches 100% on all three. At
+the default draw, which the releases signed off, the design's own bench
+catches 29 of 30 and 19 of 20 in control logic on each level, the two
+survivors holding a root clock gate's enable at 1, which only power shows
+(runs final-16, eco-16 and compact-6, section 12).
