@@ -45,6 +45,23 @@ proc report_corners {file} {
 }
 
 read_extracted eco_before
+
+# With ECO_SDC_AGAIN set, the constraints are read again on the extracted
+# parasitics, and these after them, so that the port budgets count from the
+# register nearest the mean clock arrival as extracted, as in sign-off.
+proc read_constraints_again {name} {
+  global reports
+  if {![info exists ::env(ECO_SDC_AGAIN)]} {
+    return
+  }
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $reports/$name.spef
+  }
+}
+
+read_constraints_again eco_before
 set before [slack_summary]
 file delete $reports/eco_before.rpt
 report_corners $reports/eco_before.rpt
@@ -170,6 +187,7 @@ dict for {name master} $cells_before {
 
 if {[llength $touched]} {
   read_extracted eco_after
+  read_constraints_again eco_after
 }
 set after [slack_summary]
 file delete $reports/eco_after.rpt
