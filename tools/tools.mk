@@ -53,9 +53,12 @@ VIEW_TIMER := openroad -no_splash -no_init -threads 1 -exit
 EQUIV := eqcheck
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
-# in the real build folder with its inputs one level down.
+# in the real build folder with its inputs one level down. Proofs that run
+# side by side name folders of their own in EQUIV_FOLDER.
+EQUIV_FOLDER ?= equiv
+
 # $(call prove_equal,NETLIST,LOG)
-prove_equal = mkdir -p $(BUILD) && equiv=$$(realpath $(BUILD))/equiv \
+prove_equal = mkdir -p $(BUILD) && equiv=$$(realpath $(BUILD))/$(EQUIV_FOLDER) \
   && rm -rf $$equiv && mkdir -p $$equiv/in \
   && cp -r $(SYNTH_DIR)/stages $$equiv/in/stages \
   && $(SYNTH) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SYNTH_LIB_FILES)) \
