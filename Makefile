@@ -387,41 +387,88 @@ signoff: gds views
 # Continuous integration
 # ============================================================================
 
-# The README's test command. The function checks run on the RTL of both
-# releases, the ECO's on its patched copy. The release 1.1 flow
-# runs through scan stitching after global placement, and the netlist of that
-# stage is proved equal to the RTL. The committed abstract is checked against
-# the pin plan. The compact derivative's flow runs through its spare stage
-# and scan stitch, with its floorplan and scan check, early sign-off, supply
-# table and the proof of its stitched netlist, spares included, against the
-# patched RTL; its committed abstract is checked against its pin plan and
-# against release 1.2's pin groups. Its function checks are the ECO level's,
-# since it has the same RTL and bench. Release 1.4 runs its lock, design and
-# bench checks and its bench faults on the twice-patched RTL, maps its change
-# onto the spares of the derivative's stitched database and proves the
-# result, and checks its committed abstract's pins against release 1.3's. Its
-# mutants and coverage are left to make signoff.
+# The README's test command. The patched sources and the syntheses that
+# several lanes read are made first. Six lanes that share no build folder
+# then run side by side on four threads each, and each lane's log is printed
+# with its time once all have ended.
+#
+# The function checks run on the RTL of both releases, the ECO's on its
+# patched copy. The release 1.1 flow runs through scan stitching after
+# global placement, and the netlist of that stage is proved equal to the
+# RTL. The committed abstracts are checked against the pin plan. The compact
+# derivative's flow runs through its spare stage and scan stitch, with its
+# floorplan and scan check, early sign-off, supply table and the proof of its
+# stitched netlist, spares included, against the patched RTL; release 1.4
+# then maps its change onto the spares of that stitched database and proves
+# the result. Its function checks are the ECO level's, since it has the same
+# RTL and bench. Release 1.4 runs its lock, design and bench checks and its
+# bench faults on the twice-patched RTL. The 1.2 GHz grade runs its lock,
+# design and bench checks, its flow through placement with the trial gate,
+# the floorplan and scan check, early sign-off and supply table, and the
+# proof of its placed netlist against its RTL. The mutants and coverage of
+# the compact levels and of the grade are left to make signoff.
+CI_THREADS := 4
+CI_LOG_DIR := $(BUILD)/ci
+CI_LANES   := ci-function ci-eco-function ci-release-flow ci-compact-flow ci-links-function ci-fast
+
+.PHONY: ci-sources $(CI_LANES)
+
 ci:
+	$(MAKE) ci-sources THREADS=$(CI_THREADS)
+	@mkdir -p $(CI_LOG_DIR); \
+	for lane in $(CI_LANES); do \
+	  { start=$$(date +%s); $(MAKE) --no-print-directory $$lane THREADS=$(CI_THREADS) > $(CI_LOG_DIR)/$$lane.log 2>&1; \
+	    echo $$? $$(( $$(date +%s) - start )) > $(CI_LOG_DIR)/$$lane.status; } & \
+	done; \
+	wait; \
+	status=0; \
+	for lane in $(CI_LANES); do \
+	  echo "==== $$lane"; cat $(CI_LOG_DIR)/$$lane.log; \
+	  read code seconds < $(CI_LOG_DIR)/$$lane.status || { code=1; seconds=-; }; \
+	  echo "==== $$lane: exit $$code after $$seconds s"; [ "$$code" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+ci-sources:
+	$(MAKE) $(ECO_SRC)/patched $(LINKS_SRC)/patched $(GRADE_SRC)/patched \
+	  $(SYNTH_NETLIST) $(ECO_SYNTH) $(LINKS_SYNTH) $(GRADE_SYNTH)
+
+ci-function:
 	$(MAKE) test
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+
+ci-eco-function:
 	$(MAKE) eco-test ECO_TEST_VERILATOR=0
 	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_eco
+
+ci-release-flow:
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-fault
 	$(MAKE) check-outline-fault
 	$(MAKE) check-pin-plan PIN_PLAN_LEF=views/$(DESIGN_NAME).lef
 	$(MAKE) check-pin-plan-fault
-	signoff run signoff/$(DESIGN_NAME)_compact.toml --only lock,design --out $(BUILD)/signoff_ci_compact
-	$(MAKE) compact-ci-flow
 	$(MAKE) compact-bump-check-fault
+
+ci-compact-flow:
+	signoff run signoff/$(DESIGN_NAME)_compact.toml --only lock,design --out $(BUILD)/signoff_ci_compact
+	$(MAKE) compact-ci-flow EQUIV_FOLDER=equiv_compact
+	$(MAKE) links-ci-flow EQUIV_FOLDER=equiv_compact
+
+ci-links-function:
 	$(COMPACT_CHECK_ENV) $(MAKE) check-pin-plan PIN_PLAN_LEF=views/compact/$(DESIGN_NAME).lef
 	$(MAKE) compact-pin-groups compact-pin-groups-fault COMPACT_LEF=views/compact/$(DESIGN_NAME).lef
 	$(MAKE) links-test LINKS_TEST_VERILATOR=0
 	signoff run signoff/$(DESIGN_NAME)_compact_eco.toml --only lock,design,bench --out $(BUILD)/signoff_ci_links
-	$(MAKE) links-ci-flow
 	$(COMPACT_CHECK_ENV) $(MAKE) check-pin-plan PIN_PLAN_LEF=views/links/$(DESIGN_NAME).lef
 	$(MAKE) compact-pin-groups COMPACT_LEF=views/links/$(DESIGN_NAME).lef
 	python3 tests/checks/lef_pins.py views/compact/$(DESIGN_NAME).lef views/links/$(DESIGN_NAME).lef
+
+ci-fast:
+	signoff run signoff/$(GRADE_NAME).toml --only lock,design,bench --out $(BUILD)/signoff_ci_fast
+	$(MAKE) fast-ci-flow EQUIV_FOLDER=equiv_fast
+	$(GRADE_CHECK_ENV) $(MAKE) check-pin-plan PIN_PLAN_LEF=views/fast/$(DESIGN_NAME).lef
+	python3 tests/checks/pin_groups.py views/$(DESIGN_NAME).lef views/fast/$(DESIGN_NAME).lef
+	python3 tests/checks/lef_pins.py views/compact/$(DESIGN_NAME).lef views/fast/$(DESIGN_NAME).lef
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(BUILD)/equiv $(BUILD)/signoff_early
