@@ -3,9 +3,10 @@
 # ============================================================================
 
 # Reads a placed stage with the functional constraints at SS, ideal clocks,
-# and writes the figures of the trial gate: cells, worst slack by class,
-# the port paths of each interface, and the cells on the cones near the
-# worst slack by unit and lane stage against 25% of the cells.
+# and writes the figures of the trial gate: cells and SLVT by unit, worst
+# slack by class, the port paths of each interface, and the cells on the
+# cones near the worst slack by unit and lane stage against 25% of the
+# cells.
 source [file join [file dirname [info script]] .. flow open.tcl]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -22,29 +23,10 @@ proc say {line} {
 }
 
 # ============================================================================
-# Cells
+# Units, stages and interfaces
 # ============================================================================
 
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    continue
-  }
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
-}
-say [format "cells: %d placed standard cells, %d SLVT (%.1f%%), budget 25%% = %d" \
-  $cells $slvt [expr {100.0 * $slvt / $cells}] [expr {$cells / 4}]]
-
-# ============================================================================
-# Classes
-# ============================================================================
-
-# The unit of an instance, with lanes and claim banks taken together
+# The unit of an instance, with the four lanes taken together
 proc unit_of {name} {
   set name [string map {\\ {}} $name]
   if {[regexp {^g_lane\[\d+\]\.u_lane\.} $name]} {
@@ -57,12 +39,15 @@ proc unit_of {name} {
     return "scan lockups"
   }
   if {[regexp {^[A-Za-z0-9_]+\$} $name]} {
-    return top
+    return "top and layout"
+  }
+  if {[regexp {^u_[a-z]+_gate[./]} $name]} {
+    return "root clock gates"
   }
   if {[regexp {^([A-Za-z0-9_]+)[./]} $name -> unit]} {
     return $unit
   }
-  return top
+  return "top and layout"
 }
 
 proc stage_of {name} {
@@ -93,6 +78,41 @@ proc interface_of {port} {
   }
   return "other"
 }
+
+# ============================================================================
+# Cells
+# ============================================================================
+
+# Taps, fill and decaps are not counted.
+set cells 0
+set slvt 0
+set by_unit {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr cells
+  set unit [unit_of [$inst getName]]
+  dict incr by_unit "$unit cells"
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+    dict incr by_unit "$unit slvt"
+  }
+}
+say [format "cells: %d placed standard cells, %d SLVT (%.1f%%), budget 25%% = %d" \
+  $cells $slvt [expr {100.0 * $slvt / $cells}] [expr {$cells / 4}]]
+say ""
+say [format "%-24s %9s %9s %7s" unit cells SLVT share]
+foreach unit [lsort -unique [lmap key [dict keys $by_unit] {lrange $key 0 end-1}]] {
+  set unit_cells [dict get $by_unit "$unit cells"]
+  set unit_slvt [expr {[dict exists $by_unit "$unit slvt"] ? [dict get $by_unit "$unit slvt"] : 0}]
+  say [format "%-24s %9d %9d %6.1f%%" $unit $unit_cells $unit_slvt [expr {100.0 * $unit_slvt / $unit_cells}]]
+}
+
+# ============================================================================
+# Worst path by class
+# ============================================================================
 
 # Each endpoint's worst setup path, classed by where it starts and ends
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
