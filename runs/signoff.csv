@@ -71,3 +71,21 @@ chirchiq_ltl_eco,setup_slack_ns,0.020329
 chirchiq_ltl_eco,synth_cells,55963
 chirchiq_ltl_eco,timed_endpoints,49998
 chirchiq_ltl_eco,wire_length_um,503105
+chirchiq_ltl_fast,bench_idle_end_ns,28340.1
+chirchiq_ltl_fast,bench_idle_start_ns,528.2
+chirchiq_ltl_fast,bench_pairs_per_cycle,4.001
+chirchiq_ltl_fast,bench_workload_end_ns,24839.8
+chirchiq_ltl_fast,bench_workload_start_ns,3408.2
+chirchiq_ltl_fast,cell_area_um2,9826.37
+chirchiq_ltl_fast,core_area_um2,30481.2
+chirchiq_ltl_fast,die_area_um2,31251.2
+chirchiq_ltl_fast,excepted_endpoints,4016
+chirchiq_ltl_fast,exceptions,12
+chirchiq_ltl_fast,hold_slack_ns,0.010071
+chirchiq_ltl_fast,max_delays_ns,10.833
+chirchiq_ltl_fast,period_ns,0.833
+chirchiq_ltl_fast,power_mw,89.9425
+chirchiq_ltl_fast,setup_slack_ns,0.046745
+chirchiq_ltl_fast,synth_cells,56374
+chirchiq_ltl_fast,timed_endpoints,50144
+chirchiq_ltl_fast,wire_length_um,440058
