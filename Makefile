@@ -199,7 +199,10 @@ VIEW_COPIES  := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .v .spef)
 MODE_VIEWS   := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 TIMING_VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),_ss.lib _ff.lib)
 COMMIT_VIEWS := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(TIMING_VIEWS)
-CONSTRAINTS  := $(wildcard constraints/*.sdc)
+
+# A level with constraints of its own names their folder in VIEW_SDC_DIR.
+VIEW_SDC_DIR ?= constraints
+CONSTRAINTS  := $(wildcard $(VIEW_SDC_DIR)/*.sdc)
 
 .PHONY: views-commit views-hashes
 
@@ -220,13 +223,13 @@ $(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_NAME).%: $(VIEW_LAYOUT).% $(VIEW_LAYOUT).o
 
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEW_LAYOUT).odb $(CONSTRAINTS) flow/views.tcl
 	@echo "== abstract"
-	$(call view_script,abstract,abstract,SDC_FILE=constraints/func.sdc)
+	$(call view_script,abstract,abstract,SDC_FILE=$(VIEW_SDC_DIR)/func.sdc)
 
 # Both corners are loaded, so that each reference pin of the port budgets
 # suits both.
 $(MODE_VIEWS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEW_LAYOUT).odb $(CONSTRAINTS) flow/views.tcl
 	@echo "== constraints of $*"
-	$(call view_script,sdc,sdc_$*,MODE=$* SDC_FILE=constraints/$*.sdc FAST_LIB_FILES="$(FAST_LIB_FILES)")
+	$(call view_script,sdc,sdc_$*,MODE=$* SDC_FILE=$(VIEW_SDC_DIR)/$*.sdc FAST_LIB_FILES="$(FAST_LIB_FILES)")
 
 # The models read the constraints without set_driving_cell, since a model
 # writer may count the driving cell into every arc.

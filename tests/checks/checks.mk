@@ -12,6 +12,11 @@ CHECK_SRC  := tests/checks
 CHECK_SEED ?= 1
 NETLIST    ?= rtl
 
+# A level with its own clock names the folder of its constraints and the
+# core period of the testbenches in ns. Unset, the period stays 943 ps.
+CHECK_SDC_DIR   ?= constraints
+CHECK_PERIOD_NS ?=
+
 CHECK_LATENCY_TARGETS := check-latency-rtl check-latency-synth check-latency-final
 CHECK_RESET_TARGETS   := check-reset-x-rtl check-reset-x-synth check-reset-x-final
 
@@ -74,7 +79,7 @@ endef
 # lines, and its status. A run passes only when it exits 0 and prints its
 # PASS line.
 define check_run
-$(call simulate,$(1)/files.f,$(2),$(CHECK_SEED),$(1)/run.log,$$options $(3)); \
+$(call simulate,$(1)/files.f,$(2),$(CHECK_SEED),$(1)/run.log,$$options $(3)$(if $(CHECK_PERIOD_NS), +period_ns=$(CHECK_PERIOD_NS))); \
 status=$$?; \
 grep -E '$(4)' $(1)/run.log | head -40; \
 if [ $$status -eq 0 ] && grep -qE '^[A-Z-]+ PASS' $(1)/run.log; then exit 0; fi; \
@@ -327,7 +332,7 @@ status=0; \
 for corner in $(2); do \
   libs="$(LIB_FILES)"; [ $$corner = FF ] && libs="$(FAST_LIB_FILES)"; \
   env -u FAST_LIB_FILES -u INPUT_DB LIB_FILES="$$libs" SYNTH_NETLIST=$(1)/final.v SPEF=$(1)/final.spef \
-    SDC_FILE=constraints/shift.sdc CLOCK_TREE_BUILT=1 CORNER=$$corner SCAN_SKEW_PS=$(SCAN_SKEW_PS) \
+    SDC_FILE=$(CHECK_SDC_DIR)/shift.sdc CLOCK_TREE_BUILT=1 CORNER=$$corner SCAN_SKEW_PS=$(SCAN_SKEW_PS) \
     REPORT=$(1)/$$corner.rpt $(call route_script,$(CHECK_SRC)/scan_timing.tcl,$(1)/$$corner.log); \
   result=$$?; \
   $(call layout_report,$$result,$(1)/$$corner.rpt,$(1)/$$corner.log); \

@@ -26,12 +26,19 @@ module latency_check;
   logic [31:0] cfg_rdata;
   logic [15:0] scan_out;
 
-  // 943 ps, as 472 ps low and 471 ps high at the 1 ps precision
-  initial
+  // 943 ps unless +period_ns gives another, with the odd picosecond low at
+  // the 1 ps precision (472 ps low and 471 ps high at 943 ps)
+  real period_ns = 0.943;
+  int  period_ps;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     forever begin
-      #0.472 clk = 1'b1;
-      #0.471 clk = 1'b0;
+      #((period_ps - period_ps / 2) / 1000.0) clk = 1'b1;
+      #((period_ps / 2) / 1000.0) clk = 1'b0;
     end
+  end
 
   always #5.0 cfg_clk = !cfg_clk;
 

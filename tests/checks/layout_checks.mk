@@ -86,7 +86,7 @@ UTIL_DEFS="$(patsubst %,$(1)/%.def,$(notdir $(UTIL_STAGES)))" UTIL_TARGET=$(UTIL
 utilization=$$?; \
 $(call layout_report,$$utilization,$(1)/utilization.rpt,$(1)/utilization.log); \
 echo; \
-INPUT_DB=$(1)/final.odb SDC_FILE=constraints/func.sdc CLOCK_TREE_BUILT=1 SPEF=$(1)/final.spef \
+INPUT_DB=$(1)/final.odb SDC_FILE=$(CHECK_SDC_DIR)/func.sdc CLOCK_TREE_BUILT=1 SPEF=$(1)/final.spef \
   ENABLE_REACH=$(ENABLE_REACH) REPORT=$(1)/clock.rpt \
   $(call route_script,$(LAYOUT_CHECK_SRC)/clock_latency.tcl,$(1)/clock.log); \
 clock=$$?; \
@@ -111,7 +111,7 @@ check-clock-util-fault:
 
 IDLE_LIMIT      ?= 15
 IDLE_FORMAT     ?=
-IDLE_ARGS       := $(if $(IDLE_FORMAT),+format=$(IDLE_FORMAT))
+IDLE_ARGS       := $(strip $(if $(IDLE_FORMAT),+format=$(IDLE_FORMAT)) $(if $(CHECK_PERIOD_NS),+period_ns=$(CHECK_PERIOD_NS)))
 IDLE_DIR        := $(LAYOUT_CHECK_DIR)/idle
 IDLE_CELLS      := $(LAYOUT_CHECK_DIR)/cells/asap7_cells.v
 IDLE_CELL_FILES := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
@@ -147,7 +147,7 @@ endef
 
 # $(call idle_power,ACTIVITY,REPORT,LOG): the ratio of the two runs at TT
 define idle_power
-LIB_FILES="$(POWER_LIB_FILES)" INPUT_DB=$(IDLE_DIR)/design/final.odb SDC_FILE=constraints/func.sdc \
+LIB_FILES="$(POWER_LIB_FILES)" INPUT_DB=$(IDLE_DIR)/design/final.odb SDC_FILE=$(CHECK_SDC_DIR)/func.sdc \
   CLOCK_TREE_BUILT=1 SPEF=$(IDLE_DIR)/design/final_tt.spef ACTIVITY_DIR=$(1) IDLE_LIMIT=$(IDLE_LIMIT) REPORT=$(2) \
   $(call route_script,$(LAYOUT_CHECK_SRC)/idle_power.tcl,$(3)); \
 status=$$?; $(call layout_report,$$status,$(2),$(3)); exit $$status
@@ -161,12 +161,18 @@ endef
 format_seen = grep -q '^format: [1-9][0-9]* trailers, 0 records that FORMAT $(IDLE_FORMAT) forbids' $(1)/workload.log \
   || { grep '^format:' $(1)/workload.log; echo "FAIL  the workload's link stream does not show FORMAT $(IDLE_FORMAT)"; exit 1; }
 
+# With CHECK_PERIOD_NS, the workload's clk must run at the core period of
+# the functional constraints, since the power is judged at that clock.
+period_seen = period=$$(awk '$$1 == "set" && $$2 == "core_period" { print $$3 }' $(CHECK_SDC_DIR)/func.sdc); \
+  grep -qx "period: clk $$period ps" $(1)/workload.log \
+  || { grep '^period:' $(1)/workload.log; echo "FAIL  the workload's clk does not run at the $$period ps of $(CHECK_SDC_DIR)/func.sdc"; exit 1; }
+
 check-idle: $(IDLE_CELLS)
 	@rm -rf $(IDLE_DIR)/design; \
 	$(call layout_copy,$(IDLE_DIR)/design,$(CHECKED_FLOW)/final.v $(CHECKED_FLOW)/final.odb) || exit 1; \
 	age=$$(( $$(stat -c %Y $(CHECKED_FLOW)/final.v) - $$(stat -c %Y $(CHECKED_FLOW)/final.odb) )); \
 	[ $${age#-} -le 600 ] || { echo "FAIL  final.v and final.odb are from different runs"; exit 1; }; \
-	netlist="$$(sha256sum $(IDLE_DIR)/design/final.v | cut -d' ' -f1)$(if $(IDLE_FORMAT), format $(IDLE_FORMAT))"; \
+	netlist="$$(sha256sum $(IDLE_DIR)/design/final.v | cut -d' ' -f1)$(if $(IDLE_FORMAT), format $(IDLE_FORMAT))$(if $(CHECK_PERIOD_NS), period $(CHECK_PERIOD_NS))"; \
 	activity=$(IDLE_DIR)/activity; \
 	if [ "$$(cat $$activity/netlist.sha 2>/dev/null)" != "$$netlist" ]; then \
 	  rm -rf $$activity; mkdir -p $$activity; \
@@ -181,7 +187,7 @@ check-idle: $(IDLE_CELLS)
 	  $(if $(IDLE_FORMAT),$(call format_seen,$$activity);) \
 	  echo "$$netlist" > $$activity/netlist.sha; \
 	fi; \
-	$(call idle_power,$$activity,$(IDLE_DIR)/power.rpt,$(IDLE_DIR)/power.log)
+	$(if $(CHECK_PERIOD_NS),$(call period_seen,$$activity); )$(call idle_power,$$activity,$(IDLE_DIR)/power.rpt,$(IDLE_DIR)/power.log)
 
 # The same activity with the runs swapped, which puts the idle ratio far
 # above the limit
@@ -199,7 +205,7 @@ check-idle-fault:
 # Clone list
 # ============================================================================
 
-CLONE_LIST := doc/clones.rst
+CLONE_LIST ?= doc/clones.rst
 
 # $(call clones,FOLDER,LIST): the registers with equal inputs in the RTL and
 # the copies in the final netlist against the list, then each listed group's
@@ -210,10 +216,10 @@ $(call layout_copy,$(1),$(CHECKED_FLOW)/final.v $(CHECKED_FLOW)/$(CLONE_STAGE).o
 $(call rtl_registers,$(1)/rtl.json,$(1)/rtl.log) || { tail -20 $(1)/rtl.log; echo "FAIL  no register list of the RTL"; exit 1; }; \
 tclsh $(LAYOUT_CHECK_SRC)/register_copies.tcl $(1)/rtl.json $(1)/final.v $(2) $(1)/groups.txt > $(1)/copies.rpt; \
 listed=$$?; cat $(1)/copies.rpt; \
-INPUT_DB=$(1)/$(CLONE_STAGE).odb SDC_FILE=constraints/func.sdc CLONE_GROUPS=$(1)/groups.txt \
+INPUT_DB=$(1)/$(CLONE_STAGE).odb SDC_FILE=$(CHECK_SDC_DIR)/func.sdc CLONE_GROUPS=$(1)/groups.txt \
   CLONE_PATHS=$(1)/merged.txt REPORT=$(1)/paths.rpt MERGE=1 \
   $(call route_script,$(LAYOUT_CHECK_SRC)/clone_paths.tcl,$(1)/merged.log) && \
-INPUT_DB=$(1)/$(CLONE_STAGE).odb SDC_FILE=constraints/func.sdc CLONE_GROUPS=$(1)/groups.txt \
+INPUT_DB=$(1)/$(CLONE_STAGE).odb SDC_FILE=$(CHECK_SDC_DIR)/func.sdc CLONE_GROUPS=$(1)/groups.txt \
   CLONE_PATHS=$(1)/merged.txt REPORT=$(1)/paths.rpt MERGE=0 \
   $(call route_script,$(LAYOUT_CHECK_SRC)/clone_paths.tcl,$(1)/apart.log); \
 paths=$$?; echo; $(call layout_report,$$paths,$(1)/paths.rpt,$(1)/apart.log); \
@@ -288,12 +294,12 @@ PORT_OUT    ?= $(LAYOUT_CHECK_DIR)/port_paths
 
 .PHONY: port-paths
 
-port-paths: $(PORT_LAYOUT).def $(PORT_LAYOUT).spef $(LAYOUT_CHECK_SRC)/port_paths.tcl constraints/func.sdc
+port-paths: $(PORT_LAYOUT).def $(PORT_LAYOUT).spef $(LAYOUT_CHECK_SRC)/port_paths.tcl $(CHECK_SDC_DIR)/func.sdc
 	@mkdir -p $(PORT_OUT) && rm -f $(PORT_OUT)/*.txt
 	@status=0; \
 	for corner in ss ff; do \
 	  libs="$(LIB_FILES)"; [ $$corner = ff ] && libs="$(FAST_LIB_FILES)"; \
-	  LIB_FILES="$$libs" DEF=$(PORT_LAYOUT).def SPEF=$(PORT_LAYOUT).spef SDC_FILE=constraints/func.sdc \
+	  LIB_FILES="$$libs" DEF=$(PORT_LAYOUT).def SPEF=$(PORT_LAYOUT).spef SDC_FILE=$(CHECK_SDC_DIR)/func.sdc \
 	    TABLE=$(PORT_OUT)/$$corner.txt $(VIEW_TIMER) $(LAYOUT_CHECK_SRC)/port_paths.tcl \
 	    > $(PORT_OUT)/$$corner.log 2>&1 & \
 	done; \

@@ -52,4 +52,23 @@ module power_window;
     if (format >= 0)
       $display("format: %0d trailers, %0d records that FORMAT %0d forbids", trailers, forbidden, format);
 
+  // A period asked of the testbench is measured on its clk, edge to edge, so
+  // that the activity can be held to the period of the constraints.
+  real     period_ns = 0.0;
+  realtime last_rise = 0.0;
+  int      period_ps = 0;
+
+  initial
+    void'($value$plusargs("period_ns=%f", period_ns));
+
+  always @(posedge bench.clk) begin
+    if (period_ns > 0.0 && last_rise > 0.0)
+      period_ps = $rtoi(($realtime - last_rise) * 1000.0 + 0.5);
+    last_rise = $realtime;
+  end
+
+  final
+    if (period_ns > 0.0)
+      $display("period: clk %0d ps", period_ps);
+
 endmodule

@@ -57,21 +57,29 @@ module reset_check;
   // Clocks
   // ==========================================================================
 
-  // clk is 943 ps at the 1 ps precision. The control clock starts at a phase
-  // that no multiple of the core period reaches, since the two clocks are
-  // asynchronous.
-  localparam real CLK_LOW      = 0.472;
-  localparam real CLK_HIGH     = 0.471;
+  // clk is 943 ps unless +period_ns gives another, at the 1 ps precision
+  // with the odd picosecond low. The control clock starts at a phase that
+  // no multiple of the core period reaches, at 943 ps and at 833 ps, since
+  // the two clocks are asynchronous.
   localparam real CFG_HALF     = 5.0;
   localparam real CFG_START    = 3.217;
   localparam real RESET_START  = 4.1;
   localparam real RESET_LENGTH = 40.0;
 
-  initial
+  function automatic int clk_period_ps();
+    real period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    return $rtoi(period_ns * 1000.0 + 0.5);
+  endfunction
+
+  initial begin
+    int period;
+    period = clk_period_ps();
     forever begin
-      #(CLK_LOW) clk = 1'b1;
-      #(CLK_HIGH) clk = 1'b0;
+      #((period - period / 2) / 1000.0) clk = 1'b1;
+      #((period / 2) / 1000.0) clk = 1'b0;
     end
+  end
 
   initial begin
     #(CFG_START);
@@ -107,7 +115,7 @@ module reset_check;
 
   // The run is only worth something if the registers start unknown
   initial begin
-    #(CLK_LOW / 2);
+    #((clk_period_ps() - clk_period_ps() / 2) / 2000.0);
     unknown_at_start = $isunknown({seg_ready, link_valid, link_data});
   end
 
