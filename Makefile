@@ -384,6 +384,7 @@ signoff: gds views
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) compact-signoff || status=1; \
 	$(MAKE) links-signoff || status=1; \
+	$(MAKE) fast-signoff || status=1; \
 	exit $$status
 
 # ============================================================================
