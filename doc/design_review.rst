@@ -12,7 +12,11 @@ a review of the plan of the release 1.3 compact derivative (specification,
 section 14), given the requirements, the plan and the released
 implementation, before its layout was made. Rows L1 to L4 come from a review
 of the plan of the release 1.4 links-only change (specification, section
-15) on the same terms; L3 and L4 are risks that ask for a figure.
+15) on the same terms; L3 and L4 are risks that ask for a figure. Rows G1
+to G5 come from a review of the plan of the release 1.5 speed grade
+(specification, section 16), which worked its budgets and limits through
+at a first aim of 800 ps; G2, G3 and G5 changed the plan and the limits,
+and the grade is now 833 ps.
 
 1 Findings
 ==========
@@ -158,6 +162,32 @@ L4    Moved clock pins load their new leaves and can  risk    The hold of every 
       take the last hold margin.                              that gains or loses a pin is read     those leaves; sign-off
                                                               before and after, and misses are      hold at FF
                                                               repaired on spare buffers
+G1    The own checks read release 1.2's constraints   medium  The level has its own design          the clone list's paths and
+      and period, and the bench's workload runs at            description with ``clk`` at 0.833     the idle ratio at 833 ps
+      943 ps, so the grade's clone list and idle              ns, and every own check that reads    (``make fast-checks``);
+      ratio would be judged at the old clock and              constraints or a period takes the     sign-off ``power`` on the
+      sign-off's power check would fail.                      level's own as a setting (16.4)       level
+G2    The derivative's band leaves about 7% of cell   medium  The grade's own band, 67.5% +- 2.0    the floorplan check with
+      growth, and new channels would move the SRAMs,          from its first synthesis at 833 ps    the grade's band
+      the claim SRAMs' straps and the bump table.             with a ceiling of 69.5%; the SRAM     (``make
+                                                              places and 10 um channel stay, and    fast-check-floorplan``),
+                                                              only the density is set anew (16.3)   the bump table check on
+                                                                                                    the grade's grid
+G3    At 800 ps the lanes would need more SLVT than   risk    The grade is set at 833 ps, and a     the cells on the cones
+      the limit allows, and a chain step that                 chain step moves whole or not at      near the worst slack by
+      multiplies, shifts, subtracts and saturates             all (16.2)                            unit and lane stage at the
+      cannot carry a partial sum past its                                                           first placement
+      saturation.                                                                                   (``make fast-trial``);
+                                                                                                    sign-off SLVT share
+G4    Port paths lose more time than internal paths,  risk    The port registers join the           the port-path slacks of
+      since their budgets shrink with the period,             floorplan and clone levers, the       each interface at the
+      and faster cells need more hold buffers on              trial gate includes the port paths,   first placement and on the
+      inputs with a 0 ps minimum delay.                       and the ECO judges port hold on the   final layout (``make
+                                                              extracted parasitics' reference       port-paths``); setup at
+                                                              register (16.4)                       SS, hold at FF
+G5    The die goal had only a maximum, and the        low     A die goal of 31,245 to 31,252 um2,   sign-off ``goals`` and
+      segment budget was rounded down below its               and both budgets rounded up to 336    ``sdc`` on the level
+      share.                                                  and 416 ps (16.1)
 ====  ==============================================  ======  ====================================  ==========================
 
 2 Notes

@@ -473,3 +473,73 @@ returned credit. The 16 chains keep their 740 or 741 flops in the same
 order: a used spare flop stays in its chain place. A pattern set of release
 1.3 must nevertheless be generated again, since 93 spares now carry logic
 and 7 spare flops hold state of the function.
+
+15 1.2 GHz speed grade (release 1.5)
+====================================
+
+15.1 Which block
+----------------
+
+Release 1.5 adds a faster speed grade of release 1.4's block
+(specification, section 16), signed off as the level
+``chirchiq_ltl_fast``. Its function, ports, registers, latency in cycles,
+rate per cycle, resets and scan are release 1.4's, and its outline, pins
+and bump alignment are the derivative's (section 13): the LEF's 235 pins
+equal those of ``views/compact/`` shape for shape. It is a new layout, so
+its cells, clock tree, obstructions, timing and spare places differ from
+release 1.4's. The macro name stays ``chirchiq_ltl``, and a top uses one
+grade's views, never two. The LEF, timing models and spare list of the
+grade are in ``views/fast/``. The figures below come from its whole
+sign-off run fast-3, which ended in SIGNOFF PASS, and from the own checks
+of that build (run record "Release 1.5: 1.2 GHz speed grade"); release
+1.4's come from its sign-off at the release bars, run links-5.
+
+15.2 Clocks and budgets
+-----------------------
+
+The grade's figures against release 1.4's are given below.
+
+===========================  ==============  ==============
+Figure                       Release 1.4     Release 1.5
+===========================  ==============  ==============
+``clk`` period, ``func``     943 ps          833 ps
+Segment budget, in and out   380 ps          336 ps
+Link budget, in and out      470 ps          416 ps
+Control port budgets         4 ns            4 ns
+``clk`` arrival, SS          271.4 ps        260.9 ps
+``clk`` arrival, TT          198.1 ps        190.7 ps
+``clk`` arrival, FF          156.4 ps        151.0 ps
+``cfg_clk`` arrival, SS      75.4 ps         74.1 ps
+``clk`` skew at ports, SS    18.4 ps         22.3 ps
+``clk`` skew                 32.6 ps         35.3 ps
+Setup, ``func``, SS          +80.7 ps        +46.7 ps
+Hold, both modes, FF         +6.8 ps         +10.1 ps
+Output setup at SS           +250.6 ps       +186.8 ps
+Output hold at FF            +42.0 ps        +45.0 ps
+===========================  ==============  ==============
+
+The top balances the sorter's and the fitter's registers to the ``clk``
+pin plus the grade's arrivals, as in section 6, and its own side of each
+stream must meet the grade's budgets at 833 ps. The timing models are
+written as in section 7 from the grade's constraints.
+
+15.3 Power and supply
+---------------------
+
+Power on the workload is 89.94 mW at TT by sign-off, 13.0% above release
+1.4's 79.61 mW, of which the SRAMs' estimate is 67.36 mW at 3.40 mW for
+each bin-store SRAM and 1.14 mW for each claim SRAM. The standard cells
+take 26.97 mW in the workload and 1.33 mW idle by the own check, an idle
+ratio of 4.9% with both ``FORMAT`` bits set. The static drop is 1.53% on
+VDD and on VSS (10.7 mV), both at the claim SRAM C0, against 1.37% and
+1.36% in release 1.4, which leaves the top 1.47% of the 3% on each rail.
+
+15.4 Scan and spares
+--------------------
+
+The 16 chains hold 740 or 741 flops, every register but the 6 reset
+synchronizer flops, with 2 lockup latches. The 59 spare groups are the
+derivative's kind, and 22 of their 59 spare flops are clocked from leaves
+of the ungated ``clk`` branch; ``views/fast/spares.txt`` gives each spare
+cell's place and each spare flop's clock net and clock gate or port. A
+pattern set of the grade is its own.

@@ -81,6 +81,8 @@ control port        func    4 ns         4 ns
 every timed port    shift   4 ns         4 ns
 ==================  ======  ===========  ============
 
+The 1.2 GHz grade runs ``clk`` at 833 ps with its own budgets (section 11).
+
 3 Segment stream
 ================
 
@@ -743,3 +745,25 @@ and ``seg_data`` until its beat is taken. The output register is the head of
 the 16-entry queue, which delivers one record a cycle while ``link_ready`` is
 1. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, both resets are held
 at 1 during a shift, and ``scan_out`` may be unknown in ``func``.
+
+11 The 1.2 GHz grade
+====================
+
+The 1.2 GHz grade of release 1.5 has the ports, pins, cycle behaviour,
+records, registers and reset windows of release 1.4. ``clk`` runs at 833
+ps in ``func``, and the budgets of the two streams shrink with it, as given
+below. The control port and scan shift keep their figures, and every window
+of section 10 counts the same edges.
+
+==================  ======  ===========  ============
+Interface           Mode    Input delay  Output delay
+==================  ======  ===========  ============
+segment stream      func    336 ps       336 ps
+link stream         func    416 ps       416 ps
+control port        func    4 ns         4 ns
+every timed port    shift   4 ns         4 ns
+==================  ======  ===========  ============
+
+A testbench of the grade runs ``clk`` at 833 ps. The rate stays at least
+3.95 candidate pairs per cycle, and a record still leaves 18 cycles after
+its partner row was read, so each takes 11.7% less time than at 943 ps.

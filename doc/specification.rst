@@ -79,6 +79,9 @@ Clock          ``func``                ``shift``
 ``cfg_clk``    10 ns (100 MHz)         10 ns
 =============  ======================  ======================
 
+The 1.2 GHz grade of release 1.5 runs ``clk`` at 833 ps in ``func``
+(section 16).
+
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks in both
 modes. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
 on-chip variation and a further 10% on the SRAMs, whose timing views are
@@ -1074,3 +1077,83 @@ spare, spare flops take the clock that their register needs by a moved
 clock pin and keep their chain places, and the changed nets are rerouted on
 M1 to M7. No cell is added, removed, resized or moved, M8 and M9 do not
 change, and the LEF's pins equal release 1.3's.
+
+16 1.2 GHz speed grade
+======================
+
+Release 1.5 adds a faster speed grade of release 1.4's block, the level
+``chirchiq_ltl_fast``, with ``clk`` at 833 ps (1.2 GHz) in place of 943 ps.
+Every linker of the filter ASIC then takes frames at the same rate per
+cycle in less time. Its function is release 1.4's exactly: the RTL with the
+trailer and links-only patches, four lanes, the same ports and pins, record
+format, register map, reset values, latency of 18 cycles and rate of at
+least 3.95 candidate pairs per cycle. It is laid out anew on the compact
+derivative's outline, so it is a level of its own, and it keeps the macro
+name ``chirchiq_ltl``. A top uses one grade's views, never two. Releases
+1.1 to 1.4 stay as they are.
+
+16.1 Clocks and budgets
+-----------------------
+
+The table gives the figures that change. The port budgets keep the
+released shares of the period, rounded up, since the abutting sorter and
+fitter run on the same faster clock.
+
+==========================  =============  =============
+Figure                      Release 1.4    Release 1.5
+==========================  =============  =============
+``clk`` period in ``func``  943 ps         833 ps
+Segment budget, in and out  380 ps         336 ps
+Link budget, in and out     470 ps         416 ps
+SRAM power for the drop     3.0, 1.0 mW    3.40, 1.14 mW
+==========================  =============  =============
+
+The control port keeps its 4 ns budgets on ``cfg_clk``, scan shift runs
+at 10 ns, and uncertainty, derates, drivers, loads, corners and modes are
+those of section 3. The die, the pins, the SRAM places and the bump array
+are the derivative's (section 14), and every other target holds: setup and
+hold met in both modes at SS, TT and FF, signals on M2 to M7, static drop
+within 3% per rail, SLVT at most 25% of the cells, idle standard-cell power
+at most 15% of the workload's, 16 balanced chains, DRC and LVS clean.
+
+16.2 Source and timing changes
+------------------------------
+
+The grade is synthesized from the twice-patched RTL with its own
+constraints, which differ from release 1.2's only in the period and the two
+port budgets. A timing change to the RTL would be a third patch, each hunk
+naming the placed path at 833 ps that called for it, keeping every port's
+cycle behaviour, the claim table's two-cycle read, compare and write with
+forwarding, and the stage count; a chain step that multiplies, shifts,
+subtracts and saturates would move whole. No placed path called for one,
+so the grade's RTL is release 1.4's. The clone list was chosen anew from
+the placed timing at 833 ps and keeps release 1.1's four copies of the
+seed word.
+
+16.3 Floorplan, clock and spares
+--------------------------------
+
+The outline, pin plan, power grid, SRAM places with their 10 um channel
+and the bump list are the derivative's, used by reference. The grade's
+utilization band is its own, 67.5% +- 2.0 at the start with a ceiling of
+69.5%, from its first floorplan at 833 ps; the placement density stays
+0.75, read from the congestion map at global route. The ``clk`` skew aims
+at 40 ps, as in the derivative. The spare groups are the derivative's
+(section 14.5), and every third group's flop is clocked from the nearest
+core flop on the ungated ``clk`` branch, so that at least a third of the
+spare flops sit on ungated leaves.
+
+16.4 Build and sign-off
+-----------------------
+
+The grade's constraints, design description, flow settings, own checks and
+sign-off configuration are its own files under ``fast/`` and
+``signoff/chirchiq_ltl_fast.toml``, which has no frozen table. The release
+flow scripts and own checks gained settings read from the environment (the
+views' and checks' constraints, the testbenches' period, a reread of the
+constraints in the ECO on extracted parasitics, and the spare list's level
+and count of ungated spare flops), whose defaults keep releases 1.1 to 1.4
+as released. ``make signoff`` builds and signs off all five levels. CI runs
+the grade's lock, design and bench, its flow through placement with the
+trial gate, its early sign-off and floorplan and scan check, and the proof
+of its placed netlist against its RTL.
