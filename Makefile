@@ -458,7 +458,10 @@ ci-compact-flow:
 	$(MAKE) compact-ci-flow EQUIV_FOLDER=equiv_compact
 	$(MAKE) links-ci-flow EQUIV_FOLDER=equiv_compact
 
+# The pin group fault writes its result into the derivative's folder, which
+# the compact lane may not have made yet.
 ci-links-function:
+	mkdir -p $(COMPACT_DIR)
 	$(COMPACT_CHECK_ENV) $(MAKE) check-pin-plan PIN_PLAN_LEF=views/compact/$(DESIGN_NAME).lef
 	$(MAKE) compact-pin-groups compact-pin-groups-fault COMPACT_LEF=views/compact/$(DESIGN_NAME).lef
 	$(MAKE) links-test LINKS_TEST_VERILATOR=0
