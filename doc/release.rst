@@ -2,10 +2,138 @@
 Chirchiq-LTL release notes
 ============================
 
-1 Release 1.4
+1 Release 1.5
 =============
 
 1.1 What changed
+----------------
+
+Release 1.5 adds the 1.2 GHz speed grade, the level ``chirchiq_ltl_fast``
+(specification, section 16): release 1.4's function, from the same
+twice-patched RTL, synthesized and laid out anew at 833 ps on the compact
+derivative's outline, with its pins, SRAM places, grid and bumps. No RTL
+change was needed for timing. Releases 1.1 to 1.4 are unchanged, and
+``make signoff`` builds and signs off all five levels. The grade's record
+run fast-3 ended in SIGNOFF PASS, 29 passed.
+
+For the top level:
+
+- Function, ports, pins, registers, modes, resets, record format, latency
+  in cycles and rate per cycle are release 1.4's. ``clk`` runs at 833 ps,
+  and the segment and link budgets are 336 and 416 ps (interface, section
+  11).
+- The outline and the pins are the derivative's; the LEF's 235 pins equal
+  release 1.3's shape for shape. The cells, clock tree, obstructions and
+  timing models are new. The macro name stays ``chirchiq_ltl``, and a top
+  uses one grade's views, never two.
+- Power on the workload is 89.94 mW at TT, 13.0% above release 1.4's, with
+  a static drop of 1.53% on each rail and a ``clk`` skew of 35.3 ps
+  (integration notes, section 15).
+- 59 spare groups as in the derivative, with 22 of the 59 spare flops on
+  ungated ``clk`` leaves; ``views/fast/spares.txt`` gives each spare flop's
+  clock gate or port.
+
+Release flow scripts and own checks gained settings read from the
+environment, each of whose defaults keeps releases 1.1 to 1.4 as released
+(their 32 hand-off files rebuilt from a clean clone with the hashes of
+sections 2.2 to 5.2, run record "Release 1.5: 1.2 GHz speed grade",
+section 12):
+
+- ``flow/eco.tcl``: ``ECO_SDC_AGAIN``, the constraints read again on the
+  extracted parasitics.
+- ``Makefile``: ``VIEW_SDC_DIR``, the constraints of the hand-off views.
+- ``tools/tools.mk``: ``EQUIV_FOLDER``, the working folder of a proof.
+- ``tests/checks/checks.mk`` and ``layout_checks.mk``: ``CHECK_SDC_DIR`` and
+  ``CHECK_PERIOD_NS``, the constraints and period of the own checks, and
+  ``CLONE_LIST``, now a setting; the latency, trailer, reset and power
+  window benches take ``+period_ns``, by default 943 ps.
+- ``tests/checks/spare_check.tcl``: ``SPARE_LIST_LEVEL``, the level named
+  in the spare list, and ``SPARE_FREE_FLOPS``, the least number of spare
+  flops on ungated ``clk`` leaves.
+
+1.2 Hand-off files
+------------------
+
+The LEF, the timing models and the spare list are committed under
+``views/fast/``, built from the grade's database by ``make fast-views``
+into ``build/fast/views`` and copied by ``make fast-views-commit``. The
+hashes are those of the build of run fast-3.
+
+==========================  ==========================================================================
+File                        SHA-256
+==========================  ==========================================================================
+``chirchiq_ltl.gds``        ``1555410e7018ef14afeba54e5b33e6e8164a1da808342559baa64294301fdf23``
+``chirchiq_ltl.v``          ``b531e0a6f6ab2174012d1d55c7ff48f7c71843fa32f44042a1a689f78cf15bd0``
+``chirchiq_ltl.spef``       ``d456ed48a0c8308ac49e153c416ee278185e17c33468f8199b2667bd68afa7a3``
+``chirchiq_ltl.lef``        ``74d57a5ab4b05a849959959e1556a9a07a6e460a874094e586f8c0f5465697fc``
+``chirchiq_ltl_ss.lib``     ``b320348f22e3764b05c8dc5c5b07181b707eeea7c9b258c4fcfd6a7e770fc89d``
+``chirchiq_ltl_ff.lib``     ``a2bd6277d63a6cf4b70b5d8a2018e36572473c20c0076d80eb8455cdd15d07d3``
+``chirchiq_ltl_func.sdc``   ``144ed9a4f5943bb21bd9ff26425ccc1a771302c49bf9f4976a04041a1356db6d``
+``chirchiq_ltl_shift.sdc``  ``628000fefda382a213abc8f3f872320b5a002724ad0b670a811a3179bf43d013``
+==========================  ==========================================================================
+
+The SDCs are written from the grade's constraints, which differ from
+release 1.4's only in the period and the two stream budgets.
+
+1.3 Results
+-----------
+
+The main figures are given below, from run fast-3 and the own checks of
+its build, with release 1.4's from its record run links-2. The run record
+"Release 1.5: 1.2 GHz speed grade" gives the decisions behind them.
+
+===============================  ====================  ====================
+Figure                           Release 1.5           Release 1.4
+===============================  ====================  ====================
+``clk`` period                   833 ps                943 ps
+Setup slack, func, SS            +46.7 ps              +80.7 ps
+Setup slack, shift, SS           +4.71 ns              +4.65 ns
+Hold slack, both modes, FF       +10.1 ps              +6.8 ps
+``clk`` skew                     35.3 ps               32.6 ps
+Static drop, VDD and VSS         1.53% and 1.53%       1.37% and 1.36%
+Power on the workload, TT        89.94 mW              79.61 mW
+Idle ratio, FORMAT 3             4.9%                  4.6%
+SLVT share                       5.5%                  4.0%
+Cells, synthesized               56,374                55,951
+Routed wire length               440,058 um            463,271 um
+Candidate pairs per cycle        4.001                 4.001
+Latency, partner read to port    18 cycles             18 cycles
+===============================  ====================  ====================
+
+1.4 Closed and open
+-------------------
+
+Closed: every check of the sign-off command passes for the level in run
+fast-3: lock, rebuilt, placement, size, grid, structure, design, lvs,
+crossings, parasitics, electrical, slack, corners, constrained, clocks,
+exceptions, sdc, equiv, macros, coverage, power, routing, bench, ir, rtl,
+gatesim, drc, mutants and goals, with frozen, antenna, levels and faults
+not applicable and the record written. The project's own checks pass on
+its build (``make fast-checks``), and review rows G1 to G5 have their tests
+and runs. Nothing stands in ``signoff/pending``.
+
+1.5 Known weaknesses
+--------------------
+
+- The weaknesses of release 1.4 (section 2.5) stand, but those of its
+  metal-only change: the grade is a new base with no used spare.
+- Setup at SS keeps +46.7 ps of the 833 ps period, against +80.7 ps in
+  release 1.4; its worst path runs from the candidate row read to a lane's
+  first stage.
+- Hold at FF needed 773 buffers in the ECO once the port budgets were read
+  from the extracted parasitics' reference register; a top that balances
+  its registers away from the grade's arrivals moves the port hold with it.
+- The near cones of the first placement held 30.5% of the cells, above the
+  25% that SLVT may take. None needed SLVT at 833 ps, but a slower corner
+  of the process or a tighter budget would be an RTL or floorplan case, not
+  a Vt case.
+- The drop of 1.53% on each rail rests on SRAM power estimates of 3.40 and
+  1.14 mW, scaled with the clock.
+
+2 Release 1.4
+=============
+
+2.1 What changed
 ----------------
 
 Release 1.4 adds the links-only option (specification, section 15): bit 1
@@ -17,7 +145,7 @@ level ``chirchiq_ltl_compact_eco``. Releases 1.1, 1.2 and 1.3 are
 unchanged, and ``make signoff`` builds and signs off all four levels. The
 level's record run links-2 ended in SIGNOFF PASS, 30 passed.
 Release 1.4 is commit a330e9b; the release runs from a clean checkout are
-given in section 1.4. After the record run the twice-patched bench gained
+given in section 2.4. After the record run the twice-patched bench gained
 two checks (run record "Release 1.4: links-only records", section 14),
 which change no built file.
 
@@ -36,7 +164,19 @@ For the top level:
 - The clock tree differs in five moved spare flop clock pins: ``clk`` skew
   32.6 ps, hold at FF +6.8 ps (integration notes, section 14.3).
 
-1.2 Hand-off files
+Release flow scripts and own checks gained settings read from the
+environment whose defaults keep releases 1.1 to 1.3 as released:
+``ECO_SKIP_REGISTERS`` in ``flow/eco_cones.py``, ``PICTURE_MARKED`` and
+``PICTURE_MARK_LABEL`` in ``flow/picture.tcl``, ``SPARE_USES`` in
+``tests/checks/spare_check.tcl``, ``IDLE_FORMAT`` in
+``tests/checks/layout_checks.mk``, ``+links`` in the trailer check and
+``+format`` in the power window bench. Two changes went beyond a setting.
+``models/model.mk`` changed its defaults, from 2 to 4 threads and from a
+time-out of 300 s to 1,200 s; no hand-off file depends on it. And the idle
+check compares the originals' dates of ``final.v`` and ``final.odb``
+within 600 s, in place of its copies' dates (section 2.4).
+
+2.2 Hand-off files
 ------------------
 
 The LEF, the timing models and the spare list are committed under
@@ -60,7 +200,7 @@ File                        SHA-256
 The SDCs are release 1.3's, since constraints, uncertainty, derates and
 port budgets are unchanged.
 
-1.3 Results
+2.3 Results
 -----------
 
 The main figures are given below, from run links-2 and the own checks of
@@ -86,7 +226,7 @@ Link-stream cycles, workload,    5,653 and 2,226       5,653
 FORMAT 1 and 3 (Verilator)
 ===============================  ====================  ====================
 
-1.4 Closed and open
+2.4 Closed and open
 -------------------
 
 Closed: every check of the sign-off command passes for the level in run
@@ -113,12 +253,12 @@ derivative's own checks and release 1.4's sign-off at the release bars
 again, with its own checks (run links-5, SIGNOFF PASS, 31 passed).
 
 Open: nothing for the release. The review draw of mutants at seed 3
-leaves two survivors that no port shows (section 1.5).
+leaves two survivors that no port shows (section 2.5).
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
-- The weaknesses of release 1.3 (section 2.5) stand, but that its spare
+- The weaknesses of release 1.3 (section 3.5) stand, but that its spare
   flops hang on gated leaves alone: five now hang on the free branch.
 - A links-only frame's records cannot be checked against its trailer's
   count; the fitter sees a lost record only by other means.
@@ -147,10 +287,10 @@ leaves two survivors that no port shows (section 1.5).
   with two data nets, since no cell may be removed; they draw leakage and
   the load of their inputs.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 Release 1.3 adds the compact derivative, the level ``chirchiq_ltl_compact``
@@ -182,7 +322,7 @@ For the top level:
   area for a later fix in metal. ``views/compact/spares.txt`` lists every
   spare cell with its place.
 
-2.2 Hand-off files
+3.2 Hand-off files
 ------------------
 
 The LEF, the timing models and the spare list are committed under
@@ -204,7 +344,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``d325205cdad4f3c19b255cef2179f26825b29a071335734270dcfaa03db2655f``
 ==========================  ==========================================================================
 
-2.3 Results
+3.3 Results
 -----------
 
 The main figures are given below, from run compact-3 and the own checks of
@@ -233,7 +373,7 @@ Spare cells                      590 and 59 ties       none
 Candidate pairs per cycle        4.001                 4.001
 ===============================  ====================  ====================
 
-2.4 Closed and open
+3.4 Closed and open
 -------------------
 
 Closed: every check of the sign-off command passes for the derivative at
@@ -256,10 +396,10 @@ rows D1 to D5 have their tests and runs. Nothing stands in
 Open: nothing for the release. The DRC deck has not seen 142 of the
 derivative's 352 windows (run record, section 9).
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
-- The weaknesses of release 1.2 (section 3.5) stand, but for the ``clk``
+- The weaknesses of release 1.2 (section 4.5) stand, but for the ``clk``
   skew and the hold margin, which the derivative improves.
 - Starting utilization is 67.4%, not the planned 70%, since the die was kept
   at the area limit so that eight ground bumps fall whole on it.
@@ -280,10 +420,10 @@ derivative's 352 windows (run record, section 9).
   up to 26 ps after the latest flop, as in the releases, whose SRAMs are
   later still.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 Release 1.2 adds an optional trailer record that closes every frame on the
@@ -317,7 +457,7 @@ For the top level:
   obstructions do not change. The GDS, netlist, SPEF and timing models are
   new.
 
-3.2 Hand-off files
+4.2 Hand-off files
 ------------------
 
 The LEF and the timing models are committed under ``views/``, built from the
@@ -338,7 +478,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``ef88161e5990d0c0ff80bdc9c56f92483cc6ad2825fab2e6824358212392b2b2``
 ==========================  ==========================================================================
 
-3.3 Results
+4.3 Results
 -----------
 
 The main figures are given below, from run eco-10 and the own checks of its
@@ -363,7 +503,7 @@ Mutants caught, release bars     29 of 30, 19 of 20 in control
 DRC draws, union of windows      243 of 408, no violation
 ===============================  ===============================
 
-3.4 Closed and open
+4.4 Closed and open
 -------------------
 
 Closed: every check of the sign-off command passes for both levels at the
@@ -383,12 +523,12 @@ ECO", section 9). Hold at FF keeps at least +5 ps. Nothing stands in
 ``signoff/pending``.
 
 Open: nothing for the release. The DRC deck has not seen 165 of the 408
-windows, the same as in release 1.1 (section 4.5).
+windows, the same as in release 1.1 (section 5.5).
 
-3.5 Known weaknesses
+4.5 Known weaknesses
 --------------------
 
-- The weaknesses of release 1.1 (section 4.5) stand: typical-only SRAM
+- The weaknesses of release 1.1 (section 5.5) stand: typical-only SRAM
   views, DRC on a draw of windows, capture not a mode, the views' 15 ps
   tolerance, the bump pattern of the static drop.
 - Nine DRC draws on the 1.2 GDS checked 243 of the 408 windows; the 165
@@ -407,10 +547,10 @@ windows, the same as in release 1.1 (section 4.5).
   eco-10 equal to the patched synthesis and to the patched RTL.
 
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 What changed
+5.1 What changed
 ----------------
 
 Release 1.1 of Chirchiq-LTL is the flat ASAP7 hard macro of commit 2eb34dc.
@@ -452,7 +592,7 @@ register are merged onto it: 285 registers fewer, none called for by a
 placed path of release 1.0 (``doc/clones.rst``, section 2). The routed
 netlist was proved equal to the RTL.
 
-4.2 Hand-off files
+5.2 Hand-off files
 ------------------
 
 The LEF and the timing models were committed under ``views/``, and the
@@ -472,7 +612,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``3189fb2847ad87289df1f83d71d303ae872c68c7c455401b72965eba329bd066``
 ==========================  ==========================================================================
 
-4.3 Results
+5.3 Results
 -----------
 
 The main figures of the release are given below, from run final-9 and the
@@ -498,7 +638,7 @@ SLVT share (own check)           4.5%
 Mutants caught, release bars     29 of 30, 19 of 20 in control
 ===============================  ===============================
 
-4.4 Closed
+5.4 Closed
 ----------
 
 Every check of the sign-off command passes at the release bars, and the
@@ -510,7 +650,7 @@ against the routed block, the abstract's pins against the pin plan among
 them. Hold at FF keeps at least +5 ps for the top's flat timing. Nothing
 stands in ``signoff/pending``.
 
-4.5 Known weaknesses
+5.5 Known weaknesses
 --------------------
 
 - The SRAM timing and power views are typical only, so every figure that
@@ -536,10 +676,10 @@ stands in ``signoff/pending``.
 - The ``clk`` skew that sign-off reports rose from 28.2 to 55.8 ps; the port
   registers stay within 19.8 ps of the mean arrival at SS.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of Chirchiq-LTL is the flat ASAP7 hard macro of commit 113413c.
@@ -559,7 +699,7 @@ The build reproduced the layout of run final-6 file for file: the routed
 netlist, the SPEF, the GDS, the LEF and both timing models have the hashes
 of that run's build.
 
-5.2 Hand-off files
+6.2 Hand-off files
 ------------------
 
 The files for the filter ASIC's top level are listed below. The LEF and the
@@ -583,7 +723,7 @@ File                        SHA-256
 The integration notes give the outline, pins, layers, supply, clocks, resets,
 scan protocol, latency, power and the organisation of the timing models.
 
-5.3 Results
+6.3 Results
 -----------
 
 The release run's main figures are given below. They equal those of run
@@ -609,7 +749,7 @@ SLVT share (own check)           7.6%
 Mutants caught, release bars     29 of 30, 19 of 20 in control
 ===============================  ===============================
 
-5.4 Closed
+6.4 Closed
 ----------
 
 Every check of the sign-off command passes at the release bars, and the
@@ -620,7 +760,7 @@ utilization and clock, idle power, the clone list, and the views against the
 routed block. The routed netlist, copies included, is proved equal to the
 RTL. Nothing stands in ``signoff/pending``.
 
-5.5 Known weaknesses
+6.5 Known weaknesses
 --------------------
 
 - The SRAM timing and power views are typical only, so every figure that

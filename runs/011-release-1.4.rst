@@ -156,7 +156,10 @@ and the wires and vias of V7 to M9 have no change.
 
 ``make links-equiv`` proved the edited netlist equal to the twice-patched
 RTL in 20 s with every register free, on a copy in which the seven used
-spare flops carry their registers' names, and ``make links-equiv-fault``
+spare flops carry their registers' names. That copy is a name map:
+``links/equiv_names.py`` renames those seven instances and changes nothing
+else, so the proof covers the edited netlist under the map, and sign-off's
+``equiv`` covers the final netlist itself. ``make links-equiv-fault``
 found a difference on a copy in which the spare NOR2 that drives the
 occupancy count's first bit has an input back on its tie net. In CI the
 same mapping on the derivative's stitched database (85 gates, 7 flops) is

@@ -286,3 +286,95 @@ on the ungated ``clk`` net, the farthest 88.1 um from it; with the two
 already there, 22 of the 59 spare flops are on ungated ``clk`` leaves
 (views/fast/spares.txt gives each flop's clock gate or port), and the
 spare check holds that to at least 20.
+
+10 Own checks
+=============
+
+``make fast-checks`` passed on the build of run fast-3 (8 min 40 s on
+three threads), every check at 833 ps with the grade's constraints:
+
+- Latency on the twice-patched RTL, its synthesis at 833 ps and the final
+  netlist, with and without stalls: 18 cycles for every kept seed (483
+  seeds, 237 with stalls) and 17 to the link stage.
+- Trailer and links-only timing (the trailer check with ``+links``) on the
+  same three: 39 frames, 1,348 seeds and 24 trailers with ``FORMAT`` at 0 to
+  3, kept records 17 and 18 cycles, trailers 19 and 20, 379 kept records in
+  links-only frames; its three planted faults fail.
+- Four-state reset on the three netlists; scan shift through all 16 chains
+  of 740 or 741 flops with either clock ahead; the two lockup latches'
+  shift timing at SS and FF, with 1,000 ps in hand.
+- SLVT 5.5% of 67,290 cells; utilization 68.1% at the scan stage, in the
+  band of 67.5% +- 2.0; the clock check, the 7 root gates' enable registers
+  within 5.0 um and their gating checks met at SS.
+- Idle ratio 4.9% with ``FORMAT`` at 3, the workload and idle runs on a
+  ``clk`` of 833 ps, as the check now holds them: 26.965 mW of standard-cell
+  power in the workload and 1.331 mW idle at TT.
+- The clone list (section 4); the views against the routed block, the SS
+  model -0.12 to +11.52 ps of the block and the FF model -0.09 to +6.28
+  ps, each of 228 arcs timed in func and shift; the pin plan, the pin groups
+  against release 1.2's abstract and the pins against release 1.3's, shape
+  for shape, with their faults.
+- The spare check: 59 groups, 590 spares for 66,641 logic cells (0.89%),
+  every spare whole and tied, 22 of 59 spare flops on ungated ``clk``
+  leaves against at least 20; it fails on a copy with a spare gate driving
+  ``link_valid`` and one left free, and on the derivative's layout, whose
+  spare flops are nearly all behind clock gates.
+- The bump table against the grade's grid, and the floorplan and scan check
+  with the grade's band; the table check fails on the grade's grid without
+  the VDD straps under the bumps at x = 25 um.
+
+The new settings of the own checks were each seen to change the figure or
+fail: the idle runs at 943 ps against the grade's constraints fail with the
+workload's ``clk`` not at 833 ps; the clone paths read 110 ps less at
+833 ps (+171.6 against +281.6 ps apart); the segment inputs' port slack
+reads 89.1 against 155.1 ps; and the views' SDC carries 833 and 336 ps
+with the grade's folder and 943 and 380 ps without. With their defaults,
+``make -n`` of every released check and view target prints the same
+commands as before, and ``make links-checks`` passed with reports equal to
+the released ones but for source line numbers and tool times.
+
+11 CI
+=====
+
+CI now runs in six lanes side by side on four threads each, after the
+patched sources and the four syntheses. A first run on a clean clone of
+commit 559d642 (empty build folder and HOME) took 732 s; five lanes passed
+and release 1.4's function lane failed after 6 s, since its pin group fault
+wrote into the derivative's build folder before the compact lane had made
+it. Lane times in that run, with eight DRC draws on four threads beside it:
+
+=====================  ======  ===========================================
+Lane                   Time    Contents
+=====================  ======  ===========================================
+``ci-function``        610 s   release 1.1's benches and faults, lock,
+                               design, bench, coverage and mutants
+``ci-eco-function``    440 s   the same for release 1.2
+``ci-release-flow``    292 s   release 1.1's flow to the stitch, floorplan
+                               and outline checks and faults, early
+                               sign-off, proof, pin plan, bump fault
+``ci-compact-flow``    666 s   the derivative's flow to the stitch, its
+                               checks and proof, release 1.4's mapping and
+                               proof with their faults
+``ci-fast``            693 s   the grade's lock, design and bench, flow to
+                               placement, trial gate, floorplan check,
+                               early sign-off, bump table, proof and fault,
+                               pins
+=====================  ======  ===========================================
+
+A second run on a clean clone of commit 2486362, with the folder made
+first, passed in 642 s (10.7 min), every lane passing, with the DRC draws
+beside it as before: ``ci-function`` 552 s, ``ci-eco-function`` 396 s,
+``ci-release-flow`` 264 s, ``ci-compact-flow`` 587 s,
+``ci-links-function`` 320 s and ``ci-fast`` 610 s. The longest lane, the
+grade's, sets the time; the sequential CI of release 1.4 took 22 min.
+
+12 Released levels rebuilt
+==========================
+
+Since ``flow/eco.tcl`` changed (a setting that the released levels leave
+unset), the ECO and final stages of releases 1.1 and 1.3 and release 1.4's
+chain run again in any existing build. A clean clone of commit 993ad87,
+with an empty build folder, rebuilt the flows and views of releases 1.1 to
+1.4 (``make gds views compact-gds compact-views links-gds links-views
+eco-views``, 9 min 34 s on eight threads, no sign-off): all 32 hand-off
+files came out with the sha256 of the release notes.

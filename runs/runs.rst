@@ -54,6 +54,10 @@ eco-16      4       55,963  release      +20.3  0    +5.5      -      0    -    
 compact-6   4       55,963  release      +90.1  0    +8.3      0.10   0    21,545  ``011-release-1.4``
 links-4     4       55,951  release      +80.7  0    +6.8      0.10   0    21,545  ``011-release-1.4``
 links-5     4       55,951  release      +80.7  0    +6.8      0.10   0    21,545  ``011-release-1.4``
+fast-0      4       56,374  placed       +66.9  0    not run   0.10   -    21,067  ``012-release-1.5``
+fast-1      4       56,374  routed       +46.8  0    +2.5      0.10   0    21,564  ``012-release-1.5``
+fast-2      4       56,374  routed       +46.7  0    +10.1     0.10   0    21,624  ``012-release-1.5``
+fast-3      4       56,374  sign-off     +46.7  0    +10.1     0.10   0    21,624  ``012-release-1.5``
 ==========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
@@ -66,6 +70,12 @@ synthesis, from which the derivative is laid out, and the links rows that
 of the twice-patched RTL; their area is the derivative's, since the ECO
 adds no cell. Runs links-0 and links-0b ran sign-off's timing, electrical,
 frozen and goal checks alone.
+
+The fast rows are the 1.2 GHz grade at 833 ps. Run fast-0's slack is the
+placed estimate at SS with ideal clocks, and its area that of the placed
+cells and macros; runs fast-1 and fast-2 ran sign-off's timing group alone
+(slack, clocks, electrical, sdc, constrained, exceptions, corners and
+parasitics).
 
 Run pins-1 was built in a scratch worktree to compare pin placements, and
 only its routed wire length and the flow's setup estimate at SS were kept
