@@ -629,3 +629,45 @@ the links-only part of the half ownership model (protocol models, section
 setup of every flop on a clock leaf that a spare flop leaves or joins, on
 the derivative's layout and on this one, and ``make links-drc-draws`` and
 ``links-drc-windows`` are the draws of section 14 on the level's GDS.
+
+17 1.2 GHz grade
+================
+
+The checks above run on the grade's build with ``make fast-checks``, on
+the grade's sources, its synthesis at 833 ps and its netlists and database
+(``build/fast``), with the grade's constraints (``CHECK_SDC_DIR``), its
+period in every own testbench and in the idle runs (``CHECK_PERIOD_NS``,
+from ``fast/design.json``), its utilization band, its clone list
+(``fast/clones.rst``), and the derivative's outline, pin plan and channel.
+The idle check also fails unless the workload's ``clk`` runs at the
+constraints' period. The level's own targets are listed below, each seen to
+fail on the fault case named.
+
+==============================  ===================================  ===================================
+Target                          Fails when                           Fault case
+==============================  ===================================  ===================================
+``fast-check``                  as ``links-check``, at 833 ps on     ``fast-check-fault``: the three
+                                the grade's RTL, synthesis and       copies of ``links-check-fault``
+                                final netlist
+``fast-spares-check``           a spare is not whole and tied, or    ``fast-spares-check-fault``: a
+                                fewer than 20 spare flops are on     spare gate driving ``link_valid``
+                                ungated ``clk`` leaves               and one left free; the
+                                                                     derivative's database
+``fast-pins``                   a pin of the grade's abstract is     ``fast-pins-fault``: against
+                                not release 1.3's, shape for shape   release 1.0's abstract
+``fast-pin-groups``             as ``compact-pin-groups``, on the    ``fast-pin-groups-fault``
+                                grade's abstract
+``fast-bump-check``             the sign-off configuration's bump    ``fast-bump-check-fault``: the
+                                table is not that of the grade's     grade's grid without the VDD
+                                grid                                 straps under x = 25 um
+``fast-trial``                  the placed worst setup slack at SS,  ``fast-trial-fault``: the gate
+                                port paths included, is below -42    raised to +100 ps
+                                ps
+``fast-equiv``                  the placed netlist is not proved     ``fast-equiv-fault``: a spare's tie
+                                equal to the grade's RTL             net on a live input of the link
+                                                                     output
+==============================  ===================================  ===================================
+
+``make fast-test`` runs release 1.4's bench and planted faults on the
+grade's sources at 833 ps in both simulators, and ``make fast-drc-draws``
+and ``fast-drc-windows`` are the draws of section 14 on the grade's GDS.

@@ -136,7 +136,8 @@ fast-bump-check-fault: $(GRADE_FLOW_DIR)/3_pdn.odb
 
 # The project's own checks on the grade's netlists and database, with the
 # grade's RTL, bench, constraints, period, utilization band, clone list and
-# views. The idle ratio is measured with both FORMAT enables set.
+# views. The idle ratio is measured with both FORMAT enables set, and the
+# bench, its planted faults and the trial gate run at 833 ps too.
 GRADE_CHECK_SETTINGS := CHECKED_FLOW=$(GRADE_FLOW_DIR) CHECKED_DESIGN=fast/design.json CHECKED_SYNTH=$(GRADE_SYNTH) \
                         CHECK_DIR=$(GRADE_DIR)/checks LAYOUT_CHECK_DIR=$(GRADE_DIR)/checks2 \
                         REPORTS_DIR=$(GRADE_REPORTS) CHECK_SDC_DIR=$(GRADE_SDC_DIR) CHECK_PERIOD_NS=$(GRADE_PERIOD_NS) \
@@ -155,4 +156,5 @@ fast-checks: $(GRADE_SRC)/patched $(GRADE_SYNTH) $(GRADE_FLOW_DIR)/final.odb
 	$(MAKE) -k fast-check fast-check-fault || status=1; \
 	$(MAKE) -k fast-pin-groups fast-pin-groups-fault fast-pins fast-pins-fault fast-spares-check \
 	  fast-spares-check-fault fast-bump-check fast-bump-check-fault fast-check-floorplan || status=1; \
+	$(MAKE) -k fast-test fast-trial fast-trial-fault || status=1; \
 	exit $$status

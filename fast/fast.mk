@@ -40,6 +40,19 @@ $(GRADE_SRC)/patched: $(GRADE_DIR)/src.inputs
 
 fast-src: $(GRADE_SRC)/patched
 
+# Release 1.4's bench on the grade's sources at 833 ps, in the simulator and
+# then in Verilator, and release 1.4's planted faults
+fast-test: $(GRADE_SRC)/patched
+	@status=0; \
+	export BENCH_THREADS=$(SIM_THREADS) BENCH_DESIGN=fast/design.json BENCH_CONFIG=signoff/$(GRADE_NAME).toml \
+	  BENCH_FAULTS=links/bench_faults.txt BENCH_OUT=$(GRADE_DIR)/bench; \
+	BENCH_SIMULATOR='$(BENCH_SIMULATOR)' BENCH_SIMULATOR_LINES='$(BENCH_SIMULATOR_LINES)' \
+	  bash tests/run_bench.sh || status=1; \
+	BENCH_SIMULATOR='$(BENCH_SIMULATOR)' BENCH_SIMULATOR_LINES='$(BENCH_SIMULATOR_LINES)' \
+	  bash tests/run_bench.sh --faults || status=1; \
+	bash tests/run_bench.sh || status=1; \
+	exit $$status
+
 # ============================================================================
 # Synthesis at 833 ps
 # ============================================================================
@@ -207,10 +220,12 @@ fast-equiv-fault: $(GRADE_FLOW_DIR)/7_place.odb
 	  || { echo "FAIL  the proof did not end on a difference at link_valid"; exit 1; }
 	@echo "ok    the proof fails on the placed netlist with a spare's tie net on a live input"
 
-# The grade's CI lane: flow through placement, the trial gate, the floorplan
-# and scan check, the early sign-off, the supply table and the proof
+# The grade's CI lane: flow through placement, the trial gate and its fault,
+# the floorplan and scan check, the early sign-off, the supply table and the
+# proof
 fast-ci-flow: fast-place
 	$(MAKE) fast-trial
+	$(MAKE) fast-trial-fault
 	$(MAKE) fast-check-floorplan
 	$(MAKE) fast-early
 	$(MAKE) fast-bump-check
@@ -271,7 +286,7 @@ endif
 TRIAL_STAGE ?= 7_place
 TRIAL_DIR   := $(GRADE_DIR)/trial
 
-.PHONY: fast-trial
+.PHONY: fast-trial fast-trial-fault
 
 fast-trial: $(GRADE_FLOW_DIR)/$(TRIAL_STAGE).odb
 	@mkdir -p $(TRIAL_DIR)
@@ -279,3 +294,12 @@ fast-trial: $(GRADE_FLOW_DIR)/$(TRIAL_STAGE).odb
 	  $(call route_script,fast/trial_report.tcl,$(TRIAL_DIR)/$(TRIAL_STAGE).log) \
 	  ; status=$$?; cat $(TRIAL_DIR)/$(TRIAL_STAGE).rpt; grep -E '^(ok|FAIL) ' $(TRIAL_DIR)/$(TRIAL_STAGE).log \
 	  || tail -5 $(TRIAL_DIR)/$(TRIAL_STAGE).log; exit $$status
+
+# The gate raised to +100 ps, above the placed worst slack, must fail.
+fast-trial-fault: $(GRADE_FLOW_DIR)/$(TRIAL_STAGE).odb
+	@mkdir -p $(TRIAL_DIR)
+	@! INPUT_DB=$< SDC_FILE=$(GRADE_SDC_DIR)/func.sdc TRIAL_GATE=100 REPORT=$(TRIAL_DIR)/fault.rpt \
+	  $(call route_script,fast/trial_report.tcl,$(TRIAL_DIR)/fault.log)
+	@grep -q '^FAIL  trial gate' $(TRIAL_DIR)/fault.log
+	@echo "ok    the trial gate fails when raised to +100 ps"
+
