@@ -323,6 +323,13 @@ three threads), every check at 833 ps with the grade's constraints:
   with the grade's band; the table check fails on the grade's grid without
   the VDD straps under the bumps at x = 25 um.
 
+``make fast-test`` ran release 1.4's bench on the grade's sources at 833
+ps (3 min 34 s): its 12 runs and the root-gate bench's 2 passed in the
+simulator and again in Verilator, the rate 4.001, and all 18 planted
+faults of release 1.4 were caught in the simulator. ``make
+fast-trial-fault`` failed with the gate raised to +100 ps, as it must.
+Both now run in ``make fast-checks``.
+
 The new settings of the own checks were each seen to change the figure or
 fail: the idle runs at 943 ps against the grade's constraints fail with the
 workload's ``clk`` not at 833 ps; the clone paths read 110 ps less at
