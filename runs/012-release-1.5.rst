@@ -191,6 +191,21 @@ Cells in the final layout  66,517      67,290
 7 Timing by mode and corner
 ===========================
 
+The worst slack at each stage of run fast-2's layout, in the flow's own
+timing (placement parasitics up to the tree, global-route parasitics at
+the route stage, extracted parasitics from the ECO on), then sign-off's:
+
+=======================  ========  =========  =============================================
+Stage                    Setup SS  Hold       Worst setup endpoint
+=======================  ========  =========  =============================================
+Placement, ideal clocks  +66.9     -          ``g_lane[2].u_lane.q3_s6[13]``
+Clock tree               +17.8     +9.9       ``g_lane[0].u_lane.e3_s5[6]``
+Route                    +27.4     +10.0      ``g_lane[3].u_lane.phase_difference_s1[12]``
+ECO, before repair       +40.8     +0.6 FF    the same
+ECO, after repair        +40.7     +10.1 FF   the same
+Sign-off, fast-3         +46.7     +10.1 FF   the same, from ``u_seed_reader.cand_data[218]``
+=======================  ========  =========  =============================================
+
 Worst slack in ps, from sign-off run fast-3 and release 1.4's run links-2:
 
 =====  ======  ==========  ==========  =========  =========
