@@ -109,8 +109,9 @@ crossings, parasitics, electrical, slack, corners, constrained, clocks,
 exceptions, sdc, equiv, macros, coverage, power, routing, bench, ir, rtl,
 gatesim, drc, mutants and goals, with frozen, antenna, levels and faults
 not applicable and the record written. The project's own checks pass on
-its build (``make fast-checks``), and review rows G1 to G5 have their tests
-and runs. Nothing stands in ``signoff/pending``.
+its build (``make fast-checks``), eight further DRC draws pass (run record,
+section 13), and review rows G1 to G5 have their tests and runs. Nothing
+stands in ``signoff/pending``.
 
 1.5 Known weaknesses
 --------------------
@@ -129,6 +130,9 @@ and runs. Nothing stands in ``signoff/pending``.
   a Vt case.
 - The drop of 1.53% on each rail rests on SRAM power estimates of 3.40 and
   1.14 mW, scaled with the clock.
+- Nine DRC draws checked 204 of the grade's 352 windows; of the 148 never
+  checked, 117 lie half or more under an SRAM, and 23 signal pins stand in
+  them (run record, section 13).
 
 2 Release 1.4
 =============

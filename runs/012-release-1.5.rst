@@ -400,3 +400,17 @@ with an empty build folder, rebuilt the flows and views of releases 1.1 to
 1.4 (``make gds views compact-gds compact-views links-gds links-views
 eco-views``, 9 min 34 s on eight threads, no sign-off): all 32 hand-off
 files came out with the sha256 of the release notes.
+
+13 DRC draws
+============
+
+Eight further draws of sign-off's DRC (seeds 2 to 9, ``make
+fast-drc-draws`` on four threads) on the grade's GDS of run fast-3 passed
+with no violation. With the whole run's own draw they checked 204 of the
+352 windows (58.0%); ``make fast-drc-windows`` keeps the list in
+``build/fast/flow/reports/drc_windows.txt``. Of the 148 windows never
+checked, 117 lie half or more under an SRAM, 9 partly and 22 not at all,
+and 23 of the 233 signal pins stand in them: ``link_data[45]`` to
+``[47]``, ``link_ready`` and ``link_valid`` (column 21, row 13),
+``scan_en`` and ``scan_out[0]`` to ``[12]`` (column 9, row 15), and
+``cfg_rdata[28]`` to ``[31]`` (column 16, row 15).
