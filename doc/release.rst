@@ -109,7 +109,7 @@ crossings, parasitics, electrical, slack, corners, constrained, clocks,
 exceptions, sdc, equiv, macros, coverage, power, routing, bench, ir, rtl,
 gatesim, drc, mutants and goals, with frozen, antenna, levels and faults
 not applicable and the record written. The project's own checks pass on
-its build (``make fast-checks``), eight further DRC draws pass (run record,
+its build (``make fast-checks``), ten further DRC draws pass (run record,
 section 13), and review rows G1 to G5 have their tests and runs. Nothing
 stands in ``signoff/pending``.
 
@@ -130,9 +130,9 @@ stands in ``signoff/pending``.
   a Vt case.
 - The drop of 1.53% on each rail rests on SRAM power estimates of 3.40 and
   1.14 mW, scaled with the clock.
-- Nine DRC draws checked 204 of the grade's 352 windows; of the 148 never
-  checked, 117 lie half or more under an SRAM, and 23 signal pins stand in
-  them (run record, section 13).
+- Eleven DRC draws checked 213 of the grade's 352 windows; of the 139
+  never checked, 115 lie half or more under an SRAM, and no signal pin
+  stands in them (run record, section 13).
 
 2 Release 1.4
 =============

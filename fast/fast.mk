@@ -247,13 +247,15 @@ fast-signoff: fast-gds fast-views
 
 # Further draws of the sign-off DRC on the grade's GDS, each with its own
 # seed and folder, and the windows that they and the whole run cover
-# together, on the derivative's grid
+# together, on the derivative's grid. Seeds 10 and 11 are drawn too, because
+# the first nine leave 23 signal pins in windows never checked.
 GRADE_DRC_THREADS ?= $(THREADS)
-GRADE_DRC_FOLDERS := $(BUILD)/signoff/$(GRADE_NAME) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff_fast_drc_s$(seed))
+GRADE_DRC_SEEDS   ?= $(DRC_SEEDS) 10 11
+GRADE_DRC_FOLDERS := $(BUILD)/signoff/$(GRADE_NAME) $(foreach seed,$(GRADE_DRC_SEEDS),$(BUILD)/signoff_fast_drc_s$(seed))
 
 fast-drc-draws: $(GRADE_FLOW_DIR)/final.gds
 	@mkdir -p $(GRADE_LOG_DIR)
-	@for seed in $(DRC_SEEDS); do \
+	@for seed in $(GRADE_DRC_SEEDS); do \
 	  signoff run signoff/$(GRADE_NAME).toml --only drc --seed $$seed -j $(GRADE_DRC_THREADS) \
 	    --out $(BUILD)/signoff_fast_drc_s$$seed > $(GRADE_LOG_DIR)/drc_s$$seed.log 2>&1; \
 	  tail -1 $(GRADE_LOG_DIR)/drc_s$$seed.log; \

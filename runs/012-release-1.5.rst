@@ -404,13 +404,16 @@ files came out with the sha256 of the release notes.
 13 DRC draws
 ============
 
-Eight further draws of sign-off's DRC (seeds 2 to 9, ``make
-fast-drc-draws`` on four threads) on the grade's GDS of run fast-3 passed
+Eight further draws of sign-off's DRC (seeds 2 to 9, on four threads) on the grade's GDS of run fast-3 passed
 with no violation. With the whole run's own draw they checked 204 of the
 352 windows (58.0%); ``make fast-drc-windows`` keeps the list in
 ``build/fast/flow/reports/drc_windows.txt``. Of the 148 windows never
-checked, 117 lie half or more under an SRAM, 9 partly and 22 not at all,
-and 23 of the 233 signal pins stand in them: ``link_data[45]`` to
+checked, 117 lay half or more under an SRAM, 9 partly and 22 not at all,
+and 23 of the 233 signal pins stood in them: ``link_data[45]`` to
 ``[47]``, ``link_ready`` and ``link_valid`` (column 21, row 13),
 ``scan_en`` and ``scan_out[0]`` to ``[12]`` (column 9, row 15), and
-``cfg_rdata[28]`` to ``[31]`` (column 16, row 15).
+``cfg_rdata[28]`` to ``[31]`` (column 16, row 15). Two more draws (seeds
+10 and 11, now part of ``make fast-drc-draws``) passed and added 9
+windows, those three among them: the union is 213 of 352 windows (60.5%),
+and no signal pin stands in any of the 139 never checked, of which 115 lie
+half or more under an SRAM, 6 partly and 18 not at all.
