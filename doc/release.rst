@@ -14,7 +14,8 @@ twice-patched RTL, synthesized and laid out anew at 833 ps on the compact
 derivative's outline, with its pins, SRAM places, grid and bumps. No RTL
 change was needed for timing. Releases 1.1 to 1.4 are unchanged, and
 ``make signoff`` builds and signs off all five levels. The grade's record
-run fast-3 ended in SIGNOFF PASS, 29 passed.
+run fast-3 ended in SIGNOFF PASS, 29 passed. Release 1.5 is commit
+2486362; the release run from a clean checkout is given in section 1.4.
 
 For the top level:
 
@@ -57,7 +58,8 @@ section 12):
 The LEF, the timing models and the spare list are committed under
 ``views/fast/``, built from the grade's database by ``make fast-views``
 into ``build/fast/views`` and copied by ``make fast-views-commit``. The
-hashes are those of the build of run fast-3.
+hashes are those of the build of run fast-3, and run fast-4 rebuilt each
+file with the same hash.
 
 ==========================  ==========================================================================
 File                        SHA-256
@@ -112,6 +114,19 @@ not applicable and the record written. The project's own checks pass on
 its build (``make fast-checks``), ten further DRC draws pass (run record,
 section 13), and review rows G1 to G5 have their tests and runs. Nothing
 stands in ``signoff/pending``.
+
+Release run (run record, section 14): from a clean checkout of commit
+2486362 with an empty build folder and HOME, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt all five levels and ended in SIGNOFF PASS
+at the release bars for each (``chirchiq_ltl`` 29 passed,
+``chirchiq_ltl_eco`` 31, ``chirchiq_ltl_compact`` 30,
+``chirchiq_ltl_compact_eco`` 31, ``chirchiq_ltl_fast`` 30; runs final-17,
+eco-17, compact-7, links-6 and fast-4), with every own check passing and
+all 40 hand-off files of releases 1.1 to 1.5 equal to these notes. The
+design's own bench caught 29 of the grade's 30 mutants and 19 of 20 in
+control logic at the release bars.
+
+Open: nothing for the release.
 
 1.5 Known weaknesses
 --------------------

@@ -388,7 +388,12 @@ first, passed in 642 s (10.7 min), every lane passing, with the DRC draws
 beside it as before: ``ci-function`` 552 s, ``ci-eco-function`` 396 s,
 ``ci-release-flow`` 264 s, ``ci-compact-flow`` 587 s,
 ``ci-links-function`` 320 s and ``ci-fast`` 610 s. The longest lane, the
-grade's, sets the time; the sequential CI of release 1.4 took 22 min.
+grade's, sets the time; the sequential CI of release 1.4 took 22 min. A
+third run on a clean clone of commit cae97cd, with the trial gate's fault
+in the grade's lane and the release run (section 14) beside it, passed in
+455 s: ``ci-function`` 370 s, ``ci-eco-function`` 267 s,
+``ci-release-flow`` 172 s, ``ci-compact-flow`` 401 s,
+``ci-links-function`` 208 s and ``ci-fast`` 431 s.
 
 12 Released levels rebuilt
 ==========================
@@ -417,3 +422,46 @@ and 23 of the 233 signal pins stood in them: ``link_data[45]`` to
 windows, those three among them: the union is 213 of 352 windows (60.5%),
 and no signal pin stands in any of the 139 never checked, of which 115 lie
 half or more under an SRAM, 6 partly and 18 not at all.
+
+14 Release run
+==============
+
+Runs final-17, eco-17, compact-7, links-6 and fast-4 cloned commit
+2486362 into a new folder beside the project, linked its build folder to an
+empty one, and ran ``make signoff SIGNOFF_FLAGS=--release`` with an empty
+HOME (2 h 52 min on eight threads, with CI runs and DRC draws beside it for
+part of the time). The flow rebuilt all five levels from synthesis to GDS
+and views and ran the sign-off command at the release bars, then every own
+check; make exited 0:
+
+- ``chirchiq_ltl`` (release 1.1): SIGNOFF PASS, 29 passed; setup +46.7 ps
+  SS, hold +10.1 ps FF.
+- ``chirchiq_ltl_eco`` (release 1.2): SIGNOFF PASS, 31 passed; setup +20.3
+  ps, hold +5.5 ps.
+- ``chirchiq_ltl_compact`` (release 1.3): SIGNOFF PASS, 30 passed; setup
+  +90.1 ps, hold +8.3 ps.
+- ``chirchiq_ltl_compact_eco`` (release 1.4): SIGNOFF PASS, 31 passed;
+  setup +80.7 ps, hold +6.8 ps.
+- ``chirchiq_ltl_fast`` (release 1.5): SIGNOFF PASS, 30 passed, the record
+  check comparing its 20 figures with run fast-3's row; setup +46.7 ps SS,
+  hold +10.1 ps FF, 89.94 mW, drop 1.53%, ``clk`` skew 35.3 ps. The design's
+  own bench caught 29 of 30 mutants and 19 of 20 in control logic at the
+  release bars (the survivors hold the bank and seed reader root-gate
+  enables at 1, as in releases 1.3 and 1.4).
+
+All 40 hand-off files came out with the sha256 of the release notes: the
+32 of releases 1.1 to 1.4 and the 8 of release 1.5 (GDS 1555410e7018,
+netlist b531e0a6f6ab). Every own check of the five levels passed; the
+grade's: SLVT 5.5%, utilization 68.1% at the scan stage, idle ratio 4.9%.
+The end of run fast-4's sign-off output::
+
+    PASS  mutants      2 of 2 items passed, 1331 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS chirchiq_ltl_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Commits after 2486362 add the bench and fault run at 833 ps and the trial
+gate's fault to ``make fast-checks``, the gate's fault to CI, DRC seeds 10
+and 11 to ``make fast-drc-draws``, and records; none changes a built file.

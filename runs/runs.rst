@@ -58,6 +58,11 @@ fast-0      4       56,374  placed       +66.9  0    not run   0.10   -    21,06
 fast-1      4       56,374  routed       +46.8  0    +2.5      0.10   0    21,564  ``012-release-1.5``
 fast-2      4       56,374  routed       +46.7  0    +10.1     0.10   0    21,624  ``012-release-1.5``
 fast-3      4       56,374  sign-off     +46.7  0    +10.1     0.10   0    21,624  ``012-release-1.5``
+final-17    4       55,690  release      +46.7  0    +10.1     0.10   0    21,618  ``012-release-1.5``
+eco-17      4       55,963  release      +20.3  0    +5.5      -      0    -       ``012-release-1.5``
+compact-7   4       55,963  release      +90.1  0    +8.3      0.10   0    21,545  ``012-release-1.5``
+links-6     4       55,951  release      +80.7  0    +6.8      0.10   0    21,545  ``012-release-1.5``
+fast-4      4       56,374  release      +46.7  0    +10.1     0.10   0    21,624  ``012-release-1.5``
 ==========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
