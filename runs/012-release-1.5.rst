@@ -343,7 +343,9 @@ ps (3 min 34 s): its 12 runs and the root-gate bench's 2 passed in the
 simulator and again in Verilator, the rate 4.001, and all 18 planted
 faults of release 1.4 were caught in the simulator. ``make
 fast-trial-fault`` failed with the gate raised to +100 ps, as it must.
-Both now run in ``make fast-checks``.
+Both now run in ``make fast-checks``, which passed again with them on the
+build of run fast-3 at commit c5ea4ff (2 min 7 s on three threads, with
+the idle activity of the same netlist reused).
 
 The new settings of the own checks were each seen to change the figure or
 fail: the idle runs at 943 ps against the grade's constraints fail with the
