@@ -138,9 +138,8 @@ situations:
   kind and two for the second. During a run of beats into slots 4 to 7,
   ``seg_ready`` is therefore 0 in some cycles.
 
-The cycles in which ``seg_ready`` falls around a read-modify-write and after a
-marker are not fixed by the specification (section 10), so a testbench cannot
-yet predict the pattern.
+Section 10 gives the cycles in which ``seg_ready`` is 0 after a beat into slot
+4 to 7.
 
 Backpressure on the link stream reaches the segment stream only through the
 swap (section 4.4).
@@ -341,7 +340,8 @@ release      0            1            as in acknowledge    the block drops ``cf
 Cycle by cycle on ``cfg_clk``, a transfer runs as follows:
 
 1. The host drives ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises
-   ``cfg_req``. It holds all four until it samples ``cfg_ack`` at 1.
+   ``cfg_req``. It holds ``cfg_req`` until it samples ``cfg_ack`` at 1, and
+   ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` for as long as ``cfg_req`` is 1.
 2. When the control side samples ``cfg_req`` at 1, it captures the address
    and data and raises its internal request. The captured values have no
    reset and stay stable until the internal acknowledge is seen.
@@ -392,9 +392,9 @@ is given below. The combination is covered in section 9.11.
 ===========  ========================================  ========================================
 Phase        Core reset (``rst_n``)                    Control reset (``cfg_rst_n``)
 ===========  ========================================  ========================================
-idle         ``cfg_ack`` stays 0. A request raised     ``cfg_ack`` stays 0. The fate of a
-             while the reset is seen in the control    request raised during the reset is
-             domain is held and issued when it ends.   open (section 10).
+idle         ``cfg_ack`` stays 0. A request raised     ``cfg_ack`` stays 0. A request
+             while the reset is seen in the control    raised during the reset is held and
+             domain is held and issued when it ends.   issued when it ends.
 request      ``cfg_ack`` stays 0 during the reset.     ``cfg_ack`` stays 0. If the core had
              The request is issued again after the     seen the internal request, it makes the
              reset, made on the reset state and        access with the captured data and drops
@@ -528,7 +528,9 @@ behind it is in reset.
 ------------------
 
 A reset must be held asserted for at least the length given below, and both
-clocks must run while either reset is asserted. The lengths cover the
+clocks must run while either reset is asserted. ``cfg_clk`` may be stopped
+while the control port is idle (``cfg_req`` and ``cfg_ack`` at 0) and neither
+reset is asserted. The lengths cover the
 synchronizer, the two plain stages, the clock-gate enable registers and one
 edge at every gated register. Every clock-gate enable is forced on during a
 core reset, so a core reset of this length brings the block to its reset
@@ -551,10 +553,12 @@ the rise of ``rst_n``.
 ==============  ===================================  ===================================  ======================
 Output          During a core reset                  First cycle after a core reset       Control reset
 ==============  ===================================  ===================================  ======================
-``seg_ready``   0 from edge 4 after the fall         can be 1 from edge 5 after the rise  unchanged
-``link_valid``  0 from edge 4 after the fall         0 until the first record, which      unchanged
-                                                     needs a frame loaded, closed and
-                                                     swapped in
+``seg_ready``   0 from edge 3 after the fall, or     can be 1 from edge 5 after the rise  unchanged
+                edge 4 where the synchronizer
+                takes an edge more
+``link_valid``  0 from edge 3 after the fall, or     0 until the first record, which      unchanged
+                edge 4 where the synchronizer        needs a frame loaded, closed and
+                takes an edge more                   swapped in
 ``link_data``   0 with ``link_valid``                0                                    unchanged
 ``cfg_ack``     0 while the reset is seen in the     0 until a request is acknowledged    0 while the reset is
                 control domain                                                            seen
@@ -565,11 +569,12 @@ Output          During a core reset                  First cycle after a core re
 After a control reset, ``cfg_ack`` and ``cfg_rdata`` stay 0 until the next
 request is acknowledged, and the other outputs are not affected.
 
-The logic leaves a core reset at edge 5 after ``rst_n`` rises. Until edge 4
-after the fall the streams work normally, so a beat or a record can still
-transfer at edges 1 to 4. A segment taken there is lost with the frame it
-belongs to, and a record taken there has reached the downstream block. A
-record that is offered but not taken by edge 4 is withdrawn.
+The logic leaves a core reset at edge 5 after ``rst_n`` rises. The streams
+close at the edge given in the table. Until then the streams work normally,
+so a beat or a record can still transfer at edges 1 to 3 (1 to 4 where the
+synchronizer takes an edge more). A segment taken there is lost with the
+frame it belongs to, and a record taken there has reached the downstream
+block. A record that is offered but not taken by then is withdrawn.
 
 The control domain sees the core reset end later than the core at the nominal
 clocks, because its synchronizer runs on ``cfg_clk``. A request held over a
@@ -710,7 +715,7 @@ Counters read in separate transfers are not a snapshot of one moment.
 On the segment stream, the beats of the frame being loaded are lost (section
 7.3). The upstream block resumes at any point, and the beats up to the next
 marker form frame 0. On the link stream, the records in the pipeline and the
-queue are lost, and an offered record is withdrawn at edge 4 after the fall of
+queue are lost, and an offered record is withdrawn by edge 4 after the fall of
 ``rst_n`` without a transfer. On the control port, each phase has the outcome
 given in section 5.2.
 
@@ -719,9 +724,10 @@ given in section 5.2.
 
 The two resets can overlap in any order, and each has its own effect.
 ``cfg_ack`` stays 0 until the control domain sees both ended. The segment and
-link streams follow the core reset alone. Whether a request that is
-unacknowledged when both resets are asserted is issued again is open
-(section 10).
+link streams follow the core reset alone. A ``cfg_req`` that is still 1 when
+the control domain sees both resets ended is taken as a new request,
+acknowledged before or not, so its access is made again, as after a control
+reset alone.
 
 10 Timing windows
 =================
@@ -735,10 +741,13 @@ fifth ``cfg_clk`` edge after the reset rises. Since ``cfg_ack`` follows
 three edges after the edge that takes a request (section 5.1), it rises at
 the eighth ``cfg_clk`` edge after either reset rises at the earliest, for a
 request held over the reset or raised after it. Without a reset, ``cfg_ack``
-follows each change of ``cfg_req`` at the edge given in section 5.1. After a
-beat filed into slot 4 to 7,
-``seg_ready`` is 0 for one cycle within the next three, unless the sorter
-leaves a cycle without a beat first. ``seg_ready`` is 0 from the cycle after an
+follows each change of ``cfg_req`` at the edge given in section 5.1. Each
+beat filed into slot 4 to 7 owes one cycle in which ``seg_ready`` is 0. Owed
+cycles are paid in the order of their beats, each with ``seg_ready`` 0 at the
+3rd to 6th ``clk`` edge after the edge that took its beat, the 3rd when no
+earlier one is owed. A cycle in which the sorter offers no beat pays the
+oldest owed cycle instead, and the wait after a marker pays them all.
+``seg_ready`` is 0 from the cycle after an
 end-of-frame beat is accepted until the swap. A record offered on the link
 stream stays unchanged until it is taken, and the sorter holds ``seg_valid``
 and ``seg_data`` until its beat is taken. The output register is the head of

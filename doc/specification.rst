@@ -82,6 +82,9 @@ Clock          ``func``                ``shift``
 The 1.2 GHz grade of release 1.5 runs ``clk`` at 833 ps in ``func``
 (section 16).
 
+``cfg_clk`` may be stopped while the control port is idle (``cfg_req`` and
+``cfg_ack`` at 0) and neither reset is asserted.
+
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks in both
 modes. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
 on-chip variation and a further 10% on the SRAMs, whose timing views are
@@ -213,10 +216,13 @@ bin in the loading half, in arrival order. A segment that arrives at a full
 bin is dropped and counted in ``OVERFLOWS``, and is neither stored nor a seed.
 
 A plain write accepts a beat every cycle. A beat that is filed into slot 4
-to 7 costs one extra bank cycle for its read-modify-write. ``seg_ready`` is 0
-for one cycle within the three cycles after such a beat, unless the sorter
-leaves a cycle without a beat first, which absorbs the extra cycle. A dropped
-segment and an end-of-frame beat cost no extra cycle.
+to 7 costs one extra bank cycle for its read-modify-write, so each such beat
+owes one cycle in which ``seg_ready`` is 0. Owed cycles are paid in the order
+of their beats, each with ``seg_ready`` 0 at the 3rd to 6th ``clk`` edge after
+the edge that took its beat, the 3rd when no earlier one is owed. A cycle in
+which the sorter offers no beat pays the oldest owed cycle instead, and the
+wait after a marker pays them all. A dropped segment and an end-of-frame beat
+owe nothing.
 
 4.3 Partner and neighbor bins
 -----------------------------
@@ -473,7 +479,8 @@ until it is taken, and the upstream sorter likewise holds ``seg_valid`` and
 --------------
 
 The control port is a four-phase handshake on ``cfg_clk``. The host raises
-``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, waits for
+``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable for as long
+as ``cfg_req`` is 1, waits for
 ``cfg_ack`` to be 1, takes ``cfg_rdata`` on a read, drops ``cfg_req`` and waits
 for ``cfg_ack`` to be 0. The control side captures the address and data,
 passes an internal request into ``clk`` through a two-flop synchronizer, and
@@ -544,8 +551,10 @@ Address        Name            Access  Reset         Contents
 Reads of the shadow registers return the shadow. The reset values are loaded
 into both the shadow and the active table. Unused bits read as 0, fields read
 back as written without sign extension, and writes to read-only registers are
-ignored. ``STATUS`` bit 1 is 1 while a seed of the linked frame is pending or
-in flight. ``FRAMES`` counts when a frame closes, ``SEGMENTS`` and
+ignored. ``STATUS`` bit 1 is 1 from a frame's swap until the frame finishes
+(section 9.2), which with the trailer on includes the wait of its trailer for
+a queue place. Seeds of the frame can still be in flight after it falls.
+``FRAMES`` counts when a frame closes, ``SEGMENTS`` and
 ``OVERFLOWS`` when the binner files or drops a segment, and ``LINKS`` and
 ``REPLACED`` when the claim stage forms the record.
 
