@@ -86,6 +86,11 @@ SIM_GATE_OPTIONS := -nospecify
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   $(5) > $(4) 2>&1
 
+# A random start of every two-state variable of one module, drawn from
+# SEED. SIM_REDRAW then names the call that draws them again in mid-run.
+# $(call SIM_RANDOM_START,SEED,MODULE)
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2) -DSIM_REDRAW=\$$poppy_redraw
+
 # One testbench run for tests/run_bench.sh, which puts its file list and top
 # in place of {files} and {top} and adds the run's plusargs. The simulator's
 # own lines after the bench's last start with "poppy:".
