@@ -212,15 +212,20 @@ module reset_check;
     frame_t      frame;
     seed_t       seeds [$];
     logic [31:0] value;
+    bit          core_only;
 
     frame = build_frame(12, 6, 0);
     void'(add_seeds(0, frame, seeds));
 
-    // Both resets at their minimum length, 16 clk and 4 cfg_clk periods
+    // Both resets at their minimum length, 16 clk and 4 cfg_clk periods.
+    // With +core_reset_only, rst_n alone, and cfg_rst_n stays at 1.
+    core_only = $test$plusargs("core_reset_only");
+    if (core_only)
+      $display("reset: rst_n alone, cfg_rst_n at 1 from time 0");
     $assertoff(0, dut);
     #(RESET_START);
     rst_n      = 1'b0;
-    cfg_rst_n  = 1'b0;
+    cfg_rst_n  = core_only;
     reset_seen = 1'b1;
     #(RESET_LENGTH);
     rst_n     = 1'b1;
