@@ -88,8 +88,9 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREA
 
 # A random start of every two-state variable of one module, drawn from
 # SEED. SIM_REDRAW then names the call that draws them again in mid-run.
+# A netlist's cell models need --two-state-untimed for that call.
 # $(call SIM_RANDOM_START,SEED,MODULE)
-SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2) -DSIM_REDRAW=\$$poppy_redraw
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2) --two-state-untimed -DSIM_REDRAW=\$$poppy_redraw
 
 # One testbench run for tests/run_bench.sh, which puts its file list and top
 # in place of {files} and {top} and adds the run's plusargs. The simulator's
