@@ -1,5 +1,5 @@
 // ============================================================================
-// start_state_check.sv    Core reset alone from arbitrary start states
+// start_state_check.sv    Core reset from arbitrary start states
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -207,6 +207,9 @@ module start_state_check;
   bit  reset_seen         = 1'b0;
   bit  drawn              = 1'b0;
 
+  // Set by +both_resets, with which cfg_rst_n falls and rises with rst_n
+  bit  both_resets        = 1'b0;
+
   // After the rise of a core reset, every rise of cfg_ack must answer a
   // request. The start of each trial lifts this, because its host can
   // drop a request before the acknowledge.
@@ -233,9 +236,13 @@ module start_state_check;
     held_told       = 1'b0;
   end
 
+  // A request still held when both resets end is taken as a new one, so
+  // it can be acknowledged again even if it was acknowledged before
   always @(posedge rst_n) begin
     core_rise_edges = 0;
     first_ack       = 1'b1;
+    if (both_resets)
+      request_acks = 0;
   end
 
   always @(negedge cfg_rst_n) begin
@@ -493,15 +500,21 @@ module start_state_check;
     return IDLE;
   endfunction
 
-  // rst_n alone at its minimum length, with cfg_rst_n at 1
+  // rst_n at its minimum length. cfg_rst_n stays at 1, or with
+  // +both_resets is asserted and released with rst_n, which also covers its
+  // own minimum of four cfg_clk periods.
   task automatic core_reset(input bit deposit = 1'b0);
     $assertoff(0, dut);
     if (deposit)
       deposit_port();
     phases[port_phase()]++;
     rst_n = 1'b0;
+    if (both_resets)
+      cfg_rst_n = 1'b0;
     #(reset_length());
     rst_n = 1'b1;
+    if (both_resets)
+      cfg_rst_n = 1'b1;
     reset_model();
     busy_at_rise = host_waiting;
     host_dropped = 1'b0;
@@ -699,8 +712,9 @@ module start_state_check;
     void'($value$plusargs("trials=%d", trials));
     if ($value$plusargs("trial_seed=%d", seed))
       process::self().srandom(seed);
-    deposit = $test$plusargs("deposit");
-    redraw  = $test$plusargs("redraw");
+    deposit     = $test$plusargs("deposit");
+    redraw      = $test$plusargs("redraw");
+    both_resets = $test$plusargs("both_resets");
 
     order = '{QUIET_START, HELD, LEFT, CONTROL, HELD, LEFT, RAISED};
     if (deposit)
@@ -726,6 +740,8 @@ module start_state_check;
         if (phases[phase] == 0)
           fail($sformatf("no core reset met the %s phase", phase_t'(phase).name()));
 
+    if (both_resets)
+      $display("start: every reset holds rst_n and cfg_rst_n low together for %0.3f ns", reset_length());
     $display("start: trials by start %0d power-up, %0d quiet, %0d held, %0d left, %0d control, %0d raised, %0d deposit, %0d redraw",
              kinds[POWER_UP], kinds[QUIET_START], kinds[HELD], kinds[LEFT], kinds[CONTROL], kinds[RAISED],
              kinds[DEPOSIT], kinds[REDRAW]);
