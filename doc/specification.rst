@@ -1166,3 +1166,59 @@ as released. ``make signoff`` builds and signs off all five levels. CI runs
 the grade's lock, design and bench, its flow through placement with the
 trial gate, its early sign-off and floorplan and scan check, and the proof
 of its placed netlist against its RTL.
+
+17 Core reset from any start
+============================
+
+Release 1.6 corrects the control side's response to a core reset alone, so
+that a core reset of the minimum length brings the block to its reset state
+from any start, as section 3.2 requires. The corrected block is the 1.2 GHz
+grade of section 16 with this change, the level ``chirchiq_ltl_fast_fix``.
+
+17.1 The defect of releases 1.1 to 1.5
+--------------------------------------
+
+In releases 1.1 to 1.5 a core reset held the control-side state machine in
+its request state, so that a request that had not been acknowledged was
+raised again from the captured address and data once the reset ended. That
+serves a request that a host made, but not a start state that no host made,
+such as the power-up state or one left by a scan shift. With the state
+machine in its request state and ``cfg_req`` at 0, the core made the stale
+captured access after the reset and ``cfg_ack`` rose with no request. A
+request raised in the first cycle after the reset was acknowledged by the
+stale access and never made. The configuration could so be lost, or a
+write or commit made that software never issued, with no status to show it.
+
+17.2 Correction
+---------------
+
+A core reset seen in the control domain now returns the state machine to
+idle from every state but one: an acknowledged request that the host still
+holds waits for ``cfg_req`` to fall, so that ``cfg_ack`` never rises twice
+for it (section 10.1). A request that was not acknowledged is captured
+again from the bus once the reset ends, since the host holds the bus for as
+long as ``cfg_req`` is 1, so its access is made on the reset state and
+acknowledged once, as before. The outcomes of interface section 5.2 are
+unchanged. The change is in ``rtl/cfg_port.sv`` alone, applied by
+``fix/rtl.patch`` after release 1.4's patches, and no other unit, port,
+register, window or latency changes.
+
+17.3 Layout
+-----------
+
+The corrected RTL is synthesized at 833 ps and laid out anew by the grade's
+flow, with the grade's constraints, outline, pins, SRAM places, grid, bumps,
+utilization band, spares and clone list (section 16). Every target of
+section 16 holds. Its constraints, flow and checks are the grade's, run
+with the settings of ``fix/fix.mk``, and its sign-off configuration is
+``signoff/chirchiq_ltl_fast_fix.toml``.
+
+17.4 Releases 1.1 to 1.5
+------------------------
+
+The layouts of releases 1.1 to 1.5 keep the defect. A top that uses their
+views asserts ``cfg_rst_n`` over the same interval as ``rst_n``, each for at
+least its minimum length, whenever it resets the block from power-up or
+after a scan shift. The control reset then returns the state machine to
+idle, and a core reset alone in operation, once the block has left a reset
+of both, starts from a state that a host keeping section 10.1 made.
