@@ -385,6 +385,7 @@ signoff: gds views
 	$(MAKE) compact-signoff || status=1; \
 	$(MAKE) links-signoff || status=1; \
 	$(MAKE) fast-signoff || status=1; \
+	$(MAKE) fix-signoff || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -409,11 +410,13 @@ signoff: gds views
 # bench faults on the twice-patched RTL. The 1.2 GHz grade runs its lock,
 # design and bench checks, its flow through placement with the trial gate,
 # the floorplan and scan check, early sign-off and supply table, and the
-# proof of its placed netlist against its RTL. The mutants and coverage of
-# the compact levels and of the grade are left to make signoff.
+# proof of its placed netlist against its RTL. Release 1.6 runs the same on
+# the fixed grade, and the reset checks from any start on its RTL and on
+# release 1.5's, where they must fail. The mutants and coverage of the
+# compact levels and of both grades are left to make signoff.
 CI_THREADS := 4
 CI_LOG_DIR := $(BUILD)/ci
-CI_LANES   := ci-function ci-eco-function ci-release-flow ci-compact-flow ci-links-function ci-fast
+CI_LANES   := ci-function ci-eco-function ci-release-flow ci-compact-flow ci-links-function ci-fast ci-fix
 
 .PHONY: ci-sources $(CI_LANES)
 
@@ -436,6 +439,7 @@ ci:
 ci-sources:
 	$(MAKE) $(ECO_SRC)/patched $(LINKS_SRC)/patched $(GRADE_SRC)/patched \
 	  $(SYNTH_NETLIST) $(ECO_SYNTH) $(LINKS_SYNTH) $(GRADE_SYNTH)
+	$(MAKE) fix-synth
 
 ci-function:
 	$(MAKE) test
@@ -477,6 +481,14 @@ ci-fast:
 	python3 tests/checks/pin_groups.py views/$(DESIGN_NAME).lef views/fast/$(DESIGN_NAME).lef
 	python3 tests/checks/lef_pins.py views/compact/$(DESIGN_NAME).lef views/fast/$(DESIGN_NAME).lef
 
+ci-fix:
+	signoff run signoff/$(FIX_NAME).toml --only lock,design,bench --out $(BUILD)/signoff_ci_fix
+	$(MAKE) fix-ci-flow EQUIV_FOLDER=equiv_fix
+	$(GRADE_CHECK_ENV) $(MAKE) check-pin-plan PIN_PLAN_LEF=views/fix/$(DESIGN_NAME).lef
+	python3 tests/checks/lef_pins.py views/compact/$(DESIGN_NAME).lef views/fix/$(DESIGN_NAME).lef
+	$(MAKE) fix-reset-checks FIX_NETLISTS=
+	$(MAKE) check-reset-core-synth $(FIX_CHECKS)
+
 clean-flow:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(BUILD)/equiv $(BUILD)/signoff_early
 
@@ -485,6 +497,8 @@ clean-flow:
 # ============================================================================
 
 include tests/checks/checks.mk
+
+include tests/checks/start_state.mk
 
 include tests/checks/layout_checks.mk
 
@@ -513,3 +527,9 @@ include links/links.mk
 # ============================================================================
 
 include fast/fast.mk
+
+# ============================================================================
+# Release 1.6, the grade with the control port's reset fix
+# ============================================================================
+
+include fix/fix.mk

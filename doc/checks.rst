@@ -671,3 +671,64 @@ Target                          Fails when                           Fault case
 ``make fast-test`` runs release 1.4's bench and planted faults on the
 grade's sources at 833 ps in both simulators, and ``make fast-drc-draws``
 and ``fast-drc-windows`` are the draws of section 14 on the grade's GDS.
+
+18 Reset from any start
+=======================
+
+The start-state check (``tests/checks/start_state_check.sv``) runs 600
+trials in a run. Each trial puts the control port into a start state and
+then applies ``rst_n`` alone at its minimum length, with ``cfg_rst_n`` at 1,
+or both resets together with ``+both_resets``. The start states are listed
+below.
+
+===============  ==============================================================
+Start            Made by
+===============  ==============================================================
+power-up         the simulator's start of the device, unknown or drawn at
+                 random from a seed
+quiet            an idle port
+held             a request raised at once, the reset falling 0 to 11
+                 ``cfg_clk`` cycles into it, the host waiting or giving up
+left             a request dropped again before its acknowledge
+control          a control reset during a transfer, the core reset following
+raised           a request raised while the reset is asserted
+deposit          on RTL, each of the eight encodings of the control side's
+                 state register with a random captured access
+redraw           in the random-start runs, the whole device drawn again
+===============  ==============================================================
+
+After the reset the host holds ``cfg_req`` at 0 for 40 to 48 cycles, or
+writes or reads in the first ``cfg_clk`` cycle after the rise, and every
+trial ends with a read of all 43 registers of the map against a model. A
+run fails on an acknowledge with no request or before the 8th edge after a
+reset, an acknowledge during a reset, a second acknowledge for one request,
+a lost write, a register away from its model, ``cfg_rdata`` away from 0
+while ``cfg_ack`` is 0, an unknown control output, or a phase that no reset
+met. A make target runs the bench from all X with the deposits, then once
+for each seed in ``START_SEEDS`` (1 to 3) from a random start with redraws.
+A netlist runs with the ports alone, and its random start takes about five
+minutes, so the level's netlists keep one seed. ``+core_reset_only`` of the
+four-state reset check asserts ``rst_n`` alone from all X.
+
+=============================  ===================================  ===================================
+Target                         Fails when                           Fault case
+=============================  ===================================  ===================================
+``check-start-state-rtl``,     the start-state check fails on the   ``check-start-state-fault``: the
+``-synth``, ``-final``         design, from any start               RTL of releases 1.4 and 1.5, which
+                                                                    must fail with a stale acknowledge
+                                                                    or a lost write
+``check-reset-core-rtl``,      a control or core output is unknown  ``fix-reset-core-fault``: release
+``-synth``, ``-final``         after ``rst_n`` alone from all X,    1.5's synthesis, which must leave
+                               or the ID read or records fail       ``cfg_ack`` unknown
+``check-start-state-both-rtl`` the start-state check fails with     ``fix-both-resets-fault``: release
+                               both resets together                 1.1's RTL with a control reset that
+                                                                    keeps the state machine
+=============================  ===================================  ===================================
+
+``make fix-reset-checks`` runs the first two on the fixed grade's RTL and
+the netlists named in ``FIX_NETLISTS``, with both fault cases, and
+``fix-both-resets`` runs the third on the RTL of releases 1.1 and 1.5,
+where it must pass. On the RTL of releases 1.1 to 1.5 the four-state run
+with ``rst_n`` alone passes, because the simulator takes an unknown state
+register to its default branch. Release 1.5's synthesis shows the defect
+there, and the other releases' netlists were not run with it.

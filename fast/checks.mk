@@ -8,11 +8,11 @@ GRADE_LEF        ?= $(GRADE_VIEWS_DIR)/$(DESIGN_NAME).lef
 
 # The period of clk comes from the grade's design description, in ns.
 GRADE_PERIOD_NS := $(shell python3 -c 'import json; \
-  print([clock["period_ns"] for clock in json.load(open("fast/design.json"))["clocks"] if clock["port"] == "clk"][0])' \
+  print([clock["period_ns"] for clock in json.load(open("$(GRADE_DESIGN)"))["clocks"] if clock["port"] == "clk"][0])' \
   2>/dev/null)
 
 # A check must not fall back to 943 ps where the description gives no period.
-grade_period = test -n "$(GRADE_PERIOD_NS)" || { echo "FAIL  fast/design.json gives no period for clk"; exit 1; }
+grade_period = test -n "$(GRADE_PERIOD_NS)" || { echo "FAIL  $(GRADE_DESIGN) gives no period for clk"; exit 1; }
 
 .PHONY: fast-checks fast-check fast-check-fault fast-pin-groups fast-pin-groups-fault fast-pins fast-pins-fault \
         fast-spares-check fast-spares-check-fault fast-bump-check-fault
@@ -87,12 +87,12 @@ fast-pins-fault: $(GRADE_LEF)
 GRADE_FREE_SPARE_FLOPS := 20
 fast-spares-check: $(GRADE_FLOW_DIR)/final.odb
 	@mkdir -p $(GRADE_CHECK_DIR)
-	@CHECKED_DB=$(GRADE_FLOW_DIR)/final.odb SPARE_LIST=$(GRADE_CHECK_DIR)/spares.txt SPARE_LIST_LEVEL=fast \
+	@CHECKED_DB=$(GRADE_FLOW_DIR)/final.odb SPARE_LIST=$(GRADE_CHECK_DIR)/spares.txt SPARE_LIST_LEVEL=$(GRADE_TAG) \
 	  SPARE_FREE_FLOPS=$(GRADE_FREE_SPARE_FLOPS) \
 	  $(call route_script,tests/checks/spare_check.tcl,$(GRADE_CHECK_DIR)/spares.log) \
 	  ; status=$$?; grep -E '^(ok|FAIL|      )' $(GRADE_CHECK_DIR)/spares.log; exit $$status
 
-fast-spares-check-fault: $(GRADE_FLOW_DIR)/final.odb
+fast-spares-check-fault: $(GRADE_FLOW_DIR)/final.odb $(COMPACT_FLOW_DIR)/final.odb
 	@mkdir -p $(GRADE_CHECK_DIR)
 	@CHECKED_DB=$(GRADE_FLOW_DIR)/final.odb FAULT_DB=$(GRADE_CHECK_DIR)/spare_fault.odb \
 	  $(call route_script,tests/checks/spare_fault.tcl,$(GRADE_CHECK_DIR)/spare_fault_make.log) \
@@ -138,7 +138,7 @@ fast-bump-check-fault: $(GRADE_FLOW_DIR)/3_pdn.odb
 # grade's RTL, bench, constraints, period, utilization band, clone list and
 # views. The idle ratio is measured with both FORMAT enables set, and the
 # bench, its planted faults and the trial gate run at 833 ps too.
-GRADE_CHECK_SETTINGS := CHECKED_FLOW=$(GRADE_FLOW_DIR) CHECKED_DESIGN=fast/design.json CHECKED_SYNTH=$(GRADE_SYNTH) \
+GRADE_CHECK_SETTINGS := CHECKED_FLOW=$(GRADE_FLOW_DIR) CHECKED_DESIGN=$(GRADE_DESIGN) CHECKED_SYNTH=$(GRADE_SYNTH) \
                         CHECK_DIR=$(GRADE_DIR)/checks LAYOUT_CHECK_DIR=$(GRADE_DIR)/checks2 \
                         REPORTS_DIR=$(GRADE_REPORTS) CHECK_SDC_DIR=$(GRADE_SDC_DIR) CHECK_PERIOD_NS=$(GRADE_PERIOD_NS) \
                         CLONE_STAGE=7_place CLONE_LIST=$(GRADE_CLONE_LIST) \

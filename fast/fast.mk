@@ -6,7 +6,9 @@
 # timing patch, synthesized at 833 ps and laid out anew on the compact
 # derivative's outline. Releases 1.1 to 1.4 stay as they are.
 
-GRADE_NAME      := $(DESIGN_NAME)_fast
+GRADE_NAME      ?= $(DESIGN_NAME)_fast
+GRADE_TAG       ?= fast
+GRADE_DESIGN    ?= fast/design.json
 GRADE_DIR       ?= $(BUILD)/fast
 GRADE_SRC       := $(GRADE_DIR)/src
 GRADE_FLOW_DIR  := $(GRADE_DIR)/flow
@@ -16,7 +18,7 @@ GRADE_VIEWS_DIR := $(GRADE_DIR)/views
 
 GRADE_SDC_DIR   := fast/constraints
 GRADE_SDC_FILES := $(addprefix $(GRADE_SDC_DIR)/,flow.sdc func.sdc shift.sdc common.sdc)
-GRADE_PATCHES   := eco/rtl.patch eco/tb.patch links/rtl.patch links/tb.patch $(wildcard fast/rtl.patch)
+GRADE_PATCHES   ?= eco/rtl.patch eco/tb.patch links/rtl.patch links/tb.patch $(wildcard fast/rtl.patch)
 GRADE_RTL       := $(addprefix $(GRADE_SRC)/,$(call design_list,files))
 GRADE_SYNTH     := $(GRADE_DIR)/synth/$(DESIGN_NAME).v
 
@@ -44,7 +46,7 @@ fast-src: $(GRADE_SRC)/patched
 # then in Verilator, and release 1.4's planted faults
 fast-test: $(GRADE_SRC)/patched
 	@status=0; \
-	export BENCH_THREADS=$(SIM_THREADS) BENCH_DESIGN=fast/design.json BENCH_CONFIG=signoff/$(GRADE_NAME).toml \
+	export BENCH_THREADS=$(SIM_THREADS) BENCH_DESIGN=$(GRADE_DESIGN) BENCH_CONFIG=signoff/$(GRADE_NAME).toml \
 	  BENCH_FAULTS=links/bench_faults.txt BENCH_OUT=$(GRADE_DIR)/bench; \
 	BENCH_SIMULATOR='$(BENCH_SIMULATOR)' BENCH_SIMULATOR_LINES='$(BENCH_SIMULATOR_LINES)' \
 	  bash tests/run_bench.sh || status=1; \
@@ -99,7 +101,7 @@ $(GRADE_FLOW_DIR)/$(2).inputs: FORCE | $(3)
 
 $(GRADE_FLOW_DIR)/$(2).odb: $(GRADE_FLOW_DIR)/$(2).inputs
 	@mkdir -p $(GRADE_REPORTS) $(GRADE_LOG_DIR)
-	@echo "== fast $(1)"
+	@echo "== $(GRADE_TAG) $(1)"
 	@$(if $(filter %.odb,$(3)),INPUT_DB=$(3)) OUTPUT=$(GRADE_FLOW_DIR)/$(2) $(GRADE_SETTINGS) $(5) \
 	  $$(call route_script,$(4),$(GRADE_LOG_DIR)/$(2).log) || { tail -30 $(GRADE_LOG_DIR)/$(2).log; exit 1; }
 	@grep -E '^(outline|utilization|scan|stitch|macros|clock gates|antennas|fillers|eco|spares|pins):' \
@@ -133,7 +135,7 @@ $(GRADE_FLOW_DIR)/gds.inputs: FORCE | $(GRADE_FLOW_DIR)/final.odb
 	$(call hash_inputs,$(GRADE_FLOW_DIR)/final.def flow/gds.py $(CELL_GDS_FILES) $(KLAYOUT_TECH_FILE),"$(GDS_ALLOW_EMPTY)")
 
 $(GRADE_FLOW_DIR)/final.gds: $(GRADE_FLOW_DIR)/gds.inputs
-	@echo "== fast gds"
+	@echo "== $(GRADE_TAG) gds"
 	@$(PYTHON_EXE) flow/gds.py $(DESIGN_NAME) $(GRADE_FLOW_DIR)/final.def $@ > $(GRADE_LOG_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(GRADE_LOG_DIR)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(GRADE_LOG_DIR)/gds.log
@@ -142,7 +144,8 @@ fast-gds: $(GRADE_FLOW_DIR)/final.gds
 
 # The views keep the macro name chirchiq_ltl and release 1.3's pins, and are
 # timed with the grade's constraints.
-GRADE_VIEWS := VIEWS_COMMIT="make fast-views-commit copies it into views/fast/." \
+GRADE_VIEWS_FOLDER ?= views/$(GRADE_TAG)
+GRADE_VIEWS := VIEWS_COMMIT="make $(GRADE_TAG)-views-commit copies it into $(GRADE_VIEWS_FOLDER)/." \
                VIEW_LAYOUT=$(GRADE_FLOW_DIR)/final VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEW_SDC_DIR=$(GRADE_SDC_DIR)
 
 .PHONY: fast fast-views fast-views-commit fast-picture
@@ -157,12 +160,12 @@ fast: fast-gds fast-views
 fast-views-commit: $(GRADE_FLOW_DIR)/final.odb
 	$(MAKE) views $(GRADE_VIEWS)
 	$(MAKE) fast-spares-check
-	@mkdir -p views/fast
-	cp $(addprefix $(GRADE_VIEWS_DIR)/$(DESIGN_NAME),.lef _ss.lib _ff.lib) $(GRADE_CHECK_DIR)/spares.txt views/fast/
+	@mkdir -p $(GRADE_VIEWS_FOLDER)
+	cp $(addprefix $(GRADE_VIEWS_DIR)/$(DESIGN_NAME),.lef _ss.lib _ff.lib) $(GRADE_CHECK_DIR)/spares.txt $(GRADE_VIEWS_FOLDER)/
 
 # The picture of the grade, drawn as the releases' and kept as a copy of 128
 # colours for the README
-GRADE_PICTURE      := runs/layout-1.5.png
+GRADE_PICTURE      ?= runs/layout-1.5.png
 GRADE_PICTURE_FULL := $(GRADE_LOG_DIR)/picture_full.png
 
 fast-picture: $(GRADE_FLOW_DIR)/final.odb
@@ -192,7 +195,7 @@ fast-check-floorplan: $(GRADE_FLOW_DIR)/6_stitch.odb
 	  ; status=$$?; grep -E '^(ok|FAIL) ' $(GRADE_LOG_DIR)/check_floorplan.log; exit $$status
 
 fast-early: $(GRADE_FLOW_DIR)/6_stitch.odb
-	signoff run signoff/$(GRADE_NAME).toml --early $(GRADE_FLOW_DIR)/6_stitch.def --out $(BUILD)/signoff_fast_early
+	signoff run signoff/$(GRADE_NAME).toml --early $(GRADE_FLOW_DIR)/6_stitch.def --out $(BUILD)/signoff_$(GRADE_TAG)_early
 
 # The placed netlist, spares included, against the grade's RTL
 GRADE_EQUIV_NETLIST ?= $(GRADE_FLOW_DIR)/7_place.v
@@ -251,13 +254,13 @@ fast-signoff: fast-gds fast-views
 # the first nine leave 23 signal pins in windows never checked.
 GRADE_DRC_THREADS ?= $(THREADS)
 GRADE_DRC_SEEDS   ?= $(DRC_SEEDS) 10 11
-GRADE_DRC_FOLDERS := $(BUILD)/signoff/$(GRADE_NAME) $(foreach seed,$(GRADE_DRC_SEEDS),$(BUILD)/signoff_fast_drc_s$(seed))
+GRADE_DRC_FOLDERS := $(BUILD)/signoff/$(GRADE_NAME) $(foreach seed,$(GRADE_DRC_SEEDS),$(BUILD)/signoff_$(GRADE_TAG)_drc_s$(seed))
 
 fast-drc-draws: $(GRADE_FLOW_DIR)/final.gds
 	@mkdir -p $(GRADE_LOG_DIR)
 	@for seed in $(GRADE_DRC_SEEDS); do \
 	  signoff run signoff/$(GRADE_NAME).toml --only drc --seed $$seed -j $(GRADE_DRC_THREADS) \
-	    --out $(BUILD)/signoff_fast_drc_s$$seed > $(GRADE_LOG_DIR)/drc_s$$seed.log 2>&1; \
+	    --out $(BUILD)/signoff_$(GRADE_TAG)_drc_s$$seed > $(GRADE_LOG_DIR)/drc_s$$seed.log 2>&1; \
 	  tail -1 $(GRADE_LOG_DIR)/drc_s$$seed.log; \
 	done
 	$(MAKE) fast-drc-windows
