@@ -16,7 +16,8 @@ of the plan of the release 1.4 links-only change (specification, section
 to G5 come from a review of the plan of the release 1.5 speed grade
 (specification, section 16), which worked its budgets and limits through
 at a first aim of 800 ps; G2, G3 and G5 changed the plan and the limits,
-and the grade is now 833 ps.
+and the grade is now 833 ps. Row F1 is a fault found in releases 1.1 to
+1.5 after their release, fixed in release 1.6 (specification, section 17).
 
 1 Findings
 ==========
@@ -188,6 +189,13 @@ G4    Port paths lose more time than internal paths,  risk    The port registers
 G5    The die goal had only a maximum, and the        low     A die goal of 31,245 to 31,252 um2,   sign-off ``goals`` and
       segment budget was rounded down below its               and both budgets rounded up to 336    ``sdc`` on the level
       share.                                                  and 416 ps (16.1)
+F1    A power-up or scan shift leaves the control     high    A core reset returns the control      the start-state check and
+      side holding a captured request; after a core           side to idle but for an acknowledged  the four-state core reset
+      reset alone the core makes it with no request,          request still held, and a held        (``make
+      and the host's first write is acknowledged              request is captured again (17.2);     fix-reset-checks``); both
+      but lost.                                               older releases assert both resets     resets on releases 1.1 and
+                                                              together (17.4)                       1.5 (``make
+                                                                                                    fix-both-resets``)
 ====  ==============================================  ======  ====================================  ==========================
 
 2 Notes

@@ -543,3 +543,59 @@ derivative's kind, and 22 of their 59 spare flops are clocked from leaves
 of the ungated ``clk`` branch; ``views/fast/spares.txt`` gives each spare
 cell's place and each spare flop's clock net and clock gate or port. A
 pattern set of the grade is its own.
+
+16 Core reset from any start (release 1.6)
+==========================================
+
+16.1 Which block
+----------------
+
+Release 1.6 is the 1.2 GHz grade of section 15 with the control side's
+response to a core reset corrected (specification, section 17), signed off
+as the level ``chirchiq_ltl_fast_fix``. Its function, ports, registers,
+windows, budgets, outline and pins are the grade's, and the LEF's 235 pins
+equal those of ``views/compact/`` shape for shape. It is laid out anew by
+the grade's flow, so its cells, clock tree, timing and spare places differ
+from release 1.5's. The macro name stays ``chirchiq_ltl``. The LEF, timing
+models and spare list are in ``views/fix/``. The figures below come from
+its whole sign-off run fix-2 and the own checks of that build (run record
+"Release 1.6: core reset from any start"), with release 1.5's from run
+fast-3.
+
+16.2 Resets
+-----------
+
+From release 1.6 the block leaves a core reset alone in its reset state
+from any start, so a top can reset it with ``rst_n`` alone at power-up and
+after a scan shift. A top that keeps release 1.1 to 1.5 views asserts
+``rst_n`` and ``cfg_rst_n`` together there, each for at least its minimum
+length (interface description, section 12). Nothing else about the resets
+changes.
+
+16.3 Timing, power and supply
+-----------------------------
+
+The figures of release 1.6 against release 1.5's are given below.
+
+===========================  ==============  ==============
+Figure                       Release 1.5     Release 1.6
+===========================  ==============  ==============
+``clk`` period, ``func``     833 ps          833 ps
+``clk`` arrival, SS          260.9 ps        262.3 ps
+``clk`` arrival, TT          190.7 ps        191.6 ps
+``clk`` arrival, FF          151.0 ps        151.5 ps
+``cfg_clk`` arrival, SS      74.1 ps         80.9 ps
+``clk`` skew at ports, SS    22.3 ps         15.2 ps
+``clk`` skew                 35.3 ps         29.2 ps
+Setup, ``func``, SS          +46.7 ps        +38.0 ps
+Hold, both modes, FF         +10.1 ps        +8.3 ps
+Power on the workload, TT    89.94 mW        89.55 mW
+Idle ratio, ``FORMAT`` 3     4.9%            4.7%
+Static drop, VDD and VSS     1.53%, 1.53%    1.53%, 1.52%
+===========================  ==============  ==============
+
+The top balances the sorter's and the fitter's registers to the ``clk``
+pin plus these arrivals, as for the grade, and the timing models are
+written as in section 7 from the grade's constraints. The spare groups are
+the grade's kind, with 22 of the 59 spare flops on ungated ``clk`` leaves
+(``views/fix/spares.txt``). A pattern set of release 1.6 is its own.

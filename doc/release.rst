@@ -2,10 +2,133 @@
 Chirchiq-LTL release notes
 ============================
 
-1 Release 1.5
+1 Release 1.6
 =============
 
 1.1 What changed
+----------------
+
+Release 1.6 corrects the control side's response to a core reset alone
+(specification, section 17). In releases 1.1 to 1.5 a core reset held a
+captured but unacknowledged request over the reset and made it afterwards,
+so from a power-up or post-scan state the block could make an access that
+no host asked for and acknowledge it in place of the host's first request.
+A core reset now returns the control side to idle from every state but an
+acknowledged request still held, and a request still held unacknowledged is
+captured again from the bus. The correction is ``fix/rtl.patch``, a change
+of ``rtl/cfg_port.sv`` alone, applied after release 1.4's patches.
+
+The corrected block is the 1.2 GHz grade of release 1.5 laid out anew by
+the grade's flow, signed off as the level ``chirchiq_ltl_fast_fix``. Its
+record run fix-2 ended in SIGNOFF PASS, 29 passed. Releases 1.1 to 1.5 are
+unchanged, and ``make signoff`` builds and signs off all six levels.
+
+For the top level:
+
+- Function, ports, pins, registers, modes, windows, record format, latency
+  in cycles, rate per cycle, budgets and the 833 ps ``clk`` are release
+  1.5's. A core reset alone now brings the block to its reset state from
+  any start (interface, section 12).
+- A top that keeps release 1.1 to 1.5 views asserts ``rst_n`` and
+  ``cfg_rst_n`` together at power-up and after a scan shift, each for at
+  least its minimum length. The start-state check passes on the RTL of
+  releases 1.1 and 1.5 with both resets from every start that it makes.
+- The outline and the pins are the derivative's; the LEF's 235 pins equal
+  release 1.3's shape for shape. The cells, clock tree, obstructions and
+  timing models are new. The macro name stays ``chirchiq_ltl``, and a top
+  uses one grade's views, never two.
+- 59 spare groups as in the grade, with 22 of the 59 spare flops on
+  ungated ``clk`` leaves (``views/fix/spares.txt``).
+
+The grade's make file and own checks gained settings, each of whose
+defaults keeps release 1.5 as released (``make -n`` of the grade's flow,
+view, check and sign-off targets prints the same commands as before):
+``GRADE_NAME``, ``GRADE_TAG``, ``GRADE_DESIGN``, ``GRADE_PATCHES``,
+``GRADE_PICTURE`` and ``GRADE_VIEWS_FOLDER`` in ``fast/fast.mk`` and
+``fast/checks.mk``. The spare check's fault of ``fast/checks.mk`` now
+names the derivative's database, which it reads, as a prerequisite. The
+four-state reset check gained ``+core_reset_only``, whose default run is
+unchanged.
+
+1.2 Hand-off files
+------------------
+
+The LEF, the timing models and the spare list are committed under
+``views/fix/``, built from the level's database by ``make fix-views`` into
+``build/fix/views`` and copied by ``make fix-views-commit``. The hashes
+are those of the build of runs fix-1 and fix-2.
+
+==========================  ==========================================================================
+File                        SHA-256
+==========================  ==========================================================================
+``chirchiq_ltl.gds``        ``df7f2c069787fd5db57598d972c3a1199e00e8a26d266f93ac34a102bf2fd62e``
+``chirchiq_ltl.v``          ``5ba066cca021e595f7614d4bcf9c285a4775df0c0d247298549247cad180fc80``
+``chirchiq_ltl.spef``       ``24e84ecf0632b5326c7a604029354d505d4670b5795fb7fb313d8c4e6f56536e``
+``chirchiq_ltl.lef``        ``363efea1f5eb6db64045771bef31fbfc241bf273cfaf4c2f5d5b50677e8266f8``
+``chirchiq_ltl_ss.lib``     ``a1a4b7dda007d28208306fcc313d9a689a2d9ec924cad8a63c89add912d777d0``
+``chirchiq_ltl_ff.lib``     ``e08b36f88669134079333ea73b8c3a4290db43322514714a1b5e64f596ef2188``
+``chirchiq_ltl_func.sdc``   ``515b14b7e2eb85df0864d1b4759d9931210db968fc4574857d7ed16c50f66291``
+``chirchiq_ltl_shift.sdc``  ``ca1e35e8e1e66bb920569698e22843b1cb9437049168e6a63ca91c4314949b18``
+==========================  ==========================================================================
+
+1.3 Results
+-----------
+
+The main figures are given below, from run fix-2 and the own checks of its
+build, with release 1.5's from its record run fast-3. The run record
+"Release 1.6: core reset from any start" gives the decisions behind them.
+
+===============================  ====================  ====================
+Figure                           Release 1.6           Release 1.5
+===============================  ====================  ====================
+``clk`` period                   833 ps                833 ps
+Setup slack, func, SS            +38.0 ps              +46.7 ps
+Setup slack, shift, SS           +4.68 ns              +4.71 ns
+Hold slack, both modes, FF       +8.3 ps               +10.1 ps
+``clk`` skew                     29.2 ps               35.3 ps
+Static drop, VDD and VSS         1.53% and 1.52%       1.53% and 1.53%
+Power on the workload, TT        89.55 mW              89.94 mW
+Idle ratio, FORMAT 3             4.7%                  4.9%
+SLVT share                       5.3%                  5.5%
+Cells, synthesized               56,289                56,374
+Routed wire length               440,613 um            440,058 um
+Candidate pairs per cycle        4.001                 4.001
+Latency, partner read to port    18 cycles             18 cycles
+Start-state check, core reset    passes                fails
+===============================  ====================  ====================
+
+1.4 Closed and open
+-------------------
+
+Closed: every check of the sign-off command passes for the level in run
+fix-2, and the project's own checks pass on its build (``make
+fix-checks``): the grade's checks and the reset checks from any start on
+its RTL, synthesis and final netlist, with their fault cases on the RTL and
+synthesis of release 1.5.
+
+Open: the release run of all six levels from a clean checkout was not made
+for release 1.6. Releases 1.1 to 1.5 read no file that this release
+changed, but for the grade's make file, whose ``make -n`` is unchanged.
+
+1.5 Known weaknesses
+--------------------
+
+- The weaknesses of release 1.5 (section 2.5) stand for the level, with
+  setup at SS at +38.0 ps and hold at FF at +8.3 ps.
+- Releases 1.1 to 1.5 keep the defect. Their remedy, both resets together,
+  was checked on the RTL of releases 1.1 and 1.5, not on their netlists.
+- The four-state run with ``rst_n`` alone passes on the RTL of releases 1.1
+  to 1.5 because the simulator takes an unknown state register to its
+  default branch; the defect shows in release 1.5's synthesis and in the
+  two-state start-state check.
+- The random start of the whole device rarely meets the defect, because
+  the drawn control reset synchronizer often clears the control side by
+  itself; the deposits and the port-driven starts find it.
+
+2 Release 1.5
+=============
+
+2.1 What changed
 ----------------
 
 Release 1.5 adds the 1.2 GHz speed grade, the level ``chirchiq_ltl_fast``
@@ -15,7 +138,7 @@ derivative's outline, with its pins, SRAM places, grid and bumps. No RTL
 change was needed for timing. Releases 1.1 to 1.4 are unchanged, and
 ``make signoff`` builds and signs off all five levels. The grade's record
 run fast-3 ended in SIGNOFF PASS, 29 passed. Release 1.5 is commit
-2486362; the release run from a clean checkout is given in section 1.4.
+2486362; the release run from a clean checkout is given in section 2.4.
 
 For the top level:
 
@@ -37,7 +160,7 @@ For the top level:
 Release flow scripts and own checks gained settings read from the
 environment, each of whose defaults keeps releases 1.1 to 1.4 as released
 (their 32 hand-off files rebuilt from a clean clone with the hashes of
-sections 2.2 to 5.2, run record "Release 1.5: 1.2 GHz speed grade",
+sections 3.2 to 6.2, run record "Release 1.5: 1.2 GHz speed grade",
 section 12):
 
 - ``flow/eco.tcl``: ``ECO_SDC_AGAIN``, the constraints read again on the
@@ -52,7 +175,7 @@ section 12):
   in the spare list, and ``SPARE_FREE_FLOPS``, the least number of spare
   flops on ungated ``clk`` leaves.
 
-1.2 Hand-off files
+2.2 Hand-off files
 ------------------
 
 The LEF, the timing models and the spare list are committed under
@@ -77,7 +200,7 @@ File                        SHA-256
 The SDCs are written from the grade's constraints, which differ from
 release 1.4's only in the period and the two stream budgets.
 
-1.3 Results
+2.3 Results
 -----------
 
 The main figures are given below, from run fast-3 and the own checks of
@@ -102,7 +225,7 @@ Candidate pairs per cycle        4.001                 4.001
 Latency, partner read to port    18 cycles             18 cycles
 ===============================  ====================  ====================
 
-1.4 Closed and open
+2.4 Closed and open
 -------------------
 
 Closed: every check of the sign-off command passes for the level in run
@@ -128,10 +251,10 @@ control logic at the release bars.
 
 Open: nothing for the release.
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
-- The weaknesses of release 1.4 (section 2.5) stand, but those of its
+- The weaknesses of release 1.4 (section 3.5) stand, but those of its
   metal-only change: the grade is a new base with no used spare.
 - Setup at SS keeps +46.7 ps of the 833 ps period, against +80.7 ps in
   release 1.4; its worst path runs from the candidate row read to a lane's
@@ -149,10 +272,10 @@ Open: nothing for the release.
   never checked, 115 lie half or more under an SRAM, and no signal pin
   stands in them (run record, section 13).
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 Release 1.4 adds the links-only option (specification, section 15): bit 1
@@ -164,7 +287,7 @@ level ``chirchiq_ltl_compact_eco``. Releases 1.1, 1.2 and 1.3 are
 unchanged, and ``make signoff`` builds and signs off all four levels. The
 level's record run links-2 ended in SIGNOFF PASS, 30 passed.
 Release 1.4 is commit a330e9b; the release runs from a clean checkout are
-given in section 2.4. After the record run the twice-patched bench gained
+given in section 3.4. After the record run the twice-patched bench gained
 two checks (run record "Release 1.4: links-only records", section 14),
 which change no built file.
 
@@ -193,9 +316,9 @@ environment whose defaults keep releases 1.1 to 1.3 as released:
 ``models/model.mk`` changed its defaults, from 2 to 4 threads and from a
 time-out of 300 s to 1,200 s; no hand-off file depends on it. And the idle
 check compares the originals' dates of ``final.v`` and ``final.odb``
-within 600 s, in place of its copies' dates (section 2.4).
+within 600 s, in place of its copies' dates (section 3.4).
 
-2.2 Hand-off files
+3.2 Hand-off files
 ------------------
 
 The LEF, the timing models and the spare list are committed under
@@ -219,7 +342,7 @@ File                        SHA-256
 The SDCs are release 1.3's, since constraints, uncertainty, derates and
 port budgets are unchanged.
 
-2.3 Results
+3.3 Results
 -----------
 
 The main figures are given below, from run links-2 and the own checks of
@@ -245,7 +368,7 @@ Link-stream cycles, workload,    5,653 and 2,226       5,653
 FORMAT 1 and 3 (Verilator)
 ===============================  ====================  ====================
 
-2.4 Closed and open
+3.4 Closed and open
 -------------------
 
 Closed: every check of the sign-off command passes for the level in run
@@ -272,12 +395,12 @@ derivative's own checks and release 1.4's sign-off at the release bars
 again, with its own checks (run links-5, SIGNOFF PASS, 31 passed).
 
 Open: nothing for the release. The review draw of mutants at seed 3
-leaves two survivors that no port shows (section 2.5).
+leaves two survivors that no port shows (section 3.5).
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
-- The weaknesses of release 1.3 (section 3.5) stand, but that its spare
+- The weaknesses of release 1.3 (section 4.5) stand, but that its spare
   flops hang on gated leaves alone: five now hang on the free branch.
 - A links-only frame's records cannot be checked against its trailer's
   count; the fitter sees a lost record only by other means.
@@ -306,10 +429,10 @@ leaves two survivors that no port shows (section 2.5).
   with two data nets, since no cell may be removed; they draw leakage and
   the load of their inputs.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 Release 1.3 adds the compact derivative, the level ``chirchiq_ltl_compact``
@@ -341,7 +464,7 @@ For the top level:
   area for a later fix in metal. ``views/compact/spares.txt`` lists every
   spare cell with its place.
 
-3.2 Hand-off files
+4.2 Hand-off files
 ------------------
 
 The LEF, the timing models and the spare list are committed under
@@ -363,7 +486,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``d325205cdad4f3c19b255cef2179f26825b29a071335734270dcfaa03db2655f``
 ==========================  ==========================================================================
 
-3.3 Results
+4.3 Results
 -----------
 
 The main figures are given below, from run compact-3 and the own checks of
@@ -392,7 +515,7 @@ Spare cells                      590 and 59 ties       none
 Candidate pairs per cycle        4.001                 4.001
 ===============================  ====================  ====================
 
-3.4 Closed and open
+4.4 Closed and open
 -------------------
 
 Closed: every check of the sign-off command passes for the derivative at
@@ -415,10 +538,10 @@ rows D1 to D5 have their tests and runs. Nothing stands in
 Open: nothing for the release. The DRC deck has not seen 142 of the
 derivative's 352 windows (run record, section 9).
 
-3.5 Known weaknesses
+4.5 Known weaknesses
 --------------------
 
-- The weaknesses of release 1.2 (section 4.5) stand, but for the ``clk``
+- The weaknesses of release 1.2 (section 5.5) stand, but for the ``clk``
   skew and the hold margin, which the derivative improves.
 - Starting utilization is 67.4%, not the planned 70%, since the die was kept
   at the area limit so that eight ground bumps fall whole on it.
@@ -439,10 +562,10 @@ derivative's 352 windows (run record, section 9).
   up to 26 ps after the latest flop, as in the releases, whose SRAMs are
   later still.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 What changed
+5.1 What changed
 ----------------
 
 Release 1.2 adds an optional trailer record that closes every frame on the
@@ -476,7 +599,7 @@ For the top level:
   obstructions do not change. The GDS, netlist, SPEF and timing models are
   new.
 
-4.2 Hand-off files
+5.2 Hand-off files
 ------------------
 
 The LEF and the timing models are committed under ``views/``, built from the
@@ -497,7 +620,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``ef88161e5990d0c0ff80bdc9c56f92483cc6ad2825fab2e6824358212392b2b2``
 ==========================  ==========================================================================
 
-4.3 Results
+5.3 Results
 -----------
 
 The main figures are given below, from run eco-10 and the own checks of its
@@ -522,7 +645,7 @@ Mutants caught, release bars     29 of 30, 19 of 20 in control
 DRC draws, union of windows      243 of 408, no violation
 ===============================  ===============================
 
-4.4 Closed and open
+5.4 Closed and open
 -------------------
 
 Closed: every check of the sign-off command passes for both levels at the
@@ -542,12 +665,12 @@ ECO", section 9). Hold at FF keeps at least +5 ps. Nothing stands in
 ``signoff/pending``.
 
 Open: nothing for the release. The DRC deck has not seen 165 of the 408
-windows, the same as in release 1.1 (section 5.5).
+windows, the same as in release 1.1 (section 6.5).
 
-4.5 Known weaknesses
+5.5 Known weaknesses
 --------------------
 
-- The weaknesses of release 1.1 (section 5.5) stand: typical-only SRAM
+- The weaknesses of release 1.1 (section 6.5) stand: typical-only SRAM
   views, DRC on a draw of windows, capture not a mode, the views' 15 ps
   tolerance, the bump pattern of the static drop.
 - Nine DRC draws on the 1.2 GDS checked 243 of the 408 windows; the 165
@@ -566,10 +689,10 @@ windows, the same as in release 1.1 (section 5.5).
   eco-10 equal to the patched synthesis and to the patched RTL.
 
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 What changed
+6.1 What changed
 ----------------
 
 Release 1.1 of Chirchiq-LTL is the flat ASAP7 hard macro of commit 2eb34dc.
@@ -611,7 +734,7 @@ register are merged onto it: 285 registers fewer, none called for by a
 placed path of release 1.0 (``doc/clones.rst``, section 2). The routed
 netlist was proved equal to the RTL.
 
-5.2 Hand-off files
+6.2 Hand-off files
 ------------------
 
 The LEF and the timing models were committed under ``views/``, and the
@@ -631,7 +754,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``3189fb2847ad87289df1f83d71d303ae872c68c7c455401b72965eba329bd066``
 ==========================  ==========================================================================
 
-5.3 Results
+6.3 Results
 -----------
 
 The main figures of the release are given below, from run final-9 and the
@@ -657,7 +780,7 @@ SLVT share (own check)           4.5%
 Mutants caught, release bars     29 of 30, 19 of 20 in control
 ===============================  ===============================
 
-5.4 Closed
+6.4 Closed
 ----------
 
 Every check of the sign-off command passes at the release bars, and the
@@ -669,7 +792,7 @@ against the routed block, the abstract's pins against the pin plan among
 them. Hold at FF keeps at least +5 ps for the top's flat timing. Nothing
 stands in ``signoff/pending``.
 
-5.5 Known weaknesses
+6.5 Known weaknesses
 --------------------
 
 - The SRAM timing and power views are typical only, so every figure that
@@ -695,10 +818,10 @@ stands in ``signoff/pending``.
 - The ``clk`` skew that sign-off reports rose from 28.2 to 55.8 ps; the port
   registers stay within 19.8 ps of the mean arrival at SS.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 of Chirchiq-LTL is the flat ASAP7 hard macro of commit 113413c.
@@ -718,7 +841,7 @@ The build reproduced the layout of run final-6 file for file: the routed
 netlist, the SPEF, the GDS, the LEF and both timing models have the hashes
 of that run's build.
 
-6.2 Hand-off files
+7.2 Hand-off files
 ------------------
 
 The files for the filter ASIC's top level are listed below. The LEF and the
@@ -742,7 +865,7 @@ File                        SHA-256
 The integration notes give the outline, pins, layers, supply, clocks, resets,
 scan protocol, latency, power and the organisation of the timing models.
 
-6.3 Results
+7.3 Results
 -----------
 
 The release run's main figures are given below. They equal those of run
@@ -768,7 +891,7 @@ SLVT share (own check)           7.6%
 Mutants caught, release bars     29 of 30, 19 of 20 in control
 ===============================  ===============================
 
-6.4 Closed
+7.4 Closed
 ----------
 
 Every check of the sign-off command passes at the release bars, and the
@@ -779,7 +902,7 @@ utilization and clock, idle power, the clone list, and the views against the
 routed block. The routed netlist, copies included, is proved equal to the
 RTL. Nothing stands in ``signoff/pending``.
 
-6.5 Known weaknesses
+7.5 Known weaknesses
 --------------------
 
 - The SRAM timing and power views are typical only, so every figure that

@@ -217,11 +217,11 @@ Both runs rewrote ``runs/signoff.csv`` with the figures that it already
 held, byte for byte, so the committed record stands for commit 250b4d5.
 
 Run eco-11's hand-off files have the sha256 of run eco-10 (release notes,
-section 2.2): GDS 1b4226dfc13b, netlist 505c7c927863, SPEF e551efb4b5a3,
+section 5.2): GDS 1b4226dfc13b, netlist 505c7c927863, SPEF e551efb4b5a3,
 LEF 68bce132c1db, SS model 248d587a8269, FF model 1ae406838eb6, func SDC
 1c1e5ddf4ef9, shift SDC ef88161e5990. The committed LEF and models equal
 the built ones. Release 1.1's files rebuilt with the sha256 of release
-notes, section 2.2 (GDS 1f4265b5c646, netlist 4b926b7ac8c0).
+notes, section 6.2 (GDS 1f4265b5c646, netlist 4b926b7ac8c0).
 
 The own checks of run eco-11 on the ECO, with the patched RTL and bench:
 

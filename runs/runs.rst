@@ -63,6 +63,9 @@ eco-17      4       55,963  release      +20.3  0    +5.5      -      0    -    
 compact-7   4       55,963  release      +90.1  0    +8.3      0.10   0    21,545  ``012-release-1.5``
 links-6     4       55,951  release      +80.7  0    +6.8      0.10   0    21,545  ``012-release-1.5``
 fast-4      4       56,374  release      +46.7  0    +10.1     0.10   0    21,624  ``012-release-1.5``
+fix-0       4       56,289  final        +32.5  0    +8.1      0.10   0    21,666  ``013-release-1.6``
+fix-1       4       56,289  sign-off     +38.0  0    +8.3      0.10   0    21,666  ``013-release-1.6``
+fix-2       4       56,289  sign-off     +38.0  0    +8.3      0.10   0    21,666  ``013-release-1.6``
 ==========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
@@ -81,6 +84,10 @@ placed estimate at SS with ideal clocks, and its area that of the placed
 cells and macros; runs fast-1 and fast-2 ran sign-off's timing group alone
 (slack, clocks, electrical, sdc, constrained, exceptions, corners and
 parasitics).
+
+The fix rows are release 1.6, the grade laid out anew with the control
+port's reset correction. Run fix-0's slacks are the flow's own at its final
+stage; run fix-1 failed only the record check, whose row run fix-2 wrote.
 
 Run pins-1 was built in a scratch worktree to compare pin placements, and
 only its routed wire length and the flow's setup estimate at SS were kept

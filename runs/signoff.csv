@@ -89,3 +89,21 @@ chirchiq_ltl_fast,setup_slack_ns,0.046745
 chirchiq_ltl_fast,synth_cells,56374
 chirchiq_ltl_fast,timed_endpoints,50144
 chirchiq_ltl_fast,wire_length_um,440058
+chirchiq_ltl_fast_fix,bench_idle_end_ns,28340.1
+chirchiq_ltl_fast_fix,bench_idle_start_ns,528.2
+chirchiq_ltl_fast_fix,bench_pairs_per_cycle,4.001
+chirchiq_ltl_fast_fix,bench_workload_end_ns,24839.8
+chirchiq_ltl_fast_fix,bench_workload_start_ns,3408.2
+chirchiq_ltl_fast_fix,cell_area_um2,9710.29
+chirchiq_ltl_fast_fix,core_area_um2,30481.2
+chirchiq_ltl_fast_fix,die_area_um2,31251.2
+chirchiq_ltl_fast_fix,excepted_endpoints,4016
+chirchiq_ltl_fast_fix,exceptions,12
+chirchiq_ltl_fast_fix,hold_slack_ns,0.00829
+chirchiq_ltl_fast_fix,max_delays_ns,10.833
+chirchiq_ltl_fast_fix,period_ns,0.833
+chirchiq_ltl_fast_fix,power_mw,89.5523
+chirchiq_ltl_fast_fix,setup_slack_ns,0.038026
+chirchiq_ltl_fast_fix,synth_cells,56289
+chirchiq_ltl_fast_fix,timed_endpoints,50144
+chirchiq_ltl_fast_fix,wire_length_um,440613
