@@ -20,8 +20,10 @@ of ``rtl/cfg_port.sv`` alone, applied after release 1.4's patches.
 
 The corrected block is the 1.2 GHz grade of release 1.5 laid out anew by
 the grade's flow, signed off as the level ``chirchiq_ltl_fast_fix``. Its
-record run fix-2 ended in SIGNOFF PASS, 29 passed. Releases 1.1 to 1.5 are
-unchanged, and ``make signoff`` builds and signs off all six levels.
+record run fix-2 ended in SIGNOFF PASS, 29 passed. Release 1.6 is commit
+9b2f475, the release run's; later commits add records only. Releases 1.1 to
+1.5 are unchanged, and ``make signoff`` builds and signs off all six
+levels.
 
 For the top level:
 
@@ -56,7 +58,8 @@ unchanged.
 The LEF, the timing models and the spare list are committed under
 ``views/fix/``, built from the level's database by ``make fix-views`` into
 ``build/fix/views`` and copied by ``make fix-views-commit``. The hashes
-are those of the build of runs fix-1 and fix-2.
+are those of the build of runs fix-1 and fix-2, and run fix-3 rebuilt each
+file with the same hash.
 
 ==========================  ==========================================================================
 File                        SHA-256
@@ -106,9 +109,19 @@ fix-checks``): the grade's checks and the reset checks from any start on
 its RTL, synthesis and final netlist, with their fault cases on the RTL and
 synthesis of release 1.5.
 
-Open: the release run of all six levels from a clean checkout was not made
-for release 1.6. Releases 1.1 to 1.5 read no file that this release
-changed, but for the grade's make file, whose ``make -n`` is unchanged.
+Release run (run record, section 5): from a clean clone of commit 9b2f475
+with an empty build folder and HOME, ``make fix-signoff
+SIGNOFF_FLAGS=--release`` rebuilt the level and ended in SIGNOFF PASS at
+the release bars, 30 passed with the record compared (run fix-3), with
+every own check passing. The design's own bench caught 29 of 30 mutants and
+19 of 20 in control logic. The same clone rebuilt the hand-off files of
+releases 1.1 to 1.5, and all 48 of releases 1.1 to 1.6 equal these notes.
+
+Open: the whole sign-off of releases 1.1 to 1.5 was not repeated for this
+release. Their scripts changed only by the grade's settings, whose ``make
+-n`` is unchanged, by the four-state reset check's new plusarg, whose
+default run prints the same, and by new targets, and their hand-off files
+rebuild byte for byte.
 
 1.5 Known weaknesses
 --------------------

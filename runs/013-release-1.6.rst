@@ -126,11 +126,36 @@ The synthesis has 85 cells fewer than release 1.5's. The control port has
 bin counts, which synthesis mapped otherwise. Setup at SS is 8.7 ps below
 release 1.5's on a layout placed anew.
 
-5 Not done
+5 Release run
+=============
+
+Run fix-3 started from a clean clone of commit 9b2f475 with an empty build
+folder and HOME: ``make fix-signoff SIGNOFF_FLAGS=--release`` built the
+level from its synthesis, signed it off at the release bars and ran its own
+checks, in 53 minutes on eight threads with ``make fast-gds fast-views``
+after it.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1378 s
+           note: survivor 10 (all): build/fix/src/rtl/chirchiq_ltl.sv:219: bank_enable stuck at 1
+           note: survivor 96 (control): build/fix/src/rtl/chirchiq_ltl.sv:219: reader_enable stuck at 1
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS chirchiq_ltl_fast_fix: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed (make exit 0). At the release bars the design's own
+bench catches 29 of 30 mutants and 19 of 20 in control logic; the
+survivors hold a root clock gate's enable at 1, as in releases 1.3 to 1.5.
+``make gds views eco compact links`` then rebuilt the hand-off files of
+releases 1.1 to 1.4 in the same clone (343 s). All 48 hand-off files of
+releases 1.1 to 1.6 came out with the sha256 of the release notes.
+
+6 Not done
 ==========
 
-The release run of all six levels from a clean checkout was not made for
-this release. Releases 1.1 to 1.5 read no changed file but the grade's make
-file and own checks, whose ``make -n`` output for the grade's flow, view,
-check and sign-off targets is unchanged. Further DRC draws of the level's
-GDS were not made.
+The whole sign-off of releases 1.1 to 1.5 was not repeated for this
+release. Their scripts changed only by the grade's settings, whose ``make
+-n`` output for the grade's flow, view, check and sign-off targets is
+unchanged, by the four-state reset check's ``+core_reset_only``, whose
+default run prints the same, and by new targets and includes, and their
+hand-off files rebuild byte for byte (section 5).

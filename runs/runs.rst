@@ -66,6 +66,7 @@ fast-4      4       56,374  release      +46.7  0    +10.1     0.10   0    21,62
 fix-0       4       56,289  final        +32.5  0    +8.1      0.10   0    21,666  ``013-release-1.6``
 fix-1       4       56,289  sign-off     +38.0  0    +8.3      0.10   0    21,666  ``013-release-1.6``
 fix-2       4       56,289  sign-off     +38.0  0    +8.3      0.10   0    21,666  ``013-release-1.6``
+fix-3       4       56,289  release      +38.0  0    +8.3      0.10   0    21,666  ``013-release-1.6``
 ==========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
@@ -88,6 +89,7 @@ parasitics).
 The fix rows are release 1.6, the grade laid out anew with the control
 port's reset correction. Run fix-0's slacks are the flow's own at its final
 stage; run fix-1 failed only the record check, whose row run fix-2 wrote.
+Run fix-3 rebuilt the level from a clean checkout at the release bars.
 
 Run pins-1 was built in a scratch worktree to compare pin placements, and
 only its routed wire length and the flow's setup estimate at SS were kept
