@@ -710,20 +710,20 @@ A netlist runs with the ports alone, and its random start takes about five
 minutes, so the level's netlists keep one seed. ``+core_reset_only`` of the
 four-state reset check asserts ``rst_n`` alone from all X.
 
-=============================  ===================================  ===================================
-Target                         Fails when                           Fault case
-=============================  ===================================  ===================================
-``check-start-state-rtl``,     the start-state check fails on the   ``check-start-state-fault``: the
-``-synth``, ``-final``         design, from any start               RTL of releases 1.4 and 1.5, which
-                                                                    must fail with a stale acknowledge
-                                                                    or a lost write
-``check-reset-core-rtl``,      a control or core output is unknown  ``fix-reset-core-fault``: release
-``-synth``, ``-final``         after ``rst_n`` alone from all X,    1.5's synthesis, which must leave
-                               or the ID read or records fail       ``cfg_ack`` unknown
-``check-start-state-both-rtl`` the start-state check fails with     ``fix-both-resets-fault``: release
-                               both resets together                 1.1's RTL with a control reset that
-                                                                    keeps the state machine
-=============================  ===================================  ===================================
+================================  ===================================  ===================================
+Target                            Fails when                           Fault case
+================================  ===================================  ===================================
+``check-start-state-rtl``,        the start-state check fails on the   ``check-start-state-fault``: the
+``-synth``, ``-final``            design, from any start               RTL of releases 1.4 and 1.5, which
+                                                                       must fail with a stale acknowledge
+                                                                       or a lost write
+``check-reset-core-rtl``,         a control or core output is unknown  ``fix-reset-core-fault``: release
+``-synth``, ``-final``            after ``rst_n`` alone from all X,    1.5's synthesis, which must leave
+                                  or the ID read or records fail       ``cfg_ack`` unknown
+``check-start-state-both-rtl``    the start-state check fails with     ``fix-both-resets-fault``: release
+                                  both resets together                 1.1's RTL with a control reset that
+                                                                       keeps the state machine
+================================  ===================================  ===================================
 
 ``make fix-reset-checks`` runs the first two on the fixed grade's RTL and
 the netlists named in ``FIX_NETLISTS``, with both fault cases, and

@@ -1172,8 +1172,9 @@ of its placed netlist against its RTL.
 
 Release 1.6 corrects the control side's response to a core reset alone, so
 that a core reset of the minimum length brings the block to its reset state
-from any start, as section 3.2 requires. The corrected block is the 1.2 GHz
-grade of section 16 with this change, the level ``chirchiq_ltl_fast_fix``.
+from any start, as the interface description states in its section 7.2. The
+corrected block is the 1.2 GHz grade of section 16 with this change, the
+level ``chirchiq_ltl_fast_fix``.
 
 17.1 The defect of releases 1.1 to 1.5
 --------------------------------------
