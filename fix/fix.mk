@@ -11,8 +11,12 @@ FIX_NAME    := $(DESIGN_NAME)_fast_fix
 FIX_DIR     := $(BUILD)/fix
 FIX_PATCHES := eco/rtl.patch eco/tb.patch links/rtl.patch links/tb.patch fix/rtl.patch
 
+# The DRC draws go on to seed 19, because seeds 2 to 11 left 20 signal pins
+# in windows that no draw checked.
+FIX_DRC_SEEDS := $(DRC_SEEDS) 10 11 12 13 14 15 16 17 18 19
+
 FIX_SETTINGS := GRADE_NAME=$(FIX_NAME) GRADE_TAG=fix GRADE_DIR=$(FIX_DIR) GRADE_DESIGN=fix/design.json \
-                GRADE_PATCHES="$(FIX_PATCHES)" GRADE_PICTURE=runs/layout-1.6.png
+                GRADE_PATCHES="$(FIX_PATCHES)" GRADE_PICTURE=runs/layout-1.6.png GRADE_DRC_SEEDS="$(FIX_DRC_SEEDS)"
 
 FIX_TARGETS := src synth test floorplan taps pdn scan gplace spares spare-clocks stitch place cts route eco \
                final gds views views-commit picture bump-check bump-check-fault check-floorplan early equiv \
