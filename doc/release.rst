@@ -107,7 +107,8 @@ Closed: every check of the sign-off command passes for the level in run
 fix-2, and the project's own checks pass on its build (``make
 fix-checks``): the grade's checks and the reset checks from any start on
 its RTL, synthesis and final netlist, with their fault cases on the RTL and
-synthesis of release 1.5.
+synthesis of release 1.5. Eighteen further DRC draws pass (run record,
+section 6).
 
 Release run (run record, section 5): from a clean clone of commit 9b2f475
 with an empty build folder and HOME, ``make fix-signoff
@@ -128,6 +129,9 @@ rebuild byte for byte.
 
 - The weaknesses of release 1.5 (section 2.5) stand for the level, with
   setup at SS at +38.0 ps and hold at FF at +8.3 ps.
+- Nineteen DRC draws checked 232 of the level's 352 windows with no
+  violation. The window at column 21, row 10, which holds ``link_data[0]``
+  to ``[5]``, was in none of them.
 - Releases 1.1 to 1.5 keep the defect. Their remedy, both resets together,
   was checked on the RTL of releases 1.1 and 1.5, not on their netlists.
 - The four-state run with ``rst_n`` alone passes on the RTL of releases 1.1

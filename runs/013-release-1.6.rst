@@ -150,7 +150,28 @@ survivors hold a root clock gate's enable at 1, as in releases 1.3 to 1.5.
 releases 1.1 to 1.4 in the same clone (343 s). All 48 hand-off files of
 releases 1.1 to 1.6 came out with the sha256 of the release notes.
 
-6 Not done
+6 DRC draws
+===========
+
+The kit's DRC deck runs on a draw of 71 of the die's 352 windows. Besides
+run fix-2's draw, seeds 2 to 19 were drawn on the level's GDS (``make
+fix-drc-draws``; seeds 12 to 19 two at a time on seven threads each), and
+``make fix-drc-windows`` joined them. Every draw passed with no violation.
+
+.. code-block:: text
+
+   chirchiq_ltl_fast_fix             71    71     71  pass, 0 violations
+   signoff_fix_drc_s11               71     2    212  pass, 0 violations
+   signoff_fix_drc_s15               71     3    219  pass, 0 violations
+   signoff_fix_drc_s19               71     5    232  pass, 0 violations
+   never checked: 120 windows, 98 half or more under a macro, 4 partly under a macro, 18 none under a macro; 6 of 233 signal pins in them
+
+Seeds 2 to 11 left 20 signal pins in never-checked windows; seeds 12 to 15
+checked the window of ``scan_en`` and ``scan_out[0]`` to ``[12]``. The
+window at column 21, row 10 (199.79, 93.32 to 209.30, 102.65 um), which
+holds ``link_data[0]`` to ``[5]``, was in none of the 19 draws.
+
+7 Not done
 ==========
 
 The whole sign-off of releases 1.1 to 1.5 was not repeated for this
