@@ -385,7 +385,6 @@ signoff: gds views
 	$(MAKE) compact-signoff || status=1; \
 	$(MAKE) links-signoff || status=1; \
 	$(MAKE) fast-signoff || status=1; \
-	$(MAKE) fix-signoff || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -393,7 +392,7 @@ signoff: gds views
 # ============================================================================
 
 # The README's test command. The patched sources and the syntheses that
-# several lanes read are made first. Six lanes that share no build folder
+# several lanes read are made first. Seven lanes that share no build folder
 # then run side by side on four threads each, and each lane's log is printed
 # with its time once all have ended.
 #
@@ -410,13 +409,13 @@ signoff: gds views
 # bench faults on the twice-patched RTL. The 1.2 GHz grade runs its lock,
 # design and bench checks, its flow through placement with the trial gate,
 # the floorplan and scan check, early sign-off and supply table, and the
-# proof of its placed netlist against its RTL. Release 1.6 runs the same on
-# the fixed grade, and the reset checks from any start on its RTL and on
-# release 1.5's, where they must fail. The mutants and coverage of the
-# compact levels and of both grades are left to make signoff.
+# proof of its placed netlist against its RTL. The reset lane runs the core
+# reset checks from any start on the RTL and synthesis of every level, and
+# their fault cases. The mutants and coverage of the compact levels and of
+# the grade are left to make signoff.
 CI_THREADS := 4
 CI_LOG_DIR := $(BUILD)/ci
-CI_LANES   := ci-function ci-eco-function ci-release-flow ci-compact-flow ci-links-function ci-fast ci-fix
+CI_LANES   := ci-function ci-eco-function ci-release-flow ci-compact-flow ci-links-function ci-fast ci-reset
 
 .PHONY: ci-sources $(CI_LANES)
 
@@ -439,7 +438,6 @@ ci:
 ci-sources:
 	$(MAKE) $(ECO_SRC)/patched $(LINKS_SRC)/patched $(GRADE_SRC)/patched \
 	  $(SYNTH_NETLIST) $(ECO_SYNTH) $(LINKS_SYNTH) $(GRADE_SYNTH)
-	$(MAKE) fix-synth
 
 ci-function:
 	$(MAKE) test
@@ -460,7 +458,6 @@ ci-release-flow:
 ci-compact-flow:
 	signoff run signoff/$(DESIGN_NAME)_compact.toml --only lock,design --out $(BUILD)/signoff_ci_compact
 	$(MAKE) compact-ci-flow EQUIV_FOLDER=equiv_compact
-	$(MAKE) links-ci-flow EQUIV_FOLDER=equiv_compact
 
 # The pin group fault writes its result into the derivative's folder, which
 # the compact lane may not have made yet.
@@ -473,6 +470,7 @@ ci-links-function:
 	$(COMPACT_CHECK_ENV) $(MAKE) check-pin-plan PIN_PLAN_LEF=views/links/$(DESIGN_NAME).lef
 	$(MAKE) compact-pin-groups COMPACT_LEF=views/links/$(DESIGN_NAME).lef
 	python3 tests/checks/lef_pins.py views/compact/$(DESIGN_NAME).lef views/links/$(DESIGN_NAME).lef
+	$(MAKE) links-ci-flow EQUIV_FOLDER=equiv_links
 
 ci-fast:
 	signoff run signoff/$(GRADE_NAME).toml --only lock,design,bench --out $(BUILD)/signoff_ci_fast
@@ -481,13 +479,15 @@ ci-fast:
 	python3 tests/checks/pin_groups.py views/$(DESIGN_NAME).lef views/fast/$(DESIGN_NAME).lef
 	python3 tests/checks/lef_pins.py views/compact/$(DESIGN_NAME).lef views/fast/$(DESIGN_NAME).lef
 
-ci-fix:
-	signoff run signoff/$(FIX_NAME).toml --only lock,design,bench --out $(BUILD)/signoff_ci_fix
-	$(MAKE) fix-ci-flow EQUIV_FOLDER=equiv_fix
-	$(GRADE_CHECK_ENV) $(MAKE) check-pin-plan PIN_PLAN_LEF=views/fix/$(DESIGN_NAME).lef
-	python3 tests/checks/lef_pins.py views/compact/$(DESIGN_NAME).lef views/fix/$(DESIGN_NAME).lef
-	$(MAKE) fix-reset-checks FIX_NETLISTS=
-	$(MAKE) check-reset-core-synth $(FIX_CHECKS)
+# Release 1.3 has release 1.2's RTL and synthesis.
+CI_RESET_DIR := $(BUILD)/ci_reset
+
+ci-reset:
+	$(MAKE) check-start-rtl CHECK_DIR=$(CI_RESET_DIR)/release
+	$(MAKE) check-start-rtl CHECK_DIR=$(CI_RESET_DIR)/eco RTL_FILES="$(ECO_RTL)" CHECKED_SYNTH=$(ECO_SYNTH)
+	$(MAKE) check-start-rtl CHECK_DIR=$(CI_RESET_DIR)/links RTL_FILES="$(LINKS_RTL)" CHECKED_SYNTH=$(LINKS_SYNTH)
+	$(MAKE) check-start-rtl CHECK_DIR=$(CI_RESET_DIR)/fast RTL_FILES="$(GRADE_RTL)" CHECKED_SYNTH=$(GRADE_SYNTH) \
+	  CHECK_SDC_DIR=$(GRADE_SDC_DIR) CHECK_PERIOD_NS=$(GRADE_PERIOD_NS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(BUILD)/equiv $(BUILD)/signoff_early
@@ -527,9 +527,3 @@ include links/links.mk
 # ============================================================================
 
 include fast/fast.mk
-
-# ============================================================================
-# Release 1.6, the grade with the control port's reset fix
-# ============================================================================
-
-include fix/fix.mk

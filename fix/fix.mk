@@ -4,8 +4,11 @@
 
 # The grade's flow and checks run again with fix/rtl.patch after release
 # 1.4's patches, in a build folder of their own. Each target fix-NAME is the
-# grade's target fast-NAME with the settings below, so releases 1.1 to 1.5
-# stay as they are.
+# grade's target fast-NAME with the settings below.
+#
+# The correction is now part of rtl/cfg_port.sv, and the grade's own flow
+# builds this layout, so neither this file nor fix/rtl.patch is in the build
+# or CI. They ran, included from the Makefile, up to commit af5624e.
 
 FIX_NAME    := $(DESIGN_NAME)_fast_fix
 FIX_DIR     := $(BUILD)/fix

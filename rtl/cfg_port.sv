@@ -50,9 +50,11 @@ module cfg_port (
   // Handshake
   // ==========================================================================
 
-  // A core reset holds the request and cfg_ack low. A request not yet
-  // acknowledged is raised again afterwards. One that was acknowledged only
-  // waits for the host to drop cfg_req, so cfg_ack never rises twice.
+  // A core reset holds the request and cfg_ack low and returns the port to
+  // IDLE, whatever state it starts from, so no stale capture is ever issued.
+  // A request not yet acknowledged is captured again from the bus once the
+  // reset ends. One that was acknowledged only waits in DRAIN for the host
+  // to drop cfg_req, so cfg_ack never rises twice.
   assign capture = (state == IDLE) && cfg_req && !acknowledge_sync && !cfg_rst && !core_rst;
 
   always_ff @(posedge cfg_clk) begin
@@ -65,12 +67,10 @@ module cfg_port (
       request   <= 1'b0;
       cfg_ack   <= 1'b0;
       cfg_rdata <= 32'd0;
-      case (state)
-        GRANTED: state <= cfg_req ? DRAIN : IDLE;
-        RELEASE: state <= IDLE;
-        DRAIN:   state <= cfg_req ? DRAIN : IDLE;
-        default: state <= state;
-      endcase
+      if (cfg_req && (state == GRANTED || state == DRAIN))
+        state <= DRAIN;
+      else
+        state <= IDLE;
     end else begin
       case (state)
         IDLE: begin

@@ -25,7 +25,8 @@ CHECK_RESET_TARGETS   := check-reset-x-rtl check-reset-x-synth check-reset-x-fin
         check-scan-timing check-scan-timing-fault
 
 # Every run of these targets takes SIM_THREADS, so they run one at a time
-checks: $(CHECK_LATENCY_TARGETS) $(CHECK_RESET_TARGETS) check-scan check-scan-timing
+checks: $(CHECK_LATENCY_TARGETS) $(CHECK_RESET_TARGETS) check-scan check-scan-timing check-start-states \
+        check-start-faults
 check-faults: check-latency-fault check-reset-x-fault check-scan-fault check-scan-timing-fault
 .NOTPARALLEL: checks check-faults
 

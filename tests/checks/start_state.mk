@@ -68,25 +68,91 @@ $(START_TARGETS): check-start-state-%: $(CHECK_CELLS)
 $(START_BOTH_TARGETS): check-start-state-both-%: $(CHECK_CELLS)
 	$(call start_runs,$*,$(CHECK_DIR)/start_both_$*,$(START_BOTH_ARGS) $(START_ARGS))
 
-# The RTL of releases 1.4 and 1.5, rebuilt from rtl/ and its two patches.
-# Its control side keeps a captured request over a core reset and makes it
-# afterwards without a request from the host. The run uses the ports alone
-# and must name the stale acknowledge or the lost write.
-START_FAULT_PATCHES ?= eco/rtl.patch links/rtl.patch
+# ============================================================================
+# Every check on the level, and its fault cases
+# ============================================================================
 
-check-start-state-fault:
-	@folder=$(CHECK_DIR)/start_fault; \
-	rm -rf $$folder && mkdir -p $$folder/src && cp -r rtl $$folder/src/ && \
-	for patch in $(START_FAULT_PATCHES); do \
-	  patch -s -p1 --no-backup-if-mismatch -d $$folder/src < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done && \
+# A netlist's start-state run keeps one random seed, since a netlist's random
+# start runs at the simulator's plain pace.
+START_CHECKS := check-start-state-rtl check-start-state-both-rtl check-start-state-synth check-start-state-final \
+                check-reset-core-rtl check-reset-core-synth check-reset-core-final
+START_FAULTS := check-start-state-fault check-start-both-fault check-reset-core-fault
+
+check-start-state-synth check-start-state-final: START_SEEDS := 1
+
+.PHONY: check-start-states check-start-faults check-start-rtl check-start-both-fault check-reset-core-fault
+.NOTPARALLEL: check-start-states check-start-faults check-start-rtl
+
+check-start-states: $(START_CHECKS)
+check-start-faults: $(START_FAULTS)
+
+# The part that needs no layout, for CI
+check-start-rtl: check-start-state-rtl check-start-state-both-rtl check-reset-core-rtl check-reset-core-synth \
+                 $(START_FAULTS)
+
+# The level's RTL with the core-reset branch that keeps the state register,
+# the control side's branch before the correction. Both checks must fail on
+# it: the start-state check on its RTL, with the stale acknowledge or the
+# lost write, and the four-state core reset on its synthesis, with cfg_ack
+# unknown.
+START_FAULT_DIR   := $(CHECK_DIR)/start_fault
+START_FAULT_PATCH ?= tests/cases/core_reset_keeps_state.patch
+START_FAULT_RTL    = $(addprefix $(START_FAULT_DIR)/src/rtl/,$(notdir $(RTL_FILES)))
+
+$(START_FAULT_DIR)/src/patched: FORCE
+	@test -n "$(RTL_FILES)" || { echo "check: design.json lists no RTL files"; exit 1; }
+	@rm -rf $(START_FAULT_DIR)/src && mkdir -p $(START_FAULT_DIR)/src/rtl
+	@cp $(RTL_FILES) $(START_FAULT_DIR)/src/rtl/
+	@patch -s -p1 --no-backup-if-mismatch -d $(START_FAULT_DIR)/src < $(START_FAULT_PATCH) \
+	  || { echo "FAIL  $(START_FAULT_PATCH) does not apply to the level's RTL"; exit 1; }
+	@touch $@
+
+check-start-state-fault: $(START_FAULT_DIR)/src/patched
+	@folder=$(START_FAULT_DIR)/start_rtl; \
+	rm -rf $$folder && mkdir -p $$folder && \
 	echo "$(SIMULATOR_VERSION)" > $$folder/simulator.txt && \
-	printf '%s\n' $(CHECK_RTL_MODELS) $(addprefix $$folder/src/,$(call design_list,files)) $(START_SOURCES) \
+	printf '%s\n' $(CHECK_RTL_MODELS) $(START_FAULT_RTL) $(START_SOURCES) > $$folder/files.f && \
+	options="" && \
+	! ( $(call check_run,$$folder,start_state_check,+trials=$(START_TRIALS) $(START_ARGS),$(START_REPORT)) ) \
+	  > $$folder/report.txt && \
+	grep -qE '^START ERROR.*(stale acknowledge|lost write)' $$folder/run.log \
+	  || { echo "FAIL  the start-state check did not fail on the RTL before the correction"; exit 1; }
+	@echo "ok    the start-state check fails on the level's RTL before the correction"
+
+# A copy whose control reset leaves the state machine as it was. Both resets
+# together must then fail too.
+START_BOTH_FAULT_DIR   := $(CHECK_DIR)/start_both_fault
+START_BOTH_FAULT_PATCH ?= tests/cases/control_reset_keeps_state.patch
+
+check-start-both-fault:
+	@test -n "$(RTL_FILES)" || { echo "check: design.json lists no RTL files"; exit 1; }
+	@folder=$(START_BOTH_FAULT_DIR); \
+	rm -rf $$folder && mkdir -p $$folder/src/rtl && cp $(RTL_FILES) $$folder/src/rtl/ && \
+	{ patch -s -p1 --no-backup-if-mismatch -d $$folder/src < $(START_BOTH_FAULT_PATCH) \
+	  || { echo "FAIL  $(START_BOTH_FAULT_PATCH) does not apply to the level's RTL"; exit 1; }; } && \
+	echo "$(SIMULATOR_VERSION)" > $$folder/simulator.txt && \
+	printf '%s\n' $(CHECK_RTL_MODELS) $(addprefix $$folder/src/rtl/,$(notdir $(RTL_FILES))) $(START_SOURCES) \
 	  > $$folder/files.f && \
 	options="" && \
-	! ( $(call check_run,$$folder,start_state_check,+trials=$(START_TRIALS) $(START_ARGS),$(START_REPORT)) ) && \
-	grep -qE '^START ERROR.*(stale acknowledge|lost write)' $$folder/run.log && \
-	echo "ok    the start state check fails on the RTL of releases 1.4 and 1.5"
+	! ( $(call check_run,$$folder,start_state_check,+trials=$(START_TRIALS) $(START_BOTH_ARGS) $(START_ARGS),$(START_REPORT)) ) \
+	  > $$folder/report.txt && \
+	grep -qE '^START ERROR.*(stale acknowledge|lost write|reads)' $$folder/run.log \
+	  || { echo "FAIL  both resets did not fail on a control reset that keeps the state machine"; exit 1; }
+	@echo "ok    both resets fail on the level's RTL with a control reset that keeps the state machine"
+
+# A level's checks name its RTL on the command line, which no assignment in
+# a make file overrides, so the synthesis takes its sources in its
+# environment.
+$(START_FAULT_DIR)/synth/$(DESIGN_NAME).v: $(START_FAULT_DIR)/src/patched
+	@mkdir -p $(START_FAULT_DIR)/synth
+	@SYNTH_DIR=$(START_FAULT_DIR)/synth RTL_FILES="$(START_FAULT_RTL)" SDC_FILE=$(CHECK_SDC_DIR)/flow.sdc \
+	  $(call synthesize,$(START_FAULT_DIR)/synth.log) || { tail -30 $(START_FAULT_DIR)/synth.log; exit 1; }
+
+check-reset-core-fault: $(START_FAULT_DIR)/synth/$(DESIGN_NAME).v
+	@! $(MAKE) --no-print-directory check-reset-core-synth CHECKED_SYNTH=$< CHECK_DIR=$(START_FAULT_DIR) > /dev/null 2>&1
+	@grep -q '^RESET ERROR.*cfg_ack is unknown' $(START_FAULT_DIR)/reset_core_synth/run.log \
+	  || { echo "FAIL  the four-state core reset did not find cfg_ack unknown before the correction"; exit 1; }
+	@echo "ok    the four-state core reset fails on the synthesis before the correction, cfg_ack unknown"
 
 # ============================================================================
 # Four-state core reset
