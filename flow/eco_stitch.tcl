@@ -285,9 +285,31 @@ while {[llength $waiting]} {
 # Stitching
 # ============================================================================
 
+# The input of the cell that leads from a flop's output net to a scan output
+# port, through the port's buffers
+proc port_head {net port} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_logic $inst] || [$inst getFirstOutput] eq "NULL"} {
+      continue
+    }
+    foreach entry [next_element [[$inst getFirstOutput] getNet]] {
+      if {[lindex $entry 0] eq "port" && [lindex $entry 1] eq $port} {
+        return $iterm
+      }
+    }
+  }
+  return NULL
+}
+
 # The new flop takes the net at its successor's scan input, so the hold
 # buffers of the old link stay before it, and the successor moves to the new
-# flop's output. A lockup latch that follows takes the new flop's clock.
+# flop's output. A lockup latch that follows takes the new flop's clock. At
+# the end of a chain the new flop goes before the port's buffer, which then
+# takes the new flop's output, so no flop drives a port without a buffer.
 set report {}
 foreach entry $placements {
   lassign $entry flop chain after distance
@@ -300,6 +322,14 @@ foreach entry $placements {
   if {$output eq "NULL"} {
     set output [odb::dbNet_create $block "[$flop getName]_scan_q"]
     [$flop findITerm QN] connect $output
+  }
+  if {$kind eq "port"} {
+    set head [port_head [output_net $after] $successor]
+    if {$head ne "NULL"} {
+      set kind buffer
+      set successor $head
+      set feed [output_net $after]
+    }
   }
   [$flop findITerm SI] connect $feed
   switch $kind {
@@ -315,6 +345,10 @@ foreach entry $placements {
       set clock [$successor findITerm CLK]
       $clock disconnect
       $clock connect [[$flop findITerm CLK] getNet]
+    }
+    buffer {
+      $successor disconnect
+      $successor connect $output
     }
     port {
       $successor disconnect

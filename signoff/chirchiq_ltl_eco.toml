@@ -206,29 +206,35 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 # terms of the finish and swap condition, the occupancy count, the link
 # stage data, the REPLACED event and read bit 0, with their buffers.
 except = [
-  "_3061_", "_3065_", "hold13882", "hold13899", "hold13924", "hold13934", "hold13937",
-  "rebuffer5443", "rebuffer78", "rebuffer79", "u_cfg_regs._08943_", "u_cfg_regs._09506_",
-  "u_cfg_regs._09521_", "u_cfg_regs._09522_", "u_cfg_regs._09524_", "u_cfg_regs._09525_",
-  "u_cfg_regs._09527_", "u_cfg_regs._09528_", "u_cfg_regs._09531_", "u_cfg_regs._09535_",
-  "u_cfg_regs._09538_", "u_cfg_regs._09539_", "u_cfg_regs._09540_", "u_cfg_regs._09545_",
-  "u_cfg_regs._09546_", "u_cfg_regs._11330_", "u_cfg_regs._11331_", "u_claim_table._4111_",
-  "u_frame_ctrl._174_", "u_frame_ctrl._305_", "u_frame_ctrl._306_", "u_link_output._3162_",
-  "u_link_output._3164_", "u_link_output._3166_", "u_link_output._3168_", "u_link_output._3170_",
-  "u_link_output._3172_", "u_link_output._3174_", "u_link_output._3176_", "u_link_output._3178_",
-  "u_link_output._3180_", "u_link_output._3182_", "u_link_output._3184_", "u_link_output._3186_",
-  "u_link_output._3188_", "u_link_output._3190_", "u_link_output._3192_", "u_link_output._3194_",
-  "u_link_output._3196_", "u_link_output._3198_", "u_link_output._3200_", "u_link_output._3202_",
-  "u_link_output._3204_", "u_link_output._3206_", "u_link_output._3208_", "u_link_output._3210_",
-  "u_link_output._3212_", "u_link_output._3214_", "u_link_output._3216_", "u_link_output._3218_",
-  "u_link_output._3220_", "u_link_output._3222_", "u_link_output._3224_", "u_link_output._3226_",
-  "u_link_output._3228_", "u_link_output._3230_", "u_link_output._3232_", "u_link_output._3234_",
-  "u_link_output._3236_", "u_link_output._3238_", "u_link_output._3240_", "u_link_output._3242_",
-  "u_link_output._3244_", "u_link_output._3246_", "u_link_output._3248_", "u_link_output._3250_",
-  "u_link_output._3252_", "u_link_output._3254_", "u_link_output._3256_", "u_link_output._4263_",
-  "u_link_output._4264_", "u_link_output._4265_", "u_link_output._4266_", "u_link_output._4267_",
-  "u_link_output._4268_", "u_link_output._4269_", "u_link_output._4270_", "u_link_output._4271_",
-  "u_link_output._4272_", "u_link_output._4273_", "u_link_output._4274_", "u_link_output._4275_",
-  "u_link_output._4276_", "u_link_output._4277_", "u_link_output._4282_"
+  "_3059_", "_3063_", "hold11770", "hold11773", "hold11787", "hold11789", "hold11790", "hold11795",
+  "hold11802", "hold11811", "hold11812", "hold11823", "hold11828", "hold12373", "hold12398",
+  "hold12429", "hold12436", "hold12458", "hold12487", "hold12541", "hold12546", "hold12986",
+  "hold9175", "hold9180", "hold9205", "hold9206", "hold9217", "hold9226", "hold9228", "hold9230",
+  "hold9245", "hold9250", "hold9258", "hold9265", "hold9267", "hold9268", "hold9269", "hold9270",
+  "hold9273", "hold9275", "hold9279", "rebuffer5240", "rebuffer79", "u_cfg_regs._09091_",
+  "u_cfg_regs._09655_", "u_cfg_regs._09656_", "u_cfg_regs._09671_", "u_cfg_regs._09672_",
+  "u_cfg_regs._09673_", "u_cfg_regs._09675_", "u_cfg_regs._09676_", "u_cfg_regs._09678_",
+  "u_cfg_regs._09679_", "u_cfg_regs._09680_", "u_cfg_regs._09682_", "u_cfg_regs._09683_",
+  "u_cfg_regs._09687_", "u_cfg_regs._09690_", "u_cfg_regs._09691_", "u_cfg_regs._09692_",
+  "u_cfg_regs._09693_", "u_cfg_regs._09694_", "u_cfg_regs._09701_", "u_cfg_regs._11542_",
+  "u_cfg_regs._11543_", "u_link_output._3372_", "u_link_output._3373_", "u_link_output._3375_",
+  "u_link_output._3377_", "u_link_output._3379_", "u_link_output._3381_", "u_link_output._3383_",
+  "u_link_output._3385_", "u_link_output._3387_", "u_link_output._3389_", "u_link_output._3391_",
+  "u_link_output._3393_", "u_link_output._3395_", "u_link_output._3397_", "u_link_output._3399_",
+  "u_link_output._3401_", "u_link_output._3403_", "u_link_output._3405_", "u_link_output._3407_",
+  "u_link_output._3409_", "u_link_output._3411_", "u_link_output._3413_", "u_link_output._3415_",
+  "u_link_output._3417_", "u_link_output._3419_", "u_link_output._3421_", "u_link_output._3423_",
+  "u_link_output._3425_", "u_link_output._3427_", "u_link_output._3429_", "u_link_output._3431_",
+  "u_link_output._3433_", "u_link_output._3435_", "u_link_output._3437_", "u_link_output._3439_",
+  "u_link_output._3441_", "u_link_output._3443_", "u_link_output._3445_", "u_link_output._3447_",
+  "u_link_output._3449_", "u_link_output._3451_", "u_link_output._3453_", "u_link_output._3455_",
+  "u_link_output._3457_", "u_link_output._3459_", "u_link_output._3461_", "u_link_output._3463_",
+  "u_link_output._3465_", "u_link_output._3467_", "u_link_output._4666_", "u_link_output._4667_",
+  "u_link_output._4669_", "u_link_output._4671_", "u_link_output._4672_", "u_link_output._4673_",
+  "u_link_output._4674_", "u_link_output._4675_", "u_link_output._4676_", "u_link_output._4677_",
+  "u_link_output._4678_", "u_link_output._4679_", "u_link_output._4680_", "u_link_output._4686_",
+  "u_seed_reader._10297_", "u_seed_reader._10301_", "u_seed_reader._10304_",
+  "u_seed_reader._10305_"
 ]
 reason = "logic of the start that the patched cones replace, left without a load and removed"
 
