@@ -6,12 +6,20 @@
 # laid out anew on a smaller outline with spare cells. Releases 1.1 and 1.2
 # stay as they are.
 
-COMPACT_NAME      := $(DESIGN_NAME)_compact
+COMPACT_NAME      ?= $(DESIGN_NAME)_compact
+COMPACT_TAG       ?= compact
 COMPACT_DIR       ?= $(BUILD)/compact
 COMPACT_FLOW_DIR  := $(COMPACT_DIR)/flow
 COMPACT_LOG_DIR   := $(COMPACT_DIR)/logs
 COMPACT_REPORTS   := $(COMPACT_FLOW_DIR)/reports
 COMPACT_VIEWS_DIR := $(COMPACT_DIR)/views
+
+# Release 1.2's RTL, design description and synthesis, unless a level that
+# takes this flow names its own
+COMPACT_SRC    ?= $(ECO_SRC)
+COMPACT_RTL    ?= $(ECO_RTL)
+COMPACT_SYNTH  ?= $(ECO_SYNTH)
+COMPACT_DESIGN ?= eco/design.json
 
 COMPACT_OUTLINE  := compact/outline.tcl
 COMPACT_PIN_PLAN := compact/pin_plan.tcl
@@ -25,7 +33,7 @@ COMPACT_PLACE_DENSITY := 0.75
 COMPACT_SETTINGS := OUTLINE=$(COMPACT_OUTLINE) PIN_PLAN=$(COMPACT_PIN_PLAN) \
                     SRAM_CHANNEL=$(COMPACT_SRAM_CHANNEL) PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) \
                     CTS_OPTIONS="$(COMPACT_CTS_OPTIONS)" SRAM_CLOCK_LEAVES=registers REPORTS_DIR=$(COMPACT_REPORTS) \
-                    SYNTH_NETLIST=$(ECO_SYNTH)
+                    SYNTH_NETLIST=$(COMPACT_SYNTH)
 COMPACT_LATE     := FAST_LIB_FILES="$(FAST_LIB_FILES)" CLOCK_TREE_BUILT=1
 
 .PHONY: compact-floorplan compact-taps compact-pdn compact-scan compact-gplace compact-spares \
@@ -53,7 +61,7 @@ $(COMPACT_FLOW_DIR)/$(2).odb: $(COMPACT_FLOW_DIR)/$(2).inputs
 compact-$(1): $(COMPACT_FLOW_DIR)/$(2).odb
 endef
 
-$(eval $(call compact_stage,floorplan,1_floorplan,$(ECO_SYNTH),flow/floorplan.tcl))
+$(eval $(call compact_stage,floorplan,1_floorplan,$(COMPACT_SYNTH),flow/floorplan.tcl))
 $(eval $(call compact_stage,taps,2_taps,$(COMPACT_FLOW_DIR)/1_floorplan.odb,flow/taps.tcl))
 # A trial grid may be named in COMPACT_PDN.
 COMPACT_PDN ?= compact/pdn.tcl
@@ -85,7 +93,8 @@ compact-gds: $(COMPACT_FLOW_DIR)/final.gds
 
 # The views keep the macro name chirchiq_ltl: a top uses this block or the
 # released one, never both.
-COMPACT_VIEWS_COMMIT := VIEWS_COMMIT="make compact-views-commit copies it into views/compact/."
+COMPACT_VIEWS_FOLDER ?= views/compact
+COMPACT_VIEWS_COMMIT := VIEWS_COMMIT="make $(COMPACT_TAG)-views-commit copies it into $(COMPACT_VIEWS_FOLDER)/."
 
 compact-views: $(COMPACT_FLOW_DIR)/final.odb
 	$(COMPACT_VIEWS_COMMIT) $(MAKE) views VIEW_LAYOUT=$(COMPACT_FLOW_DIR)/final VIEWS_DIR=$(COMPACT_VIEWS_DIR)
@@ -97,13 +106,13 @@ compact: compact-gds compact-views
 compact-views-commit: $(COMPACT_FLOW_DIR)/final.odb
 	$(COMPACT_VIEWS_COMMIT) $(MAKE) views VIEW_LAYOUT=$(COMPACT_FLOW_DIR)/final VIEWS_DIR=$(COMPACT_VIEWS_DIR)
 	$(MAKE) compact-spares-check
-	@mkdir -p views/compact
+	@mkdir -p $(COMPACT_VIEWS_FOLDER)
 	cp $(addprefix $(COMPACT_VIEWS_DIR)/$(DESIGN_NAME),.lef _ss.lib _ff.lib) $(COMPACT_CHECK_DIR)/spares.txt \
-	  views/compact/
+	  $(COMPACT_VIEWS_FOLDER)/
 
 # The picture of the derivative, drawn as the releases' and kept as a copy of
 # 128 colours for the README
-COMPACT_PICTURE      := runs/layout-1.3.png
+COMPACT_PICTURE      ?= runs/layout-1.3.png
 COMPACT_PICTURE_FULL := $(COMPACT_LOG_DIR)/picture_full.png
 
 compact-picture: $(COMPACT_FLOW_DIR)/final.odb
@@ -151,15 +160,15 @@ compact-check-floorplan: $(COMPACT_FLOW_DIR)/6_stitch.odb
 	  ; status=$$?; grep -E '^(ok|FAIL) ' $(COMPACT_LOG_DIR)/check_floorplan.log; exit $$status
 
 compact-early: $(COMPACT_FLOW_DIR)/6_stitch.odb
-	signoff run signoff/$(COMPACT_NAME).toml --early $(COMPACT_FLOW_DIR)/6_stitch.def --out $(BUILD)/signoff_compact_early
+	signoff run signoff/$(COMPACT_NAME).toml --early $(COMPACT_FLOW_DIR)/6_stitch.def --out $(BUILD)/signoff_$(COMPACT_TAG)_early
 
 # The stitched netlist, spares included, against the patched RTL
 COMPACT_EQUIV_NETLIST ?= $(COMPACT_FLOW_DIR)/6_stitch.v
 COMPACT_EQUIV_LOG     ?= $(COMPACT_LOG_DIR)/equiv.log
 
-compact-equiv: private SYNTH_DIR := $(ECO_DIR)/synth
-compact-equiv: private RTL_FILES := $(ECO_RTL)
-compact-equiv: $(COMPACT_FLOW_DIR)/6_stitch.odb $(ECO_SRC)/patched
+compact-equiv: private SYNTH_DIR := $(patsubst %/,%,$(dir $(COMPACT_SYNTH)))
+compact-equiv: private RTL_FILES := $(COMPACT_RTL)
+compact-equiv: $(COMPACT_FLOW_DIR)/6_stitch.odb $(COMPACT_SRC)/patched
 	@mkdir -p $(COMPACT_LOG_DIR)
 	@echo "== equivalence of $(COMPACT_EQUIV_NETLIST) and the patched RTL"
 	@$(call prove_equal,$(abspath $(COMPACT_EQUIV_NETLIST)),$(abspath $(COMPACT_EQUIV_LOG))) \
@@ -201,6 +210,7 @@ COMPACT_CHECK_DIR := $(COMPACT_DIR)/checks3
 compact-spares-check: $(COMPACT_FLOW_DIR)/final.odb
 	@mkdir -p $(COMPACT_CHECK_DIR)
 	@CHECKED_DB=$(COMPACT_FLOW_DIR)/final.odb SPARE_LIST=$(COMPACT_CHECK_DIR)/spares.txt \
+	  $(if $(filter-out compact,$(COMPACT_TAG)),SPARE_LIST_LEVEL=$(COMPACT_TAG)) \
 	  $(call route_script,tests/checks/spare_check.tcl,$(COMPACT_CHECK_DIR)/spares.log) \
 	  ; status=$$?; grep -E '^(ok|FAIL|      )' $(COMPACT_CHECK_DIR)/spares.log; exit $$status
 
@@ -230,16 +240,21 @@ compact-pin-groups-fault: $(COMPACT_LEF)
 
 # The project's own checks on the derivative's netlists and database, with
 # the patched RTL and bench, as for the ECO level
-COMPACT_CHECK_SETTINGS := CHECKED_FLOW=$(COMPACT_FLOW_DIR) CHECKED_DESIGN=eco/design.json CHECKED_SYNTH=$(ECO_SYNTH) \
+COMPACT_CHECK_SETTINGS := CHECKED_FLOW=$(COMPACT_FLOW_DIR) CHECKED_DESIGN=$(COMPACT_DESIGN) CHECKED_SYNTH=$(COMPACT_SYNTH) \
                           CHECK_DIR=$(COMPACT_DIR)/checks LAYOUT_CHECK_DIR=$(COMPACT_DIR)/checks2 \
                           REPORTS_DIR=$(COMPACT_REPORTS) CLONE_STAGE=7_place UTIL_STAGES="4_scan 5_gplace 7_place final" \
                           UTIL_TARGET=67.4 VIEW_LAYOUT=$(COMPACT_FLOW_DIR)/final VIEWS_DIR=$(COMPACT_VIEWS_DIR)
 
+# Plusargs of the trailer check on the final netlist, for a level with more
+# than release 1.2's function
+COMPACT_TRAILER_ARGS ?=
+
 compact-checks: $(COMPACT_FLOW_DIR)/final.odb
 	@status=0; \
-	$(MAKE) -k checks layout-checks $(COMPACT_CHECK_SETTINGS) RTL_FILES="$(ECO_RTL)" || status=1; \
+	$(MAKE) -k checks layout-checks $(COMPACT_CHECK_SETTINGS) RTL_FILES="$(COMPACT_RTL)" || status=1; \
 	$(COMPACT_CHECK_ENV) $(MAKE) -k check-views check-pin-plan $(COMPACT_CHECK_SETTINGS) || status=1; \
-	$(MAKE) check-trailer-eco ECO_NETLIST=$(COMPACT_FLOW_DIR)/final.v CHECK_DIR=$(COMPACT_DIR)/checks_final || status=1; \
+	$(MAKE) check-trailer-eco ECO_NETLIST=$(COMPACT_FLOW_DIR)/final.v CHECK_DIR=$(COMPACT_DIR)/checks_final \
+	  $(if $(COMPACT_TRAILER_ARGS),TRAILER_ARGS=$(COMPACT_TRAILER_ARGS)) || status=1; \
 	$(MAKE) -k compact-pin-groups compact-pin-groups-fault compact-bump-check compact-bump-check-fault \
 	  compact-check-floorplan compact-spares-check compact-spares-check-fault || status=1; \
 	exit $$status
@@ -258,15 +273,17 @@ COMPACT_DRC_THREADS ?= $(THREADS)
 # Sign-off reports 352 windows on this die; a grid of 22 by 16 is the one on
 # which every drawn window falls on one square.
 COMPACT_DRC_GRID := 22x16
-COMPACT_DRC_FOLDERS := $(BUILD)/signoff/$(COMPACT_NAME) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff_compact_drc_s$(seed))
+COMPACT_DRC_SEEDS   ?= $(DRC_SEEDS)
+COMPACT_DRC_FOLDERS := $(BUILD)/signoff/$(COMPACT_NAME) \
+                       $(foreach seed,$(COMPACT_DRC_SEEDS),$(BUILD)/signoff_$(COMPACT_TAG)_drc_s$(seed))
 
 .PHONY: compact-drc-draws compact-drc-windows
 
 compact-drc-draws: $(COMPACT_FLOW_DIR)/final.gds
 	@mkdir -p $(COMPACT_LOG_DIR)
-	@for seed in $(DRC_SEEDS); do \
+	@for seed in $(COMPACT_DRC_SEEDS); do \
 	  signoff run signoff/$(COMPACT_NAME).toml --only drc --seed $$seed -j $(COMPACT_DRC_THREADS) \
-	    --out $(BUILD)/signoff_compact_drc_s$$seed > $(COMPACT_LOG_DIR)/drc_s$$seed.log 2>&1; \
+	    --out $(BUILD)/signoff_$(COMPACT_TAG)_drc_s$$seed > $(COMPACT_LOG_DIR)/drc_s$$seed.log 2>&1; \
 	  tail -1 $(COMPACT_LOG_DIR)/drc_s$$seed.log; \
 	done
 	$(MAKE) compact-drc-windows

@@ -5,8 +5,8 @@
 include = "signoff/chirchiq_ltl_compact.limits.toml"
 design  = "links/design.json"
 
-# The twice-patched RTL, its synthesis and the metal-only ECO's final layout
-# on the derivative's database
+# The twice-patched RTL, its synthesis and its layout by the derivative's
+# flow
 [files]
 synth = "build/links/synth/chirchiq_ltl.v"
 def   = "build/links/flow/final.def"
@@ -189,46 +189,3 @@ built     = "build/links/views/chirchiq_ltl.lef"
 [[rebuilt]]
 committed = "views/links/chirchiq_ltl_*.lib"
 built     = "build/links/views/chirchiq_ltl_*.lib"
-
-# ============================================================================
-# Frozen layout
-# ============================================================================
-
-# The ECO starts from the derivative's routed layout and changes metal alone:
-# every cell, fill included, keeps its master and place, and ports, pins,
-# their order and the outline stay. No exception is listed.
-# The changed nets are routed on M2 to M7, so the wires and vias of M8 and
-# M9, the grid's top layers, and the V7 vias that join them to M7 are
-# kept too.
-[frozen]
-start  = "build/compact/flow/final.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "a metal-only change on the derivative's spare cells"
-
-# ============================================================================
-# ECO size
-# ============================================================================
-
-# No cell may be added, removed or resized: the change is made on spares.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# Set from the mapped change before its routed database was first read by
-# sign-off. The edit stage changes the pins of 171 nets: 79 new nets between
-# spares, 57 nets of the start that the change reads, drives anew or leaves
-# unread, the outputs of the 7 used spare flops, the 16 tie nets that give up
-# a used spare and the 12 clock leaves that a spare flop leaves or joins. The
-# rest allows for neighbours whose wires the detailed router moves.
-[[goal]]
-figure = "nets_rerouted"
-max    = 260
