@@ -582,53 +582,41 @@ the derivative's GDS.
 16 Links-only level
 ===================
 
-The checks above run on release 1.4's build with ``make links-checks``, on
-the twice-patched RTL and bench, its synthesis and the level's netlists and
-database (``build/links``), with the derivative's outline, pin plan and
-utilization target; the idle check runs the workload and the idle test with
-``FORMAT`` at 3 and requires the workload's stream to show it. Five more
-hold what only this level has. Each is seen to fail on the fault case
-named.
+The level is laid out by the derivative's flow, so ``make links-checks``
+runs the derivative's checks of section 15 with the level's settings on
+release 1.4's build (``build/links``): the twice-patched RTL and bench, its
+synthesis and the level's netlists and database, with the derivative's
+outline, pin plan and utilization target. The idle check runs the workload
+and the idle test with ``FORMAT`` at 3 and requires the workload's stream
+to show it, and the trailer check on the final netlist runs with
+``+links``. Two more hold what only this level has. Each is seen to fail on
+the fault case named.
 
 ==============================  ===================================  ===================================
 Target                          Fails when                           Fault case
 ==============================  ===================================  ===================================
-``links-check``                 on the twice-patched RTL, synthesis  ``links-check-fault``: copies in
-                                or final netlist, with and without   which the drop follows the linked
-                                stalls, a kept record takes other    frame, a dropped record enters the
-                                than 17 cycles to the link stage or  queue, or the trailer's bit 26 is
-                                18 to the output register, a         held at 0
-                                trailer other than 19 and 20, a
-                                dropped record reaches the port, a
-                                kept one is lost, or a trailer's
-                                bit 26 is not its frame's decision
-``links-spares-check``          a used spare is still tied, drives   ``links-spares-check-fault``: the
-                                no load, or a used flop is not on a  derivative's database, where the
-                                leaf of its register's clock root;   listed spares are unused
-                                an unused spare is not whole and
-                                tied; or the count of used spares
-                                is not that of the mapped change
-                                and the repair
+``links-check``                 on the twice-patched RTL and         ``links-check-fault``: copies in
+                                synthesis, with and without stalls,  which the drop follows the linked
+                                a kept record takes other than 17    frame, a dropped record enters the
+                                cycles to the link stage or 18 to    queue, or the trailer's bit 26 is
+                                the output register, a trailer       held at 0
+                                other than 19 and 20, a dropped
+                                record reaches the port, a kept one
+                                is lost, or a trailer's bit 26 is
+                                not its frame's decision
 ``links-pins``                  a pin of the level's abstract is     ``links-pins-fault``: against
                                 not release 1.3's, shape for shape   release 1.0's abstract
-``links-pin-groups``            as ``compact-pin-groups``, on the    ``links-pin-groups-fault``
-                                level's abstract
-``links-equiv``                 the edited netlist, the change on    ``links-equiv-fault``: a copy in
-                                the spares, is not proved equal to   which the spare that drives the
-                                the twice-patched RTL                occupancy count's first bit has
-                                                                     an input back on its tie net
 ==============================  ===================================  ===================================
 
-``links-equiv`` proves a copy of the netlist in which the seven used spare
-flops carry their registers' names, because the proof pairs registers by
-name; the copy differs in those instance names alone. CI runs it with its
-fault on the mapping of the change onto the derivative's stitched database
-(``make links-ci-flow``). ``make links-model-fault`` is the fault case of
+Each derivative target ``compact-NAME`` runs on the level as
+``links-NAME``; CI runs ``make links-ci-flow``, the derivative's lane of
+section 15 on the level. ``make links-model-fault`` is the fault case of
 the links-only part of the half ownership model (protocol models, section
-13.1). ``make links-leaf-hold`` lists hold and
-setup of every flop on a clock leaf that a spare flop leaves or joins, on
-the derivative's layout and on this one, and ``make links-drc-draws`` and
-``links-drc-windows`` are the draws of section 14 on the level's GDS.
+13.1), and ``make links-drc-draws`` and ``links-drc-windows`` are the draws
+of section 14 on the level's GDS. Up to commit af5624e the level was a
+metal-only change on the derivative's spares, whose checks (the renewed
+spare check, the proof of the edited netlist and the hold of moved clock
+leaves) stay with its rules in ``links/spare_eco.mk``.
 
 17 1.2 GHz grade
 ================
@@ -710,25 +698,34 @@ A netlist runs with the ports alone, and its random start takes about five
 minutes, so the level's netlists keep one seed. ``+core_reset_only`` of the
 four-state reset check asserts ``rst_n`` alone from all X.
 
+Every level's own checks (``make checks`` with the level's settings) run
+the targets below on its RTL, synthesis and final netlist, and each fault
+case on a copy of the level's RTL. The core reset branch before the
+correction (``tests/cases/core_reset_keeps_state.patch``) keeps the state
+register over a core reset, and the control reset of the both-resets fault
+(``tests/cases/control_reset_keeps_state.patch``) keeps it over a control
+reset.
+
 ================================  ===================================  ===================================
 Target                            Fails when                           Fault case
 ================================  ===================================  ===================================
 ``check-start-state-rtl``,        the start-state check fails on the   ``check-start-state-fault``: the
-``-synth``, ``-final``            design, from any start               RTL of releases 1.4 and 1.5, which
-                                                                       must fail with a stale acknowledge
-                                                                       or a lost write
-``check-reset-core-rtl``,         a control or core output is unknown  ``fix-reset-core-fault``: release
-``-synth``, ``-final``            after ``rst_n`` alone from all X,    1.5's synthesis, which must leave
-                                  or the ID read or records fail       ``cfg_ack`` unknown
-``check-start-state-both-rtl``    the start-state check fails with     ``fix-both-resets-fault``: release
-                                  both resets together                 1.1's RTL with a control reset that
-                                                                       keeps the state machine
+``-synth``, ``-final``            design, from any start               RTL with the core reset branch
+                                                                       before the correction, which must
+                                                                       fail with a stale acknowledge or a
+                                                                       lost write
+``check-reset-core-rtl``,         a control or core output is unknown  ``check-reset-core-fault``: the
+``-synth``, ``-final``            after ``rst_n`` alone from all X,    synthesis of that RTL, which must
+                                  or the ID read or records fail       leave ``cfg_ack`` unknown
+``check-start-state-both-rtl``    the start-state check fails with     ``check-start-both-fault``: the RTL
+                                  both resets together                 with a control reset that keeps the
+                                                                       state machine
 ================================  ===================================  ===================================
 
-``make fix-reset-checks`` runs the first two on the fixed grade's RTL and
-the netlists named in ``FIX_NETLISTS``, with both fault cases, and
-``fix-both-resets`` runs the third on the RTL of releases 1.1 and 1.5,
-where it must pass. On the RTL of releases 1.1 to 1.5 the four-state run
-with ``rst_n`` alone passes, because the simulator takes an unknown state
-register to its default branch. Release 1.5's synthesis shows the defect
-there, and the other releases' netlists were not run with it.
+``make check-start-states`` runs the targets and ``make check-start-faults``
+the fault cases. CI runs ``make check-start-rtl`` on every level's RTL and
+synthesis: the two RTL runs, the four-state core reset on the synthesis and
+the three fault cases. On RTL the four-state run with ``rst_n`` alone
+passes even before the correction, because the simulator takes an unknown
+state register to its default branch, so its fault case runs on a
+synthesis.

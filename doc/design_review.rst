@@ -12,12 +12,16 @@ a review of the plan of the release 1.3 compact derivative (specification,
 section 14), given the requirements, the plan and the released
 implementation, before its layout was made. Rows L1 to L4 come from a review
 of the plan of the release 1.4 links-only change (specification, section
-15) on the same terms; L3 and L4 are risks that ask for a figure. Rows G1
+15) on the same terms; L3 and L4 are risks that ask for a figure. L2 to
+L4 concern its metal-only change on the derivative's spares, which release
+1.7 replaced by a new layout, so their covers are runs of release 1.4
+(commit a330e9b). Rows G1
 to G5 come from a review of the plan of the release 1.5 speed grade
 (specification, section 16), which worked its budgets and limits through
 at a first aim of 800 ps; G2, G3 and G5 changed the plan and the limits,
-and the grade is now 833 ps. Row F1 is a fault found in releases 1.1 to
-1.5 after their release, fixed in release 1.6 (specification, section 17).
+and the grade is now 833 ps. Row F1 is a fault of the control side's core
+reset found after release, now fixed in every level (specification,
+section 17).
 
 1 Findings
 ==========
@@ -68,9 +72,14 @@ S1    A frame is linked with a weight table that is   high    Every value in the
       half updated, and the cut and prediction                a swap (10.2 Shadow and commit)
       constants take effect mid-frame (note 5).
 S2    A core reset of minimum length is missed on     high    Length includes 4 ``cfg_clk``         ``resets``, reset
-      ``cfg_clk`` and the core repeats the access,            periods, and only an unacknowledged   four-state simulation
-      so ``cfg_ack`` shows 1, 0, 1 (note 6).                  request is reissued (3.2 Resets,
-                                                              10.1 Handshake)
+      ``cfg_clk`` and the core repeats the access,            periods, and only an unacknowledged   four-state simulation,
+      so ``cfg_ack`` shows 1, 0, 1 (note 6).                  request is taken again (3.2 Resets,   and on every level's
+                                                              10.1 Handshake, 17)                   RTL, synthesis and
+                                                                                                    final netlist the
+                                                                                                    start-state check and
+                                                                                                    the four-state core
+                                                                                                    reset (``make
+                                                                                                    check-start-states``)
 S3    An asynchronously asserted reset reaches the    high    Reset synchronous at both edges (3.2  ``resets``, reset
       synchronous logic mid-cycle and splits a                Resets, 10.1 Handshake)               four-state simulation
       control write that the core is applying (note
@@ -191,11 +200,10 @@ G5    The die goal had only a maximum, and the        low     A die goal of 31,2
       share.                                                  and 416 ps (16.1)
 F1    A power-up or scan shift leaves the control     high    A core reset returns the control      the start-state check and
       side holding a captured request; after a core           side to idle but for an acknowledged  the four-state core reset
-      reset alone the core makes it with no request,          request still held, and a held        (``make
-      and the host's first write is acknowledged              request is captured again (17.2);     fix-reset-checks``); both
-      but lost.                                               older releases assert both resets     resets on releases 1.1 and
-                                                              together (17.4)                       1.5 (``make
-                                                                                                    fix-both-resets``)
+      reset alone the core makes it with no request,          request still held, and a held        on every level, with their
+      and the host's first write is acknowledged              request is captured again (17)        fault cases (``make
+      but lost.                                                                                     check-start-states
+                                                                                                    check-start-faults``)
 ====  ==============================================  ======  ====================================  ==========================
 
 2 Notes
@@ -231,8 +239,8 @@ F1    A power-up or scan shift leaves the control     high    A core reset retur
    its acknowledge, the control side drops ``cfg_ack`` while ``cfg_req`` is
    still 1, and the core, out of reset, sees the request again and acknowledges
    it a second time. The core reset now holds the internal request and
-   ``cfg_ack`` at 0 in the control domain, and only an unacknowledged request
-   is issued again.
+   ``cfg_ack`` at 0 in the control domain and returns the control side to
+   idle, and only an unacknowledged request is taken again from the bus.
 7. The reset reached flip-flops at no defined point in the cycle, so in one
    register some bits could take a control write and others their reset value.
    Two plain flip-flops after each reset synchronizer now make the reset seen

@@ -12,24 +12,22 @@ ten SRAM macros. Segments enter on the west edge, links leave on the east
 edge, and control, scan, clocks and resets sit on the north edge. The port
 behaviour is given in the interface description.
 
-The figures below are those of release 1.1. They come from the whole
-sign-off run final-9 at commit 973b15f (run record "Release 1.1: pin plan and
-registers no path called for"), which ended in SIGNOFF PASS, and from the
-project's own checks of its build, unless another source is named. The
-release run final-10 rebuilt that layout from a clean checkout, with the same
-placed database and routed netlist, byte for byte, and the same main
-figures. That layout synthesized 55,690 standard cells and placed 66,829
-with the clock tree and repair buffers. The points left to the top are
-listed in section 12.
+The figures below are those of the level ``chirchiq_ltl`` as release 1.7
+lays it out. They come from its whole sign-off run final-18 (run record
+"Release 1.7: core reset correction in every level"), which ended in
+SIGNOFF PASS, and from the project's own checks of its build, unless
+another source is named. That layout synthesized 56,502 standard cells and
+placed 66,456 with the clock tree and repair buffers. The points left to
+the top are listed in section 12.
 
 2 Outline and orientation
 =========================
 
 The block is a rectangle with its origin at the lower left corner of the die,
 and its views describe it in orientation R0. The outline was frozen with the
-RTL and is unchanged in release 1.1, which moved only the signal pins along
+RTL and is unchanged since, and release 1.1 moved only the signal pins along
 the same edges (section 3). The sizes below are those of the
-specification, section 12, and of the sign-off report of run final-9.
+specification, section 12, and of the sign-off report of run final-18.
 
 ==========  ==============  ==============
 Figure      Die             Core
@@ -48,7 +46,7 @@ another orientation or bump placement needs the drop analysis run again.
 ======
 
 The signal pins stand where the pin plan of the specification, section 12.1,
-puts them, and the routed DEF of the release 1.1 layout and the LEF view in
+puts them, and the routed DEF of the layout and the LEF view in
 ``views/`` hold them there, as ``make check-views`` checks. Every pin is a
 bar of 84 by 24 nm that touches the die edge, on M4 on the west and east
 edges and on M5 on the north edge, centred on a track. Each group stands in
@@ -81,7 +79,7 @@ must be changed to this plan.
 
 The supply pins are the M9 straps of the block's mesh, 1.6 um wide, the full
 height of the die and 5.4 um apart for each net, with 1.1 um between
-neighbouring straps of the two nets. The DEF of run final-9 has 42 ``VDD``
+neighbouring straps of the two nets. The DEF of run final-18 has 42 ``VDD``
 straps centred at x = 5.78 to 227.18 um and 43 ``VSS`` straps centred at
 x = 3.08 to 229.88 um.
 
@@ -118,14 +116,14 @@ The analysis counts each ``fakeram_256x128`` at 3 mW and each
 ``fakeregfile_128x64`` at 1 mW, which are estimates, and the cells at their
 power in the workload. The limit is 3% of the 0.7 V supply on each rail. The
 block's own drop, from the bump points to the cells, is given below from the
-sign-off report of run final-9. The top's drop up to the bump points adds to
+sign-off report of run final-18. The top's drop up to the bump points adds to
 it, and the remainder is what the top may spend if 3% is the total.
 
 =======  ===============  =================================  ===============
 Rail     Block drop       Worst place                        Remainder
 =======  ===============  =================================  ===============
-``VDD``  9.01 mV (1.29%)  clock buffer at (92.3, 49.4) um    12.0 mV (1.71%)
-``VSS``  13.9 mV (1.98%)  claim SRAM C0 at (228.2, 17.7) um  7.1 mV (1.02%)
+``VDD``  6.67 mV (0.95%)  clock buffer at (92.0, 41.3) um    14.3 mV (2.05%)
+``VSS``  13.4 mV (1.91%)  claim SRAM C0 at (228.2, 17.7) um  7.6 mV (1.09%)
 =======  ===============  =================================  ===============
 
 6 Clocks
@@ -134,28 +132,28 @@ Rail     Block drop       Worst place                        Remainder
 Both clock trees are built inside the block from the ``clk`` and ``cfg_clk``
 pins. The mean arrival at the block's registers, counted from the pin, and
 the skew over the registers that serve ports are given below in ps, from the
-sign-off report of run final-9.
+sign-off report of run final-18.
 
 ======  ===============  ===============  ===============  ===============
 Corner  ``clk`` arrival  ``clk`` skew     ``cfg_clk``      ``cfg_clk``
                          at ports         arrival          skew at ports
 ======  ===============  ===============  ===============  ===============
-SS      270.3            19.8             71.1             0.9
-TT      197.2            18.1             52.5             0.8
-FF      156.2            17.7             41.6             0.8
+SS      265.1            20.6             64.3             0.5
+TT      194.6            15.6             47.6             0.5
+FF      154.6            12.4             38.0             0.6
 ======  ===============  ===============  ===============  ===============
 
-The same report gives a clock skew of 55.8 ps for ``clk`` and a worst clock
-slew of 24.8 ps at TT, and the SRAM clock pins are reached 309.6 to 360.1 ps
+The same report gives a clock skew of 31.7 ps for ``clk`` and a worst clock
+slew of 23.7 ps at TT, and the SRAM clock pins are reached 289.9 to 341.3 ps
 after the pin at SS (own clock check of the same build).
 
 The port budgets of the interface description, section 2, are counted from
 the mean arrival above, not from the clock pin. The top must therefore
 balance the sorter's and the fitter's registers to the ``clk`` pin plus
-270.3 ps at SS and 156.2 ps at FF, and the control host's registers to the
-``cfg_clk`` pin plus 71.1 ps at SS and 41.6 ps at FF. The timing models give
-this insertion delay as clock-tree-path arcs. On these budgets run final-9
-left at least 272 ps of output setup slack at SS and 31 ps of output hold
+265.1 ps at SS and 154.6 ps at FF, and the control host's registers to the
+``cfg_clk`` pin plus 64.3 ps at SS and 38.0 ps at FF. The timing models give
+this insertion delay as clock-tree-path arcs. On these budgets run final-18
+left at least 285 ps of output setup slack at SS and 42 ps of output hold
 slack at FF.
 
 7 Timing models and margins
@@ -165,8 +163,8 @@ Timing was closed with a setup uncertainty of 28 ps and a hold uncertainty of
 8 ps on both clocks, and a derate of 5% on every cell and net delay. The
 SRAMs' timing and power views are typical only, so their cell delays take
 twice that derate (0.90 early and 1.10 late), and every figure that involves
-an SRAM is an estimate. Run final-9 ended with +46.7 ps of setup slack in
-``func`` at SS and +10.1 ps of hold slack at FF.
+an SRAM is an estimate. Run final-18 ended with +43.8 ps of setup slack in
+``func`` at SS and +8.8 ps of hold slack at FF.
 
 One timing model a corner serves both modes (``chirchiq_ltl_ss.lib`` and
 ``chirchiq_ltl_ff.lib`` in ``views/``). Each is written in a session with
@@ -185,9 +183,9 @@ applies to them, and no arc carries the clock uncertainty, which the top
 applies itself. ``make check-views`` holds each model to the routed block
 timed at that corner in both modes: every seg, link, control and scan arc
 lies from 2 ps optimistic to 15 ps pessimistic of the block (in the build
-of run final-9, -0.17 to +11.53 ps at SS and -0.10 to +6.26 ps at FF, the
-largest being the hold of ``cfg_addr[3]``), and the FF model's
-clock-to-output is 53 to 57% of the SS model's.
+of run final-18, -0.20 to +11.18 ps at SS and -0.16 to +6.10 ps at FF), and
+the FF model's clock-to-output and minimum periods are at most 90% of the
+SS model's.
 
 8 Resets
 ========
@@ -216,7 +214,7 @@ period of 10 ns, with their rising edges within 1 ns of each other at the
 pins (specification, section 3.3). ``scan_in`` is driven and ``scan_out``
 strobed on ``clk``. Capture is not a timed mode, so a capture must pulse one
 clock at a time. The chains are listed below from the scan check of the
-build of run final-9.
+build of run final-18.
 
 ==================  ==========================================================
 Figure              Value
@@ -229,8 +227,8 @@ Lockup latches      2, in chain 13, where it passes from one clock to the
 ==================  ==========================================================
 
 While ``scan_en`` is 1, every clock gate is open and every SRAM chip enable is
-held at 0. In ``shift`` run final-9 left +4.68 ns of setup slack at SS and
-+10.1 ps of hold slack at FF. The paths out of the two lockup latches keep
+held at 0. In ``shift`` run final-18 left +4.67 ns of setup slack at SS and
++8.8 ps of hold slack at FF. The paths out of the two lockup latches keep
 more than 4.6 ns of setup and hold slack, and the chains were shifted with
 either clock 1 ns ahead of the other. ``scan_out`` has no function in
 ``func``.
@@ -243,7 +241,7 @@ from the bin-store read of a seed's partner row to the record in the output
 register. Every seed reaches the link stage register 17 cycles after its
 partner read, whatever the data and the backpressure, and the output register
 one cycle later while the output queue is empty. The latency check of the
-build of run final-9 measured both on all 483 seeds on the RTL, the
+build of run final-18 measured both on all 483 seeds on the RTL, the
 synthesized netlist and the final netlist, with ``link_ready`` at 1 and with
 stalls that filled the queue. Records leave in seed order, four cycles apart
 within a bin and one cycle more between bins. While
@@ -255,7 +253,7 @@ The upstream sorter can pass a beat every cycle, but a segment filed into
 slot 4 to 7 of its bin costs one more cycle, in which ``seg_ready`` is 0.
 ``seg_ready`` is also 0 from the cycle after an end-of-frame beat until the
 halves swap, which waits for the previous frame to be linked. The designed
-rate is 4.0 candidate pairs per cycle at four lanes, and run final-9 measured
+rate is 4.0 candidate pairs per cycle at four lanes, and run final-18 measured
 4.001 on the sustained workload.
 
 11 Power
@@ -268,14 +266,14 @@ given below in mW, and those of the SRAMs are estimates.
 =============================  ========  ======  ===========================
 Figure                         Workload  Idle    Source
 =============================  ========  ======  ===========================
-Standard cells                 23.89     1.10    own idle check, final-9
-SRAMs                          35.53     24.11   own idle check, final-9
-Whole block                    80.48             sign-off, final-9
-SRAMs within the whole block   59.95             sign-off, final-9
+Standard cells                 23.45     1.04    own idle check, final-18
+SRAMs                          35.52     24.11   own idle check, final-18
+Whole block                    80.09             sign-off, final-18
+SRAMs within the whole block   59.95             sign-off, final-18
 =============================  ========  ======  ===========================
 
 The two checks differ in the SRAMs' power, and the larger sign-off figure is
-the one to budget with. The idle standard-cell power is 4.6% of that in the
+the one to budget with. The idle standard-cell power is 4.4% of that in the
 workload, against a limit of 15%.
 
 12 Open points
@@ -307,8 +305,9 @@ resets and scan are those of sections 8 to 10 and of release 1.2. Both
 layouts keep the macro name ``chirchiq_ltl``, so a top uses either the
 released block or the derivative, never both. The derivative's LEF, timing
 models and spare list are in ``views/compact/``. The figures below come from
-its whole sign-off run compact-3, which ended in SIGNOFF PASS, and from the
-own checks of that build (run record "Release 1.3: compact derivative").
+its whole sign-off run compact-8 of release 1.7, which ended in SIGNOFF
+PASS, and from the own checks of that build (run record "Release 1.7: core
+reset correction in every level").
 
 13.2 Outline
 ------------
@@ -366,7 +365,7 @@ drop analysis run again.
 Rail     Block drop       Worst place                            Remainder
 =======  ===============  =====================================  ===============
 ``VDD``  9.60 mV (1.37%)  claim SRAM C0 at (204.0, 18.0) um      11.4 mV (1.63%)
-``VSS``  9.52 mV (1.36%)  claim SRAM C0 at (204.0, 17.7) um      11.5 mV (1.64%)
+``VSS``  9.53 mV (1.36%)  claim SRAM C0 at (204.0, 17.7) um      11.5 mV (1.64%)
 =======  ===============  =====================================  ===============
 
 The remainder is what the top may spend up to the bump points if 3% of the
@@ -376,26 +375,27 @@ The remainder is what the top may spend up to the bump points if 3% of the
 ----------------------
 
 The mean arrival at the registers, counted from the pin, in ps, from the
-sign-off report of run compact-3:
+sign-off report of run compact-8:
 
 ======  ===============  ===============  ===============
 Corner  ``clk`` arrival  ``clk`` skew     ``cfg_clk``
                          at ports         arrival
 ======  ===============  ===============  ===============
-SS      271.3            13.6             75.4
-TT      198.0            12.5             55.5
-FF      156.4            12.1             43.8
+SS      261.7            14.9             75.7
+TT      191.4            13.5             55.5
+FF      151.3            12.3             43.7
 ======  ===============  ===============  ===============
 
-Sign-off's ``clk`` skew is 26.6 ps, against 57.2 ps in release 1.2, and its
-worst clock slew 28.8 ps at TT. The top balances the sorter's and the
-fitter's registers to the ``clk`` pin plus these arrivals, as in section 6.
-Run compact-3 ended with +90.1 ps of setup slack in ``func`` at SS, +8.3 ps
-of hold slack at FF in both modes, and +259.7 ps of output setup slack at
-SS and +42.0 ps of output hold slack at FF at the port budgets. The timing
+Sign-off's ``clk`` skew is 29.6 ps, against 31.4 ps on the trailer ECO
+level, and its worst clock slew 24.0 ps at TT. The top balances the
+sorter's and the fitter's registers to the ``clk`` pin plus these arrivals,
+as in section 6. Run compact-8 ended with +51.0 ps of setup slack in
+``func`` at SS, +5.9 ps of hold slack at FF in both modes, and +273.8 ps of
+output setup slack at SS and +42.5 ps of output hold slack at FF at the
+port budgets. The timing
 models are written as in section 7, and ``make check-views`` held them to
-the routed derivative: -0.18 to +10.78 ps of the block at SS and -0.06 to
-+5.90 ps at FF.
+the routed derivative: -0.19 to +11.04 ps of the block at SS and -0.11 to
++6.04 ps at FF.
 
 13.6 Scan, spares and power
 ---------------------------
@@ -409,9 +409,9 @@ place, orientation and a flop's clock net. Gate outputs are open and the
 gates are dont_touch. The spare flops are on the chains, so a pattern set
 of the derivative differs from release 1.2's.
 
-Power in the workload is 79.59 mW at TT by sign-off, of which the SRAMs'
-estimate is 59.79 mW; the standard cells take 23.27 mW in the workload and
-1.05 mW idle by the own check, an idle ratio of 4.5%.
+Power in the workload is 79.80 mW at TT by sign-off, of which the SRAMs'
+estimate is 59.78 mW; the standard cells take 23.52 mW in the workload and
+1.04 mW idle by the own check, an idle ratio of 4.4%.
 
 14 Links-only records (release 1.4)
 ===================================
@@ -421,15 +421,15 @@ estimate is 59.79 mW; the standard cells take 23.27 mW in the workload and
 
 Release 1.4 adds the links-only option (specification, section 15) to the
 compact derivative, signed off as the level ``chirchiq_ltl_compact_eco``.
-It is the derivative's layout changed in metal alone: every cell, its
-master and its place, fill included, is release 1.3's, and so are the
-outline, the pins, the bump alignment and the grid's M8 and M9. A top that
-was placed with release 1.3 takes release 1.4 in its place without any
-change to its floorplan. The macro name stays ``chirchiq_ltl``, and a top
-still uses one of the released block, release 1.3 and release 1.4, never
-two. The LEF, timing models and spare list of release 1.4 are in
-``views/links/``; the LEF's 235 pins equal those of ``views/compact/``
-shape for shape, and only its obstructions on M1 to M7 differ.
+Since release 1.7 it is laid out anew by the derivative's flow, with its
+outline, pins, bump alignment, grid and spare stage, so a top placed with
+the derivative takes it without any change to its floorplan. Its cells,
+clock tree, obstructions and timing models are its own. The macro name
+stays ``chirchiq_ltl``, and a top uses one of the levels' views, never two.
+The LEF, timing models and spare list are in ``views/links/``; the LEF's
+235 pins equal those of ``views/compact/`` shape for shape. The figures
+below come from its whole sign-off run links-8 and the own checks of that
+build (run record "Release 1.7: core reset correction in every level").
 
 14.2 Links only
 ---------------
@@ -448,31 +448,28 @@ latency of kept records and the backpressure rules are unchanged.
 14.3 Timing, supply and scan
 ----------------------------
 
-Five spare flops moved their clock pins to leaves of the free ``clk``
-branch, so the clock tree differs from release 1.3's in those pins and
-their wires. The figures below are from sign-off run links-1 of the
-release 1.4 layout, beside release 1.3's run compact-3.
+The figures below are from sign-off run links-8 of the level, beside the
+derivative's run compact-8.
 
 ===========================  ==============  ==============
-Figure                       Release 1.4     Release 1.3
+Figure                       Links-only      Derivative
 ===========================  ==============  ==============
-``clk`` arrival, SS          271.4 ps        271.3 ps
-``clk`` arrival, TT          198.1 ps        198.0 ps
-``clk`` arrival, FF          156.4 ps        156.4 ps
-``clk`` skew at ports, SS    18.4 ps         13.6 ps
-``clk`` skew                 32.6 ps         26.6 ps
-Setup, ``func``, SS          +80.7 ps        +90.1 ps
-Hold, both modes, FF         +6.8 ps         +8.3 ps
-Static drop, VDD and VSS     1.37%, 1.36%    1.37%, 1.36%
+``clk`` arrival, SS          267.1 ps        261.7 ps
+``clk`` arrival, TT          195.7 ps        191.4 ps
+``clk`` arrival, FF          155.0 ps        151.3 ps
+``cfg_clk`` arrival, SS      73.3 ps         75.7 ps
+``clk`` skew at ports, SS    10.1 ps         14.9 ps
+``clk`` skew                 23.1 ps         29.6 ps
+Setup, ``func``, SS          +83.5 ps        +51.0 ps
+Hold, both modes, FF         +7.8 ps         +5.9 ps
+Static drop, VDD and VSS     1.37%, 1.35%    1.37%, 1.36%
+Power on the workload, TT    79.61 mW        79.80 mW
 ===========================  ==============  ==============
 
 The top balances its registers to the ``clk`` pin plus these arrivals as
-for release 1.3. The worst setup path now ends at the occupancy count of
-the issue credits, from ``link_ready`` through the spare gates of the
-returned credit. The 16 chains keep their 740 or 741 flops in the same
-order: a used spare flop stays in its chain place. A pattern set of release
-1.3 must nevertheless be generated again, since 93 spares now carry logic
-and 7 spare flops hold state of the function.
+for the derivative. The 16 chains hold 740 or 741 flops each, and the 59
+spare groups are the derivative's kind, all unused
+(``views/links/spares.txt``). A pattern set of the level is its own.
 
 15 1.2 GHz speed grade (release 1.5)
 ====================================
@@ -483,39 +480,40 @@ and 7 spare flops hold state of the function.
 Release 1.5 adds a faster speed grade of release 1.4's block
 (specification, section 16), signed off as the level
 ``chirchiq_ltl_fast``. Its function, ports, registers, latency in cycles,
-rate per cycle, resets and scan are release 1.4's, and its outline, pins
-and bump alignment are the derivative's (section 13): the LEF's 235 pins
-equal those of ``views/compact/`` shape for shape. It is a new layout, so
-its cells, clock tree, obstructions, timing and spare places differ from
-release 1.4's. The macro name stays ``chirchiq_ltl``, and a top uses one
-grade's views, never two. The LEF, timing models and spare list of the
-grade are in ``views/fast/``. The figures below come from its whole
-sign-off run fast-3, which ended in SIGNOFF PASS, and from the own checks
-of that build (run record "Release 1.5: 1.2 GHz speed grade"); release
-1.4's come from its sign-off at the release bars, run links-5.
+rate per cycle, resets and scan are the links-only level's, and its
+outline, pins and bump alignment are the derivative's (section 13): the
+LEF's 235 pins equal those of ``views/compact/`` shape for shape. It is a
+layout of its own, so its cells, clock tree, obstructions, timing and spare
+places differ from the links-only level's. Since release 1.7 its flow
+builds release 1.6's layout, byte for byte. The macro name stays
+``chirchiq_ltl``, and a top uses one level's views, never two. The LEF,
+timing models and spare list of the grade are in ``views/fast/``. The
+figures below come from its whole sign-off run fast-5 and from the own
+checks of that build, with the links-only level's from run links-8 (run
+record "Release 1.7: core reset correction in every level").
 
 15.2 Clocks and budgets
 -----------------------
 
-The grade's figures against release 1.4's are given below.
+The grade's figures against the links-only level's are given below.
 
 ===========================  ==============  ==============
-Figure                       Release 1.4     Release 1.5
+Figure                       Links-only      1.2 GHz grade
 ===========================  ==============  ==============
 ``clk`` period, ``func``     943 ps          833 ps
 Segment budget, in and out   380 ps          336 ps
 Link budget, in and out      470 ps          416 ps
 Control port budgets         4 ns            4 ns
-``clk`` arrival, SS          271.4 ps        260.9 ps
-``clk`` arrival, TT          198.1 ps        190.7 ps
-``clk`` arrival, FF          156.4 ps        151.0 ps
-``cfg_clk`` arrival, SS      75.4 ps         74.1 ps
-``clk`` skew at ports, SS    18.4 ps         22.3 ps
-``clk`` skew                 32.6 ps         35.3 ps
-Setup, ``func``, SS          +80.7 ps        +46.7 ps
-Hold, both modes, FF         +6.8 ps         +10.1 ps
-Output setup at SS           +250.6 ps       +186.8 ps
-Output hold at FF            +42.0 ps        +45.0 ps
+``clk`` arrival, SS          267.1 ps        262.3 ps
+``clk`` arrival, TT          195.7 ps        191.6 ps
+``clk`` arrival, FF          155.0 ps        151.5 ps
+``cfg_clk`` arrival, SS      73.3 ps         80.9 ps
+``clk`` skew at ports, SS    10.1 ps         15.2 ps
+``clk`` skew                 23.1 ps         29.2 ps
+Setup, ``func``, SS          +83.5 ps        +38.0 ps
+Hold, both modes, FF         +7.8 ps         +8.3 ps
+Output setup at SS           +277.5 ps       +170.2 ps
+Output hold at FF            +40.9 ps        +41.0 ps
 ===========================  ==============  ==============
 
 The top balances the sorter's and the fitter's registers to the ``clk``
@@ -526,13 +524,14 @@ written as in section 7 from the grade's constraints.
 15.3 Power and supply
 ---------------------
 
-Power on the workload is 89.94 mW at TT by sign-off, 13.0% above release
-1.4's 79.61 mW, of which the SRAMs' estimate is 67.36 mW at 3.40 mW for
-each bin-store SRAM and 1.14 mW for each claim SRAM. The standard cells
-take 26.97 mW in the workload and 1.33 mW idle by the own check, an idle
-ratio of 4.9% with both ``FORMAT`` bits set. The static drop is 1.53% on
-VDD and on VSS (10.7 mV), both at the claim SRAM C0, against 1.37% and
-1.36% in release 1.4, which leaves the top 1.47% of the 3% on each rail.
+Power on the workload is 89.55 mW at TT by sign-off, 12.5% above the
+links-only level's 79.61 mW, of which the SRAMs' estimate is 67.37 mW at
+3.40 mW for each bin-store SRAM and 1.14 mW for each claim SRAM. The
+standard cells take 26.52 mW in the workload and 1.24 mW idle by the own
+check, an idle ratio of 4.7% with both ``FORMAT`` bits set. The static drop
+is 1.53% on VDD and 1.52% on VSS, at the claim SRAM C0, against 1.37% and
+1.35% on the links-only level, which leaves the top at least 1.47% of
+the 3% on each rail.
 
 15.4 Scan and spares
 --------------------
@@ -543,59 +542,3 @@ derivative's kind, and 22 of their 59 spare flops are clocked from leaves
 of the ungated ``clk`` branch; ``views/fast/spares.txt`` gives each spare
 cell's place and each spare flop's clock net and clock gate or port. A
 pattern set of the grade is its own.
-
-16 Core reset from any start (release 1.6)
-==========================================
-
-16.1 Which block
-----------------
-
-Release 1.6 is the 1.2 GHz grade of section 15 with the control side's
-response to a core reset corrected (specification, section 17), signed off
-as the level ``chirchiq_ltl_fast_fix``. Its function, ports, registers,
-windows, budgets, outline and pins are the grade's, and the LEF's 235 pins
-equal those of ``views/compact/`` shape for shape. It is laid out anew by
-the grade's flow, so its cells, clock tree, timing and spare places differ
-from release 1.5's. The macro name stays ``chirchiq_ltl``. The LEF, timing
-models and spare list are in ``views/fix/``. The figures below come from
-its whole sign-off run fix-2 and the own checks of that build (run record
-"Release 1.6: core reset from any start"), with release 1.5's from run
-fast-3.
-
-16.2 Resets
------------
-
-From release 1.6 the block leaves a core reset alone in its reset state
-from any start, so a top can reset it with ``rst_n`` alone at power-up and
-after a scan shift. A top that keeps release 1.1 to 1.5 views asserts
-``rst_n`` and ``cfg_rst_n`` together there, each for at least its minimum
-length (interface description, section 12). Nothing else about the resets
-changes.
-
-16.3 Timing, power and supply
------------------------------
-
-The figures of release 1.6 against release 1.5's are given below.
-
-===========================  ==============  ==============
-Figure                       Release 1.5     Release 1.6
-===========================  ==============  ==============
-``clk`` period, ``func``     833 ps          833 ps
-``clk`` arrival, SS          260.9 ps        262.3 ps
-``clk`` arrival, TT          190.7 ps        191.6 ps
-``clk`` arrival, FF          151.0 ps        151.5 ps
-``cfg_clk`` arrival, SS      74.1 ps         80.9 ps
-``clk`` skew at ports, SS    22.3 ps         15.2 ps
-``clk`` skew                 35.3 ps         29.2 ps
-Setup, ``func``, SS          +46.7 ps        +38.0 ps
-Hold, both modes, FF         +10.1 ps        +8.3 ps
-Power on the workload, TT    89.94 mW        89.55 mW
-Idle ratio, ``FORMAT`` 3     4.9%            4.7%
-Static drop, VDD and VSS     1.53%, 1.53%    1.53%, 1.52%
-===========================  ==============  ==============
-
-The top balances the sorter's and the fitter's registers to the ``clk``
-pin plus these arrivals, as for the grade, and the timing models are
-written as in section 7 from the grade's constraints. The spare groups are
-the grade's kind, with 22 of the 59 spare flops on ungated ``clk`` leaves
-(``views/fix/spares.txt``). A pattern set of release 1.6 is its own.

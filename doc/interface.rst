@@ -534,8 +534,7 @@ reset is asserted. The lengths cover the
 synchronizer, the two plain stages, the clock-gate enable registers and one
 edge at every gated register. Every clock-gate enable is forced on during a
 core reset, so a core reset of this length brings the block to its reset
-state from any start, a state left by a scan shift included. Releases 1.1
-to 1.5 meet this only with both resets asserted together (section 12).
+state from any start, a state left by a scan shift included (section 12).
 
 =============  ====================================================
 Reset          Minimum asserted length
@@ -781,31 +780,17 @@ its partner row was read, so each takes 11.7% less time than at 943 ps.
 12 Core reset from any start
 ============================
 
-Release 1.6 is the 1.2 GHz grade of section 11 with the control side's
-response to a core reset corrected. Its ports, pins, windows, registers and
-budgets are those of section 11, and the outcomes of section 5.2 hold.
+A power-up or a scan shift can leave the control side in any state, with a
+captured address and data that no host gave. A core reset alone at its
+minimum length, with ``cfg_rst_n`` at 1, returns the control side to idle
+from any such state, and the outcomes below follow. Section 5.2 gives those
+of a reset during a transfer that a host made, and section 9.11 those of
+both resets together.
 
-In releases 1.1 to 1.5 a core reset alone does not clear a request that the
-control side has captured but not had acknowledged, which a power-up or a
-scan shift can leave with any address and data. The cases below follow a
-core reset alone at its minimum length from such a state, with
-``cfg_rst_n`` at 1.
-
-=====================================  ==================================  ==================================
-Host after the reset                   Releases 1.1 to 1.5                 Release 1.6
-=====================================  ==================================  ==================================
-``cfg_req`` held at 0                  ``cfg_ack`` rises from ``cfg_clk``  ``cfg_ack`` stays 0 and no access
-                                       edge 8 after the rise, and the      is made
-                                       captured access is made
-a write raised in the first            the acknowledge at edge 8 is the    the write is made and acknowledged
-``cfg_clk`` cycle after the rise       captured access's, and the write    once at edge 8
-                                       is never made
-=====================================  ==================================  ==================================
-
-With ``rst_n`` and ``cfg_rst_n`` asserted together, each for at least its
-minimum length, every release starts from the reset state, so a top that
-uses releases 1.1 to 1.5 asserts both at power-up and after a scan shift.
-A core reset alone in operation, after such a start, then meets only
-states that a host keeping section 5.1 made, which every release serves as
-section 5.2 gives.
-
+=========================================  =====================================================
+Host after ``rst_n`` rises                 Outcome
+=========================================  =====================================================
+``cfg_req`` held at 0                      ``cfg_ack`` stays 0 and no access is made
+a write or read raised in the first        the access is made and acknowledged once, with
+``cfg_clk`` cycle after the rise           ``cfg_ack`` rising at ``cfg_clk`` edge 8 after the rise
+=========================================  =====================================================

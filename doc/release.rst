@@ -2,28 +2,183 @@
 Chirchiq-LTL release notes
 ============================
 
-1 Release 1.6
+1 Release 1.7
 =============
 
 1.1 What changed
 ----------------
 
+Release 1.7 carries release 1.6's correction of the control side's core
+reset (specification, section 17) into every level. The change is now part
+of ``rtl/cfg_port.sv``, so every level's RTL has it, and ``make signoff``
+builds and signs off five levels from it: ``chirchiq_ltl``,
+``chirchiq_ltl_eco``, ``chirchiq_ltl_compact``, ``chirchiq_ltl_compact_eco``
+and ``chirchiq_ltl_fast``. A core reset alone at its minimum length brings
+every level to its reset state from any start, a power-up or a scan shift
+included (interface, sections 7.2 and 12).
+
+- ``chirchiq_ltl``, ``chirchiq_ltl_compact``: laid out anew by their own
+  flows from the corrected RTL, with their outlines, pins, grids and bump
+  alignment.
+- ``chirchiq_ltl_eco``: the trailer ECO on the new layout of
+  ``chirchiq_ltl``, with the frozen table's list of removed cells renewed
+  and the scan stitch of a new flop at a chain's end corrected.
+- ``chirchiq_ltl_compact_eco``: laid out anew by the compact derivative's
+  flow in place of the metal-only ECO on the derivative's spares, whose
+  rules stay in ``links/spare_eco.mk`` and run at commit af5624e. Its
+  frozen table and cell limits are gone.
+- ``chirchiq_ltl_fast``: the grade's flow now builds release 1.6's layout,
+  whose GDS, netlist, SPEF and SDCs it rebuilds byte for byte; its LEF and
+  models differ from ``views/fix/`` only in the banner line. The level
+  ``chirchiq_ltl_fast_fix``, ``fix/fix.mk`` and ``fix/rtl.patch`` left the
+  build and CI, and run at commit af5624e.
+
+For the top level:
+
+- Function, ports, pins, registers, modes, windows, record format,
+  latency in cycles, rate per cycle, budgets and clocks are each level's
+  as before, and each LEF's pins are those of its level before.
+- The cells, clock trees and timing models of every level are new, and the
+  spare places of the two compact levels differ. A top reads each level's
+  arrivals, drop and margins again from the integration notes.
+- Each level's own checks run the start-state check and the four-state
+  core reset on its RTL, synthesis and final netlist, with fault cases on
+  copies of its RTL (checks, section 18).
+
+1.2 Hand-off files
+------------------
+
+The LEF and timing models of each level are committed under ``views/``
+(trailer ECO), ``views/compact/``, ``views/links/`` and ``views/fast/``,
+with the spare lists of the three compact levels; ``make views`` builds
+the block's into ``build/views``. The hashes are those of the builds of
+the record runs below.
+
+==============================  ==========================  ==========================================================================
+Level                           File                        SHA-256
+==============================  ==========================  ==========================================================================
+``chirchiq_ltl``                ``chirchiq_ltl.gds``        ``98aa4a269407985f81212e86fd2a33066f8acf5bb09df286dae1b79c7a8f84dd``
+                                ``chirchiq_ltl.v``          ``6e38f1585d14eb2e140a99d6a91a3033ebb8b0636b569c226126767904698f6b``
+                                ``chirchiq_ltl.spef``       ``582727d4e0848b09a33bc9de070cdde3d57d5925caf60fac4156f32360881949``
+                                ``chirchiq_ltl.lef``        ``68bce132c1db34e9c66b577a9bd208655a32aafa0a80fefd8e4dde6233365128``
+                                ``chirchiq_ltl_ss.lib``     ``22f3c24c5051394085eb814b3a83ef610df95ec263070128a6d7dd7ff23c3908``
+                                ``chirchiq_ltl_ff.lib``     ``75346c7b6251ecc9d3149df5326f78ee0c7e1e4c36ed3b3dd7cb0687a315af3c``
+                                ``chirchiq_ltl_func.sdc``   ``71c75b336b1c331ed9bf35f6ac6343fbb6373b5849dd5b2f4fb6d8068d13dc96``
+                                ``chirchiq_ltl_shift.sdc``  ``0e4f3c31f76030899becb2f7ff85756ad1d37d79093ca7dfea1fbd4d6de1f8d5``
+``chirchiq_ltl_eco``            ``chirchiq_ltl.gds``        ``8e7b74f40b404a4fd12213cebf9377ae25e9b25531245de993254082f911f75a``
+                                ``chirchiq_ltl.v``          ``69a4eaedea2d155bb1935f69f06a6f185b64d0f15e8251e10f730c523730e538``
+                                ``chirchiq_ltl.spef``       ``c08ddaf75cfc1c85a16ae3727081cc4a38e38400b9d034f7e6364856ff0d9baf``
+                                ``chirchiq_ltl.lef``        ``68bce132c1db34e9c66b577a9bd208655a32aafa0a80fefd8e4dde6233365128``
+                                ``chirchiq_ltl_ss.lib``     ``512a029ea14e166b6e5572f64382d7274df4f92a659a57af1b5465c384f43cdb``
+                                ``chirchiq_ltl_ff.lib``     ``580621e9f4d5b3d0194905d7c678a657878c01e0024c60c15d38411972aebdff``
+                                ``chirchiq_ltl_func.sdc``   ``774bac01c434f4919aebbab71e05584c72fa7ee6c448311d66b6093c9fe16d37``
+                                ``chirchiq_ltl_shift.sdc``  ``b6a15a1776d2450460fe6c2b1c588b65fec74caec9f27c7675d9ea95e729076f``
+``chirchiq_ltl_compact``        ``chirchiq_ltl.gds``        ``f7146fb3ac816e78e2f294e83930b986f94f0ce9da16c860fda8f62497d2ac2b``
+                                ``chirchiq_ltl.v``          ``3e89d90b6e7c645dbe3bc3eab335dc218576e17226058128d411f1bf045252aa``
+                                ``chirchiq_ltl.spef``       ``92695bed362ef066291a72c73972a4665828f675f37532b186ff858c20be127f``
+                                ``chirchiq_ltl.lef``        ``eb3f4031128678959d1adc88962e48ab015571d9afe34e3f211481def164be9f``
+                                ``chirchiq_ltl_ss.lib``     ``98a199f1a674f0abc95c4448a66430ce95b2e029fb2c41f043d94727c5a3a884``
+                                ``chirchiq_ltl_ff.lib``     ``5a7ad9705f0ce5f5f10386dc46e39cc1588540494481e5efef8a381e45eb771e``
+                                ``chirchiq_ltl_func.sdc``   ``d858639cc34e593e792aa7c28536518a22c475846d5cc0e5cd94920ec8f2575f``
+                                ``chirchiq_ltl_shift.sdc``  ``a9bb3708c2630eb1ec24233ab57ef5b274ab3b8e04c3e7d3a23c261ed897755e``
+``chirchiq_ltl_compact_eco``    ``chirchiq_ltl.gds``        ``5dd13f0eb73ee3ec9c95470e83a7ee6bcf7fdf45874411c00bebdc040ede25e4``
+                                ``chirchiq_ltl.v``          ``db14d30dca1efacb950cc5f41954731709934ae266155f913305e0c3e2784fae``
+                                ``chirchiq_ltl.spef``       ``fb48e7c958f9588aa8b0586296b4bb067e60dc93d017d164ee8a8eb5b5c2877e``
+                                ``chirchiq_ltl.lef``        ``8a3bb4203034c9b43fe1d626303a39fcc7f828ce734232993c69ac5755803424``
+                                ``chirchiq_ltl_ss.lib``     ``c19111335cf67d736913299bf5b9eb028ab9417b07474dce596eb24d864f0873``
+                                ``chirchiq_ltl_ff.lib``     ``57a254a338f8ffafd0c317e13e9b93eee4059e5118ad42a9cc508e0eb1bd69d1``
+                                ``chirchiq_ltl_func.sdc``   ``026db0e37256357c62705afb9d3f8d2223b88c60940f873e05d878d14b9d0623``
+                                ``chirchiq_ltl_shift.sdc``  ``90fc5b258802107e84f7a0637d5db0273f1584f618e9c54bb042d6ca6ee2607a``
+``chirchiq_ltl_fast``           ``chirchiq_ltl.gds``        ``df7f2c069787fd5db57598d972c3a1199e00e8a26d266f93ac34a102bf2fd62e``
+                                ``chirchiq_ltl.v``          ``5ba066cca021e595f7614d4bcf9c285a4775df0c0d247298549247cad180fc80``
+                                ``chirchiq_ltl.spef``       ``24e84ecf0632b5326c7a604029354d505d4670b5795fb7fb313d8c4e6f56536e``
+                                ``chirchiq_ltl.lef``        ``74d57a5ab4b05a849959959e1556a9a07a6e460a874094e586f8c0f5465697fc``
+                                ``chirchiq_ltl_ss.lib``     ``b911ff59348fc40e3b5657bfc2ef99c4b03933a3a22f3d4f5060daea239c6a99``
+                                ``chirchiq_ltl_ff.lib``     ``850871f0eb3e2aad7d9ca1574573707fe3d366820300480a4706a903ab09bc34``
+                                ``chirchiq_ltl_func.sdc``   ``515b14b7e2eb85df0864d1b4759d9931210db968fc4574857d7ed16c50f66291``
+                                ``chirchiq_ltl_shift.sdc``  ``ca1e35e8e1e66bb920569698e22843b1cb9437049168e6a63ca91c4314949b18``
+==============================  ==========================  ==========================================================================
+
+1.3 Results
+-----------
+
+The main figures of each level are given below, from its whole sign-off
+run with ``--record`` and the own checks of its build (run record "Release
+1.7: core reset correction in every level").
+
+===============================  =============  =============  =============  =============  =============
+Figure                           Block          Trailer ECO    Compact        Links-only     1.2 GHz
+                                 final-18       eco-19         compact-8      links-8        fast-5
+===============================  =============  =============  =============  =============  =============
+``clk`` period                   943 ps         943 ps         943 ps         943 ps         833 ps
+Setup slack, func, SS            +43.8 ps       +43.5 ps       +51.0 ps       +83.5 ps       +38.0 ps
+Setup slack, shift, SS           +4.67 ns       +4.67 ns       +4.68 ns       +4.68 ns       +4.68 ns
+Hold slack, both modes, FF       +8.8 ps        +5.9 ps        +5.9 ps        +7.8 ps        +8.3 ps
+``clk`` skew                     31.7 ps        31.4 ps        29.6 ps        23.1 ps        29.2 ps
+Static drop, VDD                 0.95%          0.94%          1.37%          1.37%          1.53%
+Static drop, VSS                 1.91%          1.89%          1.36%          1.35%          1.52%
+Power on the workload, TT        80.09 mW       79.83 mW       79.80 mW       79.61 mW       89.55 mW
+Idle ratio                       4.4%           4.5%           4.4%           4.5%           4.7%
+SLVT share                       1.7%           1.7%           5.3%           4.9%           5.3%
+Cells, synthesized               56,502         56,007         56,007         55,893         56,289
+Routed wire length               484,015 um     494,683 um     438,888 um     444,475 um     440,613 um
+Candidate pairs per cycle        4.001          4.001          4.001          4.001          4.001
+Latency, partner read to port    18 cycles      18 cycles      18 cycles      18 cycles      18 cycles
+Mutants caught, all, control     100%, 100%     100%, 100%     100%, 100%     100%, 100%     100%, 100%
+Start-state check                passes         passes         passes         passes         passes
+===============================  =============  =============  =============  =============  =============
+
+1.4 Closed and open
+-------------------
+
+Closed: every check of the sign-off command passes for each of the five
+levels in runs final-18, eco-19, compact-8, links-8 and fast-5, each with
+``--record``, and each level's own checks pass on the same build, the
+reset checks from any start on its RTL, synthesis and final netlist and
+their three fault cases included. The reset lane of CI passes on every
+level's RTL and synthesis. Nothing stands in ``signoff/pending``.
+
+Open: no run from a clean checkout repeated the five sign-offs at the
+release bars (run record, section 6). A clean clone of commit 87d3d8f with an empty build folder and HOME
+passed CI (``.ci/run``, 601 s), and ``make gds views eco compact links
+fast`` in it then rebuilt all 40 hand-off files of the five levels with
+the hashes of the release notes.
+
+1.5 Known weaknesses
+--------------------
+
+- On the layouts of the block, the trailer ECO, the derivative and the
+  links-only level only the sign-off DRC draws and a few more ran, which
+  checked 195 and 82 of the 408 windows of the full-size levels and 148 and
+  141 of the 352 of the compact ones, with no violation (run record,
+  section 5); the grade's GDS is release 1.6's, with its nineteen draws
+  (section 2.5).
+- The block's synthesis maps 812 cells more than before the correction, in
+  units that the change does not touch.
+- Hold at FF keeps +5.9 ps on the trailer ECO level and on the derivative,
+  the least of the five levels.
+- The weaknesses of releases 1.1 to 1.6 that concern function, benches,
+  SRAM models, capture, bumps and the derivative's grid stand (sections
+  2.5 to 7.5).
+
+2 Release 1.6
+=============
+
+2.1 What changed
+----------------
+
 Release 1.6 corrects the control side's response to a core reset alone
-(specification, section 17). In releases 1.1 to 1.5 a core reset held a
-captured but unacknowledged request over the reset and made it afterwards,
-so from a power-up or post-scan state the block could make an access that
-no host asked for and acknowledge it in place of the host's first request.
-A core reset now returns the control side to idle from every state but an
-acknowledged request still held, and a request still held unacknowledged is
-captured again from the bus. The correction is ``fix/rtl.patch``, a change
-of ``rtl/cfg_port.sv`` alone, applied after release 1.4's patches.
+(specification, section 17) in the 1.2 GHz grade. A core reset returns the
+control side to idle from every state but an acknowledged request still
+held, and a request still held unacknowledged is captured again from the
+bus. The correction was ``fix/rtl.patch``, a change of ``rtl/cfg_port.sv``
+alone, applied after release 1.4's patches, and release 1.7 made it part of
+``rtl/`` for every level (section 1).
 
 The corrected block is the 1.2 GHz grade of release 1.5 laid out anew by
 the grade's flow, signed off as the level ``chirchiq_ltl_fast_fix``. Its
 record run fix-2 ended in SIGNOFF PASS, 29 passed. Release 1.6 is commit
-9b2f475, the release run's; later commits add records only. Releases 1.1 to
-1.5 are unchanged, and ``make signoff`` builds and signs off all six
-levels.
+9b2f475, the release run's; later commits add records only.
 
 For the top level:
 
@@ -31,10 +186,6 @@ For the top level:
   in cycles, rate per cycle, budgets and the 833 ps ``clk`` are release
   1.5's. A core reset alone now brings the block to its reset state from
   any start (interface, section 12).
-- A top that keeps release 1.1 to 1.5 views asserts ``rst_n`` and
-  ``cfg_rst_n`` together at power-up and after a scan shift, each for at
-  least its minimum length. The start-state check passes on the RTL of
-  releases 1.1 and 1.5 with both resets from every start that it makes.
 - The outline and the pins are the derivative's; the LEF's 235 pins equal
   release 1.3's shape for shape. The cells, clock tree, obstructions and
   timing models are new. The macro name stays ``chirchiq_ltl``, and a top
@@ -52,7 +203,7 @@ names the derivative's database, which it reads, as a prerequisite. The
 four-state reset check gained ``+core_reset_only``, whose default run is
 unchanged.
 
-1.2 Hand-off files
+2.2 Hand-off files
 ------------------
 
 The LEF, the timing models and the spare list are committed under
@@ -74,7 +225,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``ca1e35e8e1e66bb920569698e22843b1cb9437049168e6a63ca91c4314949b18``
 ==========================  ==========================================================================
 
-1.3 Results
+2.3 Results
 -----------
 
 The main figures are given below, from run fix-2 and the own checks of its
@@ -100,7 +251,7 @@ Latency, partner read to port    18 cycles             18 cycles
 Start-state check, core reset    passes                fails
 ===============================  ====================  ====================
 
-1.4 Closed and open
+2.4 Closed and open
 -------------------
 
 Closed: every check of the sign-off command passes for the level in run
@@ -118,34 +269,31 @@ every own check passing. The design's own bench caught 29 of 30 mutants and
 19 of 20 in control logic. The same clone rebuilt the hand-off files of
 releases 1.1 to 1.5, and all 48 of releases 1.1 to 1.6 equal these notes.
 
-Open: the whole sign-off of releases 1.1 to 1.5 was not repeated for this
-release. Their scripts changed only by the grade's settings, whose ``make
+Open at the release: the whole sign-off of releases 1.1 to 1.5 was not
+repeated. Their scripts changed only by the grade's settings, whose ``make
 -n`` is unchanged, by the four-state reset check's new plusarg, whose
 default run prints the same, and by new targets, and their hand-off files
-rebuild byte for byte.
+rebuilt byte for byte.
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
-- The weaknesses of release 1.5 (section 2.5) stand for the level, with
+- The weaknesses of release 1.5 (section 3.5) stand for the level, with
   setup at SS at +38.0 ps and hold at FF at +8.3 ps.
 - Nineteen DRC draws checked 232 of the level's 352 windows with no
   violation. The window at column 21, row 10, which holds ``link_data[0]``
   to ``[5]``, was in none of them.
-- Releases 1.1 to 1.5 keep the defect. Their remedy, both resets together,
-  was checked on the RTL of releases 1.1 and 1.5, not on their netlists.
-- The four-state run with ``rst_n`` alone passes on the RTL of releases 1.1
-  to 1.5 because the simulator takes an unknown state register to its
-  default branch; the defect shows in release 1.5's synthesis and in the
-  two-state start-state check.
+- The four-state run with ``rst_n`` alone cannot show the defect on RTL,
+  because the simulator takes an unknown state register to its default
+  branch; it shows on a synthesis and in the two-state start-state check.
 - The random start of the whole device rarely meets the defect, because
   the drawn control reset synchronizer often clears the control side by
   itself; the deposits and the port-driven starts find it.
 
-2 Release 1.5
+3 Release 1.5
 =============
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 Release 1.5 adds the 1.2 GHz speed grade, the level ``chirchiq_ltl_fast``
@@ -155,7 +303,7 @@ derivative's outline, with its pins, SRAM places, grid and bumps. No RTL
 change was needed for timing. Releases 1.1 to 1.4 are unchanged, and
 ``make signoff`` builds and signs off all five levels. The grade's record
 run fast-3 ended in SIGNOFF PASS, 29 passed. Release 1.5 is commit
-2486362; the release run from a clean checkout is given in section 2.4.
+2486362; the release run from a clean checkout is given in section 3.4.
 
 For the top level:
 
@@ -177,7 +325,7 @@ For the top level:
 Release flow scripts and own checks gained settings read from the
 environment, each of whose defaults keeps releases 1.1 to 1.4 as released
 (their 32 hand-off files rebuilt from a clean clone with the hashes of
-sections 3.2 to 6.2, run record "Release 1.5: 1.2 GHz speed grade",
+sections 4.2 to 7.2, run record "Release 1.5: 1.2 GHz speed grade",
 section 12):
 
 - ``flow/eco.tcl``: ``ECO_SDC_AGAIN``, the constraints read again on the
@@ -192,7 +340,7 @@ section 12):
   in the spare list, and ``SPARE_FREE_FLOPS``, the least number of spare
   flops on ungated ``clk`` leaves.
 
-2.2 Hand-off files
+3.2 Hand-off files
 ------------------
 
 The LEF, the timing models and the spare list are committed under
@@ -217,7 +365,7 @@ File                        SHA-256
 The SDCs are written from the grade's constraints, which differ from
 release 1.4's only in the period and the two stream budgets.
 
-2.3 Results
+3.3 Results
 -----------
 
 The main figures are given below, from run fast-3 and the own checks of
@@ -242,7 +390,7 @@ Candidate pairs per cycle        4.001                 4.001
 Latency, partner read to port    18 cycles             18 cycles
 ===============================  ====================  ====================
 
-2.4 Closed and open
+3.4 Closed and open
 -------------------
 
 Closed: every check of the sign-off command passes for the level in run
@@ -268,10 +416,10 @@ control logic at the release bars.
 
 Open: nothing for the release.
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
-- The weaknesses of release 1.4 (section 3.5) stand, but those of its
+- The weaknesses of release 1.4 (section 4.5) stand, but those of its
   metal-only change: the grade is a new base with no used spare.
 - Setup at SS keeps +46.7 ps of the 833 ps period, against +80.7 ps in
   release 1.4; its worst path runs from the candidate row read to a lane's
@@ -289,10 +437,10 @@ Open: nothing for the release.
   never checked, 115 lie half or more under an SRAM, and no signal pin
   stands in them (run record, section 13).
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 Release 1.4 adds the links-only option (specification, section 15): bit 1
@@ -304,7 +452,7 @@ level ``chirchiq_ltl_compact_eco``. Releases 1.1, 1.2 and 1.3 are
 unchanged, and ``make signoff`` builds and signs off all four levels. The
 level's record run links-2 ended in SIGNOFF PASS, 30 passed.
 Release 1.4 is commit a330e9b; the release runs from a clean checkout are
-given in section 3.4. After the record run the twice-patched bench gained
+given in section 4.4. After the record run the twice-patched bench gained
 two checks (run record "Release 1.4: links-only records", section 14),
 which change no built file.
 
@@ -333,9 +481,9 @@ environment whose defaults keep releases 1.1 to 1.3 as released:
 ``models/model.mk`` changed its defaults, from 2 to 4 threads and from a
 time-out of 300 s to 1,200 s; no hand-off file depends on it. And the idle
 check compares the originals' dates of ``final.v`` and ``final.odb``
-within 600 s, in place of its copies' dates (section 3.4).
+within 600 s, in place of its copies' dates (section 4.4).
 
-3.2 Hand-off files
+4.2 Hand-off files
 ------------------
 
 The LEF, the timing models and the spare list are committed under
@@ -359,7 +507,7 @@ File                        SHA-256
 The SDCs are release 1.3's, since constraints, uncertainty, derates and
 port budgets are unchanged.
 
-3.3 Results
+4.3 Results
 -----------
 
 The main figures are given below, from run links-2 and the own checks of
@@ -385,7 +533,7 @@ Link-stream cycles, workload,    5,653 and 2,226       5,653
 FORMAT 1 and 3 (Verilator)
 ===============================  ====================  ====================
 
-3.4 Closed and open
+4.4 Closed and open
 -------------------
 
 Closed: every check of the sign-off command passes for the level in run
@@ -412,12 +560,12 @@ derivative's own checks and release 1.4's sign-off at the release bars
 again, with its own checks (run links-5, SIGNOFF PASS, 31 passed).
 
 Open: nothing for the release. The review draw of mutants at seed 3
-leaves two survivors that no port shows (section 3.5).
+leaves two survivors that no port shows (section 4.5).
 
-3.5 Known weaknesses
+4.5 Known weaknesses
 --------------------
 
-- The weaknesses of release 1.3 (section 4.5) stand, but that its spare
+- The weaknesses of release 1.3 (section 5.5) stand, but that its spare
   flops hang on gated leaves alone: five now hang on the free branch.
 - A links-only frame's records cannot be checked against its trailer's
   count; the fitter sees a lost record only by other means.
@@ -446,10 +594,10 @@ leaves two survivors that no port shows (section 3.5).
   with two data nets, since no cell may be removed; they draw leakage and
   the load of their inputs.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 What changed
+5.1 What changed
 ----------------
 
 Release 1.3 adds the compact derivative, the level ``chirchiq_ltl_compact``
@@ -481,7 +629,7 @@ For the top level:
   area for a later fix in metal. ``views/compact/spares.txt`` lists every
   spare cell with its place.
 
-4.2 Hand-off files
+5.2 Hand-off files
 ------------------
 
 The LEF, the timing models and the spare list are committed under
@@ -503,7 +651,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``d325205cdad4f3c19b255cef2179f26825b29a071335734270dcfaa03db2655f``
 ==========================  ==========================================================================
 
-4.3 Results
+5.3 Results
 -----------
 
 The main figures are given below, from run compact-3 and the own checks of
@@ -532,7 +680,7 @@ Spare cells                      590 and 59 ties       none
 Candidate pairs per cycle        4.001                 4.001
 ===============================  ====================  ====================
 
-4.4 Closed and open
+5.4 Closed and open
 -------------------
 
 Closed: every check of the sign-off command passes for the derivative at
@@ -555,10 +703,10 @@ rows D1 to D5 have their tests and runs. Nothing stands in
 Open: nothing for the release. The DRC deck has not seen 142 of the
 derivative's 352 windows (run record, section 9).
 
-4.5 Known weaknesses
+5.5 Known weaknesses
 --------------------
 
-- The weaknesses of release 1.2 (section 5.5) stand, but for the ``clk``
+- The weaknesses of release 1.2 (section 6.5) stand, but for the ``clk``
   skew and the hold margin, which the derivative improves.
 - Starting utilization is 67.4%, not the planned 70%, since the die was kept
   at the area limit so that eight ground bumps fall whole on it.
@@ -579,10 +727,10 @@ derivative's 352 windows (run record, section 9).
   up to 26 ps after the latest flop, as in the releases, whose SRAMs are
   later still.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 What changed
+6.1 What changed
 ----------------
 
 Release 1.2 adds an optional trailer record that closes every frame on the
@@ -616,7 +764,7 @@ For the top level:
   obstructions do not change. The GDS, netlist, SPEF and timing models are
   new.
 
-5.2 Hand-off files
+6.2 Hand-off files
 ------------------
 
 The LEF and the timing models are committed under ``views/``, built from the
@@ -637,7 +785,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``ef88161e5990d0c0ff80bdc9c56f92483cc6ad2825fab2e6824358212392b2b2``
 ==========================  ==========================================================================
 
-5.3 Results
+6.3 Results
 -----------
 
 The main figures are given below, from run eco-10 and the own checks of its
@@ -662,7 +810,7 @@ Mutants caught, release bars     29 of 30, 19 of 20 in control
 DRC draws, union of windows      243 of 408, no violation
 ===============================  ===============================
 
-5.4 Closed and open
+6.4 Closed and open
 -------------------
 
 Closed: every check of the sign-off command passes for both levels at the
@@ -682,12 +830,12 @@ ECO", section 9). Hold at FF keeps at least +5 ps. Nothing stands in
 ``signoff/pending``.
 
 Open: nothing for the release. The DRC deck has not seen 165 of the 408
-windows, the same as in release 1.1 (section 6.5).
+windows, the same as in release 1.1 (section 7.5).
 
-5.5 Known weaknesses
+6.5 Known weaknesses
 --------------------
 
-- The weaknesses of release 1.1 (section 6.5) stand: typical-only SRAM
+- The weaknesses of release 1.1 (section 7.5) stand: typical-only SRAM
   views, DRC on a draw of windows, capture not a mode, the views' 15 ps
   tolerance, the bump pattern of the static drop.
 - Nine DRC draws on the 1.2 GDS checked 243 of the 408 windows; the 165
@@ -706,10 +854,10 @@ windows, the same as in release 1.1 (section 6.5).
   eco-10 equal to the patched synthesis and to the patched RTL.
 
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 What changed
+7.1 What changed
 ----------------
 
 Release 1.1 of Chirchiq-LTL is the flat ASAP7 hard macro of commit 2eb34dc.
@@ -751,7 +899,7 @@ register are merged onto it: 285 registers fewer, none called for by a
 placed path of release 1.0 (``doc/clones.rst``, section 2). The routed
 netlist was proved equal to the RTL.
 
-6.2 Hand-off files
+7.2 Hand-off files
 ------------------
 
 The LEF and the timing models were committed under ``views/``, and the
@@ -771,7 +919,7 @@ File                        SHA-256
 ``chirchiq_ltl_shift.sdc``  ``3189fb2847ad87289df1f83d71d303ae872c68c7c455401b72965eba329bd066``
 ==========================  ==========================================================================
 
-6.3 Results
+7.3 Results
 -----------
 
 The main figures of the release are given below, from run final-9 and the
@@ -797,7 +945,7 @@ SLVT share (own check)           4.5%
 Mutants caught, release bars     29 of 30, 19 of 20 in control
 ===============================  ===============================
 
-6.4 Closed
+7.4 Closed
 ----------
 
 Every check of the sign-off command passes at the release bars, and the
@@ -809,7 +957,7 @@ against the routed block, the abstract's pins against the pin plan among
 them. Hold at FF keeps at least +5 ps for the top's flat timing. Nothing
 stands in ``signoff/pending``.
 
-6.5 Known weaknesses
+7.5 Known weaknesses
 --------------------
 
 - The SRAM timing and power views are typical only, so every figure that
@@ -835,10 +983,10 @@ stands in ``signoff/pending``.
 - The ``clk`` skew that sign-off reports rose from 28.2 to 55.8 ps; the port
   registers stay within 19.8 ps of the mean arrival at SS.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 of Chirchiq-LTL is the flat ASAP7 hard macro of commit 113413c.
@@ -858,7 +1006,7 @@ The build reproduced the layout of run final-6 file for file: the routed
 netlist, the SPEF, the GDS, the LEF and both timing models have the hashes
 of that run's build.
 
-7.2 Hand-off files
+8.2 Hand-off files
 ------------------
 
 The files for the filter ASIC's top level are listed below. The LEF and the
@@ -882,7 +1030,7 @@ File                        SHA-256
 The integration notes give the outline, pins, layers, supply, clocks, resets,
 scan protocol, latency, power and the organisation of the timing models.
 
-7.3 Results
+8.3 Results
 -----------
 
 The release run's main figures are given below. They equal those of run
@@ -908,7 +1056,7 @@ SLVT share (own check)           7.6%
 Mutants caught, release bars     29 of 30, 19 of 20 in control
 ===============================  ===============================
 
-7.4 Closed
+8.4 Closed
 ----------
 
 Every check of the sign-off command passes at the release bars, and the
@@ -919,7 +1067,7 @@ utilization and clock, idle power, the clone list, and the views against the
 routed block. The routed netlist, copies included, is proved equal to the
 RTL. Nothing stands in ``signoff/pending``.
 
-7.5 Known weaknesses
+8.5 Known weaknesses
 --------------------
 
 - The SRAM timing and power views are typical only, so every figure that

@@ -489,9 +489,10 @@ synchronizer. The captured address and data have no reset and stay stable
 until the internal acknowledge is seen.
 
 A core reset seen in the control domain holds the internal request and
-``cfg_ack`` at 0. A request that has not been acknowledged is issued again
-after the core reset ends, so the host never sees ``cfg_ack`` rise twice for
-one request. A control reset alone clears the control-side state; the core
+``cfg_ack`` at 0 and returns the control side to idle from any start
+(section 17). A request that has not been acknowledged is taken again from
+the bus after the core reset ends, so the host never sees ``cfg_ack`` rise
+twice for one request. A control reset alone clears the control-side state; the core
 completes an access already in progress with the captured data and drops its
 acknowledge once the internal request is 0.
 
@@ -923,10 +924,9 @@ RTL, which must fail on a copy with a spare's tie net on a live input.
 Most seed records carry no accepted link, and the fitter uses only accepted
 links and trailers, so the others take link-stream cycles and fitter input
 buffer for nothing. Release 1.4 adds an option that keeps them off the
-stream. It is made in metal alone on the compact derivative's routed layout
-(section 15.7), so ports, pins, outline, clocks, modes, budgets and the
-derivative's base layers are unchanged. With the option off the link stream
-is exactly that of release 1.3.
+stream. It is laid out by the compact derivative's flow (section 15.7), so
+ports, pins, outline, clocks, modes and budgets are the derivative's. With
+the option off the link stream is exactly that of release 1.3.
 
 15.1 Register
 -------------
@@ -1078,14 +1078,10 @@ Release 1.4 is level ``chirchiq_ltl_compact_eco``. The RTL and bench
 changes are a second pair of patches in ``links/``, applied after release
 1.2's to copies in the build folder; ``rtl/``, ``tb/``, ``constraints/``,
 ``eco/``, ``compact/`` and the release flow scripts are unchanged. The
-twice-patched RTL is synthesized with the same script. The change is made
-on the derivative's routed database in metal alone: the logic that changes
-is mapped onto the spare types (NAND2, NOR2, inverter, buffer, AOI21, OAI21
-and the spare scan flop), each new gate and flop is assigned to an unused
-spare, spare flops take the clock that their register needs by a moved
-clock pin and keep their chain places, and the changed nets are rerouted on
-M1 to M7. No cell is added, removed, resized or moved, M8 and M9 do not
-change, and the LEF's pins equal release 1.3's.
+twice-patched RTL is synthesized with the same script and laid out anew by
+the derivative's flow, with its outline, pin plan, SRAM places, grid, bump
+alignment, spare stage and settings, run by ``links/links.mk`` in the
+level's own build folder. The LEF's pins equal release 1.3's.
 
 16 1.2 GHz speed grade
 ======================
@@ -1161,8 +1157,8 @@ sign-off configuration are its own files under ``fast/`` and
 flow scripts and own checks gained settings read from the environment (the
 views' and checks' constraints, the testbenches' period, a reread of the
 constraints in the ECO on extracted parasitics, and the spare list's level
-and count of ungated spare flops), whose defaults keep releases 1.1 to 1.4
-as released. ``make signoff`` builds and signs off all five levels. CI runs
+and count of ungated spare flops), whose defaults keep the other levels'
+flows. ``make signoff`` builds and signs off all five levels. CI runs
 the grade's lock, design and bench, its flow through placement with the
 trial gate, its early sign-off and floorplan and scan check, and the proof
 of its placed netlist against its RTL.
@@ -1170,56 +1166,15 @@ of its placed netlist against its RTL.
 17 Core reset from any start
 ============================
 
-Release 1.6 corrects the control side's response to a core reset alone, so
-that a core reset of the minimum length brings the block to its reset state
-from any start, as the interface description states in its section 7.2. The
-corrected block is the 1.2 GHz grade of section 16 with this change, the
-level ``chirchiq_ltl_fast_fix``.
-
-17.1 The defect of releases 1.1 to 1.5
---------------------------------------
-
-In releases 1.1 to 1.5 a core reset held the control-side state machine in
-its request state, so that a request that had not been acknowledged was
-raised again from the captured address and data once the reset ended. That
-serves a request that a host made, but not a start state that no host made,
-such as the power-up state or one left by a scan shift. With the state
-machine in its request state and ``cfg_req`` at 0, the core made the stale
-captured access after the reset and ``cfg_ack`` rose with no request. A
-request raised in the first cycle after the reset was acknowledged by the
-stale access and never made. The configuration could so be lost, or a
-write or commit made that software never issued, with no status to show it.
-
-17.2 Correction
----------------
-
-A core reset seen in the control domain now returns the state machine to
-idle from every state but one: an acknowledged request that the host still
-holds waits for ``cfg_req`` to fall, so that ``cfg_ack`` never rises twice
-for it (section 10.1). A request that was not acknowledged is captured
-again from the bus once the reset ends, since the host holds the bus for as
-long as ``cfg_req`` is 1, so its access is made on the reset state and
-acknowledged once, as before. The outcomes of interface section 5.2 are
-unchanged. The change is in ``rtl/cfg_port.sv`` alone, applied by
-``fix/rtl.patch`` after release 1.4's patches, and no other unit, port,
-register, window or latency changes.
-
-17.3 Layout
------------
-
-The corrected RTL is synthesized at 833 ps and laid out anew by the grade's
-flow, with the grade's constraints, outline, pins, SRAM places, grid, bumps,
-utilization band, spares and clone list (section 16). Every target of
-section 16 holds. Its constraints, flow and checks are the grade's, run
-with the settings of ``fix/fix.mk``, and its sign-off configuration is
-``signoff/chirchiq_ltl_fast_fix.toml``.
-
-17.4 Releases 1.1 to 1.5
-------------------------
-
-The layouts of releases 1.1 to 1.5 keep the defect. A top that uses their
-views asserts ``cfg_rst_n`` over the same interval as ``rst_n``, each for at
-least its minimum length, whenever it resets the block from power-up or
-after a scan shift. The control reset then returns the state machine to
-idle, and a core reset alone in operation, once the block has left a reset
-of both, starts from a state that a host keeping section 10.1 made.
+A power-up or a scan shift can leave the control side in any state, with
+any captured address and data. A core reset alone, of the minimum length
+that the interface description gives in its section 7.2, therefore returns
+the control-side state machine to idle from every state but one: an
+acknowledged request that the host still holds waits in the drain state for
+``cfg_req`` to fall, so that ``cfg_ack`` never rises twice for it. A
+request that was not acknowledged is captured again from the bus once the
+reset ends, since the host holds the bus for as long as ``cfg_req`` is 1
+(section 10.1), so its access is made on the reset state and acknowledged
+once. No access is made that the host did not request after the reset, and
+the outcomes of the interface description's section 5.2 hold. The rule is
+that of ``rtl/cfg_port.sv`` and holds in every level.

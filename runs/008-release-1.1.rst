@@ -330,7 +330,7 @@ hashes of run final-9's build, and the committed LEF and models equal the
 built ones. At the release bars the design's own bench caught 29 of 30
 mutants and 19 of 20 in control logic; the survivors hold a root clock
 gate's enable at 1, which changes only power. The hashes of the hand-off
-files are given in the release notes, section 6.2.
+files are given in the release notes, section 7.2.
 
 9 Rebuild on a new machine
 ==========================
@@ -350,7 +350,7 @@ signoff/chirchiq_ltl.toml --release`` then took 30 minutes::
             note: survivor 96 (control): rtl/chirchiq_ltl.sv:207: reader_enable stuck at 1
 
 The GDS, the routed netlist, the SPEF and both mode SDCs came out with the
-sha256 of run final-10 (release notes, section 6.2), and the committed LEF
+sha256 of run final-10 (release notes, section 7.2), and the committed LEF
 and models equal the built ones, so release 1.1 rebuilds byte for byte on
 another machine. The models are written one corner a session, from
 constraints without ``set_driving_cell``, and the views' check holds the FF

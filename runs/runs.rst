@@ -67,6 +67,13 @@ fix-0       4       56,289  final        +32.5  0    +8.1      0.10   0    21,66
 fix-1       4       56,289  sign-off     +38.0  0    +8.3      0.10   0    21,666  ``013-release-1.6``
 fix-2       4       56,289  sign-off     +38.0  0    +8.3      0.10   0    21,666  ``013-release-1.6``
 fix-3       4       56,289  release      +38.0  0    +8.3      0.10   0    21,666  ``013-release-1.6``
+final-18    4       56,502  sign-off     +43.8  0    +8.8      0.10   0    21,546  ``014-release-1.7``
+eco-18      4       56,007  sign-off     +43.6  0    +6.0      -      0    -       ``014-release-1.7``
+eco-19      4       56,007  sign-off     +43.5  0    +5.9      -      0    -       ``014-release-1.7``
+compact-8   4       56,007  sign-off     +51.0  0    +5.9      0.10   0    21,477  ``014-release-1.7``
+links-7     4       55,893  repair       -19.0  -    +7.5      -      -    -       ``014-release-1.7``
+links-8     4       55,893  sign-off     +83.5  0    +7.8      0.10   0    21,457  ``014-release-1.7``
+fast-5      4       56,289  sign-off     +38.0  0    +8.3      0.10   0    21,508  ``014-release-1.7``
 ==========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
@@ -90,6 +97,15 @@ The fix rows are release 1.6, the grade laid out anew with the control
 port's reset correction. Run fix-0's slacks are the flow's own at its final
 stage; run fix-1 failed only the record check, whose row run fix-2 wrote.
 Run fix-3 rebuilt the level from a clean checkout at the release bars.
+
+The rows from final-18 on are release 1.7, every level built again with
+the core reset correction. Run eco-18 failed sign-off on a new flop that
+the stitch had joined to a scan output port; eco-19 is the same ECO with
+the stitch corrected. Run links-7 is release 1.4's metal-only change on
+the new derivative, stopped at its repair stage with the flow's own
+slacks; links-8 lays the level out anew. Their areas are sign-off's cell
+area and the macros', so run fast-5's differs from run fix-3's on the same
+layout.
 
 Run pins-1 was built in a scratch worktree to compare pin placements, and
 only its routed wire length and the flow's setup estimate at SS were kept
