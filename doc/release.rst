@@ -139,10 +139,10 @@ their three fault cases included. The reset lane of CI passes on every
 level's RTL and synthesis. Nothing stands in ``signoff/pending``.
 
 Open: no run from a clean checkout repeated the five sign-offs at the
-release bars (run record, section 6). A clean clone of commit 87d3d8f with an empty build folder and HOME
-passed CI (``.ci/run``, 601 s), and ``make gds views eco compact links
-fast`` in it then rebuilt all 40 hand-off files of the five levels with
-the hashes of the release notes.
+release bars (run record, section 6). A clean clone of commit 87d3d8f with
+an empty build folder and HOME passed CI (``.ci/run``, 601 s), and ``make
+gds views eco compact links fast`` in it then rebuilt all 40 hand-off files
+of the five levels with the hashes of the release notes.
 
 1.5 Known weaknesses
 --------------------

@@ -787,8 +787,8 @@ level's synthesis, and its ports, clocks, modes, resets, registers, record
 format, latency and rate are those of sections 2 to 13. Every target of the
 specification holds as for release 1.2; only the outline, the pin places,
 the power grid and the clock tree's balance differ, and spare cells are
-added. Releases 1.1 and 1.2 stay as they are. A top uses either layout,
-never both: both keep the macro name ``chirchiq_ltl``.
+added. A top uses either layout, never both: both keep the macro name
+``chirchiq_ltl``.
 
 14.1 Outline and floorplan
 --------------------------
@@ -1094,8 +1094,7 @@ trailer and links-only patches, four lanes, the same ports and pins, record
 format, register map, reset values, latency of 18 cycles and rate of at
 least 3.95 candidate pairs per cycle. It is laid out anew on the compact
 derivative's outline, so it is a level of its own, and it keeps the macro
-name ``chirchiq_ltl``. A top uses one grade's views, never two. Releases
-1.1 to 1.4 stay as they are.
+name ``chirchiq_ltl``. A top uses one grade's views, never two.
 
 16.1 Clocks and budgets
 -----------------------

@@ -241,10 +241,10 @@ checked.
 ==========
 
 No run from a clean checkout repeated the five whole sign-offs at the
-release bars; the sign-offs ran in the working build, at the commit that
-committed their views. A clean clone of commit 87d3d8f with an empty build folder and HOME
-passed CI (``.ci/run``, 601 s), and ``make gds views eco compact links
-fast`` in it then rebuilt all 40 hand-off files of the five levels with
-the hashes of the release notes. The DRC of the new layouts was drawn
-only as section 5 gives. Release 1.4's metal-only change was not mapped
-onto the new derivative a second time with another choice of spares.
+release bars; the sign-offs ran in the working build, on the sources of
+commit 87d3d8f. A clean clone of commit 87d3d8f with an empty build
+folder and HOME passed CI (``.ci/run``, 601 s), and ``make gds views eco
+compact links fast`` in it then rebuilt all 40 hand-off files of the five
+levels with the hashes of the release notes. The DRC of the new layouts was
+drawn only as section 5 gives. Release 1.4's metal-only change was not
+mapped onto the new derivative a second time with another choice of spares.
