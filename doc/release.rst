@@ -147,10 +147,9 @@ of the five levels with the hashes of the release notes.
 1.5 Known weaknesses
 --------------------
 
-- On the layouts of the block, the trailer ECO, the derivative and the
-  links-only level only the sign-off DRC draws and a few more ran, which
-  checked 195 and 82 of the 408 windows of the full-size levels and 148 and
-  141 of the 352 of the compact ones, with no violation (run record,
+- The DRC draws of the new layouts checked 246 and 219 of the 408 windows
+  of the block and the trailer ECO, and 148 and 141 of the 352 of the
+  derivative and the links-only level, with no violation (run record,
   section 5); the grade's GDS is release 1.6's, with its nineteen draws
   (section 2.5).
 - The block's synthesis maps 812 cells more than before the correction, in

@@ -213,29 +213,31 @@ every level in 10 minutes on three threads.
 ===========
 
 The kit's DRC deck runs on a draw of the die's windows. Besides the
-sign-off draws, seeds 2 to 4 were drawn on the block's GDS (``make
-drc-draws``) and seeds 2 and 3 on the derivative's and the links-only
-level's (``make compact-drc-draws``, ``make links-drc-draws``), on three
-or four threads beside the sign-off runs. Every draw passed with no
-violation. The grade's GDS is release 1.6's, whose nineteen draws stand
-(run record "Release 1.6: core reset from any start", section 6).
+sign-off draws, seeds 2 to 9 were drawn on the block's GDS (``make
+drc-draws``), seeds 2 to 6 on the trailer ECO's (``make eco-drc-draws``)
+and seeds 2 and 3 on the derivative's and the links-only level's (``make
+compact-drc-draws``, ``make links-drc-draws``), on three or four threads
+beside the sign-off runs. Every draw passed with no violation. The grade's
+GDS is release 1.6's, whose nineteen draws stand (run record "Release 1.6:
+core reset from any start", section 6).
 
 .. code-block:: text
 
    chirchiq_ltl                      82    82     82  pass, 0 violations
-   signoff_drc_s4                    82    27    195  pass, 0 violations
-   never checked: 213 windows, 102 half or more under a macro, 26 partly under a macro, 85 none under a macro; 94 of 233 signal pins in them
+   signoff_drc_s9                    82     7    246  pass, 0 violations
+   never checked: 162 windows, 94 half or more under a macro, 14 partly under a macro, 54 none under a macro; 48 of 233 signal pins in them
    chirchiq_ltl_eco                  82    82     82  pass, 0 violations
-   never checked: 326 windows, 117 half or more under a macro, 46 partly under a macro, 163 none under a macro; 198 of 233 signal pins in them
+   signoff_eco_drc_s6                82    10    219  pass, 0 violations
+   never checked: 189 windows, 97 half or more under a macro, 24 partly under a macro, 68 none under a macro; 72 of 233 signal pins in them
    signoff_compact_drc_s3            71    29    148  pass, 0 violations
    never checked: 204 windows, 132 half or more under a macro, 26 partly under a macro, 46 none under a macro; 55 of 233 signal pins in them
    signoff_links_drc_s3              71    24    141  pass, 0 violations
    never checked: 211 windows, 131 half or more under a macro, 28 partly under a macro, 52 none under a macro; 108 of 233 signal pins in them
 
-Release 1.1's nine draws checked 243 of the block's 408 windows and release
-1.3's nine 210 of the derivative's 352; the new layouts were drawn less,
-and more than half their windows, with 55 to 198 signal pins, were never
-checked.
+Release 1.1's nine draws checked 243 of the block's 408 windows, and
+release 1.3's nine 210 of the derivative's 352. The block's nine draws now
+check 246; the compact levels, drawn three times, leave more than half
+their windows, with 55 and 108 signal pins, never checked.
 
 6 Not done
 ==========
