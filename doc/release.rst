@@ -138,11 +138,18 @@ reset checks from any start on its RTL, synthesis and final netlist and
 their three fault cases included. The reset lane of CI passes on every
 level's RTL and synthesis. Nothing stands in ``signoff/pending``.
 
-Open: no run from a clean checkout repeated the five sign-offs at the
-release bars (run record, section 6). A clean clone of commit 87d3d8f with
-an empty build folder and HOME passed CI (``.ci/run``, 601 s), and ``make
-gds views eco compact links fast`` in it then rebuilt all 40 hand-off files
-of the five levels with the hashes of the release notes.
+Release runs (run record, section 6): a clean clone of commit 87d3d8f with
+an empty build folder and HOME passed CI (``.ci/run``, 601 s), ``make gds
+views eco compact links fast`` in it rebuilt all 40 hand-off files of the
+five levels with the hashes of these notes, and ``signoff run --release``
+there passed the block, the trailer ECO, the derivative and the links-only
+level at the release bars with the recorded figures compared (runs
+final-19, eco-20, compact-9 and links-9). The design's own bench catches 29
+of 30 mutants and 19 of 20 in control logic on each.
+
+Open: the grade's whole sign-off was not repeated at the release bars; its
+layout is the one that passed them as release 1.6 (run fix-3). The own
+checks did not run again in the clean clone.
 
 1.5 Known weaknesses
 --------------------

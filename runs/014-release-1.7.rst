@@ -239,14 +239,38 @@ release 1.3's nine 210 of the derivative's 352. The block's nine draws now
 check 246; the compact levels, drawn three times, leave more than half
 their windows, with 55 and 108 signal pins, never checked.
 
-6 Not done
+6 Release runs
+==============
+
+A clean clone of commit 87d3d8f, with an empty build folder and HOME,
+passed CI (``.ci/run``, 601 s), and ``make gds views eco compact links
+fast`` in it then rebuilt all 40 hand-off files of the five levels with the
+hashes of the release notes. In that clone ``signoff run --release`` then
+judged the block, the trailer ECO, the derivative and the links-only level
+at the release bars, one at a time on eight threads, with the recorded
+figures compared (runs final-19, eco-20, compact-9 and links-9). The own
+checks were not run again in the clone.
+
+.. code-block:: text
+
+   SIGNOFF PASS chirchiq_ltl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS chirchiq_ltl_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS chirchiq_ltl_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS chirchiq_ltl_compact_eco: 30 passed; not applicable: frozen, antenna, levels, faults
+
+At the release bars the design's own bench catches 29 of 30 mutants and 19
+of 20 in control logic on each of them; the survivors hold a root clock
+gate's enable at 1 (``bank_enable`` and ``reader_enable`` stuck at 1), as
+in releases 1.1 to 1.6. The grade was not run at the release bars again:
+its layout, netlist, SPEF and SDCs are those that run fix-3 passed at the
+release bars as the level ``chirchiq_ltl_fast_fix``.
+
+7 Not done
 ==========
 
-No run from a clean checkout repeated the five whole sign-offs at the
-release bars; the sign-offs ran in the working build, on the sources of
-commit 87d3d8f. A clean clone of commit 87d3d8f with an empty build
-folder and HOME passed CI (``.ci/run``, 601 s), and ``make gds views eco
-compact links fast`` in it then rebuilt all 40 hand-off files of the five
-levels with the hashes of the release notes. The DRC of the new layouts was
-drawn only as section 5 gives. Release 1.4's metal-only change was not
-mapped onto the new derivative a second time with another choice of spares.
+The grade's whole sign-off was not repeated at the release bars (section
+6). The own checks of the five levels ran in the working build, on the
+sources of commit 87d3d8f, and not again in the clean clone. The DRC of the
+new layouts was drawn only as section 5 gives. Release 1.4's metal-only
+change was not mapped onto the new derivative a second time with another
+choice of spares.

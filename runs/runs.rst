@@ -74,6 +74,10 @@ compact-8   4       56,007  sign-off     +51.0  0    +5.9      0.10   0    21,47
 links-7     4       55,893  repair       -19.0  -    +7.5      -      -    -       ``014-release-1.7``
 links-8     4       55,893  sign-off     +83.5  0    +7.8      0.10   0    21,457  ``014-release-1.7``
 fast-5      4       56,289  sign-off     +38.0  0    +8.3      0.10   0    21,508  ``014-release-1.7``
+final-19    4       56,502  release      +43.8  0    +8.8      0.10   0    21,546  ``014-release-1.7``
+eco-20      4       56,007  release      +43.5  0    +5.9      -      0    -       ``014-release-1.7``
+compact-9   4       56,007  release      +51.0  0    +5.9      0.10   0    21,477  ``014-release-1.7``
+links-9     4       55,893  release      +83.5  0    +7.8      0.10   0    21,457  ``014-release-1.7``
 ==========  ======  ======  ===========  =====  ===  ========  =====  ===  ======  ======================
 
 The DRC column counts the router's own violations. On the rows whose stage
@@ -103,9 +107,10 @@ the core reset correction. Run eco-18 failed sign-off on a new flop that
 the stitch had joined to a scan output port; eco-19 is the same ECO with
 the stitch corrected. Run links-7 is release 1.4's metal-only change on
 the new derivative, stopped at its repair stage with the flow's own
-slacks; links-8 lays the level out anew. Their areas are sign-off's cell
-area and the macros', so run fast-5's differs from run fix-3's on the same
-layout.
+slacks; links-8 lays the level out anew. Runs final-19, eco-20, compact-9
+and links-9 judged a clean clone's rebuild at the release bars. The areas
+of these rows are sign-off's cell area and the macros', so run fast-5's
+differs from run fix-3's on the same layout.
 
 Run pins-1 was built in a scratch worktree to compare pin placements, and
 only its routed wire length and the flow's setup estimate at SS were kept
